@@ -1,0 +1,262 @@
+Dongola-FCP specification
+=========================
+
+Dongola-FCP is the probe processor of an MRI field-camera receiver. It takes
+16 NMR field probes, digitized at 20 MS/s, and gives 16 spherical-harmonic
+field coefficients, up to third order, every microsecond. It is closed in IHP
+SG13G2 at 140 MHz at the slow corner (1.08 V, 125 C), with hold met at the
+slow, typical (1.20 V, 25 C) and fast (1.32 V, -40 C) corners.
+
+Ports and registers are in the interface note (``doc/interface.rst``). This
+document gives the data flow and its arithmetic, which the reference model in
+``model/`` follows bit for bit, then the floorplan, clocking and budgets.
+
+Structure
+---------
+
+The design has two levels. The partition ``fcp_probe`` serves four probes and
+is hardened once. The top ``fcp_top`` places four instances of it,
+``u_probe0`` to ``u_probe3`` from west to east, all R0, and holds the fit
+engine, four single-port SRAMs, the host bus and the output stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - clock
+     - job
+   * - raw-sample ring
+     - partition
+     - ``clk_adc`` / ``clk_core``
+     - 256 words of 64 bits in two ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+   * - NCO and mixer
+     - partition
+     - ``clk_core``
+     - one datapath serves the four probes in turn
+   * - CIC
+     - partition
+     - ``clk_core``
+     - third order, decimation 20, I and Q lanes
+   * - CORDIC
+     - partition
+     - ``clk_core``
+     - iterative, vectoring: phase and magnitude
+   * - unwrap
+     - partition
+     - ``clk_core``
+     - against the predicted phase, with substitution and margin alarm
+   * - ADC capture ranks
+     - top
+     - ``clk_adc`` falling edge
+     - one per group, beside its partition, with the start marker
+   * - fit engine
+     - top
+     - ``clk_core``
+     - ``MAC_COLUMNS`` multiply-accumulate columns: fit, extrapolation, prediction
+   * - matrix memory
+     - top
+     - ``clk_core``
+     - two ``RM_IHPSG13_1P_256x64_c2_bm_bist`` read together, two sets
+   * - history and stream
+     - top
+     - ``clk_core`` / ``clk_link``
+     - two ``RM_IHPSG13_1P_256x64_c2_bm_bist``, send buffer, output register
+   * - host bridge and registers
+     - top
+     - ``clk_apb`` / ``clk_core``
+     - APB3, four-phase crossing
+
+``MAC_COLUMNS`` (C) may be 5, 6 or 7. It changes the schedule, not the
+results.
+
+Arithmetic
+----------
+
+All values are two's complement integers. ``x >> k`` is an arithmetic shift
+(floor division by 2^k). "mod 2^w" keeps the low w bits and reads them as
+signed unless said otherwise. The model in ``model/`` is the reference for
+every case below.
+
+Sample words
+~~~~~~~~~~~~
+
+Sample word k of an acquisition is the k-th word written to the ring from the
+marked word on (k = 0 for the marked word). It holds x_p(k), a 16-bit signed
+sample of each of the partition's probes p = 0 to 3.
+
+NCO and mixer
+~~~~~~~~~~~~~
+
+Each probe has a 32-bit phase a_p, zero at the start. For word k the mixer
+uses a_p(k) = k f_p mod 2^32 (unsigned), where f_p is the probe's ``FREQ``
+register, and the NCO then adds f_p.
+
+The quarter-wave table has 256 entries,
+Q(i) = round(32767 sin(2 pi (i + 0.5) / 1024)), i = 0 to 255, rounded half
+away from zero. For a 10-bit phase index m = a >> 22 (unsigned), with
+quadrant q = m >> 8 and index i = m mod 256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - S(m)
+   * - 0
+     - Q(i)
+   * - 1
+     - Q(255 - i)
+   * - 2
+     - -Q(i)
+   * - 3
+     - -Q(255 - i)
+
+sin = S(m) and cos = S((m + 256) mod 1024). The mixer gives
+I = (x cos) >> 15 and Q = (-(x sin)) >> 15, both 16-bit signed (the range
+cannot be exceeded).
+
+CIC
+~~~
+
+For each probe and each lane (I and Q separately), with 32-bit state that
+wraps mod 2^32 and starts at zero:
+
+* integrators, for every word k: i1 = i1 + v(k), i2 = i2 + i1, i3 = i3 + i2,
+  each using the value just computed by the stage before;
+* at each k with (k + 1) mod 20 = 0, decimated sample n = (k + 1)/20 - 1 takes
+  d = i3, and the combs give c1 = d - d', c2 = c1 - c1', c3 = c2 - c2', where
+  the primed values are those of sample n - 1 (zero for n = 0).
+
+The CIC output of sample n is c3, with a gain of 8000.
+
+CORDIC
+~~~~~~
+
+The inputs are X = c3_I >> 5 and Y = c3_Q >> 5, which fit in 24 bits. Working
+registers x and y are 26-bit signed, z is 16-bit unsigned (turns mod 1):
+
+#. z = 0; if X < 0 then x = -X, y = -Y, z = 0x8000, else x = X, y = Y.
+#. For i = 0 to 15: if y >= 0 then (x, y, z) = (x + (y >> i), y - (x >> i),
+   z + A(i)), else (x, y, z) = (x - (y >> i), y + (x >> i), z - A(i)), with z
+   mod 2^16 and A(i) = round(65536 atan(2^-i) / (2 pi)).
+#. The raw phase r is z (a fraction of a turn in 16 bits). The magnitude is
+   M = x >> 9, 16 bits unsigned.
+
+Unwrap
+~~~~~~
+
+Phases are 24-bit signed, 8 integer and 16 fractional bits of a turn, and wrap
+mod 2^24. For probe p and sample n, with raw phase r, magnitude M and
+prediction e (from ``prd_``; zero for n = 0):
+
+#. If the probe was substituted in sample n-2, was not substituted in sample
+   n-1, and the prediction for sample n was not restarted
+   (``prd_restart`` = 0), then e = e - d(n-1) mod 2^24, where d(n-1) is the
+   probe's correction in sample n-1. This removes the step that the return
+   from substitution would otherwise feed into the slope of the
+   extrapolation. Before sample 0 every probe counts as not substituted.
+#. d = (r - e) mod 2^16, read as a signed 16-bit correction.
+#. If M < ``THRESHOLD`` the probe is substituted: u = e and d = 0. Otherwise
+   u = e + d mod 2^24.
+#. The margin flag is set when the probe is not substituted and
+   abs(d) > ``MARGIN_LIMIT``.
+
+Fit, extrapolation and prediction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Matrix coefficients W(i, j) and P(j, i) are 18-bit signed, 2 integer and 15
+fractional bits. For the 16 unwrapped phases u(j) of sample n, ordered as
+probe 4g + p for group g and probe p:
+
+* c(i) = sat24((sum over j of W(i, j) u(j)) >> 15), where sat24 limits to
+  -2^23 to 2^23 - 1. The sum is exact.
+* The extrapolation gives q(i) = 2 c(i) - c_prev(i), a 26-bit value, where
+  c_prev is the previous vector of the acquisition. On the first vector of an
+  acquisition, and on the first vector fitted after a swap, q(i) = c(i) and
+  the prediction is marked restarted.
+* The prediction for sample n+1 is e(j) = (sum over i of P(j, i) q(i)) >> 15
+  mod 2^24.
+
+Stream
+~~~~~~
+
+Vector n gives 16 stream words, word i = {tag, c(i)}, with the tag of the
+interface note.
+
+Data flow and schedule
+----------------------
+
+Partition
+~~~~~~~~~
+
+1. The raw-sample ring writes each valid word on ``clk_adc`` and is read on
+   ``clk_core``. Pointers cross as Gray code through two-flop synchronizers.
+2. The NCO and mixer take one word at a time and serve its four probes in
+   four consecutive cycles. A word arrives about every 7 ``clk_core``
+   cycles.
+3. The CIC integrators update in the probe's slot; the combs run once every
+   20 words.
+4. The CORDIC takes the four probes of a decimated sample in turn, 16
+   iterations each, in about 72 cycles. It lies outside the feedback loop.
+5. The unwrap holds the four raw phases until the prediction for their sample
+   has arrived (not for sample 0), then sends the four unwrapped phases on
+   ``phs_`` in four cycles.
+
+Top
+~~~
+
+1. The fit waits for ``phs_`` from all four partitions with one sample number
+   and stores the 16 phases.
+2. W pass: the 256 products W(i, j) u(j), in row-major order (k = 16 i + j),
+   are issued C a cycle, which takes ceil(256/C) matrix words.
+3. Extrapolation: q = 2 c - c_prev (or c after a restart).
+4. P pass: the 256 products P(j, i) q(i), row-major in j, C a cycle, from the
+   next word boundary.
+5. The 16 predictions return to the partitions on ``prd_``, four each.
+6. c is written to the history, which queues it for the stream.
+
+Matrix words
+~~~~~~~~~~~~
+
+A 128-bit matrix word holds C coefficients, coefficient c of a word in bits
+18c + 17 to 18c. Set s starts at word 128 s. In a set, W takes words 0 to
+ceil(256/C) - 1 and P the next ceil(256/C) words; coefficient k of a matrix
+(k = 16 row + column) is in word k div C, slot k mod C. At C = 6 a set takes
+86 words, and two sets at C = 5 take 208.
+
+History words
+~~~~~~~~~~~~~
+
+Vector n takes slot s = n mod 64, which is the four 128-bit words 4s to
+4s + 3. Stream word i of the vector lies in word 4s + i div 4, bits
+32 (i mod 4) + 31 to 32 (i mod 4).
+
+Loop budget
+~~~~~~~~~~~
+
+Planned latency from the first ``phs_valid`` of sample n to the first
+``prd_valid`` for sample n+1, at C = 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - unwrap, port and spine
+     - 5
+   * - transfer of four phases
+     - 4
+   * - W pass with pipeline
+     - 49
+   * - extrapolation
+     - 2
+   * - P pass with pipeline
+     - 50
+   * - transfer, spine and port
+     - 8
+   * - total
+     - 118
+
+The goal is 140 cycles. The sample interval moves by the pointer
+synchronizer and by the ADC's frequency offset, so we hold the loop near 128
+cycles or less.
