@@ -260,3 +260,91 @@ Planned latency from the first ``phs_valid`` of sample n to the first
 The goal is 140 cycles. The sample interval moves by the pointer
 synchronizer and by the ADC's frequency offset, so we hold the loop near 128
 cycles or less.
+
+Clocks and modes
+----------------
+
+``clk_core`` and ``clk_link`` are synchronous: ``clk_link`` is created on its
+own port at twice the period, with its rising edge on a ``clk_core`` rising
+edge, and paths between them are timed both ways. ``clk_adc`` and
+``clk_apb`` are asynchronous to the rest and to each other. Their crossings
+are:
+
+* the raw-sample rings (Gray pointers through two-flop synchronizers, the
+  start address as held data behind a synchronized toggle);
+* the start request and the valid-mismatch event (toggles through
+  synchronizers), and the start word index (held data);
+* the host bridge (a four-phase request and acknowledge, with held address,
+  data and response);
+* the resets of the other side (two-flop synchronizers).
+
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` and freed
+from hold by ``set_false_path -hold``. There is no clock group in ``func``.
+
+In ``shift`` and ``capture`` one 25 MHz test clock drives all four clock
+pins, so capture times every crossing as a synchronous path. ``test_mode``
+bypasses the reset synchronizers.
+
+Clock plan
+----------
+
+Every sink of all four clocks is built to one insertion target, about 3.8 ns
+at the slow corner, under the 5.1 ns limit. One target for all keeps the
+``clk_core`` skew across the five instances under 0.6 ns, keeps ``clk_link``
+within 0.4 ns of ``clk_core`` at every corner, and keeps capture-mode hold
+between domains small.
+
+* ``clk_core`` trunk: from the south centre pin along the spine to a tap
+  midway between the two partitions of each side, then equal branches to
+  each partition's pin, so the four partitions see equal trunks as in an H
+  tree. The top's own ``clk_core`` sinks are delayed by buffers of the same
+  kind to the partitions' trunk plus internal insertion. Identical buffers
+  at equal depths scale alike with the corner ("Clock Network Synthesis",
+  section Clock Buffering).
+* ``clk_adc`` trunk: the same shape in the north band; the top's falling-edge
+  capture ranks are balanced to the partitions' ``clk_adc`` flops.
+* ``clk_link``: a small tree of the same buffer cells and stage count as
+  ``clk_core``, so that the two scale alike from slow to fast.
+* SRAM clock pins are sinks like the flops. A deliberate offset stays within
+  0.3 ns, inside the skew target, because insertion and skew count SRAM
+  pins.
+
+Insertion, skew and the ``clk_core`` to ``clk_link`` match are measured by
+the project's own script on flat timing at all three corners.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at the slow corner
+   * - SRAM DOUT to flop
+     - 7.14 - 0.21 uncertainty - 5.4 x 1.05 access - 0.2 setup, about 1.0 ns; no logic
+   * - partition port flop to top flop, up to about 2 mm
+     - one ``clk_core`` cycle, flops at both ends
+   * - unwrap-to-prediction loop
+     - 118 cycles planned at C = 6, goal 140
+   * - ADC inputs
+     - 22 ns max, 1.0 ns min at the pin; falling-edge capture leaves about 4.7 ns setup at slow, 3.1 ns at fast, and about 22 ns hold
+   * - ``coef_`` stream
+     - 6.4 ns in and out against ``clk_link``; registered outputs, ``coef_ready`` used directly
+   * - ``apb_`` bus
+     - 9 ns each way; ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` from flops
+
+``clk_adc`` is the ADC's forwarded clock, so its inputs are timed at the pin,
+where the tree delay (about 3.8 ns at slow, half that at fast) counts in
+full. A rising-edge capture would need about 3 ns of delay cells on each of
+the 260 inputs. The falling-edge rank needs none.
+
+Test
+----
+
+* Mux-D scan flops, and a lockup latch at each instance's chain ends.
+* Eight chains, each stitched through all five instances in floorplan order
+  (``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``). The scan
+  ports stand in the RTL, tied off until stitching.
+* No chain ends on a synchronizer's first stage. The falling-edge ADC ranks
+  come ahead of rising-edge flops in their chains, so shift never takes one
+  value twice.

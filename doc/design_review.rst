@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. They worked concrete cases
+through it and reported the faults they could show. A second review of the
+same kind followed later. Each finding below gives the failing case, its
+severity, the change to the plan, and the bench run or flow run that covers
+it. Bench runs are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The raw phase of sample 0 waited for a prediction that needs c[0],
+       which needs sample 0, so every start and break deadlocked.
+     - high
+     - Sample 0 is unwrapped against a zero prediction, and the
+       extrapolation restarts with c[n-1] = c[n].
+     - bench ``start``: first three vectors from reset and after a restart
+       against the model, loop latency of sample 0
+   * - DR-2
+     - Each partition's pointer synchronizer can deliver a word a cycle
+       apart, so a start in that cycle made partitions decimate from
+       different words, 1 us apart, for the whole acquisition.
+     - high
+     - The start is crossed into ``clk_adc`` once, in the top, and travels
+       with the words as a marker. The partition records the marked word's
+       ring address and starts reading there. Sample numbers ride on
+       ``phs_`` and ``prd_`` and the top compares them.
+     - bench ``start`` (starts at many ``clk_core`` phases) and
+       ``valid_mismatch``
+   * - DR-3
+     - Two ``clk_adc`` cycles of ``rst_adc_n`` lost about four words while
+       the NCO, CIC and unwrap ran on, stepping every phase with no status.
+     - high
+     - An ADC-side reset, a ring overflow or a sample-number mismatch is an
+       acquisition break: flush, sticky cause, wait for a new start, first
+       vector tagged.
+     - bench ``adc_reset``
+   * - DR-4
+     - A host access pending in the core completed after ``rst_apb_n``, and
+       its acknowledge was taken for the next access.
+     - high
+     - The core side drops an access whose request falls before its
+       acknowledge; after reset the APB side waits for the core side to be
+       idle.
+     - bench ``apb_reset``
+   * - DR-5
+     - With a registered ``coef_ready`` a one-cycle drop lost a word; a
+       70 us stall wrapped the 64-vector queue and full read as empty.
+     - high
+     - ``coef_ready`` acts directly on the output register (see R2-3);
+       whole vectors are dropped, counted and tagged; the loop never waits
+       for the stream.
+     - bench ``backpressure``
+   * - DR-6
+     - ``clk_adc`` is forwarded with the data, so the 1.0 ns minimum input
+       delay is at the pin; timed from the capture rank's own clock the
+       hold check hid a -3.0 ns slack.
+     - high
+     - Inputs timed at the pin; each group captured on the falling edge of
+       ``clk_adc`` in a rank in the top's north band.
+     - min and max delay reports from the ADC ports at slow and fast in
+       ``func`` and ``capture``, and the north band's hold-cell count:
+       not run yet (needs the routed top)
+   * - DR-7
+     - A 0.8 ns early SRAM clock broke the skew and ``clk_link`` match
+       targets, and DIN hold still failed.
+     - medium
+     - SRAM clock pins balanced with the flops, any offset within 0.3 ns;
+       SRAM input hold repaired with delay cells.
+     - skew script over all ``clk_core`` sinks at three corners and
+       min-delay reports to SRAM pins: not run yet (needs clock trees)
+   * - DR-8
+     - 775 x 1,010 um partitions reached 58 to 61% routed, and the stack of
+       band, partitions and spine filled the die height with no margin.
+     - medium
+     - Floorplan re-derived from the first synthesis count and from routed
+       cell area.
+     - floorplan check in CI (``scripts/check_floorplan.py``)
+   * - DR-9
+     - A swap in mid-acquisition mixed the new P with the old fit, leaving
+       0.58 turn on the worst probe, past the unwrap limit, for good.
+     - medium
+     - The first vector fitted with a new set restarts the extrapolation;
+       a margin alarm flags large corrections.
+     - bench ``swap``
+   * - DR-10
+     - Writes to the next set issued while a swap was pending landed in the
+       set about to go active; with no acquisition no swap ever happened.
+     - medium
+     - A pending swap holds shadow-set accesses with ``apb_pready`` low;
+       with no pass in progress the swap is immediate.
+     - bench ``swap``
+   * - DR-11
+     - With ``clk_adc`` at 50 ns the vector interval reads 140.017 cycles
+       whatever the design does.
+     - low
+     - The constraints and the workload run ``clk_adc`` at 49.99 ns, so the
+       interval is 139.99 cycles and a late vector shows.
+     - bench ``workload`` (``FIGURE vector_cycles``)
+   * - DR-12
+     - W and P shared a matrix word at C = 6, so the P pass took 44 reads.
+     - low
+     - W and P each start on a word boundary; two sets fit in 208 words at
+       C = 5.
+     - bench ``workload`` (``FIGURE loop_cycles``)
+   * - DR-13
+     - With a square full-rank P, a probe on its prediction follows its own
+       straight line, and a later field step leaves it many turns wrong.
+     - noted
+     - No change to the rule. The probe is flagged in status and in the
+       stream tag; for a lasting decay the host swaps to a set that weights
+       it zero.
+     - bench ``subst``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - A probe substituted in sample 0 returns in sample 1 with a 0.45 turn
+       correction. The extrapolation reads that step as a slope, and the
+       loop then locks one turn per sample too high.
+     - high
+     - In the sample after a probe returns, its last correction is taken
+       off the new prediction before unwrapping, unless the extrapolation
+       was restarted (specification, Arithmetic, Unwrap).
+     - bench ``subst``; model unit test of the 0.45, 0.35, 0.25 turn case
+   * - R2-2
+     - The 64-bit ring word has no bit for the start marker, and a separate
+       synchronizer can resolve a cycle apart from the pointer in different
+       partitions.
+     - high
+     - The marked word's ring address and a toggle are held in ``clk_adc``
+       flops, updated with the pointer; the core side starts at that
+       address.
+     - bench ``start``
+   * - R2-3
+     - A registered ``coef_ready`` cannot tell the output register whether
+       the word on it was taken, so words are lost or repeated at stalls.
+     - high
+     - ``coef_ready`` feeds the output register's next-state logic
+       directly; about 7 ns of the ``clk_link`` period remain after the
+       6.4 ns input delay.
+     - bench ``backpressure``
+   * - R2-4
+     - A stall in the middle of a vector, longer than 64 samples, mixes two
+       vectors or loses history.
+     - high
+     - A vector is copied whole into a send buffer before its first word is
+       offered; only uncopied vectors are dropped; the history is always
+       written.
+     - bench ``backpressure``
+   * - R2-5
+     - The asynchronous assertion of ``rst_core_n`` alone clears core flops
+       in the setup window of ``clk_link`` flops that read them.
+     - high
+     - Both edges of ``rst_core_n`` and ``rst_link_n`` are synchronized, so
+       every change is a timed path; each side clears its crossing state
+       when it sees the other's synchronized reset.
+     - bench ``resets``; setup and recovery timing between ``clk_core`` and
+       ``clk_link``
+   * - R2-6
+     - A missing valid in one ADC group delays that partition by a word with
+       no break, a lasting 0.25 turn error at 5 MHz.
+     - high
+     - The top's capture ranks compare the four valids during an
+       acquisition and raise a break on a difference; the start marker goes
+       only with a word where all four are valid.
+     - bench ``valid_mismatch``
