@@ -158,8 +158,13 @@ prediction e (from ``prd_``; zero for n = 0):
 #. d = (r - e) mod 2^16, read as a signed 16-bit correction.
 #. If M < ``THRESHOLD`` the probe is substituted: u = e and d = 0. Otherwise
    u = e + d mod 2^24.
-#. The margin flag is set when the probe is not substituted and
-   abs(d) > ``MARGIN_LIMIT``.
+#. The margin flag is set when the probe is not substituted, n > 0 and
+   abs(d) > ``MARGIN_LIMIT``. Sample 0 has no real prediction, so its
+   correction raises no alarm. Samples after a swap restart are checked.
+
+Note that the CIC has reached only 1540/8000 of its gain in sample 0, so a
+``THRESHOLD`` above a fifth of a probe's steady magnitude substitutes it in
+sample 0.
 
 Fit, extrapolation and prediction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
