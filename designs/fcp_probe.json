@@ -1,0 +1,71 @@
+{
+  "top": "fcp_probe",
+  "files": [
+    "rtl/lib/fcp_sync2.sv",
+    "rtl/lib/fcp_reset_sync.sv",
+    "rtl/lib/fcp_sram_2p_256x32.sv",
+    "rtl/probe/fcp_probe_sine_table.sv",
+    "rtl/probe/fcp_probe_ring.sv",
+    "rtl/probe/fcp_probe_control.sv",
+    "rtl/probe/fcp_probe_mixer.sv",
+    "rtl/probe/fcp_probe_cic_lane.sv",
+    "rtl/probe/fcp_probe_cic.sv",
+    "rtl/probe/fcp_probe_cordic.sv",
+    "rtl/probe/fcp_probe_unwrap.sv",
+    "rtl/probe/fcp_probe_loop_monitor.sv",
+    "rtl/probe/fcp_probe.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 7.142, "target_ns": 7.142},
+    {"port": "clk_adc", "period_ns": 49.99, "target_ns": 49.99}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_adc_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "fcp_top_tb",
+    "files": [
+      "rtl/lib/fcp_sync2.sv",
+      "rtl/lib/fcp_reset_sync.sv",
+      "rtl/lib/fcp_reset_sync_both.sv",
+      "rtl/lib/fcp_sram_1p_256x64.sv",
+      "rtl/lib/fcp_sram_2p_256x32.sv",
+      "rtl/probe/fcp_probe_sine_table.sv",
+      "rtl/probe/fcp_probe_ring.sv",
+      "rtl/probe/fcp_probe_control.sv",
+      "rtl/probe/fcp_probe_mixer.sv",
+      "rtl/probe/fcp_probe_cic_lane.sv",
+      "rtl/probe/fcp_probe_cic.sv",
+      "rtl/probe/fcp_probe_cordic.sv",
+      "rtl/probe/fcp_probe_unwrap.sv",
+      "rtl/probe/fcp_probe_loop_monitor.sv",
+      "rtl/probe/fcp_probe.sv",
+      "rtl/top/fcp_adc_rank.sv",
+      "rtl/top/fcp_start_marker.sv",
+      "rtl/top/fcp_probe_port.sv",
+      "rtl/top/fcp_fit_collect.sv",
+      "rtl/top/fcp_fit_mac.sv",
+      "rtl/top/fcp_fit_host.sv",
+      "rtl/top/fcp_fit.sv",
+      "rtl/top/fcp_control.sv",
+      "rtl/top/fcp_apb_bridge.sv",
+      "rtl/top/fcp_regs.sv",
+      "rtl/top/fcp_history.sv",
+      "rtl/top/fcp_stream_out.sv",
+      "rtl/top/fcp_top.sv",
+      "tb/fcp_top_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_probe0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fcp_model.py",
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/probe/config.mk", "sdc": ["constraints/fcp_probe.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": ["doc/specification.rst", "doc/interface.rst"]}
+}
