@@ -1,0 +1,50 @@
+# Dongola-FCP: build and check targets. The flow's commands are in tools/.
+
+.PHONY: all
+all: place-probe
+
+include tools/flow.mk
+
+# PARTITION AND TOP
+.PHONY: probe top
+probe: place-probe abstract-probe
+top: place-top
+
+# FLOORPLAN CHECKS
+# The placed design of a level against its plan, and a bad floorplan that the
+# check must refuse.
+STDCELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+.PHONY: check-floorplan-probe check-floorplan-top test-floorplan test-flow-checks
+check-floorplan-probe: place-probe
+	$(PYTHON) scripts/check_floorplan.py build/fcp_probe/floorplan/floorplan.json build/fcp_probe/placed.def \
+	  --lef $(STDCELL_LEF) $(foreach m,$(probe_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
+	  --settings flow/platform.mk flow/probe/config.mk
+
+check-floorplan-top: place-top
+	$(PYTHON) scripts/check_floorplan.py build/fcp_top/floorplan/floorplan.json build/fcp_top/placed.def \
+	  --lef $(STDCELL_LEF) $(foreach m,$(top_MACROS),$(SRAM_DIR)/lef/$(m).lef) build/fcp_probe/views/fcp_probe.lef \
+	  --settings flow/platform.mk flow/top/config.mk
+
+test-floorplan:
+	@mkdir -p build
+	@if $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan/plan.json tests/cases/floorplan/bad.def \
+	  --lef tests/cases/floorplan/cells.lef --settings tests/cases/floorplan/config.mk > build/test-floorplan.log; then \
+	  cat build/test-floorplan.log; echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@for miss in "macro orientation" "keep-outs free" "utilization" "scan flops" "pins adc_" \
+	  "every pin in a group" "setting MAX_ROUTING_LAYER" "signal pin layers" "channel width"; do \
+	  grep -q "^FAIL $$miss" build/test-floorplan.log || { echo "missed: $$miss"; exit 1; }; done
+	@echo "check_floorplan refused the bad floorplan: $$(grep -c '^FAIL' build/test-floorplan.log) misses found"
+
+test-flow-checks:
+	@mkdir -p build
+	@if $(PYTHON) tools/check_flow.py tools/cases/flow/logs tools/cases/flow/reports > build/test-flow-checks.log; then \
+	  cat build/test-flow-checks.log; echo "check_flow passed a bad run"; exit 1; fi
+	@for miss in "not found" "does nothing" "unconstrained endpoints" "macro_on_grid" "macro_orientation" \
+	  "supply_pins" "no supply_grid" "is dropped"; do \
+	  grep -q "^FAIL.*$$miss" build/test-flow-checks.log || { echo "missed: $$miss"; exit 1; }; done
+	@echo "check_flow refused the bad run: $$(grep -c '^FAIL' build/test-flow-checks.log) misses found"
+
+# CI
+.PHONY: ci
+ci: test-floorplan test-flow-checks ci-flow

@@ -1,0 +1,19 @@
+# Timing view of the placed partition at one corner, and its LEF. Each corner
+# is written in a session of its own: with several corners loaded the fast
+# view took the slow clock-to-output and hid hold misses at the top.
+foreach library $::env(FCP_LIBS) {
+  read_liberty $library
+}
+read_db $::env(FCP_DB)
+read_sdc $::env(FCP_ABSTRACT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The model would carry the clock ports' source latency into every arc.
+set_clock_latency -source 0 [all_clocks]
+
+set corner $::env(FCP_CORNER)
+write_timing_model -library_name fcp_probe_$corner $::env(FCP_VIEWS)/fcp_probe_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(FCP_VIEWS)/fcp_probe.lef
+}

@@ -1,0 +1,287 @@
+#!/usr/bin/env python3
+"""Floorplan numbers of the probe partition and of the top, for the flow and its checks."""
+
+import argparse
+import json
+import math
+from pathlib import Path
+
+# KIT
+SITE_X = 0.48
+ROW_Y = 3.78
+
+SRAM_2P = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+SRAM_2P_SIZE = (702.83, 136.97)
+SRAM_1P = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+SRAM_1P_SIZE = (784.48, 118.78)
+
+# SIZING FROM THE FIRST SYNTHESIS
+# The partition synthesized to 14,511 cells, 2,876 of them flops, with
+# 254,637 um2 of standard cells besides its two SRAMs. Scan twins add
+# 14.5 um2 a flop (sg13g2_sdfrbpq_1 against sg13g2_dfrbpq_1), 41,745 um2 in
+# all, and the clock tree, port buffers and repair were taken as another 15%.
+# That is 340,800 um2 of cells after routing, which at 54% needs 631,200 um2
+# of free core. The SRAM pair with its halos takes 223,800 um2, so the core
+# is about 855,000 um2: 791 x 1,074 um with the SRAMs spanning most of the
+# width, and a die of 800.64 x 1,081.08 um on the site and row grid.
+PROBE_CELL_AREA = 254637.0
+PROBE_FLOPS = 2876
+SCAN_AREA_PER_FLOP = 63.504 - 48.9888
+LAYOUT_GROWTH = 1.15
+PROBE_UTILIZATION = 0.54
+
+# PARTITION OUTLINE
+PROBE_DIE = (800.64, 1081.08)
+PROBE_CORE_MARGIN = (4.80, 3.78)
+
+# Halos: 10 um where an SRAM backs onto logic, 15 um on its pin edge, so
+# that the pins keep room for their tie cells and buffers.
+HALO = 10.0
+PIN_HALO = 15.0
+
+# The FIFO channel between the two SRAMs holds the pin halos and about five
+# rows of ring logic.
+FIFO_CHANNEL_ROWS = 13
+
+# The ADC column west of the SRAMs takes the capture side of the ring, so
+# adc_* and clk_adc enter there on the north edge.
+ADC_PIN_SPAN = (8.16, 80.16)
+
+# TOP OUTLINE
+# West to east: u_probe0, u_probe1, the fit region, u_probe2, u_probe3, with
+# plain channels between them. The north band carries the clk_adc trunk and
+# the falling-edge capture ranks, the south spine the partition buses, the
+# clk_core trunk, scan and repeaters.
+#
+# The top's first synthesis at MAC_COLUMNS = 6 gave 32,153 cells, 4,630 of
+# them flops, in 481,433 um2. With scan and 15% for the tree and repair that
+# is about 631,000 um2 after routing. The fit region of 1,300 x 1,081 um, less
+# its four SRAM halos, with the north band and the south spine, leaves
+# 1,343,000 um2 of free core, so the top's own logic fills 47% of it. The
+# partitions set the height and four of them set most of the width.
+CHANNEL = 24.96
+FIT_WIDTH = 1300.32
+NORTH_BAND = 18.90
+SOUTH_SPINE = 68.04
+TOP_MARGIN = (59.52, 3.78)
+
+
+def snap(value, grid, origin=0.0):
+    return round(origin + math.floor((value - origin) / grid + 1e-9) * grid, 3)
+
+
+def rect(x1, y1, x2, y2):
+    return [round(x1, 3), round(y1, 3), round(x2, 3), round(y2, 3)]
+
+
+def probe_plan():
+    width, height = PROBE_DIE
+    margin_x, margin_y = PROBE_CORE_MARGIN
+    core = rect(margin_x, margin_y, width - margin_x, height - margin_y)
+    sram_w, sram_h = SRAM_2P_SIZE
+
+    # SRAM PAIR
+    # Flush with the core's north-east corner. The upper SRAM is R0 with its
+    # pins facing south, the lower one MX with its pins facing north, so
+    # that both face the FIFO channel.
+    upper_x = snap(core[2] - sram_w, SITE_X, core[0])
+    upper_y = snap(core[3] - sram_h, ROW_Y, core[1])
+    lower_top = upper_y - FIFO_CHANNEL_ROWS * ROW_Y
+    lower_y = snap(lower_top - sram_h, ROW_Y, core[1])
+    macros = [
+        {"role": "ring_upper", "master": SRAM_2P, "match": "*u_ram_high*",
+         "x": upper_x, "y": upper_y, "orient": "R0"},
+        {"role": "ring_lower", "master": SRAM_2P, "match": "*u_ram_low*",
+         "x": upper_x, "y": lower_y, "orient": "MX"},
+    ]
+
+    halos = [
+        rect(upper_x - HALO, upper_y - PIN_HALO, core[2], core[3]),
+        rect(upper_x - HALO, lower_y - HALO, core[2], lower_y + sram_h + PIN_HALO),
+    ]
+
+    # PINS
+    centre = round(width / 2, 3)
+    pins = [
+        {"edge": "top", "names": ["adc_*", "rst_adc_n"], "span": list(ADC_PIN_SPAN)},
+        {"edge": "bottom", "names": ["cfg_*"], "span": [40.0, 230.0]},
+        {"edge": "bottom", "names": ["prd_*"], "span": [240.0, 380.0]},
+        {"edge": "bottom", "names": ["phs_*"], "span": [420.0, 560.0]},
+        {"edge": "bottom", "names": ["sts_*"], "span": [570.0, 640.0]},
+        {"edge": "bottom", "names": ["scan_*", "test_mode", "rst_core_n"], "span": [650.0, 760.0]},
+    ]
+    fixed_pins = [
+        {"name": "clk_core", "edge": "bottom", "x": centre},
+        {"name": "clk_adc", "edge": "top", "x": round(sum(ADC_PIN_SPAN) / 2, 3)},
+    ]
+
+    # PROJECTION
+    macro_area = sum((h[2] - h[0]) * (h[3] - h[1]) for h in halos)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    free_area = core_area - macro_area
+    routed_area = (PROBE_CELL_AREA + PROBE_FLOPS * SCAN_AREA_PER_FLOP) * LAYOUT_GROWTH
+    projection = {
+        "core_area_um2": round(core_area),
+        "free_area_um2": round(free_area),
+        "routed_cell_area_um2": round(routed_area),
+        "routed_utilization": round(routed_area / free_area, 3),
+    }
+
+    return {
+        "design": "fcp_probe",
+        "die": rect(0, 0, width, height),
+        "core": core,
+        "macros": macros,
+        "halos": halos,
+        "keepouts": halos,
+        "pins": pins,
+        "fixed_pins": fixed_pins,
+        "macro_orients": ["R0", "MX"],
+        "utilization_target": PROBE_UTILIZATION,
+        "utilization_min": 0.44,
+        "top_signal_layer": "Metal5",
+        "regions": {},
+        "projection": projection,
+    }
+
+
+def top_plan():
+    probe_w, probe_h = PROBE_DIE
+    margin_x, margin_y = TOP_MARGIN
+    width = round(2 * margin_x + 4 * probe_w + FIT_WIDTH + 4 * CHANNEL, 3)
+    height = round(2 * margin_y + SOUTH_SPINE + probe_h + NORTH_BAND, 3)
+    core = rect(margin_x, margin_y, width - margin_x, height - margin_y)
+
+    # COLUMNS
+    spine = rect(core[0], core[1], core[2], core[1] + SOUTH_SPINE)
+    band = rect(core[0], spine[3] + probe_h, core[2], core[3])
+    y0 = spine[3]
+    x = core[0]
+    partitions = []
+    channels = []
+    fit = None
+    for column in ["u_probe0", "u_probe1", "fit", "u_probe2", "u_probe3"]:
+        if column == "fit":
+            fit = rect(x, y0, x + FIT_WIDTH, y0 + probe_h)
+            x += FIT_WIDTH
+        else:
+            partitions.append({"inst": column, "rect": rect(x, y0, x + probe_w, y0 + probe_h)})
+            x += probe_w
+        if column != "u_probe3":
+            channels.append(rect(x, y0, x + CHANNEL, y0 + probe_h))
+            x += CHANNEL
+
+    macros = [
+        {"role": "partition", "inst": p["inst"], "master": "fcp_probe", "match": p["inst"],
+         "x": p["rect"][0], "y": p["rect"][1], "orient": "R0"}
+        for p in partitions
+    ]
+
+    # FIT REGION
+    # From north to south: matrix SRAM A (R0, pins south), the MAC array,
+    # matrix SRAM B (MX, pins north), the fit control, history SRAM C (R0,
+    # pins south), the history and stream logic, history SRAM D (MX, pins
+    # north). The south spine and the stream pins lie just below D.
+    sram_w, sram_h = SRAM_1P_SIZE
+    sram_x = snap(fit[0] + (FIT_WIDTH - sram_w) / 2, SITE_X, core[0])
+    mac_rows = 48
+    control_rows = 30
+    history_rows = 40
+    y_a = snap(fit[3] - sram_h - HALO, ROW_Y, core[1])
+    y_b = snap(y_a - mac_rows * ROW_Y - sram_h, ROW_Y, core[1])
+    y_c = snap(y_b - control_rows * ROW_Y - sram_h, ROW_Y, core[1])
+    y_d = snap(y_c - history_rows * ROW_Y - sram_h, ROW_Y, core[1])
+    sram_rows = [
+        ("matrix_a", "*u_matrix0*", y_a, "R0"),
+        ("matrix_b", "*u_matrix1*", y_b, "MX"),
+        ("history_c", "*u_history*u_sram_high*", y_c, "R0"),
+        ("history_d", "*u_history*u_sram_low*", y_d, "MX"),
+    ]
+    halos = []
+    for role, match, y, orient in sram_rows:
+        macros.append({"role": role, "master": SRAM_1P, "match": match,
+                       "x": sram_x, "y": y, "orient": orient})
+        south = PIN_HALO if orient == "R0" else HALO
+        north = HALO if orient == "R0" else PIN_HALO
+        halos.append(rect(sram_x - HALO, y - south, sram_x + sram_w + HALO, y + sram_h + north))
+
+    # PINS
+    centre = round(width / 2, 3)
+    pins = [
+        {"edge": "bottom", "names": ["apb_*"], "span": [centre - 560.0, centre - 60.0]},
+        {"edge": "bottom", "names": ["rst_*", "scan_en", "test_mode"], "span": [centre - 40.0, centre + 40.0]},
+        {"edge": "bottom", "names": ["coef_*"], "span": [centre + 60.0, centre + 360.0]},
+        {"edge": "bottom", "names": ["scan_in*", "scan_out*"], "span": [centre + 380.0, centre + 560.0]},
+    ]
+    for index, p in enumerate(partitions):
+        pins.append({"edge": "top", "names": ["adc%d_*" % index],
+                     "span": [p["rect"][0] + 20.0, p["rect"][2] - 20.0]})
+    fixed_pins = [
+        {"name": "clk_core", "edge": "bottom", "x": centre},
+        {"name": "clk_link", "edge": "bottom", "x": round(centre - 50.0, 3)},
+        {"name": "clk_apb", "edge": "bottom", "x": round(centre + 50.0, 3)},
+        {"name": "clk_adc", "edge": "top", "x": centre},
+    ]
+
+    return {
+        "design": "fcp_top",
+        "die": rect(0, 0, width, height),
+        "core": core,
+        "macros": macros,
+        "halos": halos,
+        "keepouts": halos + channels,
+        "pins": pins,
+        "fixed_pins": fixed_pins,
+        "macro_orients": ["R0", "MX"],
+        "utilization_target": None,
+        "utilization_min": None,
+        "top_signal_layer": "Metal5",
+        "regions": {
+            "north_band": band,
+            "south_spine": spine,
+            "fit": fit,
+            "partitions": [p["rect"] for p in partitions],
+            "channels": channels,
+            "max_channel": 25.0,
+        },
+        "projection": {},
+    }
+
+
+def tcl_value(value):
+    if isinstance(value, list):
+        return "{" + " ".join(tcl_value(v) for v in value) + "}"
+    if isinstance(value, dict):
+        return "{" + " ".join("%s %s" % (k, tcl_value(v)) for k, v in value.items()) + "}"
+    text = str(value)
+    return "{%s}" % text if (" " in text or not text) else text
+
+
+def write(plan, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    die = " ".join("%g" % v for v in plan["die"])
+    core = " ".join("%g" % v for v in plan["core"])
+    (folder / "floorplan.mk").write_text(
+        "# Written by flow/floorplan.py\n"
+        "export DIE_AREA = %s\nexport CORE_AREA = %s\n" % (die, core))
+    lines = ["# Written by flow/floorplan.py"]
+    for key in ["die", "core", "macros", "keepouts", "pins", "fixed_pins"]:
+        lines.append("set ::floorplan_%s %s" % (key, tcl_value(plan[key])))
+    (folder / "floorplan.tcl").write_text("\n".join(lines) + "\n")
+    (folder / "floorplan.json").write_text(json.dumps(plan, indent=1) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level", choices=["probe", "top"])
+    parser.add_argument("folder", type=Path)
+    args = parser.parse_args()
+    plan = probe_plan() if args.level == "probe" else top_plan()
+    write(plan, args.folder)
+    for key, value in plan["projection"].items():
+        print("%s: %s" % (key, value))
+    print("die %s, core %s" % (plan["die"], plan["core"]))
+
+
+if __name__ == "__main__":
+    main()

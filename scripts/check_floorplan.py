@@ -1,0 +1,294 @@
+#!/usr/bin/env python3
+"""Holds a placed design (DEF) and the flow's settings to the floorplan plan.
+
+Checks utilization, keep-outs, pin sides, macro places and orientations, the
+routing layers, the scan flops and, at the top, that the north band, the
+partitions, the south spine and the margins fit the die with channels of at
+most 25 um. Prints each check and exits 1 on any miss.
+"""
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+# DEF orientations in the placer's names
+ORIENTS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
+           "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+TOLERANCE = 0.01
+
+
+class Checks:
+    def __init__(self):
+        self.misses = 0
+        self.count = 0
+
+    def check(self, name, passed, detail):
+        self.count += 1
+        if not passed:
+            self.misses += 1
+        print("%s %s: %s" % ("PASS" if passed else "FAIL", name, detail))
+
+
+# READERS
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in Path(path).read_text(errors="replace").splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"] and len(words) > 1:
+                name = words[1]
+            elif name and words[:1] == ["SIZE"] and len(words) >= 4:
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path):
+    text = Path(path).read_text(errors="replace")
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        raise ValueError("%s: no UNITS DISTANCE MICRONS" % path)
+    scale = float(units.group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not die:
+        raise ValueError("%s: no rectangular DIEAREA" % path)
+    design = {"die": [int(v) / scale for v in die.groups()], "components": [], "pins": []}
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    for entry in (section.group(1).split(";") if section else []):
+        words = entry.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+        design["components"].append({
+            "name": words[1], "master": words[2],
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "orient": ORIENTS.get(place.group(4), place.group(4)) if place else None,
+        })
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    for entry in (section.group(1).split(";") if section else []):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        use = re.search(r"\+ USE (\w+)", entry)
+        layer = re.search(r"\+ LAYER (\w+)", entry)
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        design["pins"].append({
+            "name": words[1],
+            "use": use.group(1) if use else "SIGNAL",
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+        })
+    return design
+
+
+def read_settings(paths):
+    settings = {}
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*)$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+# GEOMETRY
+def overlap(a, b):
+    return min(a[2], b[2]) - max(a[0], b[0]) > TOLERANCE and min(a[3], b[3]) - max(a[1], b[1]) > TOLERANCE
+
+
+def area(box):
+    return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
+
+
+def inside(inner, outer):
+    return (inner[0] >= outer[0] - TOLERANCE and inner[1] >= outer[1] - TOLERANCE
+            and inner[2] <= outer[2] + TOLERANCE and inner[3] <= outer[3] + TOLERANCE)
+
+
+def footprint(component, sizes):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("R90", "R270", "MXR90", "MYR90"):
+        width, height = height, width
+    return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+def pin_edge(pin, die):
+    distances = {"left": abs(pin["x"] - die[0]), "bottom": abs(pin["y"] - die[1]),
+                 "right": abs(die[2] - pin["x"]), "top": abs(die[3] - pin["y"])}
+    return min(distances, key=distances.get)
+
+
+def glob(pattern):
+    return re.compile("^" + re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".") + "$")
+
+
+# CHECKS
+def check_macros(checks, plan, design, sizes):
+    blocks = [c for c in design["components"] if sizes.get(c["master"]) and c["master"] in
+              {m["master"] for m in plan["macros"]}]
+    checks.check("macro count", len(blocks) == len(plan["macros"]),
+                 "%d placed, %d planned" % (len(blocks), len(plan["macros"])))
+    for macro in plan["macros"]:
+        pattern = glob(macro["match"])
+        found = [c for c in blocks if c["master"] == macro["master"] and pattern.match(c["name"].replace("\\", ""))]
+        if len(found) != 1:
+            checks.check("macro %s" % macro["role"], False, "%d instances match %s" % (len(found), macro["match"]))
+            continue
+        component = found[0]
+        at_place = (component["x"] is not None and abs(component["x"] - macro["x"]) < TOLERANCE
+                    and abs(component["y"] - macro["y"]) < TOLERANCE)
+        checks.check("macro %s place" % macro["role"], at_place and component["orient"] == macro["orient"],
+                     "%s at %s %s %s, planned %s %s %s" % (
+                         component["name"], component["x"], component["y"], component["orient"],
+                         macro["x"], macro["y"], macro["orient"]))
+    for component in blocks:
+        checks.check("macro orientation", component["orient"] in plan["macro_orients"],
+                     "%s %s" % (component["name"], component["orient"]))
+        checks.check("macro inside core", component["x"] is not None and
+                     inside(footprint(component, sizes), plan["core"]), component["name"])
+    return blocks
+
+
+def check_cells(checks, plan, design, sizes, blocks):
+    block_names = {c["name"] for c in blocks}
+    cells = [c for c in design["components"] if c["name"] not in block_names]
+    unknown = sorted({c["master"] for c in cells if c["master"] not in sizes})
+    checks.check("cell masters known", not unknown, "no size for %s" % unknown if unknown else "%d cells" % len(cells))
+    cells = [c for c in cells if c["master"] in sizes]
+    unplaced = [c["name"] for c in cells if c["x"] is None]
+    checks.check("cells placed", not unplaced, "%d unplaced%s" % (len(unplaced), ", such as %s" % unplaced[0] if unplaced else ""))
+    placed = [c for c in cells if c["x"] is not None]
+
+    # KEEP-OUTS
+    intruders = [c["name"] for c in placed for box in plan["keepouts"] if overlap(footprint(c, sizes), box)]
+    checks.check("keep-outs free of cells", not intruders,
+                 "%d keep-outs, %d cells inside%s" % (len(plan["keepouts"]), len(intruders),
+                                                      ", such as %s" % intruders[0] if intruders else ""))
+
+    # UTILIZATION
+    if plan.get("utilization_target"):
+        cell_area = sum(area(footprint(c, sizes)) for c in placed)
+        free_area = area(plan["core"]) - sum(area(box) for box in plan["keepouts"])
+        utilization = cell_area / free_area
+        checks.check("utilization", plan["utilization_min"] <= utilization <= plan["utilization_target"],
+                     "%.1f%% of %.0f um2 free core, placed cells within %.0f%% to %.0f%%" % (
+                         100 * utilization, free_area, 100 * plan["utilization_min"],
+                         100 * plan["utilization_target"]))
+
+    # SCAN
+    plain = [c["name"] for c in placed if re.match(r"sg13g2_df", c["master"])]
+    scan = [c for c in placed if re.match(r"sg13g2_sdf", c["master"])]
+    checks.check("scan flops", not plain and scan,
+                 "%d scan flops, %d plain flops%s" % (len(scan), len(plain), ", such as %s" % plain[0] if plain else ""))
+
+
+def check_pins(checks, plan, design):
+    die = design["die"]
+    signals = [p for p in design["pins"] if p["use"] not in ("POWER", "GROUND")]
+    unplaced = [p["name"] for p in signals if p["x"] is None]
+    checks.check("pins placed", not unplaced, "%d signal pins, %d unplaced" % (len(signals), len(unplaced)))
+    placed = {p["name"]: p for p in signals if p["x"] is not None}
+
+    for fixed in plan["fixed_pins"]:
+        pin = placed.get(fixed["name"])
+        good = pin is not None and pin_edge(pin, die) == fixed["edge"] and abs(pin["x"] - fixed["x"]) < 1.0
+        checks.check("clock pin %s" % fixed["name"], good, "%s edge at x %s, planned %s at %s" % (
+            pin_edge(pin, die) if pin else "missing", pin["x"] if pin else "-", fixed["edge"], fixed["x"]))
+
+    taken = {f["name"] for f in plan["fixed_pins"]}
+    for group in plan["pins"]:
+        patterns = [glob(n) for n in group["names"]]
+        members = [p for name, p in placed.items() if name not in taken and any(x.match(name) for x in patterns)]
+        taken.update(p["name"] for p in members)
+        strays = [p["name"] for p in members if pin_edge(p, die) != group["edge"] or
+                  not group["span"][0] - 1.0 <= p["x"] <= group["span"][1] + 1.0]
+        checks.check("pins %s" % " ".join(group["names"]), members and not strays,
+                     "%d pins on the %s edge within %s%s" % (len(members), group["edge"], group["span"],
+                                                             ", strays %s" % strays[:3] if strays else ""))
+    orphans = sorted(set(placed) - taken)
+    checks.check("every pin in a group", not orphans, "%d pins without a group%s" % (
+        len(orphans), ", such as %s" % orphans[0] if orphans else ""))
+
+
+def check_layers(checks, plan, design, settings):
+    top = LAYERS.index(plan["top_signal_layer"])
+    for name in ("MAX_ROUTING_LAYER", "MIN_ROUTING_LAYER"):
+        value = settings.get(name)
+        checks.check("setting %s" % name, value in LAYERS and LAYERS.index(value) <= top,
+                     "%s, signals up to %s" % (value, plan["top_signal_layer"]))
+    high = [p["name"] for p in design["pins"] if p["use"] not in ("POWER", "GROUND")
+            and p["layer"] and LAYERS.index(p["layer"]) > top]
+    checks.check("signal pin layers", not high, "%d pins above %s" % (len(high), plan["top_signal_layer"]))
+
+
+def check_regions(checks, plan, design):
+    regions = plan.get("regions") or {}
+    if not regions:
+        return
+    die = design["die"]
+    core = plan["core"]
+    checks.check("die as planned", all(abs(a - b) < TOLERANCE for a, b in zip(die, plan["die"])),
+                 "die %s, planned %s" % (die, plan["die"]))
+    checks.check("core inside die", inside(core, die), "core %s" % core)
+    stack = [regions["south_spine"]] + regions["partitions"] + [regions["fit"], regions["north_band"]]
+    checks.check("regions inside core", all(inside(box, core) for box in stack),
+                 "spine, partitions, fit region and north band within %s" % core)
+    spine, band = regions["south_spine"], regions["north_band"]
+    for box in regions["partitions"] + [regions["fit"]]:
+        checks.check("column between spine and band", box[1] >= spine[3] - TOLERANCE and box[3] <= band[1] + TOLERANCE,
+                     "%s, spine top %s, band bottom %s" % (box, spine[3], band[1]))
+    for channel in regions["channels"]:
+        width = channel[2] - channel[0]
+        checks.check("channel width", 0 < width <= regions["max_channel"] + TOLERANCE,
+                     "%.2f um at x %.2f, at most %.2f" % (width, channel[0], regions["max_channel"]))
+    columns = sorted(regions["partitions"] + [regions["fit"]])
+    for left, right in zip(columns, columns[1:]):
+        checks.check("columns apart", left[2] <= right[0] + TOLERANCE and right[0] - left[2] <= regions["max_channel"] + TOLERANCE,
+                     "gap %.2f um between x %.2f and %.2f" % (right[0] - left[2], left[2], right[0]))
+    blocks = {c["name"]: c for c in design["components"]}
+    for index, box in enumerate(regions["partitions"]):
+        name = "u_probe%d" % index
+        component = blocks.get(name)
+        good = component is not None and abs(component["x"] - box[0]) < TOLERANCE and abs(component["y"] - box[1]) < TOLERANCE
+        checks.check("partition %s" % name, good, "at %s %s, planned %s %s" % (
+            component["x"] if component else "-", component["y"] if component else "-", box[0], box[1]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("plan", type=Path, help="floorplan.json from flow/floorplan.py")
+    parser.add_argument("def_file", type=Path, help="the placed design")
+    parser.add_argument("--lef", nargs="+", default=[], help="LEF files with the cells' and macros' sizes")
+    parser.add_argument("--settings", nargs="+", default=[], help="the flow's config.mk files")
+    args = parser.parse_args()
+
+    try:
+        plan = json.loads(args.plan.read_text())
+        design = read_def(args.def_file)
+        sizes = read_lef_sizes(args.lef)
+        settings = read_settings(args.settings)
+    except (OSError, ValueError, KeyError) as error:
+        print("FAIL cannot read the inputs: %s" % error)
+        return 1
+
+    checks = Checks()
+    print("plan %s, design %s" % (args.plan, args.def_file))
+    blocks = check_macros(checks, plan, design, sizes)
+    check_cells(checks, plan, design, sizes, blocks)
+    check_pins(checks, plan, design)
+    check_layers(checks, plan, design, settings)
+    check_regions(checks, plan, design)
+    print("%d checks, %d missed" % (checks.count, checks.misses))
+    return 1 if checks.misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

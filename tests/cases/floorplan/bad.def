@@ -1,0 +1,26 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN bad_case ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 200000 100000 ) ;
+COMPONENTS 7 ;
+    - u_ram sram_small + FIXED ( 10000 70000 ) W ;
+    - u_probe0 part_small + FIXED ( 10000 8000 ) N ;
+    - u_probe1 part_small + FIXED ( 70000 8000 ) N ;
+    - u_inv_in_halo sg13g2_inv_1 + PLACED ( 30000 64000 ) N ;
+    - u_plain_flop sg13g2_dfrbpq_1 + PLACED ( 120000 20000 ) N ;
+    - u_scan_flop sg13g2_sdfrbpq_1 + PLACED ( 120000 30000 ) N ;
+    - u_floating sg13g2_inv_1 ;
+END COMPONENTS
+PINS 4 ;
+    - clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL
+      + LAYER Metal2 ( -130 0 ) ( 130 500 ) + FIXED ( 100000 0 ) N ;
+    - adc_data[0] + NET adc_data[0] + DIRECTION INPUT + USE SIGNAL
+      + LAYER Metal2 ( -130 0 ) ( 130 500 ) + PLACED ( 20000 0 ) N ;
+    - phs_valid + NET phs_valid + DIRECTION OUTPUT + USE SIGNAL
+      + LAYER TopMetal1 ( -130 0 ) ( 130 500 ) + PLACED ( 120000 0 ) N ;
+    - sts_break + NET sts_break + DIRECTION OUTPUT + USE SIGNAL
+      + LAYER Metal3 ( -130 0 ) ( 130 500 ) + PLACED ( 0 50000 ) N ;
+END PINS
+END DESIGN
