@@ -139,7 +139,7 @@ set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
 if {$mode eq "func"} {
   set reset_pins [get_ports {rst_core_n rst_link_n rst_adc_n rst_apb_n}]
-  set reset_synchronizers [get_pins {u_reset_core.stage1*/D u_reset_link.stage1*/D u_reset_adc.stage*/RESET_B u_reset_apb.stage*/RESET_B}]
+  set reset_synchronizers [get_pins {u_reset_core.stage1*/D u_reset_link.stage1*/D *u_reset_adc*.stage*/RESET_B u_reset_apb.stage*/RESET_B}]
   set synchronized [get_pins *sync*.stage1*/D]
   set apb_request [get_cells u_bridge.held_*]
   set apb_response [get_cells u_bridge.response_*]

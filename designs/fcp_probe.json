@@ -17,12 +17,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "clk_adc", "period_ns": 49.99, "target_ns": 49.99}
+    {
+      "port": "clk_core",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "clk_adc",
+      "period_ns": 49.99,
+      "target_ns": 49.99
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_adc_n", "active": "low", "sync": false}
+    {
+      "port": "rst_adc_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "fcp_top_tb",
@@ -30,6 +46,7 @@
       "rtl/lib/fcp_sync2.sv",
       "rtl/lib/fcp_reset_sync.sv",
       "rtl/lib/fcp_reset_sync_both.sv",
+      "rtl/lib/fcp_reset_pipe.sv",
       "rtl/lib/fcp_sram_1p_256x64.sv",
       "rtl/lib/fcp_sram_2p_256x32.sv",
       "rtl/probe/fcp_probe_sine_table.sv",
@@ -59,13 +76,28 @@
     ],
     "inc": [],
     "instance": "dut.u_probe0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/fcp_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/probe/config.mk", "sdc": ["constraints/fcp_probe.sdc"]},
+  "flow": {
+    "config": "flow/probe/config.mk",
+    "sdc": [
+      "constraints/fcp_probe.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": ["doc/specification.rst", "doc/interface.rst"]}
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/specification.rst",
+      "doc/interface.rst"
+    ]
+  }
 }

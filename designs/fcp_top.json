@@ -4,6 +4,7 @@
     "rtl/lib/fcp_sync2.sv",
     "rtl/lib/fcp_reset_sync.sv",
     "rtl/lib/fcp_reset_sync_both.sv",
+    "rtl/lib/fcp_reset_pipe.sv",
     "rtl/lib/fcp_sram_1p_256x64.sv",
     "rtl/lib/fcp_sram_2p_256x32.sv",
     "rtl/probe/fcp_probe_sine_table.sv",
@@ -32,28 +33,82 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.142, "target_ns": 7.142},
-    {"port": "clk_link", "period_ns": 14.284, "target_ns": 14.284},
-    {"port": "clk_adc", "period_ns": 49.99, "target_ns": 49.99},
-    {"port": "clk_apb", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    },
+    {
+      "port": "clk_link",
+      "period_ns": 14.284,
+      "target_ns": 14.284
+    },
+    {
+      "port": "clk_adc",
+      "period_ns": 49.99,
+      "target_ns": 49.99
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_link_n", "active": "low", "sync": false},
-    {"port": "rst_adc_n", "active": "low", "sync": false},
-    {"port": "rst_apb_n", "active": "low", "sync": false}
+    {
+      "port": "rst_link_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_adc_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "fcp_top_tb",
-    "files": ["tb/fcp_top_tb.sv"],
+    "files": [
+      "tb/fcp_top_tb.sv"
+    ],
     "inc": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/fcp_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "fcp_probe"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "fcp_probe"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["constraints/fcp_top.sdc"]},
-  "goal": {"figure": "bench_vector_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["doc/specification.rst", "doc/interface.rst"]}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/fcp_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_vector_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/specification.rst",
+      "doc/interface.rst"
+    ]
+  }
 }

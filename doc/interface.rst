@@ -226,10 +226,17 @@ sent whole and in order. The stream never holds up the fit.
 Bits 23:0 hold the coefficient in two's complement, 8 integer and 16
 fractional bits of a turn.
 
+A ``rst_link_n`` abandons the vector in the send buffer. The next vector
+sent carries ``DROP``, but ``DROPS`` does not count the abandoned one. If
+the last word is taken on the very edge where the link reset acts, the
+``DROP`` tag is set although nothing was lost.
+
 The history holds the last 64 vectors and is also the stream's queue. Vector
 n is written to slot n mod 64 whatever the stream does. When vector n is
 written while the oldest vector not yet copied to the send buffer is n-64 or
-older, that vector and every older uncopied one are dropped. The drop count
+older, that vector and every older uncopied one are dropped. A vector
+counts as copied once all 16 words are in the send buffer, so a copy in
+progress can still be dropped, which aborts it. The drop count
 rises by the number of vectors dropped, and the next vector sent carries
 ``DROP``. A vector already in the send buffer is never dropped.
 
@@ -247,6 +254,27 @@ to the active matrix set, and any access during a core reset. A read with
 Accesses are carried out one at a time and in order. Each register access
 happens in one ``clk_core`` cycle. An SRAM access waits for a cycle in which
 the fit engine does not use that SRAM (see Shared resources).
+
+.. list-table:: Access time, from the setup phase to ``apb_pready``
+   :header-rows: 1
+
+   * - access
+     - ``clk_apb`` cycles
+   * - register
+     - 7, or 8 right after another access
+   * - history read
+     - 8
+   * - matrix read, fit engine idle
+     - 9
+   * - matrix access during a pass
+     - up to about 4 more, for the engine's next free cycle
+
+A write to the history region completes without error and changes nothing.
+The APB side watches the ``rst_core_n`` pin itself through two ``clk_apb``
+flops, so an access that starts after the core reset is released is served
+and one that starts during it completes with ``apb_pslverr``. An access that
+the core side has handed to the fit engine when its request falls still
+completes inside the engine, and its response is discarded.
 
 Registers
 ---------
@@ -329,14 +357,22 @@ not listed read 0 and ignore writes. RW1C bits clear where a 1 is written.
 Control
 ~~~~~~~
 
-* ``START`` while idle sets ``ARMED``, clears ``VECTORS``, and sends a start
-  request into ``clk_adc``. The first ADC word after the request arrives in
+* ``START`` while idle sets ``ARMED``, clears ``VECTORS``, restarts the
+  history at slot 0, and sends a start request into ``clk_adc``. The first ADC word after the request arrives in
   which all four valids are high is marked and becomes sample word 0 of the
   acquisition in every partition. ``RUNNING`` rises when the first sample is
   fitted, and ``ARMED`` falls. ``START`` while armed or running is ignored.
 * ``STOP`` ends an armed or running acquisition at once: the partitions and
   the fit engine are flushed and no cause is recorded. A vector already in
-  the history is still sent.
+  the history is still sent, unless a new ``START`` comes first: the first
+  vector of the new acquisition then drops the uncopied ones, which are
+  counted in ``DROPS`` and tagged ``DROP`` as any other drop.
+* Break causes are recorded only while armed or running. ``ADC_RESET`` is
+  raised by the top itself while armed, and by the partitions while running.
+* The start request is a level with a four-phase return through the
+  synchronizers. A new request waits 31 ``clk_core`` cycles after the last
+  one has ended, so that a late marker for an ended request reaches the
+  partitions before they are armed again.
 * ``SWAP`` sets ``SWAP_PENDING``. The swap happens between two samples, never
   inside a pass: before the fit of the next sample, or at once when no
   acquisition runs. The first vector fitted with the new set restarts the

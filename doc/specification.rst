@@ -207,6 +207,34 @@ Partition
    has arrived (not for sample 0), then sends the four unwrapped phases on
    ``phs_`` in four cycles.
 
+Details of the partition:
+
+* ``adc_start`` counts only with ``adc_valid``. A marker that arrives while
+  the partition runs is ignored.
+* The write side of the ring is reset by ``rst_core_n`` and ``rst_adc_n``
+  together, through a synchronizer on ``clk_adc``. The read side is never
+  cleared asynchronously by the ADC reset: it sees it through a
+  synchronizer, then follows the write pointer and takes its toggle copy
+  again. The Gray pointer and the toggle pass one flop more than that reset,
+  so a write side cleared in mid-count is always seen as a reset first.
+* The start address gets its wrap bit from the newest address at or behind
+  the synchronized write pointer. The ring is read at most once every four
+  cycles.
+* The substitution threshold is compared as the CORDIC finishes each probe,
+  17 cycles a probe and 69 a sample.
+* While running, a prediction is taken only when sample n > 0 is next, none
+  is held yet, and ``prd_sample`` is n mod 16. Anything else is cause 3,
+  including a prediction before sample 0 has left. A new raw phase 0 while
+  the previous set waits, including in the launch cycle, is cause 2.
+* A prediction at the port reaches ``phs_valid`` at the port in 4 cycles. A
+  raw set that finds its prediction already held leaves in 3.
+* Breaks are raised only while running, one pulse each. Causes in one cycle
+  are ranked ADC reset, overflow, overrun, mismatch. ``cfg_break`` raises no
+  ``sts_break`` and wins over a start in the same cycle.
+* The loop monitor restarts at each sample's first ``phs_valid`` and stops at
+  the next first ``prd_valid``. A flush stops it. A clear in the same cycle
+  as a new latency keeps the new latency.
+
 Top
 ~~~
 
@@ -219,6 +247,32 @@ Top
    next word boundary.
 5. The 16 predictions return to the partitions on ``prd_``, four each.
 6. c is written to the history, which queues it for the stream.
+
+The engine's pipeline has one cycle each for word issue, SRAM access, read
+data and operands into flops, the 18 x 26 multiply, row reduction with
+accumulation, and finalization (sat24, q or e). With W = ceil(256/C) and step
+0 two cycles after the last phase arrives, the W words issue at steps 0 to
+W-1, P word 0 at step W+3 (the step that finalizes c(15)), ``vec_valid``
+comes at step W+4, and ``prd_valid`` covers steps 2W+7 to 2W+10. The
+operand banks rotate by C a word, so column s always reads entry s. A swap
+requested during a pass waits until e(15) is final; the host waits at most
+W+2 cycles for a free matrix cycle.
+
+.. list-table:: Fit latency from the last phase in
+   :header-rows: 1
+
+   * - C
+     - to ``vec_valid``
+     - to the first ``prd_valid``
+   * - 5
+     - 58
+     - 113
+   * - 6
+     - 49
+     - 95
+   * - 7
+     - 43
+     - 83
 
 Matrix words
 ~~~~~~~~~~~~

@@ -84,7 +84,7 @@ reason = "the synchronized ADC reset into clk_core as a level through two flops"
 
 [[crossing]]
 scheme = "other"
-from = ["u_reset_core.stage2", "u_reset_adc.stage2"]
+from = ["*u_reset_core_probe.stage", "*u_reset_adc_probe.stage2"]
 to = ["u_probe*.rst_core_n", "u_probe*.rst_adc_n"]
 modes = ["func"]
 reason = "each partition takes both synchronized resets into both of its clocks, through synchronizers that the partition's own sign-off checks"

@@ -1,5 +1,5 @@
 // Fit engine, which fits the coefficient vector of a sample and predicts the next phases.
-module fcp_fit #(parameter int MAC_COLUMNS = 6) (
+module fcp_fit #(parameter int MAC_COLUMNS = 5) (
   input  logic              clk,
   input  logic              rst_n,
   // acquisition control

@@ -1,6 +1,6 @@
 // Top level of Dongola-FCP, the field-camera probe processor.
 module fcp_top #(
-  parameter int MAC_COLUMNS = 6
+  parameter int MAC_COLUMNS = 5
 ) (
   input  logic        clk_core,
   input  logic        clk_link,
@@ -40,6 +40,8 @@ module fcp_top #(
   logic              link_reset_n;
   logic              adc_reset_n;
   logic              apb_reset_n;
+  logic [3:0]        probe_core_reset_n;
+  logic [3:0]        probe_adc_reset_n;
 
   // ADC groups
   logic [3:0][63:0]  adc_pin_data;
@@ -177,6 +179,23 @@ module fcp_top #(
   assign adc_pin_valid = {adc3_valid, adc2_valid, adc1_valid, adc0_valid};
 
   for (genvar g = 0; g < 4; g++) begin : g_group
+    // Each partition gets its resets from flops placed beside it, so that
+    // the long wire from the centre is a one-cycle path to one flop and not
+    // part of the partition's own reset tree.
+    fcp_reset_pipe u_reset_core_probe (
+      .clk       (clk_core),
+      .rst_in_n  (core_reset_n),
+      .test_mode (test_mode),
+      .rst_n     (probe_core_reset_n[g])
+    );
+
+    fcp_reset_sync u_reset_adc_probe (
+      .clk       (clk_adc),
+      .rst_pin_n (rst_adc_n),
+      .test_mode (test_mode),
+      .rst_n     (probe_adc_reset_n[g])
+    );
+
     fcp_adc_rank u_rank (
       .clk_adc    (clk_adc),
       .rst_adc_n  (adc_reset_n),
@@ -236,8 +255,8 @@ module fcp_top #(
   fcp_probe u_probe0 (
     .clk_core     (clk_core),
     .clk_adc      (clk_adc),
-    .rst_core_n   (core_reset_n),
-    .rst_adc_n    (adc_reset_n),
+    .rst_core_n   (probe_core_reset_n[0]),
+    .rst_adc_n    (probe_adc_reset_n[0]),
     .adc_data     (rank_data[0]),
     .adc_valid    (rank_valid[0]),
     .adc_start    (adc_start),
@@ -268,8 +287,8 @@ module fcp_top #(
   fcp_probe u_probe1 (
     .clk_core     (clk_core),
     .clk_adc      (clk_adc),
-    .rst_core_n   (core_reset_n),
-    .rst_adc_n    (adc_reset_n),
+    .rst_core_n   (probe_core_reset_n[1]),
+    .rst_adc_n    (probe_adc_reset_n[1]),
     .adc_data     (rank_data[1]),
     .adc_valid    (rank_valid[1]),
     .adc_start    (adc_start),
@@ -300,8 +319,8 @@ module fcp_top #(
   fcp_probe u_probe2 (
     .clk_core     (clk_core),
     .clk_adc      (clk_adc),
-    .rst_core_n   (core_reset_n),
-    .rst_adc_n    (adc_reset_n),
+    .rst_core_n   (probe_core_reset_n[2]),
+    .rst_adc_n    (probe_adc_reset_n[2]),
     .adc_data     (rank_data[2]),
     .adc_valid    (rank_valid[2]),
     .adc_start    (adc_start),
@@ -332,8 +351,8 @@ module fcp_top #(
   fcp_probe u_probe3 (
     .clk_core     (clk_core),
     .clk_adc      (clk_adc),
-    .rst_core_n   (core_reset_n),
-    .rst_adc_n    (adc_reset_n),
+    .rst_core_n   (probe_core_reset_n[3]),
+    .rst_adc_n    (probe_adc_reset_n[3]),
     .adc_data     (rank_data[3]),
     .adc_valid    (rank_valid[3]),
     .adc_start    (adc_start),
