@@ -25,14 +25,14 @@ probe_PARAMS :=
 probe_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist
 probe_SDC ?= constraints/fcp_probe.sdc
 
-MAC_COLUMNS ?= 6
+MAC_COLUMNS ?= 5
 top_DESIGN := fcp_top
 top_SOURCES = $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/probe/fcp_probe.sv
 top_BLACKBOXES := fcp_probe
 top_PARAMS = MAC_COLUMNS=$(MAC_COLUMNS)
 top_MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist
 top_SDC ?= constraints/fcp_top.sdc
-top_SYNTH_DIR = $(if $(filter 6,$(MAC_COLUMNS)),synth,synth_c$(MAC_COLUMNS))
+top_SYNTH_DIR = $(if $(filter 5,$(MAC_COLUMNS)),synth,synth_c$(MAC_COLUMNS))
 
 # Cells that synthesis must leave alone: the platform's own bars, the scan
 # twins (the floorplan puts them in), delay cells, tristates and antennas.
@@ -148,7 +148,7 @@ floorplan-top: abstract-probe
 # The top's synthesis at the other MAC column counts, for the size plan
 .PHONY: synth-top-sweep
 synth-top-sweep:
-	$(MAKE) --no-print-directory synth-top MAC_COLUMNS=5
+	$(MAKE) --no-print-directory synth-top MAC_COLUMNS=6
 	$(MAKE) --no-print-directory synth-top MAC_COLUMNS=7
 
 # CI
