@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 SYNTHESIZER := gatesyn
 PLACER := /usr/local/bin/laypnr
+EQUIVALENCE_CHECKER := eqcheck
 PYTHON ?= python3
 
 FLOW_THREADS := 8
@@ -156,6 +157,52 @@ synth-top-sweep:
 .PHONY: ci-flow
 ci-flow: gplace-probe
 	$(PYTHON) tools/check_flow.py $(call logs,probe) $(call reports,probe)
+
+# EQUIVALENCE
+# The partition's netlist after global placement against its RTL. eqcheck
+# refuses paths through a link and inputs beside its job file, so the job
+# runs in the real folder behind the build link, with its inputs in inputs/.
+EQUIV_THREADS := 4
+EQUIV_DIR := $(BUILD)/fcp_probe/equiv
+EQUIV_FAULT_DIR := $(BUILD)/fcp_probe/equiv_fault
+
+.PHONY: equiv-probe test-equiv-fault
+equiv-probe: gplace-probe
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/inputs
+	FCP_DB=$(call results,probe)/3_3_place_gp.odb FCP_NETLIST=$(EQUIV_DIR)/global_placed.v \
+	FCP_CHECK_NETLIST=$(EQUIV_DIR)/inputs/netlist.v \
+	$(PLACER) -exit flow/write_netlist.tcl > $(EQUIV_DIR)/write_netlist.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/write_netlist.log; exit 1; }
+	$(SYNTHESIZER) ref --top fcp_probe $(addprefix --lib ,$(probe_LIBS)) --remove-port scan_out \
+	  --threads $(EQUIV_THREADS) -o $(EQUIV_DIR)/inputs/ref.v --findings $(EQUIV_DIR)/ref_findings.txt \
+	  $(probe_SOURCES) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	cp $(probe_LIBS) $(EQUIV_DIR)/inputs/
+	cp -r $(BUILD)/fcp_probe/synth/stages $(EQUIV_DIR)/inputs/stages
+	sed 's/@THREADS@/$(EQUIV_THREADS)/' tools/equiv_probe.yaml > $(EQUIV_DIR)/job.yaml
+	cd "$$(readlink -f $(EQUIV_DIR))" && $(EQUIVALENCE_CHECKER) --config job.yaml > run.log 2>&1 \
+	  || { tail -20 run.log; exit 1; }
+	grep -h Verdict $(EQUIV_DIR)/run.log
+
+# The same job on a copy of the netlist with its first and2 made an or2.
+# Only a verdict of not equivalent (exit 1) passes. Exit 2 is no answer,
+# and 3 to 5 mean that an input was refused or the tool failed.
+test-equiv-fault: equiv-probe
+	rm -rf $(EQUIV_FAULT_DIR)
+	mkdir -p $(EQUIV_FAULT_DIR)
+	cp -r $(EQUIV_DIR)/inputs $(EQUIV_DIR)/job.yaml $(EQUIV_FAULT_DIR)/
+	sed -i '0,/^ sg13g2_and2_1 /s// sg13g2_or2_1 /' $(EQUIV_FAULT_DIR)/inputs/netlist.v
+	diff $(EQUIV_DIR)/inputs/netlist.v $(EQUIV_FAULT_DIR)/inputs/netlist.v > $(EQUIV_FAULT_DIR)/fault.diff; \
+	test "$$(grep -c '^> ' $(EQUIV_FAULT_DIR)/fault.diff)" = 1 \
+	  || { echo "test-equiv-fault: the netlist has no and2 to change"; exit 1; }
+	sed -n 's/^> */changed: /p' $(EQUIV_FAULT_DIR)/fault.diff
+	cd "$$(readlink -f $(EQUIV_FAULT_DIR))" && { $(EQUIVALENCE_CHECKER) --config job.yaml > run.log 2>&1; status=$$?; }; \
+	grep -h Verdict $(EQUIV_FAULT_DIR)/run.log; \
+	case "$$status" in \
+	  1) echo "test-equiv-fault: the faulty netlist was refused";; \
+	  0) echo "test-equiv-fault: the faulty netlist passed"; exit 1;; \
+	  *) echo "test-equiv-fault: no verdict (exit $$status)"; exit 1;; \
+	esac
 
 # PARTITION ABSTRACT
 # The LEF and one timing view a corner, from the placed database. The SDC
