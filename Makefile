@@ -47,4 +47,4 @@ test-flow-checks:
 
 # CI
 .PHONY: ci
-ci: test-floorplan test-flow-checks ci-flow
+ci: test-floorplan test-flow-checks ci-flow equiv-probe test-equiv-fault
