@@ -79,12 +79,32 @@
   "bench": {
     "top": "fcp_top_tb",
     "files": [
+      "tb/fcp_tb_pkg.sv",
       "tb/fcp_top_tb.sv"
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +adc_offset_ns=3.1 +apb_offset_ns=7.3",
+      "+test=start +seed=1 +adc_offset_ns=11.7 +apb_offset_ns=2.9",
+      "+test=start +seed=2 +adc_offset_ns=29.3 +apb_offset_ns=13.1",
+      "+test=valid_mismatch +seed=3 +adc_offset_ns=17.9 +apb_offset_ns=5.5",
+      "+test=adc_reset +seed=4 +adc_offset_ns=41.3 +apb_offset_ns=11.9",
+      "+test=apb_reset +seed=5 +adc_offset_ns=7.7 +apb_offset_ns=17.3",
+      "+test=backpressure +seed=6 +adc_offset_ns=23.3 +apb_offset_ns=3.7",
+      "+test=swap +seed=7 +adc_offset_ns=35.1 +apb_offset_ns=9.1",
+      "+test=subst +seed=8 +adc_offset_ns=13.3 +apb_offset_ns=15.7",
+      "+test=resets +seed=9 +adc_offset_ns=46.1 +apb_offset_ns=1.3",
+      "+test=resets +seed=10 +adc_offset_ns=2.3 +apb_offset_ns=19.1",
+      "+test=regs +seed=11 +adc_offset_ns=31.7 +apb_offset_ns=6.1"
+    ],
+    "data": [
+      "tests/cases/workload",
+      "tests/cases/subst",
+      "tests/cases/swap",
+      "tests/cases/short"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 40
   },
   "spec": "doc/specification.rst",
   "model": "model/fcp_model.py",

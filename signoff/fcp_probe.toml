@@ -25,6 +25,10 @@ sdc = ["constraints/fcp_probe.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The top's SRAMs, which the bench of the whole block also simulates
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # PORT BUDGETS
 # Core ports leave 4.3 ns of the clk_core cycle to the top's wire, and the
 # ADC inputs 10 ns of the half clk_adc cycle after the top's falling-edge rank.
