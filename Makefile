@@ -45,6 +45,27 @@ test-flow-checks:
 	  grep -q "^FAIL.*$$miss" build/test-flow-checks.log || { echo "missed: $$miss"; exit 1; }; done
 	@echo "check_flow refused the bad run: $$(grep -c '^FAIL' build/test-flow-checks.log) misses found"
 
+# SIGN-OFF CHECKS
+# Function checks need only the sources. The early check holds each level's
+# constraints to the limits: the partition on its placed DEF, the top on its
+# synthesized netlist.
+SIGNOFF_JOBS ?= 8
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: test-model function-probe function-top early-probe early-top
+test-model:
+	$(PYTHON) -m pytest -q tests/model
+
+function-probe function-top: function-%:
+	signoff run signoff/fcp_$*.toml -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/function_$*
+
+early-probe: place-probe
+	signoff run signoff/fcp_probe.toml -j $(SIGNOFF_JOBS) --early build/fcp_probe/placed.def --out build/signoff/early_probe
+
+early-top: synth-top
+	signoff run signoff/fcp_top.toml -j $(SIGNOFF_JOBS) --early build/fcp_top/synth/fcp_top.v --out build/signoff/early_top
+
 # CI
 .PHONY: ci
-ci: test-floorplan test-flow-checks ci-flow equiv-probe test-equiv-fault
+ci: test-model function-probe function-top test-floorplan test-flow-checks ci-flow \
+  check-floorplan-probe equiv-probe test-equiv-fault early-probe early-top
