@@ -293,32 +293,28 @@ Vector n takes slot s = n mod 64, which is the four 128-bit words 4s to
 Loop budget
 ~~~~~~~~~~~
 
-Planned latency from the first ``phs_valid`` of sample n to the first
-``prd_valid`` for sample n+1, at C = 6:
+``MAC_COLUMNS`` is 5. It was chosen from the first synthesis: the top came to
+29,628 cells at C = 5, 32,153 at C = 6 and 34,369 at C = 7, beside four
+partitions of 14,509, and C = 5 comes nearest the planned 75,000 placed
+cells. The loop from the first ``phs_valid`` of sample n to the first
+``prd_valid`` for sample n+1, at C = 5:
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - cycles
-   * - unwrap, port and spine
+   * - four phases out of the partition, boundary flops in the top
      - 5
-   * - transfer of four phases
-     - 4
-   * - W pass with pipeline
-     - 49
-   * - extrapolation
-     - 2
-   * - P pass with pipeline
-     - 50
-   * - transfer, spine and port
-     - 8
-   * - total
+   * - fit from the last phase to the first prediction (table above)
+     - 113
+   * - total, as measured by the partitions' loop monitors in the workload
      - 118
 
 The goal is 140 cycles. The sample interval moves by the pointer
-synchronizer and by the ADC's frequency offset, so we hold the loop near 128
-cycles or less.
+synchronizer and by the ADC's frequency offset, so the loop is held below
+about 128 cycles. At C = 5 it leaves 22 cycles. A move back to C = 6 would
+take the loop to about 100 cycles.
 
 Clocks and modes
 ----------------
