@@ -1,6 +1,7 @@
-# Physical design of both levels: synthesis, floorplan, placement and the
-# partition's abstract. Each stage keeps a stamp with the hash of its inputs'
-# contents and of its settings, and is run again only when that hash changes.
+# Physical design of both levels: synthesis, floorplan, placement, clock
+# tree, routing, the final DEF and GDS, and the partition's views. Each
+# stage keeps a stamp with the hash of its inputs' contents and of its
+# settings, and is run again only when that hash changes.
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -77,6 +78,10 @@ GPLACE_INPUTS = flow/hooks/derate.tcl flow/hooks/timing_report.tcl \
   flow/hooks/post_global_place.tcl flow/scan_stitch.tcl flow/checks.tcl
 PLACE_INPUTS = flow/hooks/derate.tcl flow/hooks/timing_report.tcl flow/hooks/post_detail_place.tcl \
   flow/checks.tcl
+CTS_INPUTS = flow/hooks/derate.tcl flow/hooks/post_cts.tcl flow/hooks/stage_report.tcl $($(1)_SDC)
+GROUTE_INPUTS = flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl flow/hooks/stage_report.tcl
+ROUTE_INPUTS = flow/hooks/pre_detail_route.tcl
+FINAL_INPUTS = flow/hooks/post_final_report.tcl flow/hooks/stage_report.tcl flow/write_def.tcl
 
 define level_rules
 # SYNTHESIS
@@ -139,6 +144,54 @@ run-place-$(1):
 	mkdir -p $(BUILD)/$($(1)_DESIGN)/reports
 	cp $(call reports,$(1))/fcp_*.rpt $(BUILD)/$($(1)_DESIGN)/reports/
 	sed -n '1,8p' $(BUILD)/$($(1)_DESIGN)/reports/fcp_detail_place.rpt
+
+# CLOCK TREE
+.PHONY: cts-$(1) run-cts-$(1)
+cts-$(1): place-$(1)
+	$$(call stage,cts-$(1),$(BUILD)/$($(1)_DESIGN)/stamps/cts,\
+	  $(BUILD)/$($(1)_DESIGN)/stamps/place $(call CTS_INPUTS,$(1)),$(FLOW_SEED),run-cts-$(1))
+
+run-cts-$(1):
+	$(call orfs,$(1),do-4_1_cts do-4_cts)
+	cp $(call reports,$(1))/fcp_cts.rpt $(BUILD)/$($(1)_DESIGN)/reports/
+	sed -n '/^stage/,/^Startpoint/p' $(BUILD)/$($(1)_DESIGN)/reports/fcp_cts.rpt | grep -v Startpoint
+
+# GLOBAL ROUTE
+.PHONY: groute-$(1) run-groute-$(1)
+groute-$(1): cts-$(1)
+	$$(call stage,groute-$(1),$(BUILD)/$($(1)_DESIGN)/stamps/groute,\
+	  $(BUILD)/$($(1)_DESIGN)/stamps/cts $(GROUTE_INPUTS),$(FLOW_SEED),run-groute-$(1))
+
+run-groute-$(1):
+	$(call orfs,$(1),do-5_1_grt)
+	cp $(call reports,$(1))/fcp_global_route.rpt $(BUILD)/$($(1)_DESIGN)/reports/
+	grep -h "GRT-0096\|GRT-0012\|Total\|overflow" $(call logs,$(1))/5_1_grt.log | tail -8
+	sed -n '/^stage/,/^Startpoint/p' $(BUILD)/$($(1)_DESIGN)/reports/fcp_global_route.rpt | grep -v Startpoint
+
+# DETAILED ROUTE
+.PHONY: route-$(1) run-route-$(1)
+route-$(1): groute-$(1)
+	$$(call stage,route-$(1),$(BUILD)/$($(1)_DESIGN)/stamps/route,\
+	  $(BUILD)/$($(1)_DESIGN)/stamps/groute $(ROUTE_INPUTS),$(FLOW_SEED),run-route-$(1))
+
+run-route-$(1):
+	$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	grep -h "violations\|DRT-0199" $(call logs,$(1))/5_2_route.log | tail -4
+
+# FINAL DATABASE, DEF AND GDS
+# The DEF for sign-off is written from the final database by the place and
+# route tool. The GDS is the flow's KLayout merge of the same database.
+.PHONY: final-$(1) run-final-$(1)
+final-$(1): route-$(1)
+	$$(call stage,final-$(1),$(BUILD)/$($(1)_DESIGN)/stamps/final,\
+	  $(BUILD)/$($(1)_DESIGN)/stamps/route $(FINAL_INPUTS),$(FLOW_SEED),run-final-$(1))
+
+run-final-$(1):
+	$(call orfs,$(1),do-finish do-gds)
+	$(call write_def,$(1),6_final.odb,final.def)
+	cp $(call results,$(1))/6_final.gds $(BUILD)/$($(1)_DESIGN)/final.gds
+	cp $(call reports,$(1))/fcp_final.rpt $(BUILD)/$($(1)_DESIGN)/reports/
+	sed -n '/^stage/,/^Startpoint/p' $(BUILD)/$($(1)_DESIGN)/reports/fcp_final.rpt | grep -v Startpoint
 endef
 
 $(foreach level,probe top,$(eval $(call level_rules,$(level))))
@@ -207,7 +260,8 @@ test-equiv-fault: equiv-probe
 # PARTITION ABSTRACT
 # The LEF and one timing view a corner, from the placed database. The SDC
 # loses its set_driving_cell lines, which name the slow library and would
-# put the slow driver into every corner's input arcs.
+# put the slow driver into every corner's input arcs. A clock port's driver
+# would also be counted into every arc of the view.
 CORNER_LIBS_slow := sg13g2_stdcell_slow_1p08V_125C:slow_1p08V_125C
 CORNER_LIBS_typ := sg13g2_stdcell_typ_1p20V_25C:typ_1p20V_25C
 CORNER_LIBS_fast := sg13g2_stdcell_fast_1p32V_m40C:fast_1p32V_m55C
@@ -221,18 +275,37 @@ abstract-probe: place-probe
 	  $(BUILD)/fcp_probe/stamps/place flow/abstract.tcl,slow typ fast,run-abstract-probe)
 
 run-abstract-probe:
+	$(call write_views,3_place)
+
+# The same views from the routed partition, on the final database and its
+# extracted parasitics. They replace the placed ones, which the top's
+# floorplan may start from, so this stage runs after the abstract.
+.PHONY: views-probe run-views-probe
+views-probe: final-probe abstract-probe
+	$(call stage,views-probe,$(BUILD)/fcp_probe/stamps/views,\
+	  $(BUILD)/fcp_probe/stamps/final $(BUILD)/fcp_probe/stamps/abstract flow/abstract.tcl,\
+	  slow typ fast,run-views-probe)
+
+run-views-probe:
+	$(call write_views,6_final,FCP_SPEF=$(call results,probe)/6_final.spef)
+
+# $(call write_views,STAGE,SETTINGS): LEF and timing views from the flow's
+# database and constraints of STAGE, one session a corner
+define write_views
 	mkdir -p $(PROBE_VIEWS)
-	grep -v set_driving_cell $(call results,probe)/3_place.sdc > $(PROBE_VIEWS)/abstract.sdc
+	grep -v set_driving_cell $(call results,probe)/$(1).sdc > $(PROBE_VIEWS)/abstract.sdc
 	for corner in slow typ fast; do \
 	  case $$corner in \
 	    slow) libs="$(call corner_libs,slow)";; typ) libs="$(call corner_libs,typ)";; \
 	    fast) libs="$(call corner_libs,fast)";; esac; \
-	  FCP_CORNER=$$corner FCP_LIBS="$$libs" FCP_DB=$(call results,probe)/3_place.odb \
+	  FCP_CORNER=$$corner FCP_LIBS="$$libs" FCP_DB=$(call results,probe)/$(1).odb $(2) \
 	  FCP_ABSTRACT_SDC=$(PROBE_VIEWS)/abstract.sdc FCP_VIEWS=$(PROBE_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PLACER) -exit flow/abstract.tcl > $(PROBE_VIEWS)/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(PROBE_VIEWS)/abstract_$$corner.log; exit 1; }; \
 	done
+	echo "views from $(1)" > $(PROBE_VIEWS)/source.txt
 	ls -l $(PROBE_VIEWS)
+endef
 
 # PICTURES
 # KLayout draws them, because openroad's save_image wrote no file under an
@@ -251,3 +324,52 @@ picture-probe picture-top: picture-%: place-%
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/$($*_DESIGN)/placed.def $(BUILD)/$($*_DESIGN)/floorplan/floorplan.json \
 	  doc/img/$($*_DESIGN)_placed.png --lef $($*_PICTURE_LEFS) --width $($*_PICTURE_WIDTH) \
 	  > $(BUILD)/$($*_DESIGN)/picture.log 2>&1
+
+# The routed partition, with its signal wires
+.PHONY: picture-routed-probe
+picture-routed-probe: final-probe
+	mkdir -p doc/img
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/fcp_probe/final.def $(BUILD)/fcp_probe/floorplan/floorplan.json \
+	  doc/img/fcp_probe_routed.png --lef $(probe_PICTURE_LEFS) --width $(probe_PICTURE_WIDTH) --wires \
+	  > $(BUILD)/fcp_probe/picture_routed.log 2>&1
+
+# RESET X CHECK
+# The top's netlist with the partition's netlist in its four instances, run
+# by Poppy in four states from x through every reset at its minimum length
+# (tools/reset_x.sh, tb/reset_x_tb.sv). The netlists are settings, so that
+# the routed ones can take their place.
+XCHECK_TOP_NETLIST ?= $(BUILD)/fcp_top/synth/fcp_top.v
+XCHECK_PROBE_NETLIST ?= $(BUILD)/fcp_probe/synth/fcp_probe.v
+XCHECK_NETLIST_TARGETS ?= synth-probe synth-top
+XCHECK_DIR := $(BUILD)/xcheck
+XCHECK_FAULT_DIR := $(BUILD)/xcheck_fault
+
+.PHONY: xcheck-top test-xcheck-fault
+xcheck-top: $(XCHECK_NETLIST_TARGETS)
+	tools/reset_x.sh $(XCHECK_TOP_NETLIST) $(XCHECK_PROBE_NETLIST) $(XCHECK_DIR)
+
+# The same check on a copy of the top's netlist in which the flop driving
+# the net below has its reset pin tied high. The host bridge's state then
+# stays x after the APB reset and reaches apb_pready. Only a fail verdict
+# with unknown samples passes. Exit 2 of the script is no verdict.
+XCHECK_FAULT_NET := \u_bridge.bus_state[1]
+
+test-xcheck-fault: xcheck-top
+	rm -rf $(XCHECK_FAULT_DIR)
+	mkdir -p $(XCHECK_FAULT_DIR)
+	FAULT_NET='$(XCHECK_FAULT_NET)' perl -0777 -pe \
+	  's{[^;]*\.Q\(\s*\Q$$ENV{FAULT_NET}\E\s*\)[^;]*}{$$& =~ s/\.RESET_B\(\s*[^()]*\)/.RESET_B(1\x27b1)/r}e' \
+	  $(XCHECK_TOP_NETLIST) > $(XCHECK_FAULT_DIR)/fcp_top.v
+	diff $(XCHECK_TOP_NETLIST) $(XCHECK_FAULT_DIR)/fcp_top.v > $(XCHECK_FAULT_DIR)/fault.diff; \
+	test "$$(grep -c '^> ' $(XCHECK_FAULT_DIR)/fault.diff)" = 1 \
+	  || { echo "test-xcheck-fault: no flop with a reset pin drives $(XCHECK_FAULT_NET)"; exit 1; }
+	echo "test-xcheck-fault: reset pin tied high on the flop driving $(XCHECK_FAULT_NET)"
+	tools/reset_x.sh $(XCHECK_FAULT_DIR)/fcp_top.v $(XCHECK_PROBE_NETLIST) $(XCHECK_FAULT_DIR)/run; \
+	status=$$?; \
+	case "$$status" in \
+	  1) grep -qE '^RESET X CHECK FAIL: [1-9][0-9]* of' $(XCHECK_FAULT_DIR)/run/sim.log \
+	       || { echo "test-xcheck-fault: the check failed, but on no unknown output"; exit 1; }; \
+	     echo "test-xcheck-fault: the faulty netlist was refused";; \
+	  0) echo "test-xcheck-fault: the faulty netlist passed"; exit 1;; \
+	  *) echo "test-xcheck-fault: no verdict (exit $$status)"; exit 1;; \
+	esac
