@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of a placed level from its DEF: cells, macros, keep-outs and pins."""
+"""Picture of a placed or routed level from its DEF: cells, macros, keep-outs, pins and wires."""
 
 import argparse
 import json
@@ -14,6 +14,7 @@ STYLES = {
     "keepouts": (3, "#e0a020", 9),
     "regions": (4, "#808080", 1),
     "pins": (5, "#10a010", 0),
+    "wires": (6, "#d8d8d8", 0),
 }
 
 
@@ -24,6 +25,7 @@ def main():
     parser.add_argument("picture")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--wires", action="store_true", help="draw the signal wires on Metal2 to Metal5")
     args = parser.parse_args()
 
     options = db.LoadLayoutOptions()
@@ -33,6 +35,8 @@ def main():
     lefdef.produce_cell_outlines = True
     lefdef.cell_outline_layer = "OUTLINE (250/0)"
     lefdef.produce_via_geometry = False
+    lefdef.produce_routing = args.wires
+    lefdef.produce_special_routing = False
     lefdef.macro_resolution_mode = 1
     source = db.Layout()
     source.read(args.def_file, options)
@@ -49,6 +53,8 @@ def main():
         name = instance.cell.name
         if name in macro_masters:
             cell.shapes(layers["macros"]).insert(instance.bbox())
+        elif name.startswith("sg13g2_fill"):
+            continue
         elif name.startswith("sg13g2_"):
             cell.shapes(layers["cells"]).insert(instance.bbox())
     for box in plan["keepouts"]:
@@ -58,6 +64,10 @@ def main():
         if box:
             cell.shapes(layers["regions"]).insert(db.DBox(*box))
     cell.shapes(layers["regions"]).insert(db.DBox(*plan["die"]))
+    if args.wires:
+        wire_layers = [i for i in source.layer_indexes() if source.get_info(i).name in ("Metal2", "Metal3", "Metal4", "Metal5")]
+        for index in wire_layers:
+            cell.shapes(layers["wires"]).insert(top.shapes(index))
     pin_layers = [i for i in source.layer_indexes() if source.get_info(i).name in ("Metal2.PIN", "Metal3.PIN")]
     for index in pin_layers:
         for shape in top.shapes(index).each():

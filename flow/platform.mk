@@ -33,3 +33,25 @@ export PRE_RESIZE_TCL = $(FCP_FLOW_DIR)/hooks/derate.tcl
 export PRE_DETAIL_PLACE_TCL = $(FCP_FLOW_DIR)/hooks/derate.tcl
 export POST_DETAIL_PLACE_TCL = $(FCP_FLOW_DIR)/hooks/post_detail_place.tcl
 export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# IHP's fanout limit of 8 binds the tree's leaves too. The tree builder
+# trades skew for slack unless bounded, and CTS_ARGS replaces the flow's own
+# arguments, so the cluster size and buffer distance are repeated there.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+CTS_MAX_SKEW = 0.2
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -max_skew $(CTS_MAX_SKEW) -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FCP_FLOW_DIR)/hooks/derate.tcl
+export POST_CTS_TCL = $(FCP_FLOW_DIR)/hooks/post_cts.tcl
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FCP_FLOW_DIR)/hooks/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FCP_FLOW_DIR)/hooks/post_global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = $(FCP_FLOW_DIR)/hooks/pre_detail_route.tcl
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(FCP_FLOW_DIR)/hooks/post_final_report.tcl

@@ -12,3 +12,9 @@ run,level,stage,constraints,mac_columns,cells,registers_or_scan_flops,buffers,ce
 003,fcp_top,detailed placement,constraints,6,37180,4635,4443,584280,-0.832,-1.360,not measured,n/a (placement overflow is a global-placement figure),not routed,003-top-placement.rst
 004,fcp_top,global placement,constraints,5,33791,4554,,,-0.771,-1.211,not measured,0.0985,not routed,004-reset-pipes-five-columns.rst
 004,fcp_top,detailed placement,constraints,5,34266,4554,4183,555943,-0.004,-0.004,not measured,n/a (placement overflow is a global-placement figure),not routed,004-reset-pipes-five-columns.rst
+005,fcp_probe,global placement,constraints,,16442,2877,1768,314076,0.470,0.000,not measured,0.0995,not routed,005-probe-route-signoff.rst
+005,fcp_probe,detailed placement,constraints,,16580,2877,1907,315098,0.036,0.000,not measured,n/a (placement overflow is a global-placement figure),not routed,005-probe-route-signoff.rst
+005,fcp_probe,clock tree,constraints,,17129,2877,2178,324192,0.048,0.000,0.150,n/a (placement overflow is a global-placement figure),not routed,005-probe-route-signoff.rst
+005,fcp_probe,global route,constraints,,17197,2877,2234,324199,0.196,0.000,0.150,0,not routed,005-probe-route-signoff.rst
+005,fcp_probe,detailed route,constraints,,17201,2877,2234,324221,0.242,0.000,0.050,0,0,005-probe-route-signoff.rst
+005,fcp_probe,sign-off,constraints,,17201,2877,,324221,0.167,0.000,0.030,0,0,005-probe-route-signoff.rst

@@ -2,7 +2,7 @@ include = "signoff/fcp_probe.limits.toml"
 design = "designs/fcp_probe.json"
 
 [files]
-synth = "build/fcp_probe/synth.v"
+synth = "build/fcp_probe/synth/fcp_probe.v"
 def = "build/fcp_probe/final.def"
 gds = "build/fcp_probe/final.gds"
 
@@ -77,6 +77,11 @@ modes = ["shift", "capture"]
 reason = "test_mode bypasses the write side's reset synchronizer, so the reset pin clears it directly under the tester's control"
 
 # SCAN
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clk_core and clk_adc; they hold the shifted bit for half a cycle of the launching clock"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -5,7 +5,7 @@ design = "designs/fcp_top.json"
 related_clocks = [["clk_core", "clk_link"]]
 
 [files]
-synth = "build/fcp_top/synth.v"
+synth = "build/fcp_top/synth/fcp_top.v"
 def = "build/fcp_top/final.def"
 gds = "build/fcp_top/final.gds"
 
