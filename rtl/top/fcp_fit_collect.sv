@@ -33,16 +33,20 @@ module fcp_fit_collect (
   logic            timeout;
   logic            wrong_sample;
   logic            discard;
+  logic [3:0]      blank;         // cycles left in which phases are dropped
 
   // DELIVERIES
 
   // A phase is unexpected from a partition that has already delivered its
   // sample, or while a pass runs. Either way the partition has run ahead.
+  // Phases are dropped for a few cycles after a flush or a start: a burst
+  // that a STOP cut short can still be in the boundary flops when the next
+  // START arrives, and one stale phase would otherwise open a delivery.
   always_comb begin
     unexpected = 1'b0;
     for (int group = 0; group < 4; group++) begin
-      accept[group] = phs_valid[group] && acq_active && !halted && !delivered[group] && !engine_busy;
-      unexpected = unexpected || (phs_valid[group] && acq_active && !halted && (delivered[group] || engine_busy));
+      accept[group] = phs_valid[group] && acq_active && !halted && blank == 4'd0 && !delivered[group] && !engine_busy;
+      unexpected = unexpected || (phs_valid[group] && acq_active && !halted && blank == 4'd0 && (delivered[group] || engine_busy));
       for (int probe = 0; probe < 4; probe++) begin
         phase_write[4 * group + probe] = accept[group] && probe_count[group] == 2'(probe);
       end
@@ -74,6 +78,7 @@ module fcp_fit_collect (
       partition_sample <= '0;
       timer <= '0;
       halted <= 1'b0;
+      blank <= 4'd0;
       sample_expected <= '0;
       substituted <= '0;
       margin_flagged <= '0;
@@ -112,6 +117,12 @@ module fcp_fit_collect (
         halted <= 1'b0;
       end else if (wrong_sample || timeout) begin
         halted <= 1'b1;
+      end
+
+      if (abort || acq_start) begin
+        blank <= 4'd12;
+      end else if (blank != 4'd0) begin
+        blank <= blank - 4'd1;
       end
 
       if (acq_start) begin
