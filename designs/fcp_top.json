@@ -101,7 +101,10 @@
       "tests/cases/workload",
       "tests/cases/subst",
       "tests/cases/swap",
-      "tests/cases/short"
+      "tests/cases/short",
+      "tests/cases/cleared",
+      "tests/cases/saturate",
+      "tests/cases/swap_return"
     ],
     "timescale": "1ns/1ps",
     "seconds": 40

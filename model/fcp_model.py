@@ -317,17 +317,21 @@ class Block:
                                      registers.threshold, registers.margin_limit, correct_return)
                            for g in range(GROUPS)]
 
-    def run(self, samples):
+    def run(self, samples, margin_limits=None):
         """Run from ADC samples [word, probe], word 0 being the marked word."""
         samples = np.asarray(samples, dtype=np.int64)
         fronts = [part.front_end(samples[:, GROUP_PROBES * g:GROUP_PROBES * (g + 1)])
                   for g, part in enumerate(self.partitions)]
         raw = np.concatenate([front[0] for front in fronts], axis=1)
         magnitude = np.concatenate([front[1] for front in fronts], axis=1)
-        return self.run_phases(raw, magnitude)
+        return self.run_phases(raw, magnitude, margin_limits)
 
-    def run_phases(self, raw, magnitude):
-        """Run the loop from raw phases and magnitudes [sample, probe]."""
+    def run_phases(self, raw, magnitude, margin_limits=None):
+        """Run the loop from raw phases and magnitudes [sample, probe].
+
+        margin_limits gives MARGIN_LIMIT for each sample, as the host may
+        rewrite it between samples; None keeps the register's value.
+        """
         count = raw.shape[0]
         shape = (count, PROBES)
         result = BlockResult(
@@ -349,6 +353,7 @@ class Block:
             # Unwrap in the partitions
             result.prediction[n] = prediction
             for g, part in enumerate(self.partitions):
+                part.margin_limit = self.registers.margin_limit if margin_limits is None else margin_limits[n]
                 lanes = slice(GROUP_PROBES * g, GROUP_PROBES * (g + 1))
                 outcome = part.unwrap(raw[n, lanes], magnitude[n, lanes], prediction[lanes], restart_in)
                 for p, probe in enumerate(outcome):

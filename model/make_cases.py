@@ -143,26 +143,36 @@ def make_short():
     return make_workload("short", 8)
 
 
-WEAK_PROBE = 6       # below THRESHOLD in sample 0 only, from the CIC start-up
-FADING_PROBE = 9     # decays to zero from FADE_START
+FADING_PROBE = 1     # decays to zero from FADE_START
 LATE_PROBE = 13      # starts at 0.42 turn, above MARGIN_LIMIT in sample 0
 FADE_START = 16.0    # us
 
+# Weak probes stay below THRESHOLD until the CIC has filled and come back in
+# the sample given here. There is one at every position in a group and one in
+# every group. Probe 2 starts late, so it also takes its prediction in sample
+# 1 while probe 0 beside it returns.
+RETURNING = {0: 1, 2: 2, 5: 1, 6: 1, 11: 1, 14: 1}
+WEAK_AMPLITUDE = 6500.0
+ONSET_WORDS = {1: 0, 2: 22}
 
-def make_subst(vectors=40, weak_start=None):
+
+def make_subst(vectors=40, weak_starts=None):
     words = vectors * fcp.DECIMATION + TAIL
     phases = workload_field(words)
     t = np.arange(words) / ADC_RATE
 
-    # The weak probe moves at -0.1 turn a sample, starting where its first
+    # Each weak probe moves at -0.1 turn a sample, starting where its first
     # unsubstituted raw phase comes out near 0.45 turn.
-    if weak_start is None:
-        weak_start = weak_probe_start(vectors)
-    phases[:, WEAK_PROBE] = weak_start - 0.1 * t
+    if weak_starts is None:
+        weak_starts = returning_starts(vectors)
+    for probe, start in weak_starts.items():
+        phases[:, probe] = start - 0.1 * t
     phases[:, LATE_PROBE] += 0.42 - phases[0, LATE_PROBE]
 
     amplitude = amplitudes(words, 13)
-    amplitude[:, WEAK_PROBE] = 6500.0
+    for probe, first in RETURNING.items():
+        amplitude[:, probe] = WEAK_AMPLITUDE
+        amplitude[:ONSET_WORDS[first], probe] = 0.0
     fade = np.exp(-np.clip(t - FADE_START, 0.0, None) / 1.0)
     amplitude[:, FADING_PROBE] *= np.where(fade < 1e-4, 0.0, fade)
 
@@ -174,11 +184,41 @@ def make_subst(vectors=40, weak_start=None):
                 matrix_set(perturbed_positions(0.01, 15)), None, vectors, live)
 
 
-def weak_probe_start(vectors):
-    """Start phase of the weak probe that puts its raw phase of sample 1 at 0.45 turn."""
-    trial = make_subst(vectors, weak_start=0.0)
+def returning_starts(vectors):
+    """Start phase of each weak probe that puts its raw phase at 0.45 turn in its first kept sample."""
+    trial = make_subst(vectors, weak_starts={probe: 0.0 for probe in RETURNING})
     block = fcp.Block(trial.registers, trial.set_a, trial.set_b)
-    raw = block.run(trial.samples[:3 * fcp.DECIMATION]).raw[1, WEAK_PROBE]
+    raw = block.run(trial.samples[:4 * fcp.DECIMATION]).raw
+    return {probe: 0.45 - fcp.wrap(int(raw[first, probe]), 16) / 65536.0 for probe, first in RETURNING.items()}
+
+
+# Probe 1 is weak in sample 0, comes back in sample 1 at 0.45 turn and moves
+# on at +0.1 turn a sample. The swap in sample 1 restarts the prediction for
+# sample 2, which must then keep the return step out.
+SWAP_RETURN_PROBE = 1
+SWAP_RETURN_SAMPLE = 1
+
+
+def make_swap_return(vectors=8, weak_start=None):
+    words = vectors * fcp.DECIMATION + TAIL
+    phases = workload_field(words)
+    t = np.arange(words) / ADC_RATE
+    if weak_start is None:
+        weak_start = swap_return_start(vectors)
+    phases[:, SWAP_RETURN_PROBE] = weak_start + 0.1 * t
+
+    amplitude = amplitudes(words, 13)
+    amplitude[:, SWAP_RETURN_PROBE] = WEAK_AMPLITUDE
+    samples = signal(phases, amplitude, probe_frequencies(), 1.5, 54)
+    registers = fcp.Registers(probe_frequencies(), THRESHOLD, 0x6000)
+    return Case("swap_return", samples, phases, registers, matrix_set(nominal_positions()),
+                matrix_set(perturbed_positions(0.01, 15)), SWAP_RETURN_SAMPLE, vectors, np.ones(fcp.PROBES, bool))
+
+
+def swap_return_start(vectors):
+    trial = make_swap_return(vectors, weak_start=0.0)
+    block = fcp.Block(trial.registers, trial.set_a, trial.set_b)
+    raw = block.run(trial.samples[:3 * fcp.DECIMATION]).raw[1, SWAP_RETURN_PROBE]
     return 0.45 - fcp.wrap(int(raw), 16) / 65536.0
 
 
@@ -196,7 +236,46 @@ def make_swap(vectors=60):
                 matrix_set(perturbed_positions(0.04, 35)), SWAP_SAMPLE, vectors, np.ones(fcp.PROBES, bool))
 
 
-BUILDERS = {"workload": make_workload, "subst": make_subst, "swap": make_swap, "short": make_short}
+def make_cleared():
+    """The workload as it runs straight after a core reset, with every register at 0."""
+    case = make_workload("cleared", 8)
+    case.registers = fcp.Registers([0] * fcp.PROBES, 0, 0)
+    case.live = np.zeros(fcp.PROBES, bool)
+    return case
+
+
+# Probes 0 to 13 are tracked one by one, as c(i) = 2 u(i) and e(i) = q(i) / 2.
+# Rows 14 and 15 add up the tracked phases with a weight of +4 and -4, and P
+# leaves them out, so they saturate both ways while the loop keeps tracking.
+TRACKED = 14
+
+
+def saturating_set():
+    w_matrix = np.zeros((fcp.PROBES, fcp.PROBES), dtype=np.int64)
+    p_matrix = np.zeros((fcp.PROBES, fcp.PROBES), dtype=np.int64)
+    for probe in range(TRACKED):
+        w_matrix[probe, probe] = 2 << 15
+        p_matrix[probe, probe] = 1 << 14
+    w_matrix[TRACKED, :TRACKED] = (1 << 17) - 1
+    w_matrix[TRACKED + 1, :TRACKED] = -(1 << 17)
+    return w_matrix, p_matrix
+
+
+def make_saturate(vectors=40):
+    """Every probe climbs 7.6 turns over the first 40 us, as half a cosine."""
+    words = vectors * fcp.DECIMATION + TAIL
+    t = np.arange(words) / ADC_RATE
+    start = np.random.default_rng(41).uniform(-0.3, 0.3, fcp.PROBES)
+    phases = start[None, :] + 3.8 * (1 - np.cos(2 * np.pi * t / 80.0))[:, None]
+    samples = signal(phases, amplitudes(words, 43), probe_frequencies(), 1.5, 44)
+    registers = fcp.Registers(probe_frequencies(), THRESHOLD, 0x6000)
+    live = np.arange(fcp.PROBES) < TRACKED
+    return Case("saturate", samples, phases, registers, saturating_set(), matrix_set(nominal_positions()),
+                None, vectors, live)
+
+
+BUILDERS = {"workload": make_workload, "subst": make_subst, "swap": make_swap, "short": make_short,
+            "cleared": make_cleared, "saturate": make_saturate, "swap_return": make_swap_return}
 
 
 # CHECKS AND FIGURES
@@ -223,13 +302,29 @@ def tracking_error(case, result, first=2):
 def check(case, result):
     """Raise where a case does not do what it is for."""
     count = result.phase.shape[0]
-    if np.abs(tracking_error(case, result)).max() > 0.1:
+    if case.live.any() and np.abs(tracking_error(case, result)).max() > 0.1:
         raise AssertionError(f"{case.name}: a live probe left its true phase")
-    if np.abs(result.coefficients).max() >= (1 << 23) - 1:
+    saturated = {int(value) for value in result.coefficients[:case.vectors].reshape(-1)} \
+        & {(1 << 23) - 1, -(1 << 23)}
+    if case.name == "saturate" and len(saturated) != 2:
+        raise AssertionError(f"{case.name}: the coefficients do not saturate both ways")
+    if case.name != "saturate" and saturated:
         raise AssertionError(f"{case.name}: a coefficient saturated")
     if result.subst_seen(case.vectors) != result.subst_seen(count) or \
             result.margin_seen(case.vectors) != result.margin_seen(count):
         raise AssertionError(f"{case.name}: the tail changes SUBST_SEEN or MARGIN_SEEN")
+
+
+def boundary_limits(result):
+    """MARGIN_LIMIT for each sample, set at or one below the correction of probe n mod 16.
+
+    Sample 0 takes 0, which must still raise no alarm.
+    """
+    limits = [0]
+    for n in range(1, result.correction.shape[0]):
+        size = abs(int(result.correction[n, n % fcp.PROBES]))
+        limits.append(max(size - n % 2, 0))
+    return limits
 
 
 # FILES
@@ -258,6 +353,13 @@ def write_case(case, result, folder):
     write_lines(folder / "matrix.hex", [f"{value:05x}" for value in matrices])
 
     write_lines(folder / "expect.hex", [f"{int(word):08x}" for word in result.stream[:vectors].reshape(-1)])
+    # per sample: MARGIN_LIMIT, then the MARGIN_SEEN and SUBST_NOW bits it gives
+    limits = boundary_limits(result)
+    stepped = fcp.Block(registers, case.set_a, case.set_b, case.swap_sample).run(case.samples, limits)
+    write_lines(folder / "margin.hex",
+                [f"{limits[n]:04x}{fcp.mask_of(stepped.margin[n]):04x}{fcp.mask_of(stepped.subst[n]):04x}"
+                 for n in range(vectors)])
+
     write_lines(folder / "debug_phase.hex",
                 [f"{int(value) & 0xFFFFFF:06x}" for value in result.phase[:vectors].reshape(-1)])
     write_lines(folder / "debug_pred.hex",
@@ -270,24 +372,31 @@ def turns(value):
 
 def report(case, result):
     count = result.phase.shape[0]
-    error = np.abs(tracking_error(case, result))
     print(f"{case.name}: {case.samples.shape[0]} words, {case.vectors} vectors ({count} samples fitted), "
           f"SUBST_SEEN {result.subst_seen(count):04x}, MARGIN_SEEN {result.margin_seen(count):04x}")
     print(f"  largest |d| {turns(np.abs(result.correction).max()):.4f} turn, "
           f"{turns(np.abs(result.correction[2:]).max()):.4f} turn from sample 2 on")
     print(f"  largest |u| {turns(np.abs(result.phase).max()):.2f} turns, "
-          f"largest |c| {turns(np.abs(result.coefficients).max()):.2f} turns, "
-          f"tracking error {error.max():.4f} turn")
-    live_magnitude = result.magnitude[:, case.live]
-    print(f"  magnitude {live_magnitude[0].min()} in sample 0, {live_magnitude[1:].min()} after, "
-          f"THRESHOLD {case.registers.threshold}")
+          f"largest |c| {turns(np.abs(result.coefficients).max()):.2f} turns")
+    if case.live.any():
+        live_magnitude = result.magnitude[:, case.live]
+        print(f"  tracking error {np.abs(tracking_error(case, result)).max():.4f} turn, "
+              f"magnitude {live_magnitude[0].min()} in sample 0, {live_magnitude[1:].min()} after, "
+              f"THRESHOLD {case.registers.threshold}")
+    else:
+        print("  no probe is expected to track its phase")
 
     if case.name == "subst":
-        weak = result.raw[1:4, WEAK_PROBE] / 65536.0
-        print(f"  probe {WEAK_PROBE} raw phase in samples 1 to 3: " + ", ".join(f"{v:.3f}" for v in weak))
         plain = run(case, correct_return=False)
-        drift = turns(plain.phase[:case.vectors, WEAK_PROBE] - result.phase[:case.vectors, WEAK_PROBE])
-        print(f"  without the return step probe {WEAK_PROBE} ends {drift[-1]:.1f} turns off")
+        for probe, first in RETURNING.items():
+            weak = result.raw[first:first + 3, probe] / 65536.0
+            drift = turns(plain.phase[case.vectors - 1, probe] - result.phase[case.vectors - 1, probe])
+            print(f"  probe {probe} raw phase in samples {first} to {first + 2}: "
+                  + ", ".join(f"{v:.3f}" for v in weak) + f", {drift:.1f} turns off without the return step")
+    if case.name == "saturate":
+        rows = result.coefficients[:case.vectors, TRACKED:]
+        print(f"  rows {TRACKED} and {TRACKED + 1} saturate in {int((np.abs(rows) >= (1 << 23) - 1).sum())} "
+              f"of {rows.size} coefficients")
     if case.name == "swap":
         plain = run(case, restart_on_swap=False)
         slip = np.abs(turns(plain.phase[SWAP_SAMPLE + 1] - result.phase[SWAP_SAMPLE + 1]))

@@ -22,6 +22,10 @@ module fcp_top_tb;
   localparam real START_SETTLE_NS = 400.0;  // START reaches the ADC side well within this
   localparam real QUIET_NS        = 2000.0;
   localparam int  RATE_LAG_LIMIT  = 3;      // samples a vector may trail its last ADC word
+  localparam int  SWEEP_STEPS     = 150;    // three ADC phases for each of 50 clk_apb cycles
+  localparam real SWEEP_FROM_NS   = 2700.0; // first flush after word 0, once vector 0 is out
+  localparam real FAST_ADC_NS     = 7.0;    // overflows once vector 0 is out, before an overrun
+  localparam int  APB_RESET_POINTS = 14;    // 10 clk_core cycles apart after a vector
 
   int  core_reset_cycles = 0;
   real adc_reset_ns = 0.0;
@@ -156,6 +160,7 @@ module fcp_top_tb;
   logic [255:0] adc_words [MAX_WORDS];
   logic [31:0]  matrix_lines [1024];
   logic [31:0]  expected_words [MAX_VECTORS * 16];
+  logic [47:0]  margin_steps [MAX_VECTORS];   // MARGIN_LIMIT, MARGIN_SEEN, SUBST_NOW of each sample
   int           word_count = 0;
   int           expected_vectors = 0;
 
@@ -196,9 +201,11 @@ module fcp_top_tb;
     need_lines({folder, "adc.hex"}, word_count);
     need_lines({folder, "matrix.hex"}, 1024);
     need_lines({folder, "expect.hex"}, expected_vectors * 16);
+    need_lines({folder, "margin.hex"}, expected_vectors);
     $readmemh({folder, "adc.hex"}, adc_words, 0, word_count - 1);
     $readmemh({folder, "matrix.hex"}, matrix_lines);
     $readmemh({folder, "expect.hex"}, expected_words, 0, expected_vectors * 16 - 1);
+    $readmemh({folder, "margin.hex"}, margin_steps, 0, expected_vectors - 1);
     note($sformatf("case %s: %0d words, %0d vectors, swap sample %08h, SUBST_SEEN %04h, MARGIN_SEEN %04h",
                    name, word_count, expected_vectors, setup[SETUP_SWAP_SAMPLE], setup[SETUP_SUBST_SEEN],
                    setup[SETUP_MARGIN_SEEN]));
@@ -705,7 +712,7 @@ module fcp_top_tb;
   endfunction
 
   task automatic start_acquisition(int phase_cycles = 0, real phase_fraction = 0.0, bit compare = 1,
-                                   logic [31:0] command = CTRL_START);
+                                   logic [31:0] command = CTRL_START, int words = -1);
     while (idle_words > 0) @(negedge clk_adc);
     @(negedge clk_adc);
     drain_stream();
@@ -714,7 +721,7 @@ module fcp_top_tb;
     start_word_slack = adc_index_slack;
     play_on = 0;
     play_next = 0;
-    play_until = word_count;
+    play_until = words < 0 ? word_count : words;
     reg_write(CTRL_ADDR, command);
     @(posedge clk_core);
     play_not_before = $realtime + START_SETTLE_NS + (real'(phase_cycles) + phase_fraction) * period_ns;
@@ -905,6 +912,54 @@ module fcp_top_tb;
       expect_status(0, 0, active_set, 0, 0, 0, "after STOP");
       expect_reg(VECTORS_ADDR, received_vectors, "VECTORS after STOP");
     end
+
+    // the two start runs take one half of the sweep each
+    restart_sweep(seed % 2 == 1 ? 0 : SWEEP_STEPS / 2, SWEEP_STEPS / 2);
+  endtask
+
+  // START and STOP in one write while the words flow, placed one clk_apb cycle later at each
+  // step over a whole sample period. The ADC phase moves by one clk_core cycle from step to
+  // step, so the flush lands in every clk_core cycle of a sample: within a mixer word, during
+  // the CORDIC, in the phase output and in both passes. Each restart must give the case's
+  // vector 0.
+  task automatic restart_sweep(int first, int count);
+    real         flush_at;
+    int          phase;
+    logic [31:0] causes;
+    phase = first % 3;
+    start_acquisition(phase);
+    for (int step = first; step < first + count; step++) begin
+      flush_at = play_not_before + SWEEP_FROM_NS + real'(step / 3) * apb_period_ns;
+      while (next_vector == 0 && $realtime < flush_at + 8000.0) @(negedge clk_link);
+      if (next_vector == 0) begin
+        reg_read(BREAK_ADDR, causes);
+        fail($sformatf("%s gave no vector 0 (BREAK %02h)",
+                       step == first ? "the first START" : $sformatf("restart %0d", step - 1), causes));
+        reg_write(BREAK_ADDR, causes);
+      end else if ($realtime > flush_at) begin
+        fail($sformatf("restart %0d: vector 0 came %0.1f ns after the planned flush", step, $realtime - flush_at));
+      end else begin
+        #(flush_at - $realtime);
+      end
+
+      play_on = 0;
+      reg_write(CTRL_ADDR, CTRL_START | CTRL_STOP);
+      @(posedge clk_core);
+      phase = (step + 1) % 3;
+      play_next = 0;
+      play_until = word_count;
+      play_not_before = $realtime + START_SETTLE_NS + real'(phase) * period_ns;
+      adc_align_at = play_not_before;
+      play_on = 1;
+
+      // A vector fitted before the flush is still sent, and is out well before word 0.
+      #(START_SETTLE_NS - 20.0);
+      open_acquisition(1);
+    end
+    wait_vectors(3, "after the last restart");
+    stop_acquisition();
+    expect_status(0, 0, active_set, 0, 0, 0, "after the restart sweep");
+    note($sformatf("restart sweep: steps %0d to %0d", first, first + count - 1));
   endtask
 
   task automatic test_valid_mismatch();
@@ -973,6 +1028,20 @@ module fcp_top_tb;
     adc_period_ns = 49.99;
     reg_write(BREAK_ADDR, 32'h3F);
 
+    // words faster than the ring is read: OVERFLOW, after the vectors fitted before it
+    adc_period_ns = FAST_ADC_NS;
+    start_acquisition();
+    #(6000.0);
+    play_on = 0;
+    expect_reg(BREAK_ADDR, BREAK_OVERFLOW, $sformatf("BREAK with a word every %0.1f ns", FAST_ADC_NS));
+    expect_status(0, 0, active_set, 0, 1, 0, "after an overflow");
+    drain_stream();
+    if (received_vectors < 1) fail("no vector came out before the overflow");
+    note($sformatf("%0d vectors before the overflow", received_vectors));
+    acquisition_open = 0;
+    adc_period_ns = 49.99;
+    reg_write(BREAK_ADDR, 32'h3F);
+
     start_acquisition();
     wait_vectors(3, "start after the breaks");
     check_start_word();
@@ -1016,7 +1085,7 @@ module fcp_top_tb;
 
   task automatic test_apb_reset();
     int          entry_x, entry_y, shadow, hits;
-    logic [31:0] value_x, value_y, value_old, unused;
+    logic [31:0] value_x, value_y, value_old, value_lost, kept, unused;
     bit          error, completed, hit;
     logic [31:0] id;
     prepare("workload");
@@ -1024,19 +1093,20 @@ module fcp_top_tb;
     hits = 0;
     start_acquisition();
     wait_vectors(2, "before the APB resets");
-    for (int point = 0; point < 7; point++) begin
+    for (int point = 0; point < APB_RESET_POINTS; point++) begin
       keep_running(300);
       entry_x = random_below(512);
       entry_y = (entry_x + 1 + random_below(511)) % 512;
       value_old = 32'(random_below(1 << 18));
       value_x = 32'(random_below(1 << 18));
       value_y = 32'(random_below(1 << 18));
+      value_lost = 32'(random_below(1 << 18));
       reg_write(matrix_address(0, entry_x), value_old);
       wait_next_vector();
-      repeat (point * 20) @(posedge clk_core);
+      repeat (point * 10) @(posedge clk_core);
       hit = 0;
       fork
-        apb_access(1, matrix_address(0, entry_x), 32'(random_below(1 << 18)), unused, error, completed);
+        apb_access(1, matrix_address(0, entry_x), value_lost, unused, error, completed);
         begin
           wait (apb_penable === 1'b1);
           repeat (1 + point % 3) @(posedge clk_apb);
@@ -1054,10 +1124,14 @@ module fcp_top_tb;
       if (point % 2 == 1) begin
         reg_read(ID_ADDR, id, hit);
         if (id[31:8] !== ID_CODE) fail($sformatf("ID read first after an APB reset returned %08h", id));
-        reg_write(matrix_address(0, entry_x), value_x, 1);
-      end else begin
-        reg_write(matrix_address(0, entry_x), value_x, hit);
       end
+
+      // The abandoned write lands whole or not at all.
+      reg_read(matrix_address(0, entry_x), kept, hit || point % 2 == 1);
+      if (kept !== sign_extend18(value_old) && kept !== sign_extend18(value_lost))
+        fail($sformatf("point %0d: entry %0d reads %08h after an abandoned write of %05h over %05h", point,
+                       entry_x, kept, value_lost, value_old));
+      reg_write(matrix_address(0, entry_x), value_x, 1);
       reg_write(matrix_address(0, entry_y), value_y, 1);
       matrix_image[shadow][entry_x] = sign_extend18(value_x);
       matrix_image[shadow][entry_y] = sign_extend18(value_y);
@@ -1066,8 +1140,9 @@ module fcp_top_tb;
       #(2000.0);
       expect_reg(matrix_address(0, entry_x), sign_extend18(value_x), $sformatf("point %0d, later", point));
     end
-    if (hits < 4) fail($sformatf("only %0d of 7 APB resets fell inside a waiting access", hits));
-    else note($sformatf("%0d of 7 APB resets fell inside a waiting access", hits));
+    if (hits < APB_RESET_POINTS / 2 + 1)
+      fail($sformatf("only %0d of %0d APB resets fell inside a waiting access", hits, APB_RESET_POINTS));
+    else note($sformatf("%0d of %0d APB resets fell inside a waiting access", hits, APB_RESET_POINTS));
     wait_vectors(next_vector + 2, "after the APB resets");
     expect_status(1, 0, active_set, 0, 0, 0, "after the APB resets");
     stop_acquisition();
@@ -1157,6 +1232,17 @@ module fcp_top_tb;
     kept = matrix_image[active_set][entry];
     expect_slverr(1, matrix_address(1, entry), "write to the active set");
     expect_reg(matrix_address(1, entry), kept, "active set after a refused write");
+
+    // saturating coefficients, with the case's first set in physical set 1 as the model has it
+    load_case("saturate");
+    if (active_set == 1) swap_while_idle();
+    load_matrix_set(0);
+    swap_while_idle();
+    configure();
+    reg_write(SUBST_SEEN_ADDR, 32'hFFFF);
+    reg_write(MARGIN_SEEN_ADDR, 32'hFFFF);
+    run_whole_case();
+    stop_acquisition();
   endtask
 
   task automatic test_subst();
@@ -1168,6 +1254,42 @@ module fcp_top_tb;
     if ((now[15:0] != 0) !== last_head[TAG_SUBST])
       fail($sformatf("SUBST_NOW %04h disagrees with the SUBST tag of the last vector", now[15:0]));
     if (now[31:16] != 0) fail($sformatf("SUBST_NOW %08h has bits above 15", now));
+    stop_acquisition();
+    run_margin_steps();
+
+    // a probe comes back from substitution as a swap restarts the extrapolation
+    load_case("swap_return");
+    load_matrix_set(1);
+    configure();
+    reg_write(SUBST_SEEN_ADDR, 32'hFFFF);
+    reg_write(MARGIN_SEEN_ADDR, 32'hFFFF);
+    run_whole_case();
+    stop_acquisition();
+  endtask
+
+  // One sample at a time, with MARGIN_LIMIT set before each so that the correction of probe
+  // n mod 16 lies on it or one above it. THRESHOLD is rewritten beside it, in either order,
+  // and must leave the limit alone.
+  task automatic run_margin_steps();
+    logic [47:0] step;
+    reg_write(MARGIN_SEEN_ADDR, 32'hFFFF);
+    for (int n = 0; n < expected_vectors; n++) begin
+      step = margin_steps[n];
+      if (n % 2 == 0) begin
+        reg_write(MARGIN_LIMIT_ADDR, {16'h0, step[47:32]});
+        reg_write(THRESHOLD_ADDR, setup[SETUP_THRESHOLD], 1);
+      end else begin
+        reg_write(THRESHOLD_ADDR, setup[SETUP_THRESHOLD]);
+        reg_write(MARGIN_LIMIT_ADDR, {16'h0, step[47:32]}, 1);
+      end
+      if (n == 0) start_acquisition(0, 0.0, 1, CTRL_START, 20);
+      else play_until = 20 * (n + 1);
+      wait_vectors(n + 1, $sformatf("margin step %0d", n));
+      expect_reg(MARGIN_SEEN_ADDR, {16'h0, step[31:16]},
+                 $sformatf("MARGIN_SEEN of sample %0d with MARGIN_LIMIT %04h", n, step[47:32]));
+      expect_reg(SUBST_NOW_ADDR, {16'h0, step[15:0]}, $sformatf("SUBST_NOW of sample %0d", n));
+      reg_write(MARGIN_SEEN_ADDR, 32'hFFFF);
+    end
     stop_acquisition();
   endtask
 
@@ -1191,8 +1313,18 @@ module fcp_top_tb;
     expect_reg(ID_ADDR, {ID_CODE, 8'h01}, "ID first after a core reset", 32'hFFFF_FF0F);
     expect_core_cleared("after a core reset");
     drain_stream();
-    configure();
+
+    // the partitions run with cleared registers too, until the host writes them
+    load_case("cleared");
     swap_while_idle();
+    start_acquisition();
+    wait_vectors(expected_vectors, "acquisition with cleared registers");
+    stop_acquisition();
+    expect_reg(MARGIN_SEEN_ADDR, setup[SETUP_MARGIN_SEEN], "MARGIN_SEEN with cleared registers");
+    expect_reg(SUBST_SEEN_ADDR, setup[SETUP_SUBST_SEEN], "SUBST_SEEN with cleared registers");
+
+    load_case(case_override != "" ? case_override : "workload");
+    configure();
     start_acquisition();
     wait_vectors(3, "restart after the core reset");
     check_start_word();
@@ -1406,6 +1538,14 @@ module fcp_top_tb;
     expect_reg(SUBST_SEEN_ADDR, 32'h0000_FF00, "SUBST_SEEN after clearing 7:0");
     reg_write(SUBST_SEEN_ADDR, 32'h0000_FF00);
     expect_reg(SUBST_SEEN_ADDR, 0, "SUBST_SEEN after clearing 15:8");
+
+    // 8000 is still above every magnitude of the case
+    reg_write(THRESHOLD_ADDR, 32'h0000_8000);
+    start_acquisition(0, 0.0, 0);
+    wait_vectors(3, "THRESHOLD 8000");
+    expect_reg(SUBST_NOW_ADDR, 32'h0000_FFFF, "SUBST_NOW with THRESHOLD 8000");
+    stop_acquisition();
+    reg_write(SUBST_SEEN_ADDR, 32'h0000_FFFF);
 
     // zero margin limit: MARGIN_SEEN
     reg_write(THRESHOLD_ADDR, 32'h0);

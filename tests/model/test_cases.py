@@ -11,7 +11,7 @@ import fcp_model as fcp  # noqa: E402
 import make_cases  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
-FILES = ("adc.hex", "setup.hex", "matrix.hex", "expect.hex", "debug_phase.hex", "debug_pred.hex")
+FILES = ("adc.hex", "setup.hex", "matrix.hex", "expect.hex", "margin.hex", "debug_phase.hex", "debug_pred.hex")
 
 
 @functools.lru_cache(maxsize=None)
@@ -72,35 +72,109 @@ def test_swap_margin_alarm_comes_from_restart():
 
 def test_subst_flags():
     case, result = case_run("subst")
-    weak, fading, late = make_cases.WEAK_PROBE, make_cases.FADING_PROBE, make_cases.LATE_PROBE
-    assert list(np.nonzero(result.subst[:, weak])[0]) == [0]
+    fading, late = make_cases.FADING_PROBE, make_cases.LATE_PROBE
+    returning = make_cases.RETURNING
+    for probe, first in returning.items():
+        assert list(np.nonzero(result.subst[:, probe])[0]) == list(range(first)), probe
+        assert list(np.nonzero(result.margin[:, probe])[0]) == [first], probe
 
     fade = np.nonzero(result.subst[:, fading])[0]
     assert len(fade) > 10 and list(fade) == list(range(fade[0], result.subst.shape[0]))
-    assert result.subst_seen() == (1 << weak) | (1 << fading)
-    assert result.subst[:, [p for p in range(16) if p not in (weak, fading)]].sum() == 0
+    assert result.subst_seen() == fcp.mask_of(np.isin(np.arange(16), [*returning, fading]))
+    assert result.subst[:, [p for p in range(16) if p not in (*returning, fading)]].sum() == 0
 
     subst_tags = (result.stream[:, 0] >> 29) & 1
-    assert list(subst_tags) == [int(n == 0 or n >= fade[0]) for n in range(len(subst_tags))]
+    assert list(subst_tags) == [int(n <= 1 or n >= fade[0]) for n in range(len(subst_tags))]
 
     # The late probe's 0.42 turn in sample 0 raises no alarm: no real prediction yet
     assert result.correction[0, late] > case.registers.margin_limit
     assert list(np.nonzero(result.margin[:, late])[0]) == []
-    assert list(np.nonzero(result.margin[:, weak])[0]) == [1]
-    assert result.margin_seen() == 1 << weak
+    assert result.margin_seen() == fcp.mask_of(np.isin(np.arange(16), list(returning)))
 
 
-def test_subst_weak_probe_returns():
+def test_returning_probes_cover_every_position_and_group():
+    returning = make_cases.RETURNING
+    assert {probe % 4 for probe in returning} == {0, 1, 2, 3}
+    assert {probe // 4 for probe in returning} == {0, 1, 2, 3}
+
+    # Probe 0 returns while probe 2 of its group still takes its prediction
+    _, result = case_run("subst")
+    assert list(result.subst[:3, 0]) == [True, False, False]
+    assert list(result.subst[:3, 2]) == [True, True, False]
+
+
+def test_subst_weak_probes_return():
     case, result = case_run("subst")
-    weak = make_cases.WEAK_PROBE
-    raw = result.raw[1:4, weak] / 65536.0
-    assert np.abs(raw - [0.45, 0.35, 0.25]).max() < 0.02
-
-    truth = make_cases.true_phase(case, result.phase.shape[0])[:, weak]
-    assert np.abs(result.phase[1:, weak] / 65536.0 - truth[1:]).max() < 0.1
-
     _, plain = case_run("subst", correct_return=False)
-    assert np.abs(plain.phase[1:, weak] / 65536.0 - truth[1:]).max() > 0.9
+    truth = make_cases.true_phase(case, result.phase.shape[0])
+    for probe, first in make_cases.RETURNING.items():
+        raw = result.raw[first:first + 3, probe] / 65536.0
+        assert np.abs(raw - [0.45, 0.35, 0.25]).max() < 0.02, probe
+        assert np.abs(result.phase[first:, probe] / 65536.0 - truth[first:, probe]).max() < 0.1, probe
+        assert np.abs(plain.phase[first:, probe] / 65536.0 - truth[first:, probe]).max() > 0.9, probe
+
+
+def test_swap_return_keeps_the_step_out_after_the_restart():
+    case, result = case_run("swap_return")
+    probe, swap = make_cases.SWAP_RETURN_PROBE, make_cases.SWAP_RETURN_SAMPLE
+    assert list(np.nonzero(result.subst[:, probe])[0]) == [0]
+    assert list(result.restart[:3]) == [True, True, False]
+    assert list(result.set_number[:3]) == [1, 0, 0]
+    assert np.abs(make_cases.tracking_error(case, result)).max() < 0.02
+
+    # Taking the return step in sample 2 anyway would put the probe a turn low
+    taken = result.prediction[swap + 1, probe] - result.correction[swap, probe]
+    wrong = taken + fcp.wrap(int(result.raw[swap + 1, probe]) - int(taken), 16)
+    assert result.phase[swap + 1, probe] - wrong == 65536
+
+
+# SATURATION AND CLEARED REGISTERS
+
+def test_saturate_reaches_both_limits_and_tracks():
+    case, result = case_run("saturate")
+    rows = result.coefficients[:case.vectors, make_cases.TRACKED:]
+    assert (rows[:, 0] == (1 << 23) - 1).any() and (rows[:, 1] == -(1 << 23)).any()
+    assert (np.abs(rows) < (1 << 23) - 1).any()
+    assert np.abs(make_cases.tracking_error(case, result)).max() < 0.02
+    assert np.abs(result.coefficients[:, :make_cases.TRACKED]).max() < (1 << 23) - 1
+
+
+def test_cleared_differs_from_the_configured_workload():
+    case, cleared = case_run("cleared")
+    _, short = case_run("short")
+    assert case.registers.freq == [0] * 16
+    assert case.registers.threshold == 0 and case.registers.margin_limit == 0
+    assert np.array_equal(case.samples, make_cases.make_short().samples)
+    vectors = case.vectors
+    assert (cleared.coefficients[:vectors] != short.coefficients[:vectors]).any(axis=1).all()
+
+
+# PER-SAMPLE MARGIN LIMITS
+
+@pytest.mark.parametrize("name", list(make_cases.BUILDERS))
+def test_boundary_limits_put_one_probe_on_the_limit(name):
+    case, result = case_run(name)
+    limits = make_cases.boundary_limits(result)
+    assert limits[0] == 0
+    for n in range(1, len(limits)):
+        size = abs(int(result.correction[n, n % 16]))
+        assert limits[n] == max(size - n % 2, 0)
+
+    stepped = fcp.Block(case.registers, case.set_a, case.set_b, case.swap_sample).run(case.samples, limits)
+    assert np.array_equal(stepped.phase, result.phase)
+    assert not stepped.margin[0].any()
+    for n in range(1, len(limits)):
+        probe = n % 16
+        if not stepped.subst[n, probe] and limits[n] > 0:
+            assert stepped.margin[n, probe] == (n % 2 == 1), (n, probe)
+
+
+def test_subst_margin_masks_vary():
+    folder = CASES / "subst"
+    masks = [(line >> 16) & 0xFFFF for line in data_lines(folder / "margin.hex")]
+    assert masks[0] == 0
+    assert len(set(masks)) > 20
+    assert 0 < np.mean([bin(mask).count("1") for mask in masks]) < 12
 
 
 # CASE FILES
@@ -120,6 +194,10 @@ def test_case_files_follow_the_format():
         assert all((word >> 30) & 1 == 0 for word in expect)
         assert [(word >> 24) & 0xF for word in expect[:16]] == list(range(16))
         assert len(data_lines(folder / "debug_phase.hex")) == 16 * vectors
+        margin = data_lines(folder / "margin.hex")
+        assert len(margin) == vectors and all(line < 1 << 48 for line in margin)
+        assert all(line & 0xFFFF & ~setup[21] == 0 for line in margin)
+        assert margin[0] >> 16 == 0
         assert data_lines(folder / "debug_pred.hex")[:16] == [0] * 16
 
 

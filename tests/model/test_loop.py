@@ -173,6 +173,22 @@ def test_loop_restarts_on_first_vector_and_swap():
     assert list(result.prediction[:, 0]) == [0, 0, 0x2000, 0x3000, 0x3000, 0x5000]
 
 
+def test_margin_limit_per_sample():
+    raw = np.zeros((5, 16), dtype=np.int64)
+    raw[:, 3] = [0x0400, 0x0800, 0x0400, 0x0C00, 0x0C00]
+    magnitude = np.full((5, 16), 5000)
+    registers = fcp.Registers([0] * 16, 1000, 0x7FFF)
+    block = fcp.Block(registers, (IDENTITY, IDENTITY), (IDENTITY, IDENTITY))
+    fixed = block.run_phases(raw, magnitude)
+    stepped = block.run_phases(raw, magnitude, [0, 0x400, 0x3FF, 0, 0xFFFF])
+    assert np.array_equal(stepped.phase, fixed.phase)
+    assert np.array_equal(stepped.correction, fixed.correction)
+    assert not fixed.margin.any()
+    assert [abs(int(d)) for d in stepped.correction[:, 3]] == [0x400, 0x400, 0x800, 0xC00, 0x800]
+    assert list(stepped.margin[:, 3]) == [False, False, True, True, False]
+    assert stepped.margin.sum() == 2
+
+
 def test_block_runs_twice_alike():
     # Probe 5 returns in the last sample, which must not reach the next run
     w_matrix, p_matrix = make_cases.matrix_set(make_cases.nominal_positions())
