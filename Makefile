@@ -50,7 +50,7 @@ test-flow-checks:
 # constraints to the limits: the partition on its placed DEF, the top on its
 # synthesized netlist.
 SIGNOFF_JOBS ?= 8
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test-model function-probe function-top early-probe early-top
 test-model:
