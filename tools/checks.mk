@@ -1,0 +1,186 @@
+# TARGET CHECKS
+# They read the levels' final DEF and the netlists, parasitics and reports
+# of their whole sign-off runs, and start none of the flow's stages.
+TARGETS_DIR := $(BUILD)/targets
+TARGETS_JOBS := 4
+SIGNOFF_OUT := $(BUILD)/signoff
+TARGET_MODES := func shift capture
+TARGET_CORNERS := slow typ fast
+TARGET_CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# $(call target_libs,CORNER): cells and every SRAM of both levels
+target_libs = $(PLATFORM_DIR)/lib/$(word 1,$(subst :, ,$(CORNER_LIBS_$(1)))).lib \
+  $(foreach m,$(probe_MACROS) $(top_MACROS),$(SRAM_DIR)/lib/$(m)_$(word 2,$(subst :, ,$(CORNER_LIBS_$(1)))).lib)
+# $(call target_spef,CORNER): sign-off's name for the corner's parasitics
+target_spef = $(patsubst sg13g2_stdcell_%,%,$(word 1,$(subst :, ,$(CORNER_LIBS_$(1))))).spef
+
+# $(call need,FILES): stops with the missing ones named
+need = @missing=""; for file in $(1); do test -s $$file || missing="$$missing $$file"; done; \
+  if [ -n "$$missing" ]; then echo "missing:$$missing"; exit 1; fi
+
+# FLAT SESSIONS
+# One laypnr session a mode and corner on one thread, TARGETS_JOBS at a
+# time. flat/ holds the whole design, probe/ the partition alone.
+# TOP_SIGNOFF may name a partial sign-off run of the top that has written
+# its netlist and parasitics.
+TOP_SIGNOFF ?= $(SIGNOFF_OUT)/fcp_top
+PROBE_NETLIST := $(SIGNOFF_OUT)/fcp_probe/layout/final.v
+TOP_NETLIST = $(TOP_SIGNOFF)/layout/final.v
+FLAT_RESULTS := $(foreach m,$(TARGET_MODES),$(foreach c,$(TARGET_CORNERS),$(TARGETS_DIR)/flat/$(m)_$(c).txt))
+PROBE_RESULTS := $(foreach m,$(TARGET_MODES),$(foreach c,$(TARGET_CORNERS),$(TARGETS_DIR)/probe/$(m)_$(c).txt))
+func_results = $(filter %/func_slow.txt %/func_typ.txt %/func_fast.txt,$(1))
+PROBE_INPUTS = $(PROBE_NETLIST) \
+  $(foreach c,$(TARGET_CORNERS),$(SIGNOFF_OUT)/fcp_probe/parasitics/$(call target_spef,$(c)))
+FLAT_INPUTS = $(PROBE_INPUTS) $(TOP_NETLIST) $(foreach c,$(TARGET_CORNERS),$(TOP_SIGNOFF)/parasitics/$(call target_spef,$(c)))
+
+# $(call flat_session,NETLISTS,TOP,BLOCK,SPEF,BLOCK SPEF,SDC)
+define flat_session
+	@mkdir -p $(dir $@)
+	$(call need,$(1) $(4) $(5) $(6))
+	@echo "flat session $* of $(strip $(2)): $(@:.txt=.log)"
+	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	case $$corner in \
+	  slow) libs="$(call target_libs,slow)";; typ) libs="$(call target_libs,typ)";; \
+	  fast) libs="$(call target_libs,fast)";; esac; \
+	FCP_LIBS="$$libs" FCP_NETLISTS="$(strip $(1))" FCP_TOP=$(strip $(2)) FCP_BLOCK=$(strip $(3)) \
+	FCP_SPEF=$(strip $(4)) FCP_BLOCK_SPEF=$(strip $(5)) FCP_SDC=$(strip $(6)) FCP_MODE=$$mode FCP_CORNER=$$corner \
+	FCP_ARRIVALS=$$([ $$mode = func ] && echo 1 || echo 0) FCP_RESULT=$@.part \
+	$(PLACER) -threads 1 -exit scripts/flat_timing.tcl > $(@:.txt=.log) 2>&1 \
+	  || { tail -20 $(@:.txt=.log); exit 1; }
+	@mv $@.part $@
+endef
+$(TARGETS_DIR)/flat/%.txt: scripts/flat_timing.tcl constraints/fcp_top.sdc
+	$(call flat_session,$(TOP_NETLIST) $(PROBE_NETLIST),fcp_top,fcp_probe,\
+	  $(TOP_SIGNOFF)/parasitics/$(call target_spef,$(word 2,$(subst _, ,$*))),\
+	  $(SIGNOFF_OUT)/fcp_probe/parasitics/$(call target_spef,$(word 2,$(subst _, ,$*))),constraints/fcp_top.sdc)
+
+$(TARGETS_DIR)/probe/%.txt: scripts/flat_timing.tcl constraints/fcp_probe.sdc
+	$(call flat_session,$(PROBE_NETLIST),fcp_probe,,\
+	  $(SIGNOFF_OUT)/fcp_probe/parasitics/$(call target_spef,$(word 2,$(subst _, ,$*))),,constraints/fcp_probe.sdc)
+
+# FLAT TIMING
+# Worst setup and hold slack by launch and capture clock, mode and corner,
+# as a table for the hand-off in flat_timing.csv. The partition's own
+# table in flat-timing-probe. Earlier results are removed only once every
+# input is there.
+.PHONY: flat-timing flat-timing-probe
+flat-timing:
+	$(call need,$(FLAT_INPUTS))
+	rm -f $(FLAT_RESULTS)
+	$(MAKE) --no-print-directory -j $(TARGETS_JOBS) $(FLAT_RESULTS)
+	$(PYTHON) scripts/check_flat_timing.py $(FLAT_RESULTS) --table $(TARGETS_DIR)/flat_timing.csv \
+	  | tee $(TARGETS_DIR)/flat_timing.log
+
+flat-timing-probe:
+	$(call need,$(PROBE_INPUTS))
+	rm -f $(PROBE_RESULTS)
+	$(MAKE) --no-print-directory -j $(TARGETS_JOBS) $(PROBE_RESULTS)
+	$(PYTHON) scripts/check_flat_timing.py $(PROBE_RESULTS) --blocks 0 --table $(TARGETS_DIR)/flat_timing_probe.csv \
+	  | tee $(TARGETS_DIR)/flat_timing_probe.log
+
+# CLOCKS
+# Insertion, skew and the clk_core to clk_link match on the func sessions
+# of flat timing. The partition's own tree alone in check-clocks-probe.
+.PHONY: check-clocks check-clocks-probe
+check-clocks:
+	$(call need,$(FLAT_INPUTS))
+	rm -f $(call func_results,$(FLAT_RESULTS))
+	$(MAKE) --no-print-directory -j $(TARGETS_JOBS) $(call func_results,$(FLAT_RESULTS))
+	$(PYTHON) scripts/check_clocks.py $(call func_results,$(FLAT_RESULTS)) | tee $(TARGETS_DIR)/clocks.log
+
+check-clocks-probe:
+	$(call need,$(PROBE_INPUTS))
+	rm -f $(call func_results,$(PROBE_RESULTS))
+	$(MAKE) --no-print-directory -j $(TARGETS_JOBS) $(call func_results,$(PROBE_RESULTS))
+	$(PYTHON) scripts/check_clocks.py $(call func_results,$(PROBE_RESULTS)) --blocks 0 --match \
+	  | tee $(TARGETS_DIR)/clocks_probe.log
+
+# HOLD-FIX CELLS
+.PHONY: check-holdfix check-holdfix-probe check-holdfix-top
+check-holdfix: check-holdfix-probe check-holdfix-top
+
+check-holdfix-probe check-holdfix-top: check-holdfix-%:
+	$(call need,$(BUILD)/$($*_DESIGN)/final.def)
+	@mkdir -p $(TARGETS_DIR)
+	$(PYTHON) scripts/check_holdfix.py $(BUILD)/$($*_DESIGN)/final.def --lef $(TARGET_CELL_LEF) \
+	  | tee $(TARGETS_DIR)/holdfix_$*.log
+
+# UTILIZATION AND CHANNELS
+.PHONY: check-utilization check-utilization-probe check-channels-top
+check-utilization: check-utilization-probe check-channels-top
+
+check-utilization-probe:
+	$(call need,$(BUILD)/fcp_probe/final.def $(BUILD)/fcp_probe/floorplan/floorplan.json)
+	@mkdir -p $(TARGETS_DIR)
+	$(PYTHON) scripts/check_utilization.py $(BUILD)/fcp_probe/final.def --plan $(BUILD)/fcp_probe/floorplan/floorplan.json \
+	  --lef $(TARGET_CELL_LEF) $(foreach m,$(probe_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
+	  | tee $(TARGETS_DIR)/utilization_probe.log
+
+check-channels-top:
+	$(call need,$(BUILD)/fcp_top/final.def $(BUILD)/fcp_probe/views/fcp_probe.lef)
+	@mkdir -p $(TARGETS_DIR)
+	$(PYTHON) scripts/check_utilization.py $(BUILD)/fcp_top/final.def --block fcp_probe \
+	  --lef $(TARGET_CELL_LEF) $(foreach m,$(top_MACROS),$(SRAM_DIR)/lef/$(m).lef) $(BUILD)/fcp_probe/views/fcp_probe.lef \
+	  | tee $(TARGETS_DIR)/channels_top.log
+
+# IR DROP
+.PHONY: check-ir
+check-ir:
+	$(call need,$(SIGNOFF_OUT)/fcp_probe/report.json $(SIGNOFF_OUT)/fcp_top/report.json)
+	@mkdir -p $(TARGETS_DIR)
+	$(PYTHON) scripts/check_ir.py $(SIGNOFF_OUT)/fcp_probe/report.json $(SIGNOFF_OUT)/fcp_top/report.json \
+	  | tee $(TARGETS_DIR)/ir.log
+
+.PHONY: check-targets
+check-targets: flat-timing check-clocks check-holdfix check-utilization check-ir
+
+# BAD INPUTS
+# Each check on a doctored input under tests/cases/targets/, where it must
+# fail, and fail for the reasons listed.
+CASES := tests/cases/targets
+TEST_TARGETS_DIR := $(TARGETS_DIR)/test
+
+# $(call refused,LOG,REASONS): every reason must stand on a FAIL line
+refused = for reason in $(2); do \
+  grep -q "^FAIL.*$$reason" $(1) || { cat $(1); echo "missed: $$reason"; exit 1; }; done
+
+.PHONY: test-targets
+test-targets:
+	@mkdir -p $(TEST_TARGETS_DIR)
+	@if $(PYTHON) scripts/check_clocks.py $(CASES)/clocks_func_slow.txt --blocks 2 > $(TEST_TARGETS_DIR)/clocks.log; then \
+	  cat $(TEST_TARGETS_DIR)/clocks.log; echo "check_clocks passed a bad tree"; exit 1; fi
+	@$(call refused,$(TEST_TARGETS_DIR)/clocks.log,"parasitics" "every sink" "clk_core insertion" \
+	  "clk_core skew" "clk_core to clk_link" "typ session")
+	@if $(PYTHON) scripts/check_flat_timing.py $(CASES)/flat_func_slow.txt $(CASES)/flat_shift_slow.txt --blocks 1 \
+	  > $(TEST_TARGETS_DIR)/flat_timing.log; then \
+	  cat $(TEST_TARGETS_DIR)/flat_timing.log; echo "check_flat_timing passed bad sessions"; exit 1; fi
+	@$(call refused,$(TEST_TARGETS_DIR)/flat_timing.log,"no parasitics for u_probe0" "capture fast: no session" \
+	  "hold clk_core -> clk_link" "no setup path" "3 drivers with loads")
+	@if $(PYTHON) scripts/check_flat_timing.py $(CASES)/flat_cut.txt > $(TEST_TARGETS_DIR)/flat_cut.log; then \
+	  cat $(TEST_TARGETS_DIR)/flat_cut.log; echo "check_flat_timing passed a cut-off session"; exit 1; fi
+	@$(call refused,$(TEST_TARGETS_DIR)/flat_cut.log,"cut off")
+	@if FCP_LIBS=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib FCP_NETLISTS=$(CASES)/no_block.v \
+	  FCP_TOP=fcp_top FCP_BLOCK=fcp_probe FCP_SPEF= FCP_BLOCK_SPEF= FCP_SDC=constraints/fcp_top.sdc FCP_MODE=func \
+	  FCP_CORNER=slow FCP_RESULT=$(TEST_TARGETS_DIR)/no_block.txt \
+	  $(PLACER) -threads 1 -exit scripts/flat_timing.tcl > $(TEST_TARGETS_DIR)/no_block.log 2>&1; then \
+	  cat $(TEST_TARGETS_DIR)/no_block.log; echo "flat_timing.tcl timed a top without partitions"; exit 1; fi
+	@grep -q "no instance of fcp_probe" $(TEST_TARGETS_DIR)/no_block.log \
+	  || { cat $(TEST_TARGETS_DIR)/no_block.log; echo "missed: no instance"; exit 1; }
+	@if $(PYTHON) scripts/check_holdfix.py $(CASES)/holdfix.def --lef $(CASES)/cells.lef > $(TEST_TARGETS_DIR)/holdfix.log; then \
+	  cat $(TEST_TARGETS_DIR)/holdfix.log; echo "check_holdfix passed a bad level"; exit 1; fi
+	@$(call refused,$(TEST_TARGETS_DIR)/holdfix.log,"hold-fix share: 3 cells")
+	@if $(PYTHON) scripts/check_utilization.py $(CASES)/utilization.def --plan $(CASES)/plan.json \
+	  --lef $(CASES)/cells.lef $(CASES)/blocks.lef > $(TEST_TARGETS_DIR)/utilization.log; then \
+	  cat $(TEST_TARGETS_DIR)/utilization.log; echo "check_utilization passed a full partition"; exit 1; fi
+	@$(call refused,$(TEST_TARGETS_DIR)/utilization.log,"utilization: 59.7%")
+	@if $(PYTHON) scripts/check_utilization.py $(CASES)/channels.def --block part_small \
+	  --lef $(CASES)/cells.lef $(CASES)/blocks.lef > $(TEST_TARGETS_DIR)/channels.log; then \
+	  cat $(TEST_TARGETS_DIR)/channels.log; echo "check_utilization passed a wide channel"; exit 1; fi
+	@$(call refused,$(TEST_TARGETS_DIR)/channels.log,"u_probe0 east channel: 30.00")
+	@if $(PYTHON) scripts/check_ir.py $(CASES)/ir_probe.json $(CASES)/ir_top.json > $(TEST_TARGETS_DIR)/ir.log; then \
+	  cat $(TEST_TARGETS_DIR)/ir.log; echo "check_ir passed a high drop"; exit 1; fi
+	@$(call refused,$(TEST_TARGETS_DIR)/ir.log,"VDD .* 3.5000" "VSS .* missing")
+	@if $(PYTHON) scripts/check_ir.py $(CASES)/ir_probe.json $(CASES)/ir_no_figure.json > $(TEST_TARGETS_DIR)/ir_figure.log; then \
+	  cat $(TEST_TARGETS_DIR)/ir_figure.log; echo "check_ir passed a report without its figure"; exit 1; fi
+	@$(call refused,$(TEST_TARGETS_DIR)/ir_figure.log,"no figure ir_drop_pct")
+	@echo "test-targets: every check refused its bad input"
