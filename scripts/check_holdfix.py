@@ -1,0 +1,68 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from pathlib import Path
+
+from check_floorplan import read_def, read_lef_sizes
+
+MAX_SHARE = 0.08
+
+# The repair names every cell it adds for hold "hold<N>". Delay cells are
+# kept from synthesis, so any left in the layout came from a repair too.
+HOLD_NAME = re.compile(r"^hold\d+$")
+DELAY_CELL = re.compile(r"^sg13g2_dlygate")
+FILL_CELL = re.compile(r"^sg13g2_(fill|decap)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold-fix cells as a share of a level's standard-cell area")
+    parser.add_argument("def_file", type=Path, help="the level's routed design")
+    parser.add_argument("--lef", nargs="+", required=True, help="the standard-cell LEF")
+    args = parser.parse_args()
+
+    try:
+        design = read_def(args.def_file)
+        sizes = read_lef_sizes(args.lef)
+    except (OSError, ValueError) as error:
+        print("FAIL cannot read the inputs: %s" % error)
+        return 1
+    if not sizes:
+        print("FAIL cannot read the inputs: no cell sizes in %s" % " ".join(args.lef))
+        return 1
+
+    # STANDARD CELLS
+    # Masters outside the cell LEF are SRAMs and partitions.
+    cells = [c for c in design["components"] if c["master"] in sizes and not FILL_CELL.match(c["master"])]
+    if not cells:
+        print("FAIL cannot read the inputs: %s holds no standard cells" % args.def_file)
+        return 1
+    blocks = sorted({c["master"] for c in design["components"] if c["master"] not in sizes})
+
+    def area(component):
+        width, height = sizes[component["master"]]
+        return width * height
+
+    total = sum(area(c) for c in cells)
+    fixes = [c for c in cells if HOLD_NAME.match(c["name"]) or DELAY_CELL.match(c["master"])]
+    fixed = sum(area(c) for c in fixes)
+    share = fixed / total
+
+    print("design %s" % args.def_file)
+    print("standard cells %d, %.0f um2, without fill; left out as blocks: %s" % (
+        len(cells), total, " ".join(blocks) or "none"))
+    print("  %-24s %-8s %6s %10s" % ("master", "named", "cells", "area_um2"))
+    groups = {}
+    for cell in fixes:
+        key = (cell["master"], "hold" if HOLD_NAME.match(cell["name"]) else "other")
+        groups.setdefault(key, []).append(cell)
+    for (master, named), members in sorted(groups.items()):
+        print("  %-24s %-8s %6d %10.1f" % (master, named, len(members), sum(area(c) for c in members)))
+    passed = share < MAX_SHARE
+    print("%s hold-fix share: %d cells, %.1f um2, %.2f%% of the standard-cell area (under %.0f%%)" % (
+        "PASS" if passed else "FAIL", len(fixes), fixed, 100 * share, 100 * MAX_SHARE))
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
