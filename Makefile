@@ -4,6 +4,7 @@
 all: place-probe
 
 include tools/flow.mk
+include tools/checks.mk
 
 # PARTITION AND TOP
 .PHONY: probe top
@@ -67,5 +68,5 @@ early-top: synth-top
 
 # CI
 .PHONY: ci
-ci: test-model function-probe function-top test-floorplan test-flow-checks ci-flow \
-  check-floorplan-probe equiv-probe test-equiv-fault early-probe early-top
+ci: test-model function-probe function-top test-floorplan test-flow-checks test-targets ci-flow \
+  check-floorplan-probe equiv-probe test-equiv-fault xcheck-top test-xcheck-fault early-probe early-top
