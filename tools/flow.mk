@@ -71,17 +71,20 @@ reports = $(BUILD)/$($(1)_DESIGN)/orfs/reports/ihp-sg13g2/$($(1)_DESIGN)/base
 write_def = FCP_DB=$(call results,$(1))/$(2) FCP_DEF=$(BUILD)/$($(1)_DESIGN)/$(3) \
   $(PLACER) -exit flow/write_def.tcl > $(BUILD)/$($(1)_DESIGN)/$(basename $(3)).log 2>&1
 
-FLOORPLAN_INPUTS = $(if $(filter top,$(1)),$(BUILD)/fcp_probe/stamps/abstract) \
+FLOORPLAN_INPUTS = $(if $(filter top,$(1)),$(BUILD)/fcp_probe/stamps/abstract $(BUILD)/fcp_probe/stamps/views) \
   flow/floorplan.py flow/platform.mk flow/$(1)/config.mk flow/outline.tcl flow/pins.tcl \
   flow/macros.tcl flow/scan_swap.tcl flow/$(1)/pdn.tcl $($(1)_SDC)
 GPLACE_INPUTS = flow/hooks/derate.tcl flow/hooks/timing_report.tcl \
   flow/hooks/post_global_place.tcl flow/scan_stitch.tcl flow/checks.tcl
 PLACE_INPUTS = flow/hooks/derate.tcl flow/hooks/timing_report.tcl flow/hooks/post_detail_place.tcl \
   flow/checks.tcl
-CTS_INPUTS = flow/hooks/derate.tcl flow/hooks/post_cts.tcl flow/hooks/stage_report.tcl $($(1)_SDC)
-GROUTE_INPUTS = flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl flow/hooks/stage_report.tcl
+CTS_INPUTS = flow/hooks/derate.tcl flow/hooks/post_cts.tcl flow/hooks/stage_report.tcl $($(1)_SDC) \
+  $(if $(filter top,$(1)),flow/top/post_cts.tcl)
+GROUTE_INPUTS = flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl flow/hooks/stage_report.tcl \
+  $(if $(filter top,$(1)),flow/top/pre_global_route.tcl)
 ROUTE_INPUTS = flow/hooks/pre_detail_route.tcl
-FINAL_INPUTS = flow/hooks/post_final_report.tcl flow/hooks/stage_report.tcl flow/write_def.tcl
+FINAL_INPUTS = flow/hooks/post_final_report.tcl flow/hooks/stage_report.tcl flow/write_def.tcl \
+  $(if $(filter top,$(1)),$(BUILD)/fcp_probe/final.gds)
 
 define level_rules
 # SYNTHESIS
@@ -160,7 +163,7 @@ run-cts-$(1):
 .PHONY: groute-$(1) run-groute-$(1)
 groute-$(1): cts-$(1)
 	$$(call stage,groute-$(1),$(BUILD)/$($(1)_DESIGN)/stamps/groute,\
-	  $(BUILD)/$($(1)_DESIGN)/stamps/cts $(GROUTE_INPUTS),$(FLOW_SEED),run-groute-$(1))
+	  $(BUILD)/$($(1)_DESIGN)/stamps/cts $(call GROUTE_INPUTS,$(1)),$(FLOW_SEED),run-groute-$(1))
 
 run-groute-$(1):
 	$(call orfs,$(1),do-5_1_grt)
@@ -184,7 +187,7 @@ run-route-$(1):
 .PHONY: final-$(1) run-final-$(1)
 final-$(1): route-$(1)
 	$$(call stage,final-$(1),$(BUILD)/$($(1)_DESIGN)/stamps/final,\
-	  $(BUILD)/$($(1)_DESIGN)/stamps/route $(FINAL_INPUTS),$(FLOW_SEED),run-final-$(1))
+	  $(BUILD)/$($(1)_DESIGN)/stamps/route $(call FINAL_INPUTS,$(1)),$(FLOW_SEED),run-final-$(1))
 
 run-final-$(1):
 	$(call orfs,$(1),do-finish do-gds)
@@ -196,8 +199,9 @@ endef
 
 $(foreach level,probe top,$(eval $(call level_rules,$(level))))
 
-# The top places four copies of the partition's abstract.
-floorplan-top: abstract-probe
+# The top places four copies of the partition, with the routed partition's
+# views and GDS.
+floorplan-top: views-probe
 
 # The top's synthesis at the other MAC column counts, for the size plan
 .PHONY: synth-top-sweep
@@ -325,13 +329,13 @@ picture-probe picture-top: picture-%: place-%
 	  doc/img/$($*_DESIGN)_placed.png --lef $($*_PICTURE_LEFS) --width $($*_PICTURE_WIDTH) \
 	  > $(BUILD)/$($*_DESIGN)/picture.log 2>&1
 
-# The routed partition, with its signal wires
-.PHONY: picture-routed-probe
-picture-routed-probe: final-probe
+# The routed level, with its signal wires
+.PHONY: picture-routed-probe picture-routed-top
+picture-routed-probe picture-routed-top: picture-routed-%: final-%
 	mkdir -p doc/img
-	$(PYTHON_EXE) flow/picture.py $(BUILD)/fcp_probe/final.def $(BUILD)/fcp_probe/floorplan/floorplan.json \
-	  doc/img/fcp_probe_routed.png --lef $(probe_PICTURE_LEFS) --width $(probe_PICTURE_WIDTH) --wires \
-	  > $(BUILD)/fcp_probe/picture_routed.log 2>&1
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/$($*_DESIGN)/final.def $(BUILD)/$($*_DESIGN)/floorplan/floorplan.json \
+	  doc/img/$($*_DESIGN)_routed.png --lef $($*_PICTURE_LEFS) --width $($*_PICTURE_WIDTH) --wires \
+	  > $(BUILD)/$($*_DESIGN)/picture_routed.log 2>&1
 
 # RESET X CHECK
 # The top's netlist with the partition's netlist in its four instances, run
