@@ -184,4 +184,20 @@ if {$mode eq "func"} {
   set_max_delay -ignore_clock_latency 7.142 -through $probe_adc_resets -to [get_clocks clk_core]
   # The core reset enters the partitions' clk_adc side the same way.
   set_max_delay -ignore_clock_latency 7.142 -through $probe_core_resets -to [get_clocks clk_adc]
+
+  # Where a scan chain changes between asynchronous clocks, it passes a
+  # lockup latch of the launching clock: clk_core into the ADC ranks, then
+  # clk_adc into clk_apb and clk_apb into clk_link. With scan_en at 0 the
+  # hop carries no data, but the timer still checks it at whatever pair of
+  # edges comes nearest (4 ps apart for clk_apb into clk_link). It gets one
+  # clk_core period like the other crossings. The latches exist only once
+  # the chains are stitched.
+  foreach {launch capture} {clk_core clk_adc clk_adc clk_apb clk_apb clk_link} {
+    set lockups [all_registers -level_sensitive -clock $launch]
+    if {[llength $lockups]} {
+      set_max_delay -ignore_clock_latency 7.142 -from $lockups -to [get_clocks $capture]
+      # A hop that carries no data has no hold relation.
+      set_false_path -hold -from $lockups -to [get_clocks $capture]
+    }
+  }
 }

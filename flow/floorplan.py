@@ -59,10 +59,19 @@ ADC_PIN_SPAN = (8.16, 80.16)
 # its four SRAM halos, with the north band and the south spine, leaves
 # 1,343,000 um2 of free core, so the top's own logic fills 47% of it. The
 # partitions set the height and four of them set most of the width.
+#
+# The partitions block Metal1 to Metal5, so every net between the fit
+# region and u_probe2 or u_probe3 runs east through the south spine or the
+# north band. The first global route of the top needed 417 horizontal
+# tracks across the west edge of u_probe2, where a spine of 18 rows gave
+# 342. The spine has 34 rows, about 560 tracks on Metal3 and Metal5 after
+# the router's reserve. With a north band of 5 rows the third capture
+# rank spilled west of u_probe2 and its words overflowed the band there,
+# so the band has 10.
 CHANNEL = 24.96
 FIT_WIDTH = 1300.32
-NORTH_BAND = 18.90
-SOUTH_SPINE = 68.04
+NORTH_BAND = 37.80
+SOUTH_SPINE = 128.52
 TOP_MARGIN = (59.52, 3.78)
 
 

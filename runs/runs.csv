@@ -18,3 +18,9 @@ run,level,stage,constraints,mac_columns,cells,registers_or_scan_flops,buffers,ce
 005,fcp_probe,global route,constraints,,17197,2877,2234,324199,0.196,0.000,0.150,0,not routed,005-probe-route-signoff.rst
 005,fcp_probe,detailed route,constraints,,17201,2877,2234,324221,0.242,0.000,0.050,0,0,005-probe-route-signoff.rst
 005,fcp_probe,sign-off,constraints,,17201,2877,,324221,0.167,0.000,0.030,0,0,005-probe-route-signoff.rst
+006,fcp_top,global placement,constraints,5,33808,4558,3726,555332,-1.469,-48.222,not measured,0.0985,not routed,006-top-route-signoff.rst
+006,fcp_top,detailed placement,constraints,5,34433,4558,4393,561510,-2.466,-16.972,not measured,n/a (placement overflow is a global-placement figure),not routed,006-top-route-signoff.rst
+006,fcp_top,clock tree,constraints,5,37909,4558,6353,598828,0.234,0.000,0.150,n/a (placement overflow is a global-placement figure),not routed,006-top-route-signoff.rst
+006,fcp_top,global route,constraints,5,39818,4558,6697,617165,0.555,0.000,0.150,14,not routed,006-top-route-signoff.rst
+006,fcp_top,detailed route,constraints,5,39822,4558,6697,617186,0.497,0.000,0.077,14,0,006-top-route-signoff.rst
+006,fcp_top,sign-off,constraints,5,39822,4558,,617186,0.296,0.000,-0.053,14,0,006-top-route-signoff.rst

@@ -1,6 +1,10 @@
 include = "signoff/fcp_top.limits.toml"
 design = "designs/fcp_top.json"
 
+# The top holds four partitions and 39,000 cells of its own, and its
+# layout checks run several times longer than the partition's.
+patience = 3
+
 # clk_link is clk_core divided by two outside the chip, in a fixed phase.
 related_clocks = [["clk_core", "clk_link"]]
 
@@ -109,10 +113,23 @@ scheme = "qualified"
 from = ["u_marker.start_word_adc"]
 reason = "written as the start request is served and read only once the served level has crossed"
 
+# LAYOUT DECKS
+# The kit's extra rules run on one core and take over an hour on a die
+# of this size. They are left out as at a release, which the decks allow
+# above 10,000 cells.
+
+[decks]
+extra_rules = false
+
 # SCAN
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at each partition's chain ends, at the chains' ports and where a chain changes clock; each holds the shifted bit for half a cycle of the launching clock"
+
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_probe*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops and chains are put in after the floorplan, and the RTL ties the scan ports off"
+reason = "the scan flops and chains are put in after the floorplan, and the RTL ties the scan ports off, the partitions' scan inputs among them. The chains now drive those inputs from lockup latches, which the partitions' own scan multiplexers ignore while scan_en is 0"

@@ -48,35 +48,60 @@ proc ::fcp_report_stage {stage} {
   }
 
   # CLOCKS
+  # Sinks on the falling edge (flops behind a clock inverter) get a row of
+  # their own, timed from that edge. Hardened blocks' clock pins are listed
+  # apart like the SRAMs', without the insertion inside the block.
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    puts $stream [format "%-9s %-6s %6s %9s %9s %9s %9s  %s" clock corner sinks mean_ns min_ns max_ns skew_ns sram_ns]
+    puts $stream [format "%-14s %-6s %6s %9s %9s %9s %9s  %s" clock corner sinks mean_ns min_ns max_ns skew_ns \
+      "sram_ns block_ns"]
     foreach scene [sta::scenes] {
       set corner [$scene name]
       foreach clock [all_clocks] {
         set name [get_name $clock]
-        set times {}
+        set fall_edge [sta::time_sta_ui [lindex [$clock waveform] 1]]
+        set times [dict create rise {} fall {}]
         set srams {}
+        set blocks {}
+        set unread 0
         foreach pin [all_registers -clock $name -clock_pins] {
           with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
-          if {![regexp "\\($name \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+          if {[regexp "\\($name \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+            set edge rise
+            set time [expr {($early + $late) / 2}]
+          } elseif {[regexp "\\($name v\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+            set edge fall
+            set time [expr {($early + $late) / 2 - $fall_edge}]
+          } else {
+            incr unread
             continue
           }
-          set time [expr {($early + $late) / 2}]
-          if {[string match RM_IHPSG13_* [[[$pin instance] cell] name]]} {
+          set cell [[[$pin instance] cell] name]
+          if {[string match RM_IHPSG13_* $cell]} {
             lappend srams [format %.3f $time]
+          } elseif {[[[ord::get_db] findMaster $cell] isBlock]} {
+            lappend blocks [format %.3f $time]
           } else {
-            lappend times $time
+            dict lappend times $edge $time
           }
         }
-        if {![llength $times]} {
-          puts $stream [format "%-9s %-6s no propagated arrivals" $name $corner]
-          continue
+        foreach edge {rise fall} {
+          set row [expr {$edge eq "rise" ? $name : "$name fall"}]
+          set edge_times [dict get $times $edge]
+          if {![llength $edge_times]} {
+            if {$edge eq "rise"} {
+              puts $stream [format "%-14s %-6s no propagated arrivals" $row $corner]
+            }
+            continue
+          }
+          set mean [expr {[tcl::mathop::+ {*}$edge_times] / [llength $edge_times]}]
+          set least [tcl::mathfunc::min {*}$edge_times]
+          set most [tcl::mathfunc::max {*}$edge_times]
+          puts $stream [format "%-14s %-6s %6d %9.3f %9.3f %9.3f %9.3f  %s %s" $row $corner [llength $edge_times] \
+            $mean $least $most [expr {$most - $least}] [join $srams ,] [join $blocks ,]]
         }
-        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        set least [tcl::mathfunc::min {*}$times]
-        set most [tcl::mathfunc::max {*}$times]
-        puts $stream [format "%-9s %-6s %6d %9.3f %9.3f %9.3f %9.3f  %s" $name $corner [llength $times] \
-          $mean $least $most [expr {$most - $least}] [join $srams ,]]
+        if {$unread} {
+          puts $stream [format "%-14s %-6s %d clock pins without a propagated arrival" $name $corner $unread]
+        }
       }
     }
   }

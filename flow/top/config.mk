@@ -5,10 +5,10 @@ export FCP_LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(FCP_LEVEL_DIR)/../platform.mk
 
 # MACROS
-# The four partitions are the placed partition's abstract.
+# The four partitions are the routed partition's views and GDS.
 PROBE_VIEWS = $(FCP_BUILD)/../fcp_probe/views
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(PROBE_VIEWS)/fcp_probe.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(FCP_BUILD)/../fcp_probe/final.gds
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
                         $(PROBE_VIEWS)/fcp_probe_slow.lib
@@ -18,6 +18,21 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
                         $(PROBE_VIEWS)/fcp_probe_fast.lib
+
+# CLOCK TREE
+export POST_CTS_TCL = $(FCP_LEVEL_DIR)/post_cts.tcl
+
+# REPAIR
+# Hold into the SRAMs' address pins loses about 0.1 ns from the global
+# route's estimate to the extracted routing, as in the partition. Setup at
+# sign-off read 0.6 ns less than the flow's own final figure, on the
+# bridge's response path, whose long wires the router lengthened and whose
+# extraction at the slow corner takes the maximum RC.
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.7
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FCP_LEVEL_DIR)/pre_global_route.tcl
 
 # INPUTS
 export SYNTH_NETLIST_FILES = $(FCP_BUILD)/synth/fcp_top.v
