@@ -79,15 +79,19 @@ First review
      - medium
      - SRAM clock pins balanced with the flops, any offset within 0.3 ns;
        SRAM input hold repaired with delay cells.
-     - skew script over all ``clk_core`` sinks at three corners and
-       min-delay reports to SRAM pins: not run yet (needs clock trees)
+     - skew over all ``clk_core`` sinks with SRAM pins at three corners:
+       0.589 ns at slow (run 007); the partition's SRAM clock pins sit
+       within 0.12 ns of their flops' mean (run 005); min-delay reports to
+       SRAM DIN and ADDR: not written yet
    * - DR-8
      - 775 x 1,010 um partitions reached 58 to 61% routed, and the stack of
        band, partitions and spine filled the die height with no margin.
      - medium
      - Floorplan re-derived from the first synthesis count and from routed
        cell area.
-     - floorplan check in CI (``scripts/check_floorplan.py``)
+     - floorplan check in CI (``scripts/check_floorplan.py``); routed
+       partition utilization 52.0% (run 007); the top's spine needed 34
+       rows, so the die is 1,254.96 um high (run 006)
    * - DR-9
      - A swap in mid-acquisition mixed the new P with the old fit, leaving
        0.58 turn on the worst probe, past the unwrap limit, for good.
