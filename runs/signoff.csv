@@ -1,0 +1,16 @@
+name,figure,value
+fcp_probe,bench_loop_cycles,118
+fcp_probe,bench_vector_cycles,140
+fcp_probe,cell_area_um2,324221
+fcp_probe,core_area_um2,849197
+fcp_probe,die_area_um2,865556
+fcp_probe,excepted_endpoints,44
+fcp_probe,exceptions,10
+fcp_probe,hold_slack_ns,0.029602
+fcp_probe,max_delays_ns,7.142
+fcp_probe,period_ns,7.142
+fcp_probe,power_mw,24.2959
+fcp_probe,setup_slack_ns,0.167478
+fcp_probe,synth_cells,14336
+fcp_probe,timed_endpoints,26358
+fcp_probe,wire_length_um,696832
