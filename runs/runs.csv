@@ -25,3 +25,4 @@ run,level,stage,constraints,mac_columns,cells,registers_or_scan_flops,buffers,ce
 006,fcp_top,detailed route,constraints,5,39822,4558,6697,617186,0.497,0.000,0.077,14,0,006-top-route-signoff.rst
 006,fcp_top,sign-off,constraints,5,39822,4558,,617186,0.296,0.000,-0.053,14,0,006-top-route-signoff.rst
 009,fcp_probe,sign-off,constraints,,17201,2877,,324221,0.167,0.000,0.030,0,0,009-probe-signoff-pass.rst
+010,fcp_top,sign-off,constraints,5,39822,4558,,617186,0.296,0.000,-0.053,14,0,010-top-signoff-open.rst
