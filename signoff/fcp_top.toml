@@ -128,6 +128,13 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at each partition's chain ends, at the chains' ports and where a chain changes clock; each holds the shifted bit for half a cycle of the launching clock"
 
+# HOST BUS
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "apb_paddr is a byte address of 32-bit registers, and its two low bits are ignored as the interface note's port table states, so the bridge reads bits 13:2 only"
+
 [[inserted]]
 hold = { scan_en = 0, "u_probe*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -74,6 +74,45 @@ foreach name {clk_link clk_apb clk_adc} {
 global_connect
 detailed_placement
 
+# PARTITION CLOCK PINS
+# In shift and capture each partition's ring pointers cross between its two
+# clocks as ordinary paths, and the top's trees to its two clock pins carry
+# separate derates. With clk_adc at or ahead of clk_core at the pins, flat
+# timing read -0.208 ns on the write pointer into its clk_core synchronizer,
+# where the partition alone has +0.278 ns and the reverse crossing +1.227
+# ns. Each partition's clk_adc pin is therefore delayed by buffers until it
+# lags the same partition's clk_core pin by adc_lag at slow.
+set adc_lag 0.12
+proc ::fcp_pin_arrival {pin_name clock} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 4 [get_pins $pin_name]]
+  if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+    error "partition clock pins: no arrival of $clock at $pin_name"
+  }
+  return $late
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fcp_probe"} {
+    continue
+  }
+  set name [$inst getName]
+  set core [::fcp_pin_arrival $name/clk_core clk_core]
+  set adc [::fcp_pin_arrival $name/clk_adc clk_adc]
+  set start $adc
+  set count 0
+  while {$count < 8 && $adc < $core + $adc_lag} {
+    lassign [[$inst findITerm clk_adc] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name/clk_adc] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name clock_lag_${name}_$count -net_name clock_lag_net_${name}_$count
+    incr count
+    estimate_parasitics -placement
+    set adc [::fcp_pin_arrival $name/clk_adc clk_adc]
+  }
+  puts [format "partition clock pins: %s clk_core %.3f, clk_adc %.3f to %.3f ns with %d buffers" \
+    $name $core $start $adc $count]
+}
+detailed_placement
+
 # TEST-MODE HOLD
 # In shift and capture the reset pins act directly, and the lockup latches
 # hand on to the falling-edge ranks at the same edge. Neither is timed in

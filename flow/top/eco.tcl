@@ -1,0 +1,200 @@
+# LIBRARIES BY CORNER
+define_corners slow typ fast
+set sram_dir $::env(SRAM_DIR)
+set corner_libs {}
+foreach {corner cells sram} {
+  slow slow_1p08V_125C slow_1p08V_125C
+  typ typ_1p20V_25C typ_1p20V_25C
+  fast fast_1p32V_m40C fast_1p32V_m55C
+} {
+  set files [list $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$cells.lib \
+    $sram_dir/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram.lib $::env(FCP_VIEWS)/fcp_probe_$corner.lib]
+  foreach file $files {
+    read_liberty -corner $corner $file
+  }
+  dict set corner_libs $corner $files
+}
+
+# DESIGN
+read_db $::env(FCP_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# MODES
+# func takes the corners' own scenes, and each test mode gets one scene a
+# corner, so that every repair below sees all nine.
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+read_sdc -mode func $::env(FCP_SDC)
+set_propagated_clock [all_clocks]
+foreach mode {shift capture} {
+  set_mode $mode
+  foreach corner {slow typ fast} {
+    define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libs $corner]
+  }
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc -mode $mode $::env(FCP_SDC)
+  set_propagated_clock [all_clocks]
+}
+unset ::env(SIGNOFF_MODE)
+set_mode func
+set scenes [lmap scene [sta::scenes] {$scene name}]
+puts "eco: scenes $scenes"
+
+set extract_args [list -ext_model_file $::env(RCX_RULES)]
+extract_parasitics {*}$extract_args -for_timing
+
+# Worst setup and hold slack of each scene over all path groups
+proc ::eco_worst {scene delay} {
+  with_output_to_variable text [list report_checks -path_delay $delay -scenes $scene -format end \
+    -group_path_count 1 -endpoint_path_count 1 -digits 3]
+  set slacks [regexp -all -inline {\-?[0-9]+\.[0-9]+(?= \((?:MET|VIOLATED)\))} $text]
+  if {![llength $slacks]} {
+    error "eco: no $delay paths in scene $scene"
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+proc ::eco_report {title} {
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts [format "eco %-8s %-13s setup %7.3f hold %7.3f" $title $name \
+      [::eco_worst $name max] [::eco_worst $name min]]
+  }
+}
+::eco_report before
+
+# EDITS
+# Fillers leave the rows for the new cells, and the router's incremental
+# session takes every net that the edits touch.
+remove_fillers
+global_route -start_incremental
+
+# PARTITION CLOCK PINS
+# The clock tree stage lags each partition's clk_adc pin behind its clk_core
+# pin on placement estimates, and routing moves the pins' arrivals by up to
+# 0.15 ns. The lag is made good here on the extracted wires, where a new
+# buffer's short net to the pin counts without wire. The reason for the lag
+# is given in the clock tree stage.
+set adc_lag 0.10
+proc ::eco_pin_arrival {pin_name clock} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 4 [get_pins $pin_name]]
+  if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+    error "eco: no arrival of $clock at $pin_name"
+  }
+  return $late
+}
+set lag_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fcp_probe"} {
+    continue
+  }
+  set name [$inst getName]
+  set core [::eco_pin_arrival $name/clk_core clk_core]
+  set adc [::eco_pin_arrival $name/clk_adc clk_adc]
+  set start $adc
+  set count 0
+  while {$count < 8 && $adc < $core + $adc_lag} {
+    lassign [[$inst findITerm clk_adc] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name/clk_adc] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_clock_lag_${name}_$count -net_name eco_clock_lag_net_${name}_$count
+    incr count
+    incr lag_buffers
+    set adc [::eco_pin_arrival $name/clk_adc clk_adc]
+  }
+  puts [format "eco: %s clk_core %.3f, clk_adc %.3f to %.3f ns with %d buffers" $name $core $start $adc $count]
+}
+
+# INPUT BUFFERS
+# Every data input drives one buffer or delay cell next to its pin. Hold
+# repair can take such a buffer out again, as it did on adc0_valid. The
+# clocks and the two test controls, which are constant in each mode, keep
+# their trees.
+set port_buffers 0
+foreach port [get_ports -filter "direction == input"] {
+  set port_name [get_full_name $port]
+  if {[string match clk_* $port_name] || $port_name in {scan_en test_mode}} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $port]
+  if {![llength $net]} {
+    continue
+  }
+  set bare 0
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {![regexp {^sg13g2_(buf|dlygate)} [get_property [get_cells -of_objects $load] ref_name]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set bterm [$block findBTerm $port_name]
+    set box [lindex [$bterm getBPins] 0]
+    set bbox [[lindex [$box getBoxes] 0] getBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2000.0}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2000.0}]
+    insert_buffer -buffer_cell sg13g2_buf_1 -net [get_full_name $net] -location [list $x $y] \
+      -buffer_name eco_input_[incr port_buffers] -net_name eco_input_net_$port_buffers
+    puts "eco: input buffer on $port_name"
+  }
+}
+
+# RESET PINS
+# Hold repair leaves removal alone, so a reset pin under the margin in any
+# scene gets a delay cell of its own.
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set removal_cells 0
+set removal_pins {}
+foreach scene $scenes {
+  with_output_to_variable text [list report_checks -path_delay min -path_group asynchronous -format end \
+    -scenes $scene -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_margin]
+  lappend removal_pins {*}[regexp -all -inline {\S+/RESET_B} $text]
+}
+foreach pin_name [lsort -unique $removal_pins] {
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $pin_name] \
+    -buffer_name eco_removal_[incr removal_cells] -net_name eco_removal_net_$removal_cells
+  puts "eco: delay cell ahead of $pin_name"
+}
+
+# LEGALIZATION AND ROUTING
+# Only the new cells move: the others are locked around the placer.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+extract_parasitics {*}$extract_args -for_timing
+::eco_report edits
+
+# TIMING REPAIR
+# The test modes' hold, which the flow repairs only on placement estimates,
+# is repaired here on the extracted wires in all nine scenes at once. Setup
+# gets a margin too, because sign-off read the top's worst setup path 0.2
+# ns below the flow's final figure in its first runs.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+repair_routed_timing -skip_design -hold_margin $hold_margin -setup_margin $setup_margin \
+  -extract_args $extract_args -route_args $route_args
+extract_parasitics {*}$extract_args -for_timing
+::eco_report repaired
+puts "eco: $lag_buffers clock lag buffers, $port_buffers input buffers, $removal_cells removal delay cells"
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set faults [check_wiring]
+if {$faults} {
+  error "eco: $faults wiring faults after routing"
+}
+write_db $::env(FCP_ECO_DB)
