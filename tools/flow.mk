@@ -63,12 +63,19 @@ orfs = unset MAKEFLAGS MFLAGS MAKEOVERRIDES MAKELEVEL; \
   FCP_BUILD=$(BUILD)/$($(1)_DESIGN) FCP_SDC=$(abspath $($(1)_SDC)) \
   OPENROAD_EXE=$(PLACER) NUM_CORES=$(FLOW_THREADS) OR_SEED=$(FLOW_SEED) $(2)
 
-results = $(BUILD)/$($(1)_DESIGN)/orfs/results/ihp-sg13g2/$($(1)_DESIGN)/base
-logs = $(BUILD)/$($(1)_DESIGN)/orfs/logs/ihp-sg13g2/$($(1)_DESIGN)/base
-reports = $(BUILD)/$($(1)_DESIGN)/orfs/reports/ihp-sg13g2/$($(1)_DESIGN)/base
+results = $(BUILD)/$($(1)_DESIGN)/orfs/results/ihp-sg13g2/$($(1)_DESIGN)/$(or $(2),base)
+logs = $(BUILD)/$($(1)_DESIGN)/orfs/logs/ihp-sg13g2/$($(1)_DESIGN)/$(or $(2),base)
+reports = $(BUILD)/$($(1)_DESIGN)/orfs/reports/ihp-sg13g2/$($(1)_DESIGN)/$(or $(2),base)
 
-# $(call write_def,LEVEL,ODB,DEF)
-write_def = FCP_DB=$(call results,$(1))/$(2) FCP_DEF=$(BUILD)/$($(1)_DESIGN)/$(3) \
+# The top's final database is that of its routed ECO, a variant of the flow
+# of its own. The partition's is the routed database itself.
+probe_FINAL_VARIANT := base
+probe_FINAL_FROM := route
+top_FINAL_VARIANT := eco
+top_FINAL_FROM := eco
+
+# $(call write_def,LEVEL,ODB,DEF[,VARIANT])
+write_def = FCP_DB=$(call results,$(1),$(4))/$(2) FCP_DEF=$(BUILD)/$($(1)_DESIGN)/$(3) \
   $(PLACER) -exit flow/write_def.tcl > $(BUILD)/$($(1)_DESIGN)/$(basename $(3)).log 2>&1
 
 FLOORPLAN_INPUTS = $(if $(filter top,$(1)),$(BUILD)/fcp_probe/stamps/abstract $(BUILD)/fcp_probe/stamps/views) \
@@ -185,19 +192,45 @@ run-route-$(1):
 # The DEF for sign-off is written from the final database by the place and
 # route tool. The GDS is the flow's KLayout merge of the same database.
 .PHONY: final-$(1) run-final-$(1)
-final-$(1): route-$(1)
+final-$(1): $($(1)_FINAL_FROM)-$(1)
 	$$(call stage,final-$(1),$(BUILD)/$($(1)_DESIGN)/stamps/final,\
-	  $(BUILD)/$($(1)_DESIGN)/stamps/route $(call FINAL_INPUTS,$(1)),$(FLOW_SEED),run-final-$(1))
+	  $(BUILD)/$($(1)_DESIGN)/stamps/$($(1)_FINAL_FROM) $(call FINAL_INPUTS,$(1)),$(FLOW_SEED),run-final-$(1))
 
 run-final-$(1):
-	$(call orfs,$(1),do-finish do-gds)
-	$(call write_def,$(1),6_final.odb,final.def)
-	cp $(call results,$(1))/6_final.gds $(BUILD)/$($(1)_DESIGN)/final.gds
-	cp $(call reports,$(1))/fcp_final.rpt $(BUILD)/$($(1)_DESIGN)/reports/
+	$(call orfs,$(1),FLOW_VARIANT=$($(1)_FINAL_VARIANT) do-finish do-gds)
+	$(call write_def,$(1),6_final.odb,final.def,$($(1)_FINAL_VARIANT))
+	cp $(call results,$(1),$($(1)_FINAL_VARIANT))/6_final.gds $(BUILD)/$($(1)_DESIGN)/final.gds
+	cp $(call reports,$(1),$($(1)_FINAL_VARIANT))/fcp_final.rpt $(BUILD)/$($(1)_DESIGN)/reports/
 	sed -n '/^stage/,/^Startpoint/p' $(BUILD)/$($(1)_DESIGN)/reports/fcp_final.rpt | grep -v Startpoint
 endef
 
 $(foreach level,probe top,$(eval $(call level_rules,$(level))))
+
+# TOP ECO
+# The last hold, removal and input-buffer misses of the routed top, and the
+# lag of the partitions' clk_adc pins, are mended on the routed database by
+# flow/top/eco.tcl in every mode and corner at once. Its database starts
+# the flow's variant eco at the fill step, with the route's constraints.
+ECO_HOLD_MARGIN := 0.04
+ECO_SETUP_MARGIN := 0.3
+ECO_RESULTS = $(call results,top,eco)
+
+.PHONY: eco-top run-eco-top
+eco-top: route-top
+	$(call stage,eco-top,$(BUILD)/fcp_top/stamps/eco,\
+	  $(BUILD)/fcp_top/stamps/route flow/top/eco.tcl $(top_SDC),$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(FLOW_THREADS),run-eco-top)
+
+run-eco-top:
+	rm -rf $(ECO_RESULTS) $(call logs,top,eco) $(call reports,top,eco)
+	mkdir -p $(ECO_RESULTS) $(call logs,top,eco) $(call reports,top,eco)
+	cp $(call results,top)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FCP_VIEWS=$(PROBE_VIEWS) FCP_SDC=$(abspath $(top_SDC)) \
+	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REPORTS_DIR=$(call reports,top,eco) \
+	FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/platform.mk)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	FCP_DB=$(call results,top)/5_route.odb FCP_ECO_DB=$(ECO_RESULTS)/5_route.odb \
+	$(PLACER) -threads $(FLOW_THREADS) -exit flow/top/eco.tcl > $(call logs,top,eco)/5_4_eco.log 2>&1 \
+	  || { tail -20 $(call logs,top,eco)/5_4_eco.log; exit 1; }
+	grep -h "^eco" $(call logs,top,eco)/5_4_eco.log
 
 # The top places four copies of the partition, with the routed partition's
 # views and GDS.
@@ -376,4 +409,45 @@ test-xcheck-fault: xcheck-top
 	     echo "test-xcheck-fault: the faulty netlist was refused";; \
 	  0) echo "test-xcheck-fault: the faulty netlist passed"; exit 1;; \
 	  *) echo "test-xcheck-fault: no verdict (exit $$status)"; exit 1;; \
+	esac
+
+# SCAN SHIFT
+# Every chain of the routed top, with the routed partition in its four
+# instances, shifted in Poppy on one test clock (tools/scan_shift.sh,
+# tb/scan_shift_tb.sv). The netlists come from the whole sign-off runs, so
+# no stage runs here.
+SCAN_TOP_NETLIST ?= $(BUILD)/signoff/fcp_top/layout/final.v
+SCAN_PROBE_NETLIST ?= $(BUILD)/signoff/fcp_probe/layout/final.v
+SCAN_DIR := $(BUILD)/scan_shift
+SCAN_FAULT_DIR := $(BUILD)/scan_shift_fault
+
+.PHONY: scan-shift-top test-scan-shift-fault
+scan-shift-top:
+	$(call need,$(SCAN_TOP_NETLIST) $(SCAN_PROBE_NETLIST))
+	tools/scan_shift.sh $(SCAN_TOP_NETLIST) $(SCAN_PROBE_NETLIST) $(SCAN_DIR)
+
+# The same run on a copy of the top's netlist in which the flop driving the
+# net below, in the middle of chain 3, has its scan data input tied low.
+# Only a fail verdict with a mismatching chain passes.
+SCAN_FAULT_NET := \u_fit.matrix_word[72]
+
+test-scan-shift-fault:
+	$(call need,$(SCAN_TOP_NETLIST) $(SCAN_PROBE_NETLIST))
+	rm -rf $(SCAN_FAULT_DIR)
+	mkdir -p $(SCAN_FAULT_DIR)
+	FAULT_NET='$(SCAN_FAULT_NET)' perl -0777 -pe \
+	  's{[^;]*\.Q\(\s*\Q$$ENV{FAULT_NET}\E\s*\)[^;]*}{$$& =~ s/\.SCD\(\s*[^()]*\)/.SCD(1\x27b0)/r}e' \
+	  $(SCAN_TOP_NETLIST) > $(SCAN_FAULT_DIR)/fcp_top.v
+	diff $(SCAN_TOP_NETLIST) $(SCAN_FAULT_DIR)/fcp_top.v > $(SCAN_FAULT_DIR)/fault.diff; \
+	test "$$(grep -c '^> ' $(SCAN_FAULT_DIR)/fault.diff)" = 1 \
+	  || { echo "test-scan-shift-fault: no scan flop drives $(SCAN_FAULT_NET)"; exit 1; }
+	echo "test-scan-shift-fault: scan data input tied low on the flop driving $(SCAN_FAULT_NET)"
+	tools/scan_shift.sh $(SCAN_FAULT_DIR)/fcp_top.v $(SCAN_PROBE_NETLIST) $(SCAN_FAULT_DIR)/run; \
+	status=$$?; \
+	case "$$status" in \
+	  1) grep -qE 'chain [0-9]+: [1-9][0-9]* mismatches' $(SCAN_FAULT_DIR)/run/sim.log \
+	       || { echo "test-scan-shift-fault: the check failed, but on no mismatching chain"; exit 1; }; \
+	     echo "test-scan-shift-fault: the broken chain was refused";; \
+	  0) echo "test-scan-shift-fault: the broken chain passed"; exit 1;; \
+	  *) echo "test-scan-shift-fault: no verdict (exit $$status)"; exit 1;; \
 	esac
