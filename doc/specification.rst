@@ -403,3 +403,7 @@ Test
 * No chain ends on a synchronizer's first stage. The falling-edge ADC ranks
   come ahead of rising-edge flops in their chains, so shift never takes one
   value twice.
+* The chains hold 1,989 to 2,113 scan flops each, 16,066 in all. In a
+  four-state simulation of shift on the routed netlists of sign-off runs 009
+  and 010, every chain returns its pattern after exactly as many test-clock
+  cycles as it holds flops.
