@@ -1,4 +1,4 @@
-# Timing view of the partition at one corner, and its LEF. Each corner is
+# Timing view of a level at one corner, and its LEF. Each corner is
 # written in a session of its own: with several corners loaded the fast
 # view took the slow clock-to-output and hid hold misses at the top. A
 # routed partition is timed on its extracted parasitics with its tree, a
@@ -20,7 +20,8 @@ if {[info exists ::env(FCP_SPEF)]} {
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(FCP_CORNER)
-write_timing_model -library_name fcp_probe_$corner $::env(FCP_VIEWS)/fcp_probe_$corner.lib
+set design [[ord::get_db_block] getName]
+write_timing_model -library_name ${design}_$corner $::env(FCP_VIEWS)/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(FCP_VIEWS)/fcp_probe.lef
+  write_abstract_lef -bloat_occupied_layers $::env(FCP_VIEWS)/$design.lef
 }
