@@ -344,6 +344,65 @@ define write_views
 	ls -l $(PROBE_VIEWS)
 endef
 
+# HAND-OFF VIEWS
+# build/handoff/LEVEL/ holds what chip integration takes from each level:
+# the GDS, the LEF, a timing view a corner, the routed netlist, the flow's
+# extracted parasitics, the constraints of each mode with the port budgets
+# resolved on the routed tree, and the pin order. The top's timing views
+# and LEF are written like the partition's, one session a corner.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift capture
+top_VIEW_LIBS = $(call corner_libs,$(1)) $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(word 2,$(subst :, ,$(CORNER_LIBS_$(1)))).lib \
+  $(PROBE_VIEWS)/fcp_probe_$(1).lib
+
+.PHONY: handoff handoff-probe handoff-top
+handoff: handoff-probe handoff-top
+
+handoff-probe: views-probe
+	rm -rf $(HANDOFF)/fcp_probe
+	mkdir -p $(HANDOFF)/fcp_probe
+	cp $(BUILD)/fcp_probe/final.gds $(HANDOFF)/fcp_probe/fcp_probe.gds
+	cp $(PROBE_VIEWS)/fcp_probe.lef $(PROBE_VIEWS)/fcp_probe_slow.lib $(PROBE_VIEWS)/fcp_probe_typ.lib \
+	  $(PROBE_VIEWS)/fcp_probe_fast.lib $(HANDOFF)/fcp_probe/
+	$(call handoff_level,probe,base,$(call corner_libs,slow))
+	ls -l $(HANDOFF)/fcp_probe
+
+handoff-top: final-top handoff-probe
+	rm -rf $(HANDOFF)/fcp_top
+	mkdir -p $(HANDOFF)/fcp_top
+	cp $(BUILD)/fcp_top/final.gds $(HANDOFF)/fcp_top/fcp_top.gds
+	grep -v set_driving_cell $(call results,top,eco)/6_final.sdc > $(HANDOFF)/fcp_top/abstract.sdc
+	for corner in slow typ fast; do \
+	  case $$corner in \
+	    slow) libs="$(call top_VIEW_LIBS,slow)";; typ) libs="$(call top_VIEW_LIBS,typ)";; \
+	    fast) libs="$(call top_VIEW_LIBS,fast)";; esac; \
+	  FCP_CORNER=$$corner FCP_LIBS="$$libs" FCP_DB=$(call results,top,eco)/6_final.odb \
+	  FCP_SPEF=$(call results,top,eco)/6_final.spef FCP_ABSTRACT_SDC=$(HANDOFF)/fcp_top/abstract.sdc \
+	  FCP_VIEWS=$(HANDOFF)/fcp_top PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PLACER) -exit flow/abstract.tcl > $(HANDOFF)/fcp_top/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/fcp_top/abstract_$$corner.log; exit 1; }; \
+	done
+	rm $(HANDOFF)/fcp_top/abstract.sdc $(HANDOFF)/fcp_top/abstract_*.log
+	$(call handoff_level,top,eco,$(call top_VIEW_LIBS,slow))
+	ls -l $(HANDOFF)/fcp_top
+
+# $(call handoff_level,LEVEL,VARIANT,SLOW LIBS): netlist, parasitics, the
+# constraints of each mode and the pin order of a level's final database
+define handoff_level
+	cp $(call results,$(1),$(2))/6_final.v $(HANDOFF)/$($(1)_DESIGN)/$($(1)_DESIGN).v
+	cp $(call results,$(1),$(2))/6_final.spef $(HANDOFF)/$($(1)_DESIGN)/$($(1)_DESIGN).spef
+	for mode in $(HANDOFF_MODES); do \
+	  FCP_MODE=$$mode FCP_LIBS="$(3)" FCP_DB=$(call results,$(1),$(2))/6_final.odb \
+	  FCP_SPEF=$(call results,$(1),$(2))/6_final.spef FCP_SDC=$(abspath $($(1)_SDC)) \
+	  FCP_MODE_SDC=$(HANDOFF)/$($(1)_DESIGN)/$($(1)_DESIGN)_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PLACER) -exit flow/write_mode_sdc.tcl > $(HANDOFF)/$($(1)_DESIGN)/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/$($(1)_DESIGN)/sdc_$$mode.log; exit 1; }; \
+	done
+	rm $(HANDOFF)/$($(1)_DESIGN)/sdc_*.log
+	$(PYTHON) scripts/pin_order.py $(BUILD)/$($(1)_DESIGN)/final.def \
+	  --output $(HANDOFF)/$($(1)_DESIGN)/$($(1)_DESIGN)_pins.csv
+endef
+
 # PICTURES
 # KLayout draws them, because openroad's save_image wrote no file under an
 # offscreen display here (GUI-0078).
