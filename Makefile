@@ -70,3 +70,32 @@ early-top: synth-top
 .PHONY: ci
 ci: test-model function-probe function-top test-floorplan test-flow-checks test-targets ci-flow \
   check-floorplan-probe equiv-probe test-equiv-fault xcheck-top test-xcheck-fault early-probe early-top
+
+# WHOLE SIGN-OFF
+# Both levels from the committed files to GDS, the top's ECO included, then
+# the sign-off command on each level, the project's own scripts on the
+# routed design (target checks, scan shift, four-state reset on the routed
+# netlists) and the hand-off views. Once the build stands, every step runs
+# even when an earlier one fails. The summary in build/signoff/steps.txt
+# gives each step's verdict and log, and the target fails if any step did.
+SIGNOFF_RUN_JOBS ?= 12
+ROUTED_NETLISTS = XCHECK_TOP_NETLIST=build/signoff/fcp_top/layout/final.v \
+  XCHECK_PROBE_NETLIST=build/signoff/fcp_probe/layout/final.v XCHECK_NETLIST_TARGETS=
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory views-probe final-top
+	@mkdir -p build/signoff
+	@rm -f build/signoff/steps.txt
+	@step() { name=$$1; shift; log=build/signoff/step_$$name.log; echo "running $$name: $$*"; \
+	  if "$$@" > $$log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$verdict $$name ($$log)" | tee -a build/signoff/steps.txt; }; \
+	step fcp_probe signoff run signoff/fcp_probe.toml -j $(SIGNOFF_RUN_JOBS) --out build/signoff/fcp_probe; \
+	step fcp_top signoff run signoff/fcp_top.toml -j $(SIGNOFF_RUN_JOBS) --out build/signoff/fcp_top; \
+	step targets $(MAKE) --no-print-directory check-targets; \
+	step scan_shift $(MAKE) --no-print-directory scan-shift-top; \
+	step reset_x $(MAKE) --no-print-directory xcheck-top $(ROUTED_NETLISTS) XCHECK_DIR=build/xcheck_routed; \
+	step handoff $(MAKE) --no-print-directory handoff
+	@grep -h "^SIGNOFF" build/signoff/step_fcp_probe.log build/signoff/step_fcp_top.log || true
+	@cat build/signoff/steps.txt
+	@! grep -q '^FAIL' build/signoff/steps.txt
