@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
 
-from check_floorplan import read_def, read_lef_sizes
+from check_floorplan import footprint, inside, read_def, read_lef_sizes
 
 MAX_SHARE = 0.08
 
@@ -19,6 +20,7 @@ def main():
     parser = argparse.ArgumentParser(description="Hold-fix cells as a share of a level's standard-cell area")
     parser.add_argument("def_file", type=Path, help="the level's routed design")
     parser.add_argument("--lef", nargs="+", required=True, help="the standard-cell LEF")
+    parser.add_argument("--band", type=Path, help="floorplan plan whose north band is also counted on its own")
     args = parser.parse_args()
 
     try:
@@ -61,7 +63,45 @@ def main():
     passed = share < MAX_SHARE
     print("%s hold-fix share: %d cells, %.1f um2, %.2f%% of the standard-cell area (under %.0f%%)" % (
         "PASS" if passed else "FAIL", len(fixes), fixed, 100 * share, 100 * MAX_SHARE))
+    if args.band:
+        passed = count_band(args.band, cells, fixes, area, sizes) and passed
     return 0 if passed else 1
+
+
+# NORTH BAND
+# A cell counts when its whole footprint lies in the band. The band has no
+# limit of its own, so only a band that cannot be read or holds no cells
+# fails.
+def count_band(plan_file, cells, fixes, area, sizes):
+    try:
+        band = [float(value) for value in json.loads(plan_file.read_text())["regions"]["north_band"]]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        print("FAIL north band: cannot read regions.north_band from %s: %s" % (plan_file, error))
+        return False
+    if len(band) != 4 or band[0] >= band[2] or band[1] >= band[3]:
+        print("FAIL north band: %s is no rectangle in %s" % (band, plan_file))
+        return False
+
+    box = " ".join("%g" % value for value in band)
+    members = [c for c in cells if c["x"] is not None and inside(footprint(c, sizes), band)]
+    if not members:
+        print("FAIL north band %s: holds no standard cells" % box)
+        return False
+    names = {c["name"] for c in members}
+    band_fixes = [c for c in fixes if c["name"] in names]
+    total = sum(area(c) for c in members)
+    fixed = sum(area(c) for c in band_fixes)
+    print("north band %s: %d standard cells, %.0f um2" % (box, len(members), total))
+    print("  %-24s %-8s %6s %10s" % ("master", "named", "cells", "area_um2"))
+    groups = {}
+    for cell in band_fixes:
+        key = (cell["master"], "hold" if HOLD_NAME.match(cell["name"]) else "other")
+        groups.setdefault(key, []).append(cell)
+    for (master, named), group in sorted(groups.items()):
+        print("  %-24s %-8s %6d %10.1f" % (master, named, len(group), sum(area(c) for c in group)))
+    print("PASS north band hold-fix cells: %d cells, %.1f um2, %.2f%% of the band's standard-cell area" % (
+        len(band_fixes), fixed, 100 * fixed / total))
+    return True
 
 
 if __name__ == "__main__":
