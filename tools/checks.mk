@@ -33,7 +33,9 @@ PROBE_INPUTS = $(PROBE_NETLIST) \
   $(foreach c,$(TARGET_CORNERS),$(SIGNOFF_OUT)/fcp_probe/parasitics/$(call target_spef,$(c)))
 FLAT_INPUTS = $(PROBE_INPUTS) $(TOP_NETLIST) $(foreach c,$(TARGET_CORNERS),$(TOP_SIGNOFF)/parasitics/$(call target_spef,$(c)))
 
-# $(call flat_session,NETLISTS,TOP,BLOCK,SPEF,BLOCK SPEF,SDC)
+# $(call flat_session,NETLISTS,TOP,BLOCK,SPEF,BLOCK SPEF,SDC[,SCRIPT]): the
+# script is flat_timing.tcl unless named. A script that writes a report
+# beside its result writes it to FCP_REPORT.
 define flat_session
 	@mkdir -p $(dir $@)
 	$(call need,$(1) $(4) $(5) $(6))
@@ -44,8 +46,8 @@ define flat_session
 	  fast) libs="$(call target_libs,fast)";; esac; \
 	FCP_LIBS="$$libs" FCP_NETLISTS="$(strip $(1))" FCP_TOP=$(strip $(2)) FCP_BLOCK=$(strip $(3)) \
 	FCP_SPEF=$(strip $(4)) FCP_BLOCK_SPEF=$(strip $(5)) FCP_SDC=$(strip $(6)) FCP_MODE=$$mode FCP_CORNER=$$corner \
-	FCP_ARRIVALS=$$([ $$mode = func ] && echo 1 || echo 0) FCP_RESULT=$@.part \
-	$(PLACER) -threads 1 -exit scripts/flat_timing.tcl > $(@:.txt=.log) 2>&1 \
+	FCP_ARRIVALS=$$([ $$mode = func ] && echo 1 || echo 0) FCP_RESULT=$@.part FCP_REPORT=$(@:.txt=.rpt).part \
+	$(PLACER) -threads 1 -exit $(or $(strip $(7)),scripts/flat_timing.tcl) > $(@:.txt=.log) 2>&1 \
 	  || { tail -20 $(@:.txt=.log); exit 1; }
 	@mv $@.part $@
 endef
@@ -95,8 +97,37 @@ check-clocks-probe:
 	$(PYTHON) scripts/check_clocks.py $(call func_results,$(PROBE_RESULTS)) --blocks 0 --match \
 	  | tee $(TARGETS_DIR)/clocks_probe.log
 
+# PORT REPORTS
+# Setup and hold from the ADC ports to their capture ranks in func and
+# capture at slow and fast, and hold into every SRAM input pin in func, in
+# flat sessions like those above. The worst paths are written in full to a
+# .rpt beside each summary, and port_reports.csv holds the hand-off table.
+PORTS_DIR := $(TARGETS_DIR)/ports
+PORT_MODES := func capture
+PORT_CORNERS := slow fast
+PORT_RESULTS := $(foreach m,$(PORT_MODES),$(foreach c,$(PORT_CORNERS),$(PORTS_DIR)/$(m)_$(c).txt))
+PORT_INPUTS = $(PROBE_NETLIST) $(TOP_NETLIST) $(foreach c,$(PORT_CORNERS),\
+  $(SIGNOFF_OUT)/fcp_probe/parasitics/$(call target_spef,$(c)) $(TOP_SIGNOFF)/parasitics/$(call target_spef,$(c)))
+
+$(PORTS_DIR)/%.txt: scripts/port_reports.tcl constraints/fcp_top.sdc
+	$(call flat_session,$(TOP_NETLIST) $(PROBE_NETLIST),fcp_top,fcp_probe,\
+	  $(TOP_SIGNOFF)/parasitics/$(call target_spef,$(word 2,$(subst _, ,$*))),\
+	  $(SIGNOFF_OUT)/fcp_probe/parasitics/$(call target_spef,$(word 2,$(subst _, ,$*))),constraints/fcp_top.sdc,\
+	  scripts/port_reports.tcl)
+	@mv $(@:.txt=.rpt).part $(@:.txt=.rpt)
+
+.PHONY: port-reports
+port-reports:
+	$(call need,$(PORT_INPUTS))
+	rm -f $(PORT_RESULTS) $(PORT_RESULTS:.txt=.rpt)
+	$(MAKE) --no-print-directory -j $(TARGETS_JOBS) $(PORT_RESULTS)
+	$(PYTHON) scripts/check_port_reports.py $(PORT_RESULTS) --table $(PORTS_DIR)/port_reports.csv \
+	  | tee $(TARGETS_DIR)/port_reports.log
+
 # HOLD-FIX CELLS
-.PHONY: check-holdfix check-holdfix-probe check-holdfix-top
+# The top's north band, which holds the ADC capture ranks, is counted on
+# its own in check-holdfix-band.
+.PHONY: check-holdfix check-holdfix-probe check-holdfix-top check-holdfix-band
 check-holdfix: check-holdfix-probe check-holdfix-top
 
 check-holdfix-probe check-holdfix-top: check-holdfix-%:
@@ -104,6 +135,12 @@ check-holdfix-probe check-holdfix-top: check-holdfix-%:
 	@mkdir -p $(TARGETS_DIR)
 	$(PYTHON) scripts/check_holdfix.py $(BUILD)/$($*_DESIGN)/final.def --lef $(TARGET_CELL_LEF) \
 	  | tee $(TARGETS_DIR)/holdfix_$*.log
+
+check-holdfix-band:
+	$(call need,$(BUILD)/$(top_DESIGN)/final.def $(BUILD)/$(top_DESIGN)/floorplan/floorplan.json)
+	@mkdir -p $(PORTS_DIR)
+	$(PYTHON) scripts/check_holdfix.py $(BUILD)/$(top_DESIGN)/final.def --lef $(TARGET_CELL_LEF) \
+	  --band $(BUILD)/$(top_DESIGN)/floorplan/floorplan.json | tee $(PORTS_DIR)/holdfix_band.log
 
 # UTILIZATION AND CHANNELS
 .PHONY: check-utilization check-utilization-probe check-channels-top
@@ -132,7 +169,7 @@ check-ir:
 	  | tee $(TARGETS_DIR)/ir.log
 
 .PHONY: check-targets
-check-targets: flat-timing check-clocks check-holdfix check-utilization check-ir
+check-targets: flat-timing check-clocks check-holdfix check-utilization check-ir port-reports check-holdfix-band
 
 # BAD INPUTS
 # Each check on a doctored input under tests/cases/targets/, where it must
@@ -145,7 +182,7 @@ refused = for reason in $(2); do \
   grep -q "^FAIL.*$$reason" $(1) || { cat $(1); echo "missed: $$reason"; exit 1; }; done
 
 .PHONY: test-targets
-test-targets:
+test-targets: test-port-reports
 	@mkdir -p $(TEST_TARGETS_DIR)
 	@if $(PYTHON) scripts/check_clocks.py $(CASES)/clocks_func_slow.txt --blocks 2 > $(TEST_TARGETS_DIR)/clocks.log; then \
 	  cat $(TEST_TARGETS_DIR)/clocks.log; echo "check_clocks passed a bad tree"; exit 1; fi
@@ -184,3 +221,40 @@ test-targets:
 	  cat $(TEST_TARGETS_DIR)/ir_figure.log; echo "check_ir passed a report without its figure"; exit 1; fi
 	@$(call refused,$(TEST_TARGETS_DIR)/ir_figure.log,"no figure ir_drop_pct")
 	@echo "test-targets: every check refused its bad input"
+
+# The port report summaries, the port report script on a top without
+# partitions, and the north band count on the hold-fix case, where the band
+# holds two of the three hold-fix cells.
+PORT_CASES := tests/cases/port_reports
+TEST_PORTS_DIR := $(PORTS_DIR)/test
+
+.PHONY: test-port-reports
+test-port-reports:
+	@mkdir -p $(TEST_PORTS_DIR)
+	@if $(PYTHON) scripts/check_port_reports.py $(PORT_CASES)/func_slow.txt $(PORT_CASES)/func_fast.txt \
+	  $(PORT_CASES)/capture_slow.txt > $(TEST_PORTS_DIR)/summaries.log; then \
+	  cat $(TEST_PORTS_DIR)/summaries.log; echo "check_port_reports passed bad summaries"; exit 1; fi
+	@$(call refused,$(TEST_PORTS_DIR)/summaries.log,"adc2_data hold -0.1200 ns" "captured on the rise edge" \
+	  "func slow: no sram section" "func slow: no report" "capture slow: no adc section" "cannot read line 12" \
+	  "capture slow: .* cut off" "no parasitics for u_probe3" "capture fast: no session" \
+	  "func fast: no adc section" "A_DIN hold -0.0150 ns" "2 of 8 pins neither timed nor constant" \
+	  "2 RM_IHPSG13_1P_256x64_c2_bm_bist found" "0 RM_IHPSG13_2P_256x32_c2_bm_bist found" \
+	  "func fast: 2 drivers with loads have no parasitics" "adc3_valid: 1 of 1 ports untimed for hold" \
+	  "u_fit.u_matrix1.u_sram: no timed DIN pin" "u_fit.u_matrix1.u_sram: no timed ADDR pin")
+	@if FCP_LIBS=$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib FCP_NETLISTS=$(CASES)/no_block.v \
+	  FCP_TOP=fcp_top FCP_BLOCK=fcp_probe FCP_SPEF= FCP_BLOCK_SPEF= FCP_SDC=constraints/fcp_top.sdc FCP_MODE=func \
+	  FCP_CORNER=slow FCP_RESULT=$(TEST_PORTS_DIR)/no_block.txt FCP_REPORT=$(TEST_PORTS_DIR)/no_block.rpt \
+	  $(PLACER) -threads 1 -exit scripts/port_reports.tcl > $(TEST_PORTS_DIR)/no_block.log 2>&1; then \
+	  cat $(TEST_PORTS_DIR)/no_block.log; echo "port_reports.tcl reported a top without partitions"; exit 1; fi
+	@grep -q "no instance of fcp_probe" $(TEST_PORTS_DIR)/no_block.log \
+	  || { cat $(TEST_PORTS_DIR)/no_block.log; echo "missed: no instance"; exit 1; }
+	@$(PYTHON) scripts/check_holdfix.py $(CASES)/holdfix.def --lef $(CASES)/cells.lef --band $(PORT_CASES)/band.json \
+	  > $(TEST_PORTS_DIR)/band.log; grep -q "^PASS north band hold-fix cells: 2 cells, 14.5 um2" $(TEST_PORTS_DIR)/band.log \
+	  || { cat $(TEST_PORTS_DIR)/band.log; echo "check_holdfix miscounted the band"; exit 1; }
+	@for band in band_empty band_missing; do \
+	  if $(PYTHON) scripts/check_holdfix.py $(CASES)/holdfix.def --lef $(CASES)/cells.lef --band $(PORT_CASES)/$$band.json \
+	    > $(TEST_PORTS_DIR)/$$band.log; then cat $(TEST_PORTS_DIR)/$$band.log; echo "check_holdfix passed $$band"; exit 1; fi; \
+	done
+	@$(call refused,$(TEST_PORTS_DIR)/band_empty.log,"north band .* holds no standard cells")
+	@$(call refused,$(TEST_PORTS_DIR)/band_missing.log,"cannot read regions.north_band")
+	@echo "test-port-reports: every check refused its bad input"
