@@ -71,8 +71,12 @@ First review
      - Inputs timed at the pin; each group captured on the falling edge of
        ``clk_adc`` in a rank in the top's north band.
      - min and max delay reports from the ADC ports at slow and fast in
-       ``func`` and ``capture``, and the north band's hold-cell count:
-       not run yet (needs the routed top)
+       ``func`` and ``capture`` (``make port-reports``, run 011): worst
+       setup +3.911 ns at slow and +2.563 ns at fast in ``func`` (the plan
+       had 4.7 and 3.1 ns for a 3.8 ns tree; the ranks' tree is 3.0 ns), hold
+       +22.985 ns or more, every one of the 260 inputs captured on the
+       falling edge; 17 hold-fix cells in the north band (0.57% of its
+       cell area)
    * - DR-7
      - A 0.8 ns early SRAM clock broke the skew and ``clk_link`` match
        targets, and DIN hold still failed.
@@ -80,9 +84,12 @@ First review
      - SRAM clock pins balanced with the flops, any offset within 0.3 ns;
        SRAM input hold repaired with delay cells.
      - skew over all ``clk_core`` sinks with SRAM pins at three corners:
-       0.589 ns at slow (run 007); the partition's SRAM clock pins sit
-       within 0.12 ns of their flops' mean (run 005); min-delay reports to
-       SRAM DIN and ADDR: not written yet
+       0.549 ns at slow, 0.325 typical, 0.206 fast (run 011); the
+       partition's SRAM clock pins sit within 0.12 ns of their flops' mean
+       (run 005); min-delay reports to every SRAM's DIN and ADDR at slow
+       (run 011): top SRAMs A_DIN +0.344 ns and A_ADDR +0.599 ns,
+       partition SRAMs A_ADDR +0.207 ns and B_ADDR +0.441 ns (+0.029 ns on
+       A_ADDR at fast)
    * - DR-8
      - 775 x 1,010 um partitions reached 58 to 61% routed, and the stack of
        band, partitions and spine filled the die height with no margin.

@@ -67,8 +67,160 @@ framer may drive it from logic. ``coef_valid``, ``coef_data``,
 Hand-off views
 --------------
 
-The block and partition GDS, LEF, Liberty per corner, netlist, SPEF and the
-SDC of the three modes are built by ``make`` into ``build/``. Only the
-partition's placed views exist so far (``make abstract-probe``); the routed
-views come with the first full pass, and their Liberty will be written one
-corner per session so that the fast view carries the fast clock-to-output.
+``make handoff`` writes the views of each level from its final database
+into ``build/handoff/fcp_probe/`` and ``build/handoff/fcp_top/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - the merged GDS; the top's holds the partition's four times
+   * - ``LEVEL.lef``
+     - the abstract, with pins and obstructions
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing models on the routed tree and its extracted wires, each corner
+       written in a session of its own, from constraints without the
+       driving cells, so that the fast view carries the fast clock-to-output
+   * - ``LEVEL.v``, ``LEVEL.spef``
+     - the routed netlist and the flow's extraction (one RC corner)
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``
+     - the constraints of each mode, with the port budgets resolved on the
+       routed tree at the slow corner
+   * - ``LEVEL_pins.csv``
+     - the pin order, side by side, with layer and position
+
+Hold by clock pair
+------------------
+
+Flat timing of both levels' routed netlists and parasitics, with the
+partition in its four instances, gives the worst hold slack of each clock
+pair, mode and corner below. Pairs without a hold check (the ``func``
+crossings, which are freed from hold) and pairs without paths are left
+out. Setup is in ``build/targets/flat_timing.csv``.
+
+.. list-table:: worst hold slack by launch and capture clock, flat, ns (run 011)
+   :header-rows: 1
+
+   * - launch
+     - capture
+     - mode
+     - slow
+     - typical
+     - fast
+   * - ``clk_adc``
+     - ``clk_adc``
+     - func, capture
+     - +0.207
+     - +0.092
+     - +0.030
+   * - ``clk_adc``
+     - ``clk_adc``
+     - shift
+     - +0.207
+     - +0.092
+     - +0.029
+   * - ``clk_adc``
+     - ``clk_apb``
+     - shift, capture
+     - +20.066
+     - +20.040
+     - +19.966
+   * - ``clk_adc``
+     - ``clk_core``
+     - func
+     - +3.214
+     - +3.145
+     - +3.080
+   * - ``clk_adc``
+     - ``clk_core``
+     - shift, capture
+     - +0.126
+     - +0.065
+     - +0.030
+   * - ``clk_apb``
+     - ``clk_apb``
+     - func
+     - +0.447
+     - +0.255
+     - +0.147
+   * - ``clk_apb``
+     - ``clk_apb``
+     - shift, capture
+     - +0.311
+     - +0.156
+     - +0.075
+   * - ``clk_apb``
+     - ``clk_core``
+     - shift, capture
+     - +0.411
+     - +0.228
+     - +0.144
+   * - ``clk_apb``
+     - ``clk_link``
+     - shift, capture
+     - +20.388
+     - +20.254
+     - +20.103
+   * - ``clk_core``
+     - ``clk_adc``
+     - shift, capture
+     - +0.622
+     - +0.344
+     - +0.188
+   * - ``clk_core``
+     - ``clk_apb``
+     - shift
+     - +0.695
+     - +0.412
+     - +0.207
+   * - ``clk_core``
+     - ``clk_apb``
+     - capture
+     - +0.689
+     - +0.409
+     - +0.205
+   * - ``clk_core``
+     - ``clk_core``
+     - func, shift, capture
+     - +0.344
+     - +0.199
+     - +0.119
+   * - ``clk_core``
+     - ``clk_link``
+     - func, shift, capture
+     - +0.685
+     - +0.380
+     - +0.197
+   * - ``clk_link``
+     - ``clk_core``
+     - func
+     - +0.806
+     - +0.498
+     - +0.293
+   * - ``clk_link``
+     - ``clk_core``
+     - shift, capture
+     - +0.974
+     - +0.563
+     - +0.354
+   * - ``clk_link``
+     - ``clk_link``
+     - func
+     - +0.436
+     - +0.249
+     - +0.144
+   * - ``clk_link``
+     - ``clk_link``
+     - shift, capture
+     - +0.249
+     - +0.122
+     - +0.055
+
+The hold-fix cells take 0.54% of the partition's standard-cell area (159
+cells) and 0.99% of the top's (610 cells), against a limit of 8% at each
+level (run 011). The top's north band, which holds the ADC capture ranks,
+has 17 of them. Each level's own sign-off, the top on the partition's
+views, reads its worst hold as +0.030 ns (partition, run 009) and +0.066 ns
+(top, run 011).

@@ -364,8 +364,22 @@ between domains small.
   0.3 ns, inside the skew target, because insertion and skew count SRAM
   pins.
 
+* Partition clock pins: each partition's ``clk_adc`` pin lags its
+  ``clk_core`` pin by 0.10 to 0.12 ns at slow. In ``shift`` and ``capture``
+  the ring's write pointer crosses into its ``clk_core`` synchronizer as an
+  ordinary path, and the top's two trees to the pins are derated apart, so
+  equal pin arrivals leave that path about 0.26 ns short of its +0.278 ns in
+  the partition alone. The path the other way has +1.227 ns there.
+
 Insertion, skew and the ``clk_core`` to ``clk_link`` match are measured by
 the project's own script on flat timing at all three corners.
+
+As built, the four clocks meet at about 3.0 ns at slow, not 3.8 ns. The
+tree builder balances each clock on its own, and buffers at the roots of
+``clk_link``, ``clk_apb`` and ``clk_adc`` bring their mean arrival at the
+top's registers to within half a stage of ``clk_core``'s. The
+``clk_core`` skew is 0.549 ns at slow, with the latest sinks in
+``u_probe2`` (run 011).
 
 Timing budgets
 --------------
@@ -407,3 +421,33 @@ Test
   four-state simulation of shift on the routed netlists of sign-off runs 009
   and 010, every chain returns its pattern after exactly as many test-clock
   cycles as it holds flops.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 090e553, its last change. The layouts of run
+011 on are built from it. A later change to
+``rtl/`` needs a reason from a report, a review or a failing test, and an
+ECO patch once the layout is handed off.
+
+The outlines, from the routed layouts of run 011:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die, um
+     - die area
+     - core, um
+     - core area
+   * - ``fcp_top``
+     - 4,721.76 x 1,254.96
+     - 5.926 mm2
+     - 4,602.72 x 1,247.40, from (59.52, 3.78)
+     - 5.741 mm2
+   * - ``fcp_probe``
+     - 800.64 x 1,081.08
+     - 0.866 mm2
+     - 791.04 x 1,073.52, from (4.80, 3.78)
+     - 0.849 mm2
+
