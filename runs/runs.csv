@@ -26,3 +26,10 @@ run,level,stage,constraints,mac_columns,cells,registers_or_scan_flops,buffers,ce
 006,fcp_top,sign-off,constraints,5,39822,4558,,617186,0.296,0.000,-0.053,14,0,006-top-route-signoff.rst
 009,fcp_probe,sign-off,constraints,,17201,2877,,324221,0.167,0.000,0.030,0,0,009-probe-signoff-pass.rst
 010,fcp_top,sign-off,constraints,5,39822,4558,,617186,0.296,0.000,-0.053,14,0,010-top-signoff-open.rst
+011,fcp_top,clock tree,constraints,5,37954,4558,12003,599169,0.236,0.000,0.150,n/a (placement overflow is a global-placement figure),not routed,011-top-eco-signoff.rst
+011,fcp_top,global route,constraints,5,39502,4558,12383,613657,0.527,0.000,0.151,13,not routed,011-top-eco-signoff.rst
+011,fcp_top,detailed route,constraints,5,39505,4558,12383,613674,0.093,0.000,-0.127,13,0,011-top-eco-signoff.rst
+011,fcp_top,routed ECO,constraints,5,39708,4558,12586,615374,0.371,0.000,0.065,13,0,011-top-eco-signoff.rst
+011,fcp_top,sign-off,constraints,5,39708,4558,,615374,0.178,0.000,0.066,13,0,011-top-eco-signoff.rst
+012,fcp_probe,sign-off,constraints,,17201,2877,,324221,0.167,0.000,0.030,0,0,012-clean-signoff.rst
+012,fcp_top,sign-off,constraints,5,39708,4558,,615374,0.178,0.000,0.066,13,0,012-clean-signoff.rst
