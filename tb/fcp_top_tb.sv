@@ -1597,6 +1597,10 @@ module fcp_top_tb;
     expect_reg(DROPS_ADDR, 0, "DROPS after a write");
   endtask
 
+`ifdef FCP_INJECT
+`include "fcp_inject.svh"
+`endif
+
   // RUN
   initial begin : main
     if ($value$plusargs("test=%s", test_name)) ;
@@ -1637,6 +1641,11 @@ module fcp_top_tb;
       "subst":          test_subst();
       "resets":         test_resets();
       "regs":           test_regs();
+`ifdef FCP_INJECT
+      "sample_mismatch": test_sample_mismatch();
+      "timeout":         test_timeout();
+      "dr2_sweep":       test_dr2_sweep();
+`endif
       default:          fail({"unknown test ", test_name});
     endcase
     note($sformatf("%s done", test_name));
