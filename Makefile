@@ -68,7 +68,7 @@ early-top: synth-top
 
 # CI
 .PHONY: ci
-ci: test-model function-probe function-top test-floorplan test-flow-checks test-targets ci-flow \
+ci: test-model function-probe function-top bench-inject test-floorplan test-flow-checks test-targets ci-flow \
   check-floorplan-probe equiv-probe test-equiv-fault xcheck-top test-xcheck-fault early-probe early-top
 
 # WHOLE SIGN-OFF

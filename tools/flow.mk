@@ -429,6 +429,37 @@ picture-routed-probe picture-routed-top: picture-routed-%: final-%
 	  doc/img/$($*_DESIGN)_routed.png --lef $($*_PICTURE_LEFS) --width $($*_PICTURE_WIDTH) --wires \
 	  > $(BUILD)/$($*_DESIGN)/picture_routed.log 2>&1
 
+# INJECTION RUNS
+# The bench built with FCP_INJECT forces partition 2's boundary signals and
+# ring crossing in the RTL, to put the partitions out of step as the ports
+# cannot: a wrong sample number, a late or lost delivery, and the DR-2
+# sweep of starts with one partition a cycle behind. The forces name RTL
+# scopes, which the sign-off's mutant and netlist simulations do not have,
+# so these runs stand outside the sign-off configuration. A run passes only
+# with exit 0 and the bench's pass line.
+INJECT_DIR := $(BUILD)/inject_runs
+INJECT_RUNS := sample_mismatch:12:19.7:4.3 timeout:13:37.9:14.3 dr2_sweep:14:8.9:11.1
+
+.PHONY: bench-inject
+bench-inject:
+	rm -rf $(INJECT_DIR)
+	mkdir -p $(INJECT_DIR)
+	{ echo "-Itb"; echo "-DFCP_INJECT"; echo "-DFUNCTIONAL"; \
+	  $(PYTHON) -c "import json; print('\n'.join(json.load(open('designs/fcp_top.json'))['files']))"; \
+	  for name in RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+	      RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do \
+	    echo "$(SRAM_DIR)/verilog/$$name.v"; done; \
+	  echo tb/fcp_tb_pkg.sv; echo tb/fcp_top_tb.sv; } > $(INJECT_DIR)/files.f
+	for run in $(INJECT_RUNS); do \
+	  IFS=: read -r name seed adc apb <<< "$$run"; \
+	  log=$(INJECT_DIR)/$$name.log; \
+	  poppy sim -f $(INJECT_DIR)/files.f --top fcp_top_tb --timescale 1ns/1ps --threads 4 --seed $$seed \
+	    +test=$$name +seed=$$seed +adc_offset_ns=$$adc +apb_offset_ns=$$apb +period_ns=7.142 > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status = 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "PASS $$name ($$log)"; \
+	  else tail -n 20 $$log; echo "FAIL $$name, exit $$status ($$log)"; exit 1; fi; \
+	done
+
 # RESET X CHECK
 # The top's netlist with the partition's netlist in its four instances, run
 # by Poppy in four states from x through every reset at its minimum length
