@@ -38,7 +38,9 @@ First review
        ring address and starts reading there. Sample numbers ride on
        ``phs_`` and ``prd_`` and the top compares them.
      - bench ``start`` (starts at many ``clk_core`` phases) and
-       ``valid_mismatch``
+       ``valid_mismatch``; with ``FCP_INJECT``, ``dr2_sweep`` (one
+       partition a cycle behind, 21 start phases, all in step) and
+       ``sample_mismatch`` (break raised), run 013
    * - DR-3
      - Two ``clk_adc`` cycles of ``rst_adc_n`` lost about four words while
        the NCO, CIC and unwrap ran on, stepping every phase with no status.

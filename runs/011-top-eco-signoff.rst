@@ -1,5 +1,5 @@
 011: the top's ECO, and its whole run with only stale rows failing
-=================================================================
+==================================================================
 
 Run 010 left the top open on test-mode hold and removal (-0.053 ns at
 fast), on ``adc0_valid`` without an input buffer and on two unread
