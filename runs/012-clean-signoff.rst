@@ -60,3 +60,12 @@ because the clone had no locked limits beside it to compare with. Run alone
 in the work tree on the same sign-off files (``--only lock``), it passed at
 both levels. The partition's ``levels`` and ``goals`` have nothing to judge
 at that level.
+
+Recorded figures
+----------------
+
+The two levels were then run whole once more on the same build, from a
+clone of b19c9c4 beside the locked limits, with ``--record``. Both gave
+SIGNOFF PASS again, the lock check passing at each level, and the top's
+figures in ``runs/signoff.csv`` were renewed: setup +0.178 ns, hold
++0.066 ns, cell area 615,374 um2. The partition's did not move.

@@ -16,16 +16,16 @@ fcp_probe,timed_endpoints,26358
 fcp_probe,wire_length_um,696832
 fcp_top,bench_loop_cycles,118
 fcp_top,bench_vector_cycles,140
-fcp_top,cell_area_um2,617186
+fcp_top,cell_area_um2,615374
 fcp_top,core_area_um2,5.74143e+06
 fcp_top,die_area_um2,5.92562e+06
 fcp_top,excepted_endpoints,320
 fcp_top,exceptions,18
-fcp_top,hold_slack_ns,-0.052646
+fcp_top,hold_slack_ns,0.066361
 fcp_top,max_delays_ns,7.142
 fcp_top,period_ns,7.142
-fcp_top,power_mw,145.18
-fcp_top,setup_slack_ns,0.296385
+fcp_top,power_mw,145.183
+fcp_top,setup_slack_ns,0.17779
 fcp_top,synth_cells,29447
 fcp_top,timed_endpoints,44559
-fcp_top,wire_length_um,3.00355e+06
+fcp_top,wire_length_um,3.01377e+06
