@@ -294,6 +294,61 @@ test-equiv-fault: equiv-probe
 	  *) echo "test-equiv-fault: no verdict (exit $$status)"; exit 1;; \
 	esac
 
+# ROUTED EQUIVALENCE
+# Each level's final netlist against its RTL, with the hints of its own
+# synthesis: the partition's routed database, and the top's ECO database
+# with the four partitions as boxes compared at their pins. The top's copy
+# has the partitions' scan inputs tied low again (flow/write_netlist.tcl).
+# test-equiv-top-fault makes the first and2 of the top's copy an or2 and
+# passes only on a verdict of not equivalent.
+EQUIV_ROUTED_DIR := $(BUILD)/equiv_routed
+
+# $(call equiv_routed,LEVEL,DB,SETTINGS)
+define equiv_routed
+	rm -rf $(EQUIV_ROUTED_DIR)/$(1)
+	mkdir -p $(EQUIV_ROUTED_DIR)/$(1)/inputs
+	FCP_DB=$(2) FCP_NETLIST=$(EQUIV_ROUTED_DIR)/$(1)/final.v FCP_CHECK_NETLIST=$(EQUIV_ROUTED_DIR)/$(1)/inputs/netlist.v $(3) \
+	$(PLACER) -exit flow/write_netlist.tcl > $(EQUIV_ROUTED_DIR)/$(1)/write_netlist.log 2>&1 \
+	  || { tail -20 $(EQUIV_ROUTED_DIR)/$(1)/write_netlist.log; exit 1; }
+	$(SYNTHESIZER) ref --top $($(1)_DESIGN) $(addprefix --lib ,$($(1)_LIBS)) --remove-port scan_out \
+	  $(addprefix --blackbox ,$($(1)_BLACKBOXES)) --threads $(EQUIV_THREADS) -o $(EQUIV_ROUTED_DIR)/$(1)/inputs/ref.v \
+	  --findings $(EQUIV_ROUTED_DIR)/$(1)/ref_findings.txt $($(1)_SOURCES) > $(EQUIV_ROUTED_DIR)/$(1)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_ROUTED_DIR)/$(1)/ref.log; exit 1; }
+	cp $($(1)_LIBS) $(EQUIV_ROUTED_DIR)/$(1)/inputs/
+	cp -r $(BUILD)/$($(1)_DESIGN)/synth/stages $(EQUIV_ROUTED_DIR)/$(1)/inputs/stages
+	sed 's/@THREADS@/$(EQUIV_THREADS)/' tools/equiv_$(1).yaml > $(EQUIV_ROUTED_DIR)/$(1)/job.yaml
+	cd "$$(readlink -f $(EQUIV_ROUTED_DIR)/$(1))" && $(EQUIVALENCE_CHECKER) --config job.yaml > run.log 2>&1 \
+	  || { tail -20 run.log; exit 1; }
+	grep -h Verdict $(EQUIV_ROUTED_DIR)/$(1)/run.log | tail -1
+endef
+
+.PHONY: equiv-routed equiv-routed-probe equiv-routed-top test-equiv-top-fault
+equiv-routed: equiv-routed-probe equiv-routed-top
+
+equiv-routed-probe: final-probe
+	$(call equiv_routed,probe,$(call results,probe)/6_final.odb)
+
+equiv-routed-top: final-top
+	$(call equiv_routed,top,$(call results,top,eco)/6_final.odb,FCP_TIE_BLOCK_SCAN=1)
+
+test-equiv-top-fault: equiv-routed-top
+	rm -rf $(EQUIV_ROUTED_DIR)/top_fault
+	mkdir -p $(EQUIV_ROUTED_DIR)/top_fault
+	cp -r $(EQUIV_ROUTED_DIR)/top/inputs $(EQUIV_ROUTED_DIR)/top/job.yaml $(EQUIV_ROUTED_DIR)/top_fault/
+	sed -i '0,/^ sg13g2_and2_1 /s// sg13g2_or2_1 /' $(EQUIV_ROUTED_DIR)/top_fault/inputs/netlist.v
+	diff $(EQUIV_ROUTED_DIR)/top/inputs/netlist.v $(EQUIV_ROUTED_DIR)/top_fault/inputs/netlist.v \
+	  > $(EQUIV_ROUTED_DIR)/top_fault/fault.diff; \
+	test "$$(grep -c '^> ' $(EQUIV_ROUTED_DIR)/top_fault/fault.diff)" = 1 \
+	  || { echo "test-equiv-top-fault: the netlist has no and2 to change"; exit 1; }
+	sed -n 's/^> */changed: /p' $(EQUIV_ROUTED_DIR)/top_fault/fault.diff
+	cd "$$(readlink -f $(EQUIV_ROUTED_DIR)/top_fault)" && { $(EQUIVALENCE_CHECKER) --config job.yaml > run.log 2>&1; status=$$?; }; \
+	grep -h Verdict $(EQUIV_ROUTED_DIR)/top_fault/run.log | tail -1; \
+	case "$$status" in \
+	  1) echo "test-equiv-top-fault: the faulty netlist was refused";; \
+	  0) echo "test-equiv-top-fault: the faulty netlist passed"; exit 1;; \
+	  *) echo "test-equiv-top-fault: no verdict (exit $$status)"; exit 1;; \
+	esac
+
 # PARTITION ABSTRACT
 # The LEF and one timing view a corner, from the placed database. The SDC
 # loses its set_driving_cell lines, which name the slow library and would
