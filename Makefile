@@ -74,8 +74,8 @@ ci: test-model function-probe function-top bench-inject test-floorplan test-flow
 # WHOLE SIGN-OFF
 # Both levels from the committed files to GDS, the top's ECO included, then
 # the sign-off command on each level, the project's own scripts on the
-# routed design (target checks, scan shift, four-state reset on the routed
-# netlists) and the hand-off views. Once the build stands, every step runs
+# routed design (equivalence of the routed netlists, target checks, scan
+# shift, four-state reset on the routed netlists) and the hand-off views. Once the build stands, every step runs
 # even when an earlier one fails. The summary in build/signoff/steps.txt
 # gives each step's verdict and log, and the target fails if any step did.
 SIGNOFF_RUN_JOBS ?= 12
@@ -92,6 +92,7 @@ signoff:
 	  echo "$$verdict $$name ($$log)" | tee -a build/signoff/steps.txt; }; \
 	step fcp_probe signoff run signoff/fcp_probe.toml -j $(SIGNOFF_RUN_JOBS) --out build/signoff/fcp_probe; \
 	step fcp_top signoff run signoff/fcp_top.toml -j $(SIGNOFF_RUN_JOBS) --out build/signoff/fcp_top; \
+	step equivalence $(MAKE) --no-print-directory equiv-routed test-equiv-top-fault; \
 	step targets $(MAKE) --no-print-directory check-targets; \
 	step scan_shift $(MAKE) --no-print-directory scan-shift-top; \
 	step reset_x $(MAKE) --no-print-directory xcheck-top $(ROUTED_NETLISTS) XCHECK_DIR=build/xcheck_routed; \
