@@ -33,3 +33,5 @@ run,level,stage,constraints,mac_columns,cells,registers_or_scan_flops,buffers,ce
 011,fcp_top,sign-off,constraints,5,39708,4558,,615374,0.178,0.000,0.066,13,0,011-top-eco-signoff.rst
 012,fcp_probe,sign-off,constraints,,17201,2877,,324221,0.167,0.000,0.030,0,0,012-clean-signoff.rst
 012,fcp_top,sign-off,constraints,5,39708,4558,,615374,0.178,0.000,0.066,13,0,012-clean-signoff.rst
+014,fcp_probe,sign-off,constraints,,17201,2877,,324221,0.167,0.000,0.030,0,0,014-release-signoff.rst
+014,fcp_top,sign-off,constraints,5,39708,4558,,615374,0.178,0.000,0.066,13,0,014-release-signoff.rst
