@@ -29,3 +29,10 @@ name = "*"
 modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at 54% utilization after routing: 324,221 um2 of cells of the
+# frozen RTL in about 600,400 um2 of free core, beside 226,000 um2 of SRAMs
+# and halos, is a die of about 844,400 um2 (800.64 x 1,054.62 um).
+[[goal]]
+figure = "die_area_um2"
+max = 850000

@@ -78,3 +78,9 @@ max = 140
 [[goal]]
 figure = "bench_loop_cycles"    # longest unwrap-to-prediction latency in clk_core cycles
 max = 140
+
+# Outline: a 4:1 strip holding four partitions at 54% in a row, the fit
+# region, the north band and the south spine, about 4,914 x 1,228.5 um.
+[[goal]]
+figure = "die_area_um2"
+max = 6100000
