@@ -15,23 +15,21 @@ SRAM_2P_SIZE = (702.83, 136.97)
 SRAM_1P = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 SRAM_1P_SIZE = (784.48, 118.78)
 
-# SIZING FROM THE FIRST SYNTHESIS
-# The partition synthesized to 14,511 cells, 2,876 of them flops, with
-# 254,637 um2 of standard cells besides its two SRAMs. Scan twins add
-# 14.5 um2 a flop (sg13g2_sdfrbpq_1 against sg13g2_dfrbpq_1), 41,745 um2 in
-# all, and the clock tree, port buffers and repair were taken as another 15%.
-# That is 340,800 um2 of cells after routing, which at 54% needs 631,200 um2
-# of free core. The SRAM pair with its halos takes 223,800 um2, so the core
-# is about 855,000 um2: 791 x 1,074 um with the SRAMs spanning most of the
-# width, and a die of 800.64 x 1,081.08 um on the site and row grid.
-PROBE_CELL_AREA = 254637.0
-PROBE_FLOPS = 2876
-SCAN_AREA_PER_FLOP = 63.504 - 48.9888
-LAYOUT_GROWTH = 1.15
+# SIZING FROM THE ROUTED PARTITION
+# The first outline (800.64 x 1,081.08 um) was sized from the first
+# synthesis with 15% for the tree and repair, and read 52.0% after routing
+# (run 012): 324,221 um2 of cells in 623,234 um2 of core less the SRAMs and
+# their halos. The outline is now derived from that routed cell area of the
+# frozen RTL. The width stays, so that the fit region keeps its width at
+# 4:1, and the core takes the fewest rows that keep utilization after
+# routing at or below 54%. A routed area within 0.5% of the measured one
+# then lands between 53.5% and 54.0%.
+PROBE_ROUTED_CELL_AREA = 324221.0
 PROBE_UTILIZATION = 0.54
+PROBE_UTILIZATION_BOUNDS = (0.535, 0.540)
 
 # PARTITION OUTLINE
-PROBE_DIE = (800.64, 1081.08)
+PROBE_WIDTH = 800.64
 PROBE_CORE_MARGIN = (4.80, 3.78)
 
 # Halos: 10 um where an SRAM backs onto logic, 15 um on its pin edge, so
@@ -68,8 +66,24 @@ ADC_PIN_SPAN = (8.16, 80.16)
 # the router's reserve. With a north band of 5 rows the third capture
 # rank spilled west of u_probe2 and its words overflowed the band there,
 # so the band has 10.
+#
+# The strip is four times as wide as it is high, within 1%. The partitions,
+# channels and margins take a fixed width, and the fit region takes the
+# rest: 1,492.32 um at 277 partition rows, against 1,300 um in the first
+# outline, where the columns beside the fit SRAMs overflowed. A fit region
+# narrower than 1,300 um is refused.
 CHANNEL = 24.96
-FIT_WIDTH = 1300.32
+STRIP_RATIO = 4.0
+
+# The fit region's nets from the history SRAMs to the stream pins and from
+# the matrix SRAMs to the fit control turn round the SRAMs' ends. With 10 um
+# halos the gcells at those corners, part covered by the SRAMs, overflowed
+# by one or two tracks on Metal2, Metal4 and Metal5. The ends get 25 um, so
+# that no cell's pins crowd them.
+SRAM_END_HALO = 25.0
+
+STRIP_TOLERANCE = 0.01
+FIT_MIN_WIDTH = 1300.0
 NORTH_BAND = 37.80
 SOUTH_SPINE = 128.52
 TOP_MARGIN = (59.52, 3.78)
@@ -83,8 +97,27 @@ def rect(x1, y1, x2, y2):
     return [round(x1, 3), round(y1, 3), round(x2, 3), round(y2, 3)]
 
 
-def probe_plan():
-    width, height = PROBE_DIE
+def probe_rows():
+    """The fewest rows that keep the routed cells at or below the target."""
+    rows = 200
+    while PROBE_ROUTED_CELL_AREA / probe_free_area(rows) > PROBE_UTILIZATION:
+        rows += 1
+    return rows
+
+
+def probe_die(rows):
+    _, margin_y = PROBE_CORE_MARGIN
+    return (PROBE_WIDTH, round(rows * ROW_Y + 2 * margin_y, 3))
+
+
+def probe_free_area(rows):
+    plan = probe_plan(rows, checked=False)
+    return plan["projection"]["free_area_um2"]
+
+
+def probe_plan(rows=None, checked=True):
+    rows = rows or probe_rows()
+    width, height = probe_die(rows)
     margin_x, margin_y = PROBE_CORE_MARGIN
     core = rect(margin_x, margin_y, width - margin_x, height - margin_y)
     sram_w, sram_h = SRAM_2P_SIZE
@@ -128,12 +161,17 @@ def probe_plan():
     macro_area = sum((h[2] - h[0]) * (h[3] - h[1]) for h in halos)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     free_area = core_area - macro_area
-    routed_area = (PROBE_CELL_AREA + PROBE_FLOPS * SCAN_AREA_PER_FLOP) * LAYOUT_GROWTH
+    routed_utilization = PROBE_ROUTED_CELL_AREA / free_area
+    low, high = PROBE_UTILIZATION_BOUNDS
+    if checked and not low <= routed_utilization <= high:
+        raise SystemExit("floorplan: %d rows give %.2f%% after routing, outside %.1f%% to %.1f%%"
+                         % (rows, 100 * routed_utilization, 100 * low, 100 * high))
     projection = {
+        "rows": rows,
         "core_area_um2": round(core_area),
-        "free_area_um2": round(free_area),
-        "routed_cell_area_um2": round(routed_area),
-        "routed_utilization": round(routed_area / free_area, 3),
+        "free_area_um2": round(free_area, 1),
+        "routed_cell_area_um2": round(PROBE_ROUTED_CELL_AREA),
+        "routed_utilization": round(routed_utilization, 4),
     }
 
     return {
@@ -148,6 +186,7 @@ def probe_plan():
         "macro_orients": ["R0", "MX"],
         "utilization_target": PROBE_UTILIZATION,
         "utilization_min": 0.44,
+        "utilization_bounds": list(PROBE_UTILIZATION_BOUNDS),
         "top_signal_layer": "Metal5",
         "regions": {},
         "projection": projection,
@@ -155,10 +194,17 @@ def probe_plan():
 
 
 def top_plan():
-    probe_w, probe_h = PROBE_DIE
+    probe_w, probe_h = probe_die(probe_rows())
     margin_x, margin_y = TOP_MARGIN
-    width = round(2 * margin_x + 4 * probe_w + FIT_WIDTH + 4 * CHANNEL, 3)
     height = round(2 * margin_y + SOUTH_SPINE + probe_h + NORTH_BAND, 3)
+    fixed = 2 * margin_x + 4 * probe_w + 4 * CHANNEL
+    fit_width = snap(STRIP_RATIO * height - fixed, SITE_X)
+    width = round(fixed + fit_width, 3)
+    ratio = width / height
+    if abs(ratio / STRIP_RATIO - 1) > STRIP_TOLERANCE:
+        raise SystemExit("floorplan: the top is %.2f:1, not within 1%% of 4:1" % ratio)
+    if fit_width < FIT_MIN_WIDTH:
+        raise SystemExit("floorplan: the fit region is %.2f um wide, under %.0f" % (fit_width, FIT_MIN_WIDTH))
     core = rect(margin_x, margin_y, width - margin_x, height - margin_y)
 
     # COLUMNS
@@ -171,8 +217,8 @@ def top_plan():
     fit = None
     for column in ["u_probe0", "u_probe1", "fit", "u_probe2", "u_probe3"]:
         if column == "fit":
-            fit = rect(x, y0, x + FIT_WIDTH, y0 + probe_h)
-            x += FIT_WIDTH
+            fit = rect(x, y0, x + fit_width, y0 + probe_h)
+            x += fit_width
         else:
             partitions.append({"inst": column, "rect": rect(x, y0, x + probe_w, y0 + probe_h)})
             x += probe_w
@@ -192,7 +238,7 @@ def top_plan():
     # pins south), the history and stream logic, history SRAM D (MX, pins
     # north). The south spine and the stream pins lie just below D.
     sram_w, sram_h = SRAM_1P_SIZE
-    sram_x = snap(fit[0] + (FIT_WIDTH - sram_w) / 2, SITE_X, core[0])
+    sram_x = snap(fit[0] + (fit_width - sram_w) / 2, SITE_X, core[0])
     mac_rows = 48
     control_rows = 30
     history_rows = 40
@@ -212,7 +258,7 @@ def top_plan():
                        "x": sram_x, "y": y, "orient": orient})
         south = PIN_HALO if orient == "R0" else HALO
         north = HALO if orient == "R0" else PIN_HALO
-        halos.append(rect(sram_x - HALO, y - south, sram_x + sram_w + HALO, y + sram_h + north))
+        halos.append(rect(sram_x - SRAM_END_HALO, y - south, sram_x + sram_w + SRAM_END_HALO, y + sram_h + north))
 
     # PINS
     centre = round(width / 2, 3)
@@ -253,7 +299,7 @@ def top_plan():
             "channels": channels,
             "max_channel": 25.0,
         },
-        "projection": {},
+        "projection": {"aspect_ratio": round(ratio, 4), "fit_width_um": fit_width},
     }
 
 

@@ -38,11 +38,17 @@ export TNS_END_PERCENT = 100
 # IHP's fanout limit of 8 binds the tree's leaves too. The tree builder
 # trades skew for slack unless bounded, and CTS_ARGS replaces the flow's own
 # arguments, so the cluster size and buffer distance are repeated there.
+# At the partition's 277 rows the builder's own slew aim (84 ps) took 200
+# leaf buffers up to sg13g2_buf_16, 7,700 um2 more than at the first
+# outline, which put utilization after routing at 55.1%. An aim of 100 ps
+# at slow keeps the leaves at sg13g2_buf_4 and sg13g2_buf_8, and stays well
+# under the 150 ps limit at typical.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 160
 CTS_MAX_SKEW = 0.2
+CTS_MAX_SLEW = 0.1
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
-  -max_skew $(CTS_MAX_SKEW) -repair_clock_nets
+  -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW) -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FCP_FLOW_DIR)/hooks/derate.tcl
 export POST_CTS_TCL = $(FCP_FLOW_DIR)/hooks/post_cts.tcl

@@ -3,10 +3,10 @@ source $::env(FCP_FLOW_DIR)/hooks/pre_global_route.tcl
 # The columns beside the SRAMs carry the fit region's north-south traffic,
 # and the south spine every bus to u_probe2 and u_probe3. Both overflowed
 # with the partition's reserve.
-set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal2 0.20
 set_global_routing_layer_adjustment Metal3 0.05
-set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.0
 
 # ANTENNA DIODES AT THE PARTITIONS
 # The router sees a partition only through the antenna areas in its
