@@ -19,7 +19,18 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
                         $(PROBE_VIEWS)/fcp_probe_fast.lib
 
+# PLACEMENT
+# The top's utilization is not a target. At the partitions' density of
+# 0.60 the placer packed the south spine under the fit region to 59%, where
+# the fit region held 46%, and global routing overflowed in the spine at
+# the channel mouths on Metal2. At 0.50 the spine holds less of the fit's
+# logic and routes with no overflow.
+export PLACE_DENSITY = 0.50
+
 # CLOCK TREE
+# The trunks are built ahead of the tree builder, which then works below
+# their taps, and the groups are balanced after it.
+export PRE_CTS_TCL = $(FCP_LEVEL_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FCP_LEVEL_DIR)/post_cts.tcl
 
 # REPAIR

@@ -69,19 +69,48 @@ proc ::eco_report {title} {
 remove_fillers
 global_route -start_incremental
 
+# CLOCK BALANCE
+# Routing moves the groups below the trunks' taps apart again, by up to
+# 0.3 ns where a tap's tree reaches far. The clock tree stage's balance is
+# run once more on the extracted wires, with stages named as ECO cells, so
+# that they are the ones legalization moves.
+set ::fcp_parasitics ""
+set ::fcp_balance_prefix eco_clock_balance
+source $::env(FCP_LEVEL_DIR)/clock_balance.tcl
+::fcp_balance_clocks eco
+
 # PARTITION CLOCK PINS
-# The clock tree stage lags each partition's clk_adc pin behind its clk_core
-# pin on placement estimates, and routing moves the pins' arrivals by up to
-# 0.15 ns. The lag is made good here on the extracted wires, where a new
-# buffer's short net to the pin counts without wire. The reason for the lag
-# is given in the clock tree stage.
-set adc_lag 0.10
-proc ::eco_pin_arrival {pin_name clock} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 4 [get_pins $pin_name]]
+# The clock trunks lag each partition's clk_adc pin behind its clk_core pin
+# on placement estimates, and routing moves the pins' arrivals by up to
+# 0.15 ns. The lag is measured here on the extracted wires at every corner
+# and held to its bounds: at least 0.10 ns at slow and 0.05 ns at typical
+# and fast, at most 0.30 ns at slow. A lag short at any corner gets a
+# buffer of the trunk cell at the clk_adc pin. The reason for the lag is
+# given in the clock trunk script.
+set lag_low {slow 0.10 typ 0.05 fast 0.05}
+set lag_high 0.30
+proc ::eco_pin_arrival {pin_name clock scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $pin_name]]
   if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
-    error "eco: no arrival of $clock at $pin_name"
+    error "eco: no arrival of $clock at $pin_name in $scene"
   }
   return $late
+}
+proc ::eco_lags {name} {
+  set lags [dict create]
+  foreach corner {slow typ fast} {
+    dict set lags $corner [expr {[::eco_pin_arrival $name/clk_adc clk_adc $corner] \
+      - [::eco_pin_arrival $name/clk_core clk_core $corner]}]
+  }
+  return $lags
+}
+proc ::eco_lag_short {lags low} {
+  foreach corner {slow typ fast} {
+    if {[dict get $lags $corner] < [dict get $low $corner]} {
+      return 1
+    }
+  }
+  return 0
 }
 set lag_buffers 0
 foreach inst [$block getInsts] {
@@ -89,27 +118,31 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  set core [::eco_pin_arrival $name/clk_core clk_core]
-  set adc [::eco_pin_arrival $name/clk_adc clk_adc]
-  set start $adc
+  set lags [::eco_lags $name]
+  set start $lags
   set count 0
-  while {$count < 8 && $adc < $core + $adc_lag} {
+  while {$count < 8 && [::eco_lag_short $lags $lag_low]} {
     lassign [[$inst findITerm clk_adc] getAvgXY] found x y
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name/clk_adc] \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
       -buffer_name eco_clock_lag_${name}_$count -net_name eco_clock_lag_net_${name}_$count
     incr count
     incr lag_buffers
-    set adc [::eco_pin_arrival $name/clk_adc clk_adc]
+    set lags [::eco_lags $name]
   }
-  puts [format "eco: %s clk_core %.3f, clk_adc %.3f to %.3f ns with %d buffers" $name $core $start $adc $count]
+  puts [format "eco: %s clk_adc lag slow %.3f typ %.3f fast %.3f to %.3f %.3f %.3f ns with %d buffers" $name \
+    {*}[dict values $start] {*}[dict values $lags] $count]
+  if {[dict get $lags slow] > $lag_high} {
+    puts [format "eco: %s clk_adc lag %.3f ns at slow, over %.2f" $name [dict get $lags slow] $lag_high]
+  }
 }
 
 # INPUT BUFFERS
-# Every data input drives one buffer or delay cell next to its pin. Hold
-# repair can take such a buffer out again, as it did on adc0_valid. The
-# clocks and the two test controls, which are constant in each mode, keep
-# their trees.
+# Every data input drives one buffer or delay cell next to its pin, beside
+# the router's antenna diodes. Repair can take such a buffer out again: in
+# the runs at the strip outline it rebuilt the scan inputs' buffers into
+# logic, and the ADC valid bits go straight to their rank. The clocks and
+# the two test controls, which are constant in each mode, keep their trees.
 set port_buffers 0
 foreach port [get_ports -filter "direction == input"] {
   set port_name [get_full_name $port]
@@ -122,7 +155,7 @@ foreach port [get_ports -filter "direction == input"] {
   }
   set bare 0
   foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    if {![regexp {^sg13g2_(buf|dlygate)} [get_property [get_cells -of_objects $load] ref_name]]} {
+    if {![regexp {^sg13g2_(buf|dlygate|antennanp)} [get_property [get_cells -of_objects $load] ref_name]]} {
       set bare 1
     }
   }

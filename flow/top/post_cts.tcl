@@ -1,116 +1,14 @@
-# CLOCK ROOTS
-# The tree builder balances each clock on its own, and left clk_apb 2.6 ns
-# and clk_link 1.7 ns ahead of clk_core at slow. In shift and capture one
-# test clock drives all four pins, so each gap became a hold miss between
-# domains. Buffers of the tree's leaf kind go in at the root of each other
-# clock until its mean arrival at the registers is within half a stage of
-# clk_core's. Macros' clock pins are left out of the means.
-set block [ord::get_db_block]
-set root_master [[ord::get_db] findMaster sg13g2_buf_8]
+# BALANCE BELOW THE TRUNKS
+# The tree builder worked only below the trunks' tap nets, with no tree
+# waiting for another, so each tap's tree ends at its own depth. The groups
+# are balanced here on placement estimates (flow/top/clock_balance.tcl),
+# and again in the routed ECO.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-proc ::fcp_mean_arrival {name} {
-  set clock [get_clocks $name]
-  set fall_edge [sta::time_sta_ui [lindex [$clock waveform] 1]]
-  set times {}
-  foreach pin [all_registers -clock $name -clock_pins] {
-    if {[[[ord::get_db] findMaster [[[$pin instance] cell] name]] isBlock]} {
-      continue
-    }
-    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
-    if {[regexp "\\($name \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
-      lappend times [expr {($early + $late) / 2}]
-    } elseif {[regexp "\\($name v\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
-      lappend times [expr {($early + $late) / 2 - $fall_edge}]
-    }
-  }
-  if {![llength $times]} {
-    error "clock roots: no propagated arrival for $name"
-  }
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-# One buffer between the clock port and everything that it drove
-proc ::fcp_root_buffer {block master name index} {
-  set port_net [[$block findBTerm $name] getNet]
-  set loads {}
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  lassign [[[lindex $loads 0] getInst] getLocation] x y
-  set buffer [odb::dbInst_create $block $master clock_root_${name}_$index]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clock_root_${name}_net_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm X] connect $net
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-
-set target [::fcp_mean_arrival clk_core]
-puts [format "clock roots: clk_core %.3f ns at slow" $target]
-foreach name {clk_link clk_apb clk_adc} {
-  set mean [::fcp_mean_arrival $name]
-  set start $mean
-  set stage 0.0
-  set count 0
-  while {$count < 40 && $mean + $stage / 2 < $target} {
-    ::fcp_root_buffer $block $root_master $name $count
-    incr count
-    estimate_parasitics -placement
-    set previous $mean
-    set mean [::fcp_mean_arrival $name]
-    set stage [expr {$mean - $previous}]
-  }
-  puts [format "clock roots: %s from %.3f to %.3f ns with %d buffers" $name $start $mean $count]
-}
+set ::fcp_parasitics -placement
+source $::env(FCP_LEVEL_DIR)/clock_balance.tcl
+::fcp_balance_clocks tree
 global_connect
-detailed_placement
-
-# PARTITION CLOCK PINS
-# In shift and capture each partition's ring pointers cross between its two
-# clocks as ordinary paths, and the top's trees to its two clock pins carry
-# separate derates. With clk_adc at or ahead of clk_core at the pins, flat
-# timing read -0.208 ns on the write pointer into its clk_core synchronizer,
-# where the partition alone has +0.278 ns and the reverse crossing +1.227
-# ns. Each partition's clk_adc pin is therefore delayed by buffers until it
-# lags the same partition's clk_core pin by adc_lag at slow.
-set adc_lag 0.12
-proc ::fcp_pin_arrival {pin_name clock} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 4 [get_pins $pin_name]]
-  if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
-    error "partition clock pins: no arrival of $clock at $pin_name"
-  }
-  return $late
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fcp_probe"} {
-    continue
-  }
-  set name [$inst getName]
-  set core [::fcp_pin_arrival $name/clk_core clk_core]
-  set adc [::fcp_pin_arrival $name/clk_adc clk_adc]
-  set start $adc
-  set count 0
-  while {$count < 8 && $adc < $core + $adc_lag} {
-    lassign [[$inst findITerm clk_adc] getAvgXY] found x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $name/clk_adc] \
-      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name clock_lag_${name}_$count -net_name clock_lag_net_${name}_$count
-    incr count
-    estimate_parasitics -placement
-    set adc [::fcp_pin_arrival $name/clk_adc clk_adc]
-  }
-  puts [format "partition clock pins: %s clk_core %.3f, clk_adc %.3f to %.3f ns with %d buffers" \
-    $name $core $start $adc $count]
-}
 detailed_placement
 
 # TEST-MODE HOLD
