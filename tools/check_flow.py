@@ -21,17 +21,101 @@ SWAP_END = "scan swap: end, constraints read again"
 UNCONSTRAINED = re.compile(r"^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.")
 CHECK_LINE = re.compile(r"^(PASS|FAIL) (\w+) ?(.*)$")
 
+# The global router's congestion table, and its later word on overflow
+# from incremental routing.
+REPORT_START = "Final congestion report"
+TABLE_HEAD = re.compile(r"^Layer\s+Resource\s+Demand\s+Usage")
+TABLE_RULE = re.compile(r"^-{20,}$")
+TABLE_ROW = re.compile(r"^(\S+)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)$")
+LEFT_OVERFLOW = re.compile(r"Incremental routing .* left an overflow of (\d+)")
+OVER_CAPACITY = re.compile(r"\[INFO GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks")
+ERROR = re.compile(r"^\[ERROR \S+\]")
+
 # Logs of the steps that read the constraints up to global placement.
 LOGS = ["1_synth.log", "2_1_floorplan.log", "3_3_place_gp.log"]
 CHECKS = ["macro_count", "macro_inside_core", "macro_on_grid", "macro_orientation",
           "macro_fixed", "supply_pins", "supply_grid"]
 
 
+def read_table(lines, start):
+    """Total overflow, Max H and Max V of the congestion table below line start."""
+    body = [line.strip() for line in lines[start + 1:start + 40]]
+    if len(body) < 3 or not TABLE_HEAD.match(body[0]) or not TABLE_RULE.match(body[1]):
+        raise ValueError("no table head")
+    rows = []
+    for line in body[2:]:
+        if TABLE_RULE.match(line):
+            break
+        match = TABLE_ROW.match(line)
+        if not match or match.group(1) == "Total":
+            raise ValueError("cannot read '%s'" % line)
+        rows.append(match)
+    else:
+        raise ValueError("no rule below the layers")
+    total = TABLE_ROW.match(body[len(rows) + 3]) if len(body) > len(rows) + 3 else None
+    if not rows or not total or total.group(1) != "Total":
+        raise ValueError("no Total line")
+    overflow = int(total.group(7))
+    if overflow != sum(int(row.group(7)) for row in rows):
+        raise ValueError("Total overflow %d is not the sum of its %d layers" % (overflow, len(rows)))
+    return overflow, int(total.group(5)), int(total.group(6))
+
+
+def check_global_route(path):
+    """Overflow left by global routing, before the detailed router starts."""
+    if not path.is_file():
+        return ["log %s is missing" % path]
+    lines = path.read_text(errors="replace").splitlines()
+    misses = []
+    reports = []
+    later = []
+    for number, line in enumerate(lines):
+        if REPORT_START in line:
+            try:
+                reports.append((number + 1, *read_table(lines, number)))
+            except ValueError as error:
+                misses.append("%s:%d: unreadable congestion report, %s" % (path.name, number + 1, error))
+                reports.append((number + 1, None, None, None))
+
+            # A later table shows what is left after incremental routing.
+            later = []
+        elif ERROR.match(line):
+            misses.append("%s:%d: %s" % (path.name, number + 1, line.strip()))
+        else:
+            match = LEFT_OVERFLOW.search(line) or OVER_CAPACITY.search(line)
+            if match and int(match.groups()[-1]):
+                later.append("%s:%d: overflow of %s after the last congestion report: %s" % (
+                    path.name, number + 1, match.groups()[-1], line.strip()))
+    if not reports:
+        return misses + ["%s: no %s" % (path.name, REPORT_START)]
+
+    line, overflow, most_horizontal, most_vertical = reports[-1]
+    if overflow is not None:
+        print("read %s: %d congestion report%s, the last at line %d with a total overflow of %d (Max H %d, Max V %d)"
+              % (path.name, len(reports), "" if len(reports) == 1 else "s", line, overflow, most_horizontal,
+                 most_vertical))
+        if overflow:
+            misses.append("%s:%d: total overflow %d in the last congestion report" % (path.name, line, overflow))
+    return misses + later
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("logs", type=Path, help="the flow's log folder of the level")
-    parser.add_argument("reports", type=Path, help="the flow's report folder of the level")
+    parser.add_argument("logs", type=Path, nargs="?", help="the flow's log folder of the level")
+    parser.add_argument("reports", type=Path, nargs="?", help="the flow's report folder of the level")
+    parser.add_argument("--global-route", type=Path, metavar="LOG",
+                        help="check only the global route log (5_1_grt.log) for overflow")
     args = parser.parse_args()
+    if args.global_route:
+        if args.logs or args.reports:
+            parser.error("--global-route takes no log or report folder")
+        misses = check_global_route(args.global_route)
+        for miss in misses:
+            print("FAIL", miss)
+        print("global route overflow: %s" % ("FAIL" if misses else "PASS"))
+        return 1 if misses else 0
+    if not args.reports:
+        parser.error("give the log and report folders, or --global-route LOG")
     misses = []
 
     # CONSTRAINTS THAT MATCH NOTHING

@@ -81,14 +81,19 @@ flat-timing-probe:
 	  | tee $(TARGETS_DIR)/flat_timing_probe.log
 
 # CLOCKS
-# Insertion, skew and the clk_core to clk_link match on the func sessions
-# of flat timing. The partition's own tree alone in check-clocks-probe.
+# Insertion, skew, the clk_core to clk_link match and the partitions'
+# clk_adc pin lag on the func sessions of flat timing. The lag takes off the
+# partition's own wire from its pins to their first cells, from the
+# partition's own sessions. The partition's own tree alone in
+# check-clocks-probe.
 .PHONY: check-clocks check-clocks-probe
 check-clocks:
 	$(call need,$(FLAT_INPUTS))
-	rm -f $(call func_results,$(FLAT_RESULTS))
+	rm -f $(call func_results,$(FLAT_RESULTS)) $(call func_results,$(PROBE_RESULTS))
 	$(MAKE) --no-print-directory -j $(TARGETS_JOBS) $(call func_results,$(FLAT_RESULTS))
-	$(PYTHON) scripts/check_clocks.py $(call func_results,$(FLAT_RESULTS)) | tee $(TARGETS_DIR)/clocks.log
+	$(MAKE) --no-print-directory -j $(TARGETS_JOBS) $(call func_results,$(PROBE_RESULTS))
+	$(PYTHON) scripts/check_clocks.py $(call func_results,$(FLAT_RESULTS)) \
+	  --lag-offset $(call func_results,$(PROBE_RESULTS)) | tee $(TARGETS_DIR)/clocks.log
 
 check-clocks-probe:
 	$(call need,$(PROBE_INPUTS))
@@ -180,6 +185,9 @@ TEST_TARGETS_DIR := $(TARGETS_DIR)/test
 # $(call refused,LOG,REASONS): every reason must stand on a FAIL line
 refused = for reason in $(2); do \
   grep -q "^FAIL.*$$reason" $(1) || { cat $(1); echo "missed: $$reason"; exit 1; }; done
+# $(call refused_only,LOG,REASONS,COUNT): as refused, with COUNT FAIL lines in all
+refused_only = $(call refused,$(1),$(2)); \
+  [ $$(grep -c "^FAIL" $(1)) -eq $(3) ] || { cat $(1); echo "expected $(3) FAIL lines"; exit 1; }
 
 .PHONY: test-targets
 test-targets: test-port-reports
@@ -187,7 +195,24 @@ test-targets: test-port-reports
 	@if $(PYTHON) scripts/check_clocks.py $(CASES)/clocks_func_slow.txt --blocks 2 > $(TEST_TARGETS_DIR)/clocks.log; then \
 	  cat $(TEST_TARGETS_DIR)/clocks.log; echo "check_clocks passed a bad tree"; exit 1; fi
 	@$(call refused,$(TEST_TARGETS_DIR)/clocks.log,"parasitics" "every sink" "clk_core insertion" \
-	  "clk_core skew" "clk_core to clk_link" "typ session")
+	  "clk_core skew" "clk_core to clk_link insertion" "clk_core to clk_link mean" "typ session" \
+	  "u_probe0 clk_adc lag: no arrival of clk_adc" "u_probe1 clk_adc lag: no pin_arrival line for u_probe1/clk_core")
+	@if $(PYTHON) scripts/check_clocks.py $(CASES)/clocks_match_slow.txt $(CASES)/clocks_match_typ.txt \
+	  $(CASES)/clocks_match_fast.txt --blocks 2 > $(TEST_TARGETS_DIR)/clocks_match.log; then \
+	  cat $(TEST_TARGETS_DIR)/clocks_match.log; echo "check_clocks passed clk_link 0.45 ns early"; exit 1; fi
+	@$(call refused_only,$(TEST_TARGETS_DIR)/clocks_match.log,"slow clk_core to clk_link insertion: .* 0.450 ns apart",1)
+	@grep -q "^PASS slow clk_core to clk_link mean" $(TEST_TARGETS_DIR)/clocks_match.log \
+	  || { cat $(TEST_TARGETS_DIR)/clocks_match.log; echo "check_clocks refused close means"; exit 1; }
+	@if $(PYTHON) scripts/check_clocks.py $(CASES)/clocks_lag_slow.txt $(CASES)/clocks_lag_typ.txt \
+	  $(CASES)/clocks_lag_fast.txt --blocks 2 > $(TEST_TARGETS_DIR)/clocks_lag.log; then \
+	  cat $(TEST_TARGETS_DIR)/clocks_lag.log; echo "check_clocks passed pins out of their lag"; exit 1; fi
+	@$(call refused_only,$(TEST_TARGETS_DIR)/clocks_lag.log,"slow u_probe0 clk_adc lag: 0.060 ns" \
+	  "slow u_probe1 clk_adc lag: 0.350 ns" "typ u_probe0 clk_adc lag: 0.045 ns" "fast u_probe1 clk_adc lag: 0.040 ns",4)
+	@grep -q "^PASS fast u_probe0 clk_adc lag: 0.060 ns" $(TEST_TARGETS_DIR)/clocks_lag.log \
+	  || { cat $(TEST_TARGETS_DIR)/clocks_lag.log; echo "check_clocks refused a lag within the fast bound"; exit 1; }
+	@if $(PYTHON) scripts/check_clocks.py $(CASES)/clocks_bad_pin.txt --blocks 2 > $(TEST_TARGETS_DIR)/clocks_bad_pin.log; then \
+	  cat $(TEST_TARGETS_DIR)/clocks_bad_pin.log; echo "check_clocks passed an unreadable pin line"; exit 1; fi
+	@$(call refused,$(TEST_TARGETS_DIR)/clocks_bad_pin.log,"clocks_bad_pin.txt:20: cannot read 'pin_arrival")
 	@if $(PYTHON) scripts/check_flat_timing.py $(CASES)/flat_func_slow.txt $(CASES)/flat_shift_slow.txt --blocks 1 \
 	  > $(TEST_TARGETS_DIR)/flat_timing.log; then \
 	  cat $(TEST_TARGETS_DIR)/flat_timing.log; echo "check_flat_timing passed bad sessions"; exit 1; fi
@@ -209,7 +234,23 @@ test-targets: test-port-reports
 	@if $(PYTHON) scripts/check_utilization.py $(CASES)/utilization.def --plan $(CASES)/plan.json \
 	  --lef $(CASES)/cells.lef $(CASES)/blocks.lef > $(TEST_TARGETS_DIR)/utilization.log; then \
 	  cat $(TEST_TARGETS_DIR)/utilization.log; echo "check_utilization passed a full partition"; exit 1; fi
-	@$(call refused,$(TEST_TARGETS_DIR)/utilization.log,"utilization: 59.7%")
+	@$(call refused,$(TEST_TARGETS_DIR)/utilization.log,"utilization: 59.68%.*over 54.0%")
+	@if $(PYTHON) scripts/check_utilization.py $(CASES)/utilization_low.def --plan $(CASES)/plan.json \
+	  --lef $(CASES)/cells.lef $(CASES)/blocks.lef > $(TEST_TARGETS_DIR)/utilization_low.log; then \
+	  cat $(TEST_TARGETS_DIR)/utilization_low.log; echo "check_utilization passed a sparse partition"; exit 1; fi
+	@$(call refused,$(TEST_TARGETS_DIR)/utilization_low.log,"utilization: 49.74%.*under 53.5%")
+	@if $(PYTHON) scripts/check_utilization.py $(CASES)/utilization.def --plan $(CASES)/plan_bounds.json \
+	  --lef $(CASES)/cells.lef $(CASES)/blocks.lef > $(TEST_TARGETS_DIR)/utilization_bounds.log; then \
+	  cat $(TEST_TARGETS_DIR)/utilization_bounds.log; echo "check_utilization passed below the plan's bound"; exit 1; fi
+	@$(call refused,$(TEST_TARGETS_DIR)/utilization_bounds.log,"utilization: 59.68%.*under 60.0%")
+	@if $(PYTHON) scripts/check_utilization.py $(CASES)/utilization.def --plan $(CASES)/plan_bad_bounds.json \
+	  --lef $(CASES)/cells.lef $(CASES)/blocks.lef > $(TEST_TARGETS_DIR)/utilization_bad_bounds.log; then \
+	  cat $(TEST_TARGETS_DIR)/utilization_bad_bounds.log; echo "check_utilization passed unreadable bounds"; exit 1; fi
+	@$(call refused,$(TEST_TARGETS_DIR)/utilization_bad_bounds.log,"utilization_bounds .0.54. is not")
+	@$(PYTHON) scripts/check_utilization.py $(CASES)/utilization_inside.def --plan $(CASES)/plan.json \
+	  --lef $(CASES)/cells.lef $(CASES)/blocks.lef > $(TEST_TARGETS_DIR)/utilization_inside.log \
+	  && grep -q "^PASS utilization: 53.75%" $(TEST_TARGETS_DIR)/utilization_inside.log \
+	  || { cat $(TEST_TARGETS_DIR)/utilization_inside.log; echo "check_utilization refused 53.75%"; exit 1; }
 	@if $(PYTHON) scripts/check_utilization.py $(CASES)/channels.def --block part_small \
 	  --lef $(CASES)/cells.lef $(CASES)/blocks.lef > $(TEST_TARGETS_DIR)/channels.log; then \
 	  cat $(TEST_TARGETS_DIR)/channels.log; echo "check_utilization passed a wide channel"; exit 1; fi

@@ -47,7 +47,7 @@ SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg1
 # when the recipe runs.
 define stage
 	@mkdir -p $(dir $(2))
-	@hash=$$({ printf '%s\n' "$(4)" "$(TOOL_VERSIONS)"; sha256sum $(3); } | sha256sum | cut -c1-64); \
+	@hash=$$({ printf '%s\n' "$(4)" "$(TOOL_VERSIONS)"; sha256sum $(3) | cut -c1-64; } | sha256sum | cut -c1-64); \
 	if [ "$$(cat $(2) 2>/dev/null)" = "$$hash" ]; then \
 	  echo "$(1): inputs unchanged, kept"; \
 	else \
@@ -86,7 +86,7 @@ GPLACE_INPUTS = flow/hooks/derate.tcl flow/hooks/timing_report.tcl \
 PLACE_INPUTS = flow/hooks/derate.tcl flow/hooks/timing_report.tcl flow/hooks/post_detail_place.tcl \
   flow/checks.tcl
 CTS_INPUTS = flow/hooks/derate.tcl flow/hooks/post_cts.tcl flow/hooks/stage_report.tcl $($(1)_SDC) \
-  $(if $(filter top,$(1)),flow/top/post_cts.tcl)
+  $(if $(filter top,$(1)),flow/top/pre_cts.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/post_cts.tcl)
 GROUTE_INPUTS = flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl flow/hooks/stage_report.tcl \
   $(if $(filter top,$(1)),flow/top/pre_global_route.tcl)
 ROUTE_INPUTS = flow/hooks/pre_detail_route.tcl
@@ -184,7 +184,9 @@ route-$(1): groute-$(1)
 	$$(call stage,route-$(1),$(BUILD)/$($(1)_DESIGN)/stamps/route,\
 	  $(BUILD)/$($(1)_DESIGN)/stamps/groute $(ROUTE_INPUTS),$(FLOW_SEED),run-route-$(1))
 
+# Detailed routing starts only from a global route with no overflow.
 run-route-$(1):
+	$(PYTHON) tools/check_flow.py --global-route $(call logs,$(1))/5_1_grt.log
 	$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	grep -h "violations\|DRT-0199" $(call logs,$(1))/5_2_route.log | tail -4
 
@@ -218,13 +220,14 @@ ECO_RESULTS = $(call results,top,eco)
 .PHONY: eco-top run-eco-top
 eco-top: route-top
 	$(call stage,eco-top,$(BUILD)/fcp_top/stamps/eco,\
-	  $(BUILD)/fcp_top/stamps/route flow/top/eco.tcl $(top_SDC),$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(FLOW_THREADS),run-eco-top)
+	  $(BUILD)/fcp_top/stamps/route flow/top/eco.tcl flow/top/clock_balance.tcl $(top_SDC),$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(FLOW_THREADS),run-eco-top)
 
 run-eco-top:
 	rm -rf $(ECO_RESULTS) $(call logs,top,eco) $(call reports,top,eco)
 	mkdir -p $(ECO_RESULTS) $(call logs,top,eco) $(call reports,top,eco)
 	cp $(call results,top)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FCP_VIEWS=$(PROBE_VIEWS) FCP_SDC=$(abspath $(top_SDC)) \
+	FCP_LEVEL_DIR=$(CURDIR)/flow/top \
 	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REPORTS_DIR=$(call reports,top,eco) \
 	FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/platform.mk)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	FCP_DB=$(call results,top)/5_route.odb FCP_ECO_DB=$(ECO_RESULTS)/5_route.odb \
@@ -484,6 +487,18 @@ picture-routed-probe picture-routed-top: picture-routed-%: final-%
 	  doc/img/$($*_DESIGN)_routed.png --lef $($*_PICTURE_LEFS) --width $($*_PICTURE_WIDTH) --wires \
 	  > $(BUILD)/$($*_DESIGN)/picture_routed.log 2>&1
 
+# The routed top's clock trunks, coloured by clock. Nets that the DEF has no
+# routing for are drawn as lines from driver to loads.
+TRUNKS_DEF ?= $(BUILD)/fcp_top/final.def
+
+.PHONY: picture-trunks-top
+picture-trunks-top: final-top
+	mkdir -p doc/img
+	$(PYTHON_EXE) flow/picture.py $(TRUNKS_DEF) $(BUILD)/fcp_top/floorplan/floorplan.json \
+	  doc/img/fcp_top_clock_trunks.png --lef $(top_PICTURE_LEFS) --width $(top_PICTURE_WIDTH) --trunks \
+	  > $(BUILD)/fcp_top/picture_trunks.log 2>&1 || { cat $(BUILD)/fcp_top/picture_trunks.log; exit 1; }
+	cat $(BUILD)/fcp_top/picture_trunks.log
+
 # INJECTION RUNS
 # The bench built with FCP_INJECT forces partition 2's boundary signals and
 # ring crossing in the RTL, to put the partitions out of step as the ports
@@ -558,18 +573,30 @@ test-xcheck-fault: xcheck-top
 
 # SCAN SHIFT
 # Every chain of the routed top, with the routed partition in its four
-# instances, shifted in Poppy on one test clock (tools/scan_shift.sh,
-# tb/scan_shift_tb.sv). The netlists come from the whole sign-off runs, so
-# no stage runs here.
+# instances, shifted in Poppy on one test clock with the fast corner's
+# delays from laypnr (tools/scan_shift.sh, tb/scan_shift_tb.sv). The
+# netlists and parasitics come from the whole sign-off runs, so no stage
+# runs here.
 SCAN_TOP_NETLIST ?= $(BUILD)/signoff/fcp_top/layout/final.v
 SCAN_PROBE_NETLIST ?= $(BUILD)/signoff/fcp_probe/layout/final.v
+SCAN_CORNER := $(patsubst sg13g2_stdcell_%,%,$(word 1,$(subst :, ,$(CORNER_LIBS_fast))))
+SCAN_TOP_SPEF ?= $(BUILD)/signoff/fcp_top/parasitics/$(SCAN_CORNER).spef
+SCAN_PROBE_SPEF ?= $(BUILD)/signoff/fcp_probe/parasitics/$(SCAN_CORNER).spef
+SCAN_LIBS = $(call corner_libs,fast) \
+  $(foreach m,$(top_MACROS),$(SRAM_DIR)/lib/$(m)_$(word 2,$(subst :, ,$(CORNER_LIBS_fast))).lib)
+SCAN_INPUTS = $(SCAN_TOP_NETLIST) $(SCAN_PROBE_NETLIST) $(SCAN_TOP_SPEF) $(SCAN_PROBE_SPEF)
 SCAN_DIR := $(BUILD)/scan_shift
 SCAN_FAULT_DIR := $(BUILD)/scan_shift_fault
+SCAN_LOCKUP_DIR := $(BUILD)/scan_shift_lockup
 
-.PHONY: scan-shift-top test-scan-shift-fault
+# $(call scan_shift,TOP NETLIST,OUT DIR)
+scan_shift = SCAN_LIBS="$(SCAN_LIBS)" tools/scan_shift.sh $(1) $(SCAN_PROBE_NETLIST) \
+  $(SCAN_TOP_SPEF) $(SCAN_PROBE_SPEF) $(2)
+
+.PHONY: scan-shift-top test-scan-shift-fault test-scan-shift-lockup
 scan-shift-top:
-	$(call need,$(SCAN_TOP_NETLIST) $(SCAN_PROBE_NETLIST))
-	tools/scan_shift.sh $(SCAN_TOP_NETLIST) $(SCAN_PROBE_NETLIST) $(SCAN_DIR)
+	$(call need,$(SCAN_INPUTS))
+	$(call scan_shift,$(SCAN_TOP_NETLIST),$(SCAN_DIR))
 
 # The same run on a copy of the top's netlist in which the flop driving the
 # net below, in the middle of chain 3, has its scan data input tied low.
@@ -577,7 +604,7 @@ scan-shift-top:
 SCAN_FAULT_NET := \u_fit.matrix_word[72]
 
 test-scan-shift-fault:
-	$(call need,$(SCAN_TOP_NETLIST) $(SCAN_PROBE_NETLIST))
+	$(call need,$(SCAN_INPUTS))
 	rm -rf $(SCAN_FAULT_DIR)
 	mkdir -p $(SCAN_FAULT_DIR)
 	FAULT_NET='$(SCAN_FAULT_NET)' perl -0777 -pe \
@@ -587,12 +614,43 @@ test-scan-shift-fault:
 	test "$$(grep -c '^> ' $(SCAN_FAULT_DIR)/fault.diff)" = 1 \
 	  || { echo "test-scan-shift-fault: no scan flop drives $(SCAN_FAULT_NET)"; exit 1; }
 	echo "test-scan-shift-fault: scan data input tied low on the flop driving $(SCAN_FAULT_NET)"
-	tools/scan_shift.sh $(SCAN_FAULT_DIR)/fcp_top.v $(SCAN_PROBE_NETLIST) $(SCAN_FAULT_DIR)/run; \
+	$(call scan_shift,$(SCAN_FAULT_DIR)/fcp_top.v,$(SCAN_FAULT_DIR)/run); \
 	status=$$?; \
 	case "$$status" in \
-	  1) grep -qE 'chain [0-9]+: [1-9][0-9]* mismatches' $(SCAN_FAULT_DIR)/run/sim.log \
-	       || { echo "test-scan-shift-fault: the check failed, but on no mismatching chain"; exit 1; }; \
+	  1) for run in fast lag; do \
+	       grep -qE 'chain [0-9]+: [1-9][0-9]* mismatches' $(SCAN_FAULT_DIR)/run/$$run/sim.log \
+	         || { echo "test-scan-shift-fault: run $$run failed, but on no mismatching chain"; exit 1; }; \
+	     done; \
 	     echo "test-scan-shift-fault: the broken chain was refused";; \
 	  0) echo "test-scan-shift-fault: the broken chain passed"; exit 1;; \
 	  *) echo "test-scan-shift-fault: no verdict (exit $$status)"; exit 1;; \
+	esac
+
+# The same run on a copy of the top's netlist in which the lockup latch
+# below, between u_probe0 and u_probe1 on chain 3, has its GATE_N tied low,
+# so it is always open. Only a fail verdict with chain 3 mismatching in the
+# run with the lag passes. The run without it is only reported, because at
+# the layout's own skew the open latch may do no harm.
+SCAN_LOCKUP_LATCH := scan_lockup_3_1
+SCAN_LOCKUP_CHAIN := 3
+
+test-scan-shift-lockup:
+	$(call need,$(SCAN_INPUTS))
+	rm -rf $(SCAN_LOCKUP_DIR)
+	mkdir -p $(SCAN_LOCKUP_DIR)
+	LATCH='$(SCAN_LOCKUP_LATCH)' perl -0777 -pe \
+	  's{\bsg13g2_dll\w+\s+\Q$$ENV{LATCH}\E\s*\([^;]*}{$$& =~ s/\.GATE_N\(\s*[^()]*\)/.GATE_N(1\x27b0)/r}e' \
+	  $(SCAN_TOP_NETLIST) > $(SCAN_LOCKUP_DIR)/fcp_top.v
+	diff $(SCAN_TOP_NETLIST) $(SCAN_LOCKUP_DIR)/fcp_top.v > $(SCAN_LOCKUP_DIR)/fault.diff; \
+	test "$$(grep -c '^> ' $(SCAN_LOCKUP_DIR)/fault.diff)" = 1 \
+	  || { echo "test-scan-shift-lockup: no lockup latch $(SCAN_LOCKUP_LATCH) with a GATE_N pin"; exit 1; }
+	echo "test-scan-shift-lockup: GATE_N of $(SCAN_LOCKUP_LATCH) tied low"
+	$(call scan_shift,$(SCAN_LOCKUP_DIR)/fcp_top.v,$(SCAN_LOCKUP_DIR)/run); \
+	status=$$?; \
+	case "$$status" in \
+	  1) grep -qE 'chain $(SCAN_LOCKUP_CHAIN): [1-9][0-9]* mismatches' $(SCAN_LOCKUP_DIR)/run/lag/sim.log \
+	       || { echo "test-scan-shift-lockup: the check failed, but not on chain $(SCAN_LOCKUP_CHAIN) mismatching"; exit 1; }; \
+	     echo "test-scan-shift-lockup: the open lockup latch was refused";; \
+	  0) echo "test-scan-shift-lockup: the open lockup latch passed"; exit 1;; \
+	  *) echo "test-scan-shift-lockup: no verdict (exit $$status)"; exit 1;; \
 	esac
