@@ -33,9 +33,27 @@ test-floorplan:
 	  --lef tests/cases/floorplan/cells.lef --settings tests/cases/floorplan/config.mk > build/test-floorplan.log; then \
 	  cat build/test-floorplan.log; echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	@for miss in "macro orientation" "keep-outs free" "utilization" "scan flops" "pins adc_" \
-	  "every pin in a group" "setting MAX_ROUTING_LAYER" "signal pin layers" "channel width"; do \
+	  "every pin in a group" "setting MAX_ROUTING_LAYER" "signal pin layers" "channel width" \
+	  "outline ratio" "fit region width: 90.00 um"; do \
 	  grep -q "^FAIL $$miss" build/test-floorplan.log || { echo "missed: $$miss"; exit 1; }; done
 	@echo "check_floorplan refused the bad floorplan: $$(grep -c '^FAIL' build/test-floorplan.log) misses found"
+	@if $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan/first_outline.json tests/cases/floorplan/first_outline.def \
+	  --lef tests/cases/floorplan/cells.lef tests/cases/floorplan/outline.lef --settings tests/cases/floorplan/outline.mk \
+	  > build/test-floorplan-outline.log; then \
+	  cat build/test-floorplan-outline.log; echo "check_floorplan passed a 3.76:1 top"; exit 1; fi
+	@grep -q "^FAIL outline ratio: die 4721.76 x 1254.96 um, 3.762:1" build/test-floorplan-outline.log \
+	  && [ $$(grep -c '^FAIL' build/test-floorplan-outline.log) -eq 1 ] \
+	  || { cat build/test-floorplan-outline.log; echo "missed: outline ratio alone"; exit 1; }
+	@if $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan/no_fit.json tests/cases/floorplan/first_outline.def \
+	  --lef tests/cases/floorplan/cells.lef tests/cases/floorplan/outline.lef --settings tests/cases/floorplan/outline.mk \
+	  > build/test-floorplan-no-fit.log; then \
+	  cat build/test-floorplan-no-fit.log; echo "check_floorplan passed a plan without its fit region"; exit 1; fi
+	@grep -q "^FAIL regions: cannot read regions.fit" build/test-floorplan-no-fit.log \
+	  || { cat build/test-floorplan-no-fit.log; echo "missed: regions.fit"; exit 1; }
+	@$(PYTHON) scripts/check_floorplan.py tests/cases/floorplan/new_outline.json tests/cases/floorplan/new_outline.def \
+	  --lef tests/cases/floorplan/cells.lef tests/cases/floorplan/outline.lef --settings tests/cases/floorplan/outline.mk \
+	  > build/test-floorplan-new.log || { cat build/test-floorplan-new.log; echo "check_floorplan refused the 4:1 top"; exit 1; }
+	@echo "check_floorplan refused the 3.76:1 top and passed the 4:1 one"
 
 test-flow-checks:
 	@mkdir -p build
@@ -45,6 +63,57 @@ test-flow-checks:
 	  "supply_pins" "no supply_grid" "is dropped"; do \
 	  grep -q "^FAIL.*$$miss" build/test-flow-checks.log || { echo "missed: $$miss"; exit 1; }; done
 	@echo "check_flow refused the bad run: $$(grep -c '^FAIL' build/test-flow-checks.log) misses found"
+	@for case in overflow incremental cut no_report missing; do \
+	  if $(PYTHON) tools/check_flow.py --global-route tools/cases/flow/grt/$$case.log > build/test-flow-checks-$$case.log; then \
+	    cat build/test-flow-checks-$$case.log; echo "check_flow passed the global route log $$case"; exit 1; fi; done
+	@for miss in "overflow:14: total overflow 13 in the last" "overflow:27: overflow of 26 after" \
+	  "incremental:29: overflow of 5 after" "incremental:30: overflow of 5 after" \
+	  "cut:16: unreadable congestion report" "no_report:15: .ERROR GRT-0118" "no_report: no Final congestion report" \
+	  "missing:log .* is missing"; do \
+	  log=build/test-flow-checks-$${miss%%:*}.log; \
+	  grep -q "^FAIL.*$${miss#*:}" $$log || { cat $$log; echo "missed: $$miss"; exit 1; }; done
+	@for case in clean rerouted; do \
+	  $(PYTHON) tools/check_flow.py --global-route tools/cases/flow/grt/$$case.log > build/test-flow-checks-$$case.log \
+	    || { cat build/test-flow-checks-$$case.log; echo "check_flow refused the global route log $$case"; exit 1; }; done
+	@echo "check_flow refused every global route log with overflow or without its report, and passed the clean ones"
+
+# CELL COUNTS
+# The top's synthesized cells by unit and both levels' routed cells by
+# cause, as tables and a CSV. A repair buffer's stage is read from the
+# level's floorplan and placed DEF, which must be of the same run.
+CELL_COUNTS_DIR ?= build/cell_counts
+CELL_COUNTS_CASES := tests/cases/cell_counts
+cell_count_inputs = build/$(1)/synth/$(1).v build/$(1)/floorplan.def build/$(1)/placed.def build/$(1)/final.def
+
+.PHONY: cell-counts test-cell-counts
+cell-counts:
+	$(call need,$(call cell_count_inputs,fcp_probe) $(call cell_count_inputs,fcp_top) \
+	  build/fcp_top/floorplan/floorplan.json $(PROBE_VIEWS)/fcp_probe.lef)
+	$(PYTHON) scripts/cell_counts.py $(CELL_COUNTS_DIR) --level fcp_probe $(call cell_count_inputs,fcp_probe) \
+	  --level fcp_top $(call cell_count_inputs,fcp_top) --units fcp_top --plan fcp_top build/fcp_top/floorplan/floorplan.json \
+	  --lef $(STDCELL_LEF) $(foreach m,$(probe_MACROS) $(top_MACROS),$(SRAM_DIR)/lef/$(m).lef) $(PROBE_VIEWS)/fcp_probe.lef
+
+# A named cell and an unnamed one without a unit, a routed cell of no
+# cause, a placed DEF of another run and a plan of another outline must each
+# be refused, while the placement repair buffers are still counted by stage.
+CELL_COUNTS_RUNS := bad:placed:plan stale:stale_placed:plan other_die:placed:plan_other_die
+
+test-cell-counts:
+	@mkdir -p $(CELL_COUNTS_DIR)/test
+	@for run in $(CELL_COUNTS_RUNS); do \
+	  IFS=: read -r name placed plan <<< "$$run"; \
+	  if $(PYTHON) scripts/cell_counts.py $(CELL_COUNTS_DIR)/test/$$name --level case_top $(CELL_COUNTS_CASES)/netlist.v \
+	    $(CELL_COUNTS_CASES)/floorplan.def $(CELL_COUNTS_CASES)/$$placed.def $(CELL_COUNTS_CASES)/routed.def \
+	    --units case_top --plan case_top $(CELL_COUNTS_CASES)/$$plan.json --lef $(CELL_COUNTS_CASES)/cells.lef \
+	    > $(CELL_COUNTS_DIR)/test/$$name.log; then \
+	    cat $(CELL_COUNTS_DIR)/test/$$name.log; echo "cell_counts passed the case $$name"; exit 1; fi; done
+	@$(call refused,$(CELL_COUNTS_DIR)/test/bad.log,"2 synthesized cells with no unit: _4_" \
+	  "no unit: .*u_spare.flag" "1 routed cells fit no cause: odd_cell_7")
+	@grep -qE "^  placement repair repeaters +2 +16 .* 1 +1 +0 +0" $(CELL_COUNTS_DIR)/test/bad.log \
+	  || { cat $(CELL_COUNTS_DIR)/test/bad.log; echo "cell_counts miscounted the placement repair buffers"; exit 1; }
+	@$(call refused,$(CELL_COUNTS_DIR)/test/stale.log,"5 repair cells older than .* are not in it")
+	@$(call refused,$(CELL_COUNTS_DIR)/test/other_die.log,"die 0 0 120 60 is not the routed die 0 0 100 60")
+	@echo "test-cell-counts: cell_counts refused every bad case"
 
 # SIGN-OFF CHECKS
 # Function checks need only the sources. The early check holds each level's
@@ -68,7 +137,7 @@ early-top: synth-top
 
 # CI
 .PHONY: ci
-ci: test-model function-probe function-top bench-inject test-floorplan test-flow-checks test-targets ci-flow \
+ci: test-model function-probe function-top bench-inject test-floorplan test-flow-checks test-targets test-cell-counts ci-flow \
   check-floorplan-probe equiv-probe test-equiv-fault xcheck-top test-xcheck-fault early-probe early-top
 
 # WHOLE SIGN-OFF
@@ -94,7 +163,8 @@ signoff:
 	step fcp_top signoff run signoff/fcp_top.toml -j $(SIGNOFF_RUN_JOBS) --out build/signoff/fcp_top; \
 	step equivalence $(MAKE) --no-print-directory equiv-routed test-equiv-top-fault; \
 	step targets $(MAKE) --no-print-directory check-targets; \
-	step scan_shift $(MAKE) --no-print-directory scan-shift-top; \
+	step scan_shift $(MAKE) --no-print-directory scan-shift-top test-scan-shift-lockup; \
+	step cell_counts $(MAKE) --no-print-directory cell-counts; \
 	step reset_x $(MAKE) --no-print-directory xcheck-top $(ROUTED_NETLISTS) XCHECK_DIR=build/xcheck_routed; \
 	step handoff $(MAKE) --no-print-directory handoff
 	@grep -h "^SIGNOFF" build/signoff/step_fcp_probe.log build/signoff/step_fcp_top.log || true

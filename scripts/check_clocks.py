@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import sys
+import tempfile
 from pathlib import Path
 
 from check_flat_timing import CORNERS, missing_parasitics, read_result
@@ -9,6 +10,11 @@ from check_flat_timing import CORNERS, missing_parasitics, read_result
 MAX_INSERTION_NS = 5.1
 MAX_SKEW_NS = 0.6
 MAX_MATCH_NS = 0.4
+
+# Typical has no lag bound of its own. It is held to the fast corner's
+# lower bound to be safe.
+MIN_LAG_NS = {"slow": 0.10, "typ": 0.05, "fast": 0.05}
+MAX_LAG_NS = {"slow": 0.30}
 
 
 def level(pin, instances):
@@ -21,16 +27,74 @@ def middle(arrival):
     return (arrival["early"] + arrival["late"]) / 2
 
 
+# READER
+# The partitions' pin arrivals are split off before the rest of the session
+# goes to read_result, which refuses line kinds it does not know. They stand
+# at the end of the file, so the line numbers of its messages still hold.
+def read_session(path):
+    pins = {}
+    rest = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if words[:1] != ["pin_arrival"]:
+            rest.append(line)
+            continue
+        try:
+            if len(words) != 5 or words[2].count("/") != 1:
+                raise ValueError
+            times = [None if value == "none" else float(value) for value in words[3:]]
+        except ValueError:
+            raise ValueError("%s:%d: cannot read '%s'" % (path, number, line)) from None
+        if (words[1], words[2]) in pins:
+            raise ValueError("%s:%d: second pin_arrival of %s at %s" % (path, number, words[1], words[2]))
+        pins[(words[1], words[2])] = {"early": times[0], "late": times[1]}
+
+    with tempfile.TemporaryDirectory() as folder:
+        copy = Path(folder) / Path(path).name
+        copy.write_text("".join(line + "\n" for line in rest))
+        try:
+            result = read_result(copy)
+        except ValueError as error:
+            raise ValueError(str(error).replace(str(copy), str(path))) from None
+    result["path"] = str(path)
+    result["pin_arrivals"] = pins
+    return result
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Clock insertion, skew and the match of two clocks on flat timing")
+    parser = argparse.ArgumentParser(description="Clock insertion, skew, the match of two clocks and the lag "
+                                                 "of the partitions' clock pins on flat timing")
     parser.add_argument("results", nargs="+", type=Path, help="files of scripts/flat_timing.tcl in func, one a corner")
     parser.add_argument("--insertion", nargs="+", default=["clk_core", "clk_adc"])
     parser.add_argument("--skew", nargs="*", default=["clk_core"])
     parser.add_argument("--match", nargs="*", default=["clk_core", "clk_link"], help="two clocks, or none")
+    parser.add_argument("--lag", nargs="*", default=["clk_core", "clk_adc"],
+                        help="a clock and the clock whose partition pin must lag it, or none")
     parser.add_argument("--blocks", type=int, default=4, help="partition instances that must carry parasitics")
+    parser.add_argument("--lag-offset", nargs="*", type=Path, default=[],
+                        help="the partition's own func sessions, whose port-to-first-cell difference is taken off the lag")
     args = parser.parse_args()
+
+    # The flat session times the lag at the first cells inside each
+    # partition, which adds the partition's own wire from each clock pin to
+    # its first cell. The partition's own sessions give that wire, from its
+    # ports, and it is taken off, so that the lag is that of the pins.
+    offsets = {}
+    for path in args.lag_offset:
+        try:
+            own = read_session(path)
+        except (OSError, ValueError) as error:
+            print("FAIL cannot read %s" % error)
+            return 1
+        ports = [own["pin_arrivals"].get((clock, "port/%s" % clock)) for clock in args.lag]
+        if any(port is None or port["late"] is None for port in ports):
+            print("FAIL cannot read %s: no port arrival of %s" % (path, " and ".join(args.lag)))
+            return 1
+        offsets[own["corner"]] = ports[1]["late"] - ports[0]["late"]
     if args.match and len(args.match) != 2:
         parser.error("--match takes two clocks")
+    if args.lag and len(args.lag) != 2:
+        parser.error("--lag takes two clocks")
 
     misses = []
 
@@ -39,11 +103,12 @@ def main():
         if not passed:
             misses.append(name)
 
-    print("insertion is the late arrival at a flop or SRAM clock pin, skew and match use the mean of early and late")
+    print("insertion is the late arrival at a flop or SRAM clock pin, and the match is taken on it and on the mean")
+    print("skew and the mean use the mean of early and late, the lag the late arrival at the partitions' clock pins")
     corners = []
     for path in args.results:
         try:
-            result = read_result(path)
+            result = read_session(path)
         except (OSError, ValueError) as error:
             print("FAIL cannot read %s" % error)
             return 1
@@ -104,10 +169,42 @@ def main():
 
         # MATCH
         if args.match and all(clock in sinks for clock in args.match):
+            latest = [max(sinks[clock], key=lambda a: a["late"]) for clock in args.match]
+            gap = abs(latest[0]["late"] - latest[1]["late"])
+            check("%s %s to %s insertion" % (corner, *args.match), gap <= MAX_MATCH_NS,
+                  "latest arrival %.3f ns at %s against %.3f ns at %s, %.3f ns apart (at most %.1f)" % (
+                      latest[0]["late"], latest[0]["pin"], latest[1]["late"], latest[1]["pin"], gap, MAX_MATCH_NS))
             means = [sum(map(middle, sinks[clock])) / len(sinks[clock]) for clock in args.match]
-            check("%s %s to %s" % (corner, *args.match), abs(means[0] - means[1]) <= MAX_MATCH_NS,
-                  "mean insertion %.3f against %.3f ns, %.3f ns apart (at most %.1f)" % (
+            check("%s %s to %s mean" % (corner, *args.match), abs(means[0] - means[1]) <= MAX_MATCH_NS,
+                  "mean arrival %.3f against %.3f ns, %.3f ns apart (at most %.1f)" % (
                       means[0], means[1], abs(means[0] - means[1]), MAX_MATCH_NS))
+
+        # PARTITION PIN LAG
+        if args.lag:
+            reference, lagging = args.lag
+            low, high = MIN_LAG_NS.get(corner), MAX_LAG_NS.get(corner)
+            for instance in result["instances"]:
+                name = "%s %s %s lag" % (corner, instance, lagging)
+                pins = [result["pin_arrivals"].get((clock, "%s/%s" % (instance, clock))) for clock in args.lag]
+                missing = [clock for clock, pin in zip(args.lag, pins) if pin is None]
+                unreached = [clock for clock, pin in zip(args.lag, pins) if pin and pin["late"] is None]
+                if missing or unreached:
+                    check(name, False, ", ".join(
+                        ["no pin_arrival line for %s/%s" % (instance, clock) for clock in missing]
+                        + ["no arrival of %s at %s/%s" % (clock, instance, clock) for clock in unreached]))
+                    continue
+                if low is None:
+                    check(name, False, "no lag bound for the %s corner" % corner)
+                    continue
+                if args.lag_offset and corner not in offsets:
+                    check(name, False, "no partition session at %s for the wire inside" % corner)
+                    continue
+                offset = offsets.get(corner, 0.0)
+                lag = pins[1]["late"] - pins[0]["late"] - offset
+                check(name, lag >= low and (high is None or lag <= high),
+                      "%.3f ns behind %s, %s %.3f against %s %.3f ns at the first cells less %.3f inside (%s)" % (
+                          lag, reference, lagging, pins[1]["late"], reference, pins[0]["late"], offset,
+                          "%.2f to %.2f" % (low, high) if high is not None else "at least %.2f" % low))
 
     for corner in CORNERS:
         check("%s session" % corner, corners.count(corner) == 1, "%d sessions read" % corners.count(corner))

@@ -36,6 +36,9 @@ def read_result(path):
                 "clock": clock, "edge": edge, "pin": pin, "cell": cell, "kind": sink,
                 "early": None if early == "none" else float(early),
                 "late": None if late == "none" else float(late)})
+        elif kind == "pin_arrival" and len(words) == 5 and words[2].count("/") == 1:
+            # Read in full by check_clocks.py
+            continue
         else:
             raise ValueError("%s:%d: cannot read '%s'" % (path, number, line))
     for key in ("mode", "corner", "unannotated"):

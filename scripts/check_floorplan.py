@@ -19,6 +19,12 @@ ORIENTS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 TOLERANCE = 0.01
 
+# TOP OUTLINE
+OUTLINE_RATIO = 4.0
+OUTLINE_RATIO_TOLERANCE = 0.01
+MIN_FIT_WIDTH_UM = 1300.0
+REGIONS = ("north_band", "south_spine", "fit", "partitions", "channels", "max_channel")
+
 
 class Checks:
     def __init__(self):
@@ -233,8 +239,23 @@ def check_regions(checks, plan, design):
     regions = plan.get("regions") or {}
     if not regions:
         return
+    missing = [name for name in REGIONS if name not in regions]
+    if missing:
+        checks.check("regions", False, "cannot read regions.%s of the plan" % " regions.".join(missing))
+        return
     die = design["die"]
     core = plan["core"]
+
+    # OUTLINE
+    width, height = die[2] - die[0], die[3] - die[1]
+    ratio = width / height if height > 0 else 0.0
+    checks.check("outline ratio", abs(ratio / OUTLINE_RATIO - 1) <= OUTLINE_RATIO_TOLERANCE,
+                 "die %.2f x %.2f um, %.3f:1 (%.0f:1 within %.0f%%)" % (
+                     width, height, ratio, OUTLINE_RATIO, 100 * OUTLINE_RATIO_TOLERANCE))
+    fit = regions["fit"]
+    checks.check("fit region width", fit[2] - fit[0] >= MIN_FIT_WIDTH_UM - TOLERANCE,
+                 "%.2f um, at least %.0f" % (fit[2] - fit[0], MIN_FIT_WIDTH_UM))
+
     checks.check("die as planned", all(abs(a - b) < TOLERANCE for a, b in zip(die, plan["die"])),
                  "die %s, planned %s" % (die, plan["die"]))
     checks.check("core inside die", inside(core, die), "core %s" % core)

@@ -7,7 +7,7 @@ from pathlib import Path
 
 from check_floorplan import TOLERANCE, Checks, area, footprint, read_def, read_lef_sizes
 
-MAX_UTILIZATION = 0.54
+UTILIZATION_BOUNDS = (0.535, 0.540)
 MAX_CHANNEL_UM = 25.0
 
 FILL_CELL = re.compile(r"^sg13g2_(fill|decap)")
@@ -38,7 +38,17 @@ def union_area(boxes):
 
 
 # UTILIZATION
-def check_utilization(checks, plan, design, sizes, cell_sizes):
+def utilization_bounds(plan):
+    """The plan's low and high bound on utilization after routing, or the specification's."""
+    bounds = plan.get("utilization_bounds", list(UTILIZATION_BOUNDS))
+    if (not isinstance(bounds, list) or len(bounds) != 2
+            or not all(isinstance(value, (int, float)) and 0 < value < 1 for value in bounds)
+            or bounds[0] > bounds[1]):
+        raise ValueError("utilization_bounds %s is not a low and a high fraction" % json.dumps(bounds))
+    return bounds
+
+
+def check_utilization(checks, plan, bounds, design, sizes, cell_sizes):
     core = plan["core"]
     placed = [c for c in design["components"] if c["x"] is not None]
     unknown = sorted({c["master"] for c in placed if c["master"] not in sizes})
@@ -51,10 +61,16 @@ def check_utilization(checks, plan, design, sizes, cell_sizes):
     free = area(core) - blocked
     cell_area = sum(area(footprint(c, sizes)) for c in cells)
     utilization = cell_area / free
-    checks.check("utilization", utilization <= MAX_UTILIZATION,
-                 "%.1f%%: %d cells of %.0f um2 in %.0f um2 of core less %d macros and their halos "
-                 "(%.0f um2), at most %.0f%%" % (100 * utilization, len(cells), cell_area, free, len(macros),
-                                                 blocked, 100 * MAX_UTILIZATION))
+    low, high = bounds
+    if utilization < low:
+        verdict = "under %.1f%%" % (100 * low)
+    elif utilization > high:
+        verdict = "over %.1f%%" % (100 * high)
+    else:
+        verdict = "within %.1f%% to %.1f%%" % (100 * low, 100 * high)
+    checks.check("utilization", low <= utilization <= high,
+                 "%.2f%%: %d cells of %.0f um2 in %.0f um2 of core less %d macros and their halos "
+                 "(%.0f um2), %s" % (100 * utilization, len(cells), cell_area, free, len(macros), blocked, verdict))
 
 
 # CHANNELS
@@ -119,7 +135,12 @@ def main():
         print("FAIL cannot read the inputs: %s has no core or halos" % args.plan)
         return 1
     if plan:
-        check_utilization(checks, plan, design, sizes, cell_sizes)
+        try:
+            bounds = utilization_bounds(plan)
+        except ValueError as error:
+            print("FAIL cannot read the inputs: %s in %s" % (error, args.plan))
+            return 1
+        check_utilization(checks, plan, bounds, design, sizes, cell_sizes)
     else:
         check_channels(checks, design, sizes, args.block)
     return 1 if checks.misses else 0

@@ -131,6 +131,26 @@ foreach launch $clocks {
 # lists hold every clock pin of a two-port SRAM under both of its clocks, so
 # a pin that another clock reaches is passed over here. One that no clock
 # reaches is written without times.
+proc edge_arrival {pin clock sign offset} {
+  with_output_to_variable text [list report_arrival -digits 5 $pin]
+  set reached 0
+  set times {}
+  foreach line [split $text \n] {
+    if {![regexp {^\((\S+) ([v^])\) (.*)$} $line -> source source_edge rest]} {
+      continue
+    }
+    foreach {transition range} $rest {
+      if {[scan $range %f:%f early late] == 2} {
+        set reached 1
+        if {$source eq $clock && $source_edge eq $sign} {
+          set times [list [expr {$early - $offset}] [expr {$late - $offset}]]
+        }
+      }
+    }
+  }
+  return [list $reached $times]
+}
+
 if {[info exists ::env(FCP_ARRIVALS)] && $::env(FCP_ARRIVALS)} {
   set latches {}
   foreach pin [all_registers -level_sensitive -clock_pins] {
@@ -145,7 +165,6 @@ if {[info exists ::env(FCP_ARRIVALS)] && $::env(FCP_ARRIVALS)} {
         if {[dict exists $seen $name]} {
           continue
         }
-        with_output_to_variable text [list report_arrival -digits 5 $pin]
         set instance [get_property $pin instance]
         set cell [get_property $instance ref_name]
         if {[dict exists $latches $name]} {
@@ -155,21 +174,7 @@ if {[info exists ::env(FCP_ARRIVALS)] && $::env(FCP_ARRIVALS)} {
         } else {
           set kind flop
         }
-        set times {}
-        set reached 0
-        foreach line [split $text \n] {
-          if {![regexp {^\((\S+) ([v^])\) (.*)$} $line -> source source_edge rest]} {
-            continue
-          }
-          foreach {transition range} $rest {
-            if {[scan $range %f:%f early late] == 2} {
-              set reached 1
-              if {$source eq $clock && $source_edge eq $sign} {
-                set times [list [expr {$early - $offset}] [expr {$late - $offset}]]
-              }
-            }
-          }
-        }
+        lassign [edge_arrival $pin $clock $sign $offset] reached times
         if {[llength $times]} {
           dict set seen $name 1
           puts $stream [format "arrival %s %s %s %.5f %.5f %s %s" $clock $edge $name {*}$times $cell $kind]
@@ -177,6 +182,58 @@ if {[info exists ::env(FCP_ARRIVALS)] && $::env(FCP_ARRIVALS)} {
           dict set seen $name 1
           puts $stream "arrival $clock $edge $name none none $cell $kind"
         }
+      }
+    }
+  }
+
+  # PARTITION CLOCK PINS
+  # Rising edge of each clock at the partition pin of the same name. A
+  # hierarchical pin has no timing node of its own, and its reported arrival
+  # can be that of the driver in the top, so the first cells inside the
+  # partition on the pin's net are timed instead.
+  foreach instance $instances {
+    foreach clock {clk_core clk_adc} {
+      set offset [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
+      set net [get_nets -quiet $instance/$clock]
+      set loads [expr {[llength $net] ? [get_pins -quiet -of_objects $net -filter "direction == input"] : {}}]
+      set early {}
+      set late {}
+      foreach load $loads {
+        lassign [edge_arrival $load $clock ^ $offset] reached times
+        if {[llength $times]} {
+          lappend early [lindex $times 0]
+          lappend late [lindex $times 1]
+        }
+      }
+      if {[llength $late]} {
+        puts $stream [format "pin_arrival %s %s/%s %.5f %.5f" $clock $instance $clock \
+          [tcl::mathfunc::min {*}$early] [tcl::mathfunc::min {*}$late]]
+      } else {
+        puts $stream "pin_arrival $clock $instance/$clock none none"
+      }
+    }
+  }
+
+  # The same first cells of the partition alone, from its own clock ports.
+  # Their difference between the two clocks is the wire inside the
+  # partition, which the top's lag must not count again.
+  if {![llength $instances] && [llength [get_ports -quiet {clk_core clk_adc}]] == 2} {
+    foreach clock {clk_core clk_adc} {
+      set offset [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
+      set early {}
+      set late {}
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $clock]] -filter "direction == input"] {
+        lassign [edge_arrival $load $clock ^ $offset] reached times
+        if {[llength $times]} {
+          lappend early [lindex $times 0]
+          lappend late [lindex $times 1]
+        }
+      }
+      if {[llength $late]} {
+        puts $stream [format "pin_arrival %s port/%s %.5f %.5f" $clock $clock \
+          [tcl::mathfunc::min {*}$early] [tcl::mathfunc::min {*}$late]]
+      } else {
+        puts $stream "pin_arrival $clock port/$clock none none"
       }
     }
   }

@@ -4,7 +4,7 @@ module scan_shift_tb;
 
   // TEST CLOCK
   localparam real PERIOD       = 40.0;
-  localparam real DRIVE_DELAY  = 10.0;  // scan_in changes this long after the rising edge
+  localparam real DRIVE_DELAY  = 5.0;   // scan_in changes this long after the rising edge
   localparam real SAMPLE_DELAY = 30.0;  // scan_out is read this long after it, with the clock low
 
   localparam int CHAINS       = 8;
@@ -80,35 +80,55 @@ module scan_shift_tb;
   logic [CHAINS-1:0] seen [MAX_CYCLES];
 
   // CHAIN RECORDS
-  int arrival    [CHAINS];  // cycle of the first known bit, -1 before it
-  int mismatches [CHAINS];
-  int unknowns   [CHAINS];
-  int first_fault[CHAINS];  // cycle of the first mismatch or x after the arrival
+  // The flops that the netlist holds on a chain come as +chain_flops_N.
+  // Without one the chain is compared at the length it shows.
+  int expected     [CHAINS];  // flops on the chain, -1 when not given
+  int arrival      [CHAINS];  // cycle of the first known bit, -1 before it
+  int mismatches   [CHAINS];
+  int unknowns     [CHAINS];
+  int early_changes[CHAINS];
+  int first_fault  [CHAINS];  // cycle of the first fault in the compared bits
   int cycles = 0;
 
   function automatic void fault(int chain, int cycle, string message);
     if (first_fault[chain] < 0) first_fault[chain] = cycle;
-    if (mismatches[chain] + unknowns[chain] <= REPORT_LIMIT) $error("%s", message);
+    if (mismatches[chain] + unknowns[chain] + early_changes[chain] <= REPORT_LIMIT) $error("%s", message);
+  endfunction
+
+  function automatic int length(int chain);
+    return expected[chain] >= 0 ? expected[chain] : arrival[chain];
   endfunction
 
   function automatic void check(int cycle);
     for (int chain = 0; chain < CHAINS; chain++) begin
       logic bit_seen = seen[cycle][chain];
-      if (arrival[chain] < 0) begin
-        if ($isunknown(bit_seen)) continue;
+      if (arrival[chain] < 0 && !$isunknown(bit_seen)) begin
         arrival[chain] = cycle;
         $display("[%0.3f ns] scan_out[%0d]: first known bit at cycle %0d", $realtime, chain, cycle);
       end
+      if (length(chain) < 0 || cycle < length(chain)) continue;
       if ($isunknown(bit_seen)) begin
         unknowns[chain]++;
         fault(chain, cycle, $sformatf("chain %0d: scan_out is %b at cycle %0d, bit %0d of the pattern",
-                                      chain, bit_seen, cycle, cycle - arrival[chain]));
-      end else if (bit_seen !== sent[cycle - arrival[chain]][chain]) begin
+                                      chain, bit_seen, cycle, cycle - length(chain)));
+      end else if (bit_seen !== sent[cycle - length(chain)][chain]) begin
         mismatches[chain]++;
         fault(chain, cycle, $sformatf("chain %0d: scan_out is %b at cycle %0d, bit %0d of the pattern is %b",
-                                      chain, bit_seen, cycle, cycle - arrival[chain],
-                                      sent[cycle - arrival[chain]][chain]));
+                                      chain, bit_seen, cycle, cycle - length(chain),
+                                      sent[cycle - length(chain)][chain]));
       end
+    end
+  endfunction
+
+  // The output lockup latch holds each bit from the falling edge past the
+  // next rising edge, so scan_out read at the next drive time must still
+  // show the bit read at the sample time.
+  function automatic void check_held(int cycle, logic [CHAINS-1:0] held);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (held[chain] === seen[cycle][chain]) continue;
+      early_changes[chain]++;
+      fault(chain, cycle, $sformatf("chain %0d: scan_out changed from %b to %b within %0.1f ns of the rising edge after cycle %0d",
+                                    chain, seen[cycle][chain], held[chain], DRIVE_DELAY, cycle));
     end
   endfunction
 
@@ -132,9 +152,11 @@ module scan_shift_tb;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       generator[chain] = 32'h2545F491 ^ (32'(chain + 1) * 32'h9E3779B9);
+      if (!$value$plusargs($sformatf("chain_flops_%0d=%%d", chain), expected[chain])) expected[chain] = -1;
       arrival[chain] = -1;
       mismatches[chain] = 0;
       unknowns[chain] = 0;
+      early_changes[chain] = 0;
       first_fault[chain] = -1;
     end
 
@@ -142,6 +164,7 @@ module scan_shift_tb;
     while (!done && cycles < MAX_CYCLES) begin
       @(posedge test_clock);
       #(DRIVE_DELAY);
+      if (cycles > 0) check_held(cycles - 1, scan_out);
       for (int chain = 0; chain < CHAINS; chain++) begin
         sent[cycles][chain] = generator[chain][0];
         generator[chain] = next_state(generator[chain]);
@@ -155,7 +178,8 @@ module scan_shift_tb;
       done = 1;
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (arrival[chain] < 0) done = 0;
-        else if (arrival[chain] > last_arrival) last_arrival = arrival[chain];
+        else if (length(chain) > last_arrival) last_arrival = length(chain);
+        if (arrival[chain] > last_arrival) last_arrival = arrival[chain];
       end
       if (cycles < last_arrival + MARGIN) done = 0;
     end
@@ -170,6 +194,7 @@ module scan_shift_tb;
     int total = 0;
     int delay;
     for (int chain = 0; chain < CHAINS; chain++) begin
+      bit chain_failed = 0;
       if (arrival[chain] < 0) begin
         failed++;
         $error("chain %0d: scan_out held x or z for all %0d cycles", chain, cycles);
@@ -179,18 +204,25 @@ module scan_shift_tb;
       total += arrival[chain];
       $display("SCAN CHAIN %0d LENGTH %0d", chain, arrival[chain]);
       if (arrival[chain] == 0) begin
-        failed++;
+        chain_failed = 1;
         $error("chain %0d: scan_out was known before the first bit was shifted in", chain);
       end
-      if (mismatches[chain] + unknowns[chain] > 0) begin
-        failed++;
-        $error("chain %0d: %0d mismatches and %0d x or z samples in %0d cycles, the first at cycle %0d (bit %0d of the pattern)",
-               chain, mismatches[chain], unknowns[chain], cycles - arrival[chain], first_fault[chain],
-               first_fault[chain] - arrival[chain]);
+      if (expected[chain] >= 0 && arrival[chain] != expected[chain]) begin
+        chain_failed = 1;
+        $error("chain %0d: first known bit at cycle %0d, but the chain holds %0d flops",
+               chain, arrival[chain], expected[chain]);
+      end
+      if (mismatches[chain] + unknowns[chain] + early_changes[chain] > 0) begin
+        chain_failed = 1;
+        $error("chain %0d: %0d mismatches, %0d x or z samples and %0d early changes in %0d cycles, the first at cycle %0d%s",
+               chain, mismatches[chain], unknowns[chain], early_changes[chain], cycles - length(chain),
+               first_fault[chain], first_fault[chain] < length(chain) ? ", before the first bit was due"
+               : $sformatf(" (bit %0d of the pattern)", first_fault[chain] - length(chain)));
         delay = tail_delay(chain);
         if (delay < 0) $display("chain %0d: no delay matches the last %0d samples", chain, TAIL);
         else $display("chain %0d: the last %0d samples match a delay of %0d cycles", chain, TAIL, delay);
       end
+      failed += chain_failed;
     end
 
     if (failed == 0)
