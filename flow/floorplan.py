@@ -37,9 +37,12 @@ PROBE_CORE_MARGIN = (4.80, 3.78)
 HALO = 10.0
 PIN_HALO = 15.0
 
-# The FIFO channel between the two SRAMs holds the pin halos and about five
-# rows of ring logic.
-FIFO_CHANNEL_ROWS = 13
+# The FIFO channel between the two SRAMs holds the pin halos and about six
+# rows of ring logic. With 13 rows the ADC bus, turning in at its west
+# mouth under the upper SRAM's pins, overflowed Metal3 there by a track
+# after repair at 277 rows; 14 route clean. The SRAMs' halos, and so the
+# utilization, do not change with it.
+FIFO_CHANNEL_ROWS = 14
 
 # The ADC column west of the SRAMs takes the capture side of the ring, so
 # adc_* and clk_adc enter there on the north edge.

@@ -1,12 +1,19 @@
 # GLOBAL ROUTING LAYERS
-# Metal2 carries most pin access, so it keeps nearly half of its tracks in
-# reserve, which lets detailed routing finish in far less time. The
+# Metal2 carries most pin access, so it keeps about a third of its tracks
+# in reserve, which lets detailed routing finish in less time. The
 # adjustments are set here and not at the floorplan, where the placer would
-# read them too and spread the cells. At 277 rows a reserve of 0.55 left
-# the partition two gcells one Metal2 track over in the ADC column west of
-# the SRAMs, where the adc_ bus runs south beside the clk_adc tree, while
-# Metal4 was 15% used. 0.45 routes it with no overflow.
-set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# read them too and spread the cells. At 277 rows the partition overflowed
+# by a track or two, run after run, at single gcells: on Metal2 in the ADC
+# column and at the west edge, on Metal3 at the FIFO channel's west mouth.
+# Metal2 is 22% used and the others 14 to 20%, so the reserves are small,
+# and detailed routing still takes seconds.
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.05
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
+
+# Congestion reports of an earlier run would stand for this one's, since
+# the router writes one only where overflow is left.
+foreach report [glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt] {
+  file delete $report
+}

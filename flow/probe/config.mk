@@ -14,6 +14,9 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 
+# CLOCK TREE
+export POST_CTS_TCL = $(FCP_LEVEL_DIR)/post_cts.tcl
+
 # REPAIR
 # Hold into the SRAMs' address pins loses about 0.1 ns from the global
 # route's estimate to the extracted routing, so the margin is half as much

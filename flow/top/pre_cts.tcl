@@ -1,4 +1,5 @@
 source $::env(FCP_FLOW_DIR)/hooks/derate.tcl
+source $::env(FCP_LEVEL_DIR)/reset_trunk.tcl
 source $::env(FCP_LEVEL_DIR)/clock_trunk.tcl
 
 # The tree builder works below the taps alone, and no tree waits for
