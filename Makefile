@@ -72,7 +72,7 @@ test-flow-checks:
 	  "missing:log .* is missing"; do \
 	  log=build/test-flow-checks-$${miss%%:*}.log; \
 	  grep -q "^FAIL.*$${miss#*:}" $$log || { cat $$log; echo "missed: $$miss"; exit 1; }; done
-	@for case in clean rerouted; do \
+	@for case in clean rerouted incremental_cleared; do \
 	  $(PYTHON) tools/check_flow.py --global-route tools/cases/flow/grt/$$case.log > build/test-flow-checks-$$case.log \
 	    || { cat build/test-flow-checks-$$case.log; echo "check_flow refused the global route log $$case"; exit 1; }; done
 	@echo "check_flow refused every global route log with overflow or without its report, and passed the clean ones"

@@ -75,7 +75,7 @@ NAME_CAUSES = [
     ("clock root and lag buffers", r"^(clock_root_|clock_lag_|eco_clock_lag_)"),
     ("placement repair repeaters", r"^(fanout|load_slew|max_cap|wire)\d+$"),
     ("setup repair buffers", r"^split\d+$"),
-    ("hold repair", r"^hold\d+$"),
+    ("hold repair", r"^hold\d+$|^pointer_hold_\d+$"),
     ("port buffers", r"^(input|output)\d+$|^eco_input_\d+$"),
     ("scan port buffers", r"^scan_(in|out)_buffer_\d+$"),
     ("removal delay cells", r"^(removal_delay|eco_removal)_\d+$"),
