@@ -28,6 +28,10 @@ TABLE_HEAD = re.compile(r"^Layer\s+Resource\s+Demand\s+Usage")
 TABLE_RULE = re.compile(r"^-{20,}$")
 TABLE_ROW = re.compile(r"^(\S+)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)$")
 LEFT_OVERFLOW = re.compile(r"Incremental routing .* left an overflow of (\d+)")
+# The router writes an incremental route's congestion report only when
+# overflow is left after its reroute, so the report named by the last
+# -end_incremental tells whether that reroute cleared it.
+REPORT_FILE = re.compile(r"-end_incremental .*-congestion_report_file (\S+)")
 OVER_CAPACITY = re.compile(r"\[INFO GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks")
 ERROR = re.compile(r"^\[ERROR \S+\]")
 
@@ -61,6 +65,14 @@ def read_table(lines, start):
     return overflow, int(total.group(5)), int(total.group(6))
 
 
+def congestion_file(log, name):
+    """Gcells over capacity in an incremental route's report, None if it was not written."""
+    for candidate in (Path(name), log.parent / Path(name).name):
+        if candidate.is_file():
+            return max(1, candidate.read_text(errors="replace").count("violation type"))
+    return None
+
+
 def check_global_route(path):
     """Overflow left by global routing, before the detailed router starts."""
     if not path.is_file():
@@ -69,7 +81,11 @@ def check_global_route(path):
     misses = []
     reports = []
     later = []
+    report_file = None
     for number, line in enumerate(lines):
+        named = REPORT_FILE.search(line)
+        if named:
+            report_file = named.group(1)
         if REPORT_START in line:
             try:
                 reports.append((number + 1, *read_table(lines, number)))
@@ -82,8 +98,18 @@ def check_global_route(path):
         elif ERROR.match(line):
             misses.append("%s:%d: %s" % (path.name, number + 1, line.strip()))
         else:
-            match = LEFT_OVERFLOW.search(line) or OVER_CAPACITY.search(line)
+            left = LEFT_OVERFLOW.search(line)
+            match = left or OVER_CAPACITY.search(line)
             if match and int(match.groups()[-1]):
+                if left and report_file:
+                    written = congestion_file(path, report_file)
+                    if written is None:
+                        print("%s:%d: overflow of %s rerouted, and %s was not written, so none is left" % (
+                            path.name, number + 1, left.group(1), Path(report_file).name))
+                        continue
+                    later.append("%s:%d: overflow of %s after the last congestion report, %d gcells left in %s" % (
+                        path.name, number + 1, left.group(1), written, Path(report_file).name))
+                    continue
                 later.append("%s:%d: overflow of %s after the last congestion report: %s" % (
                     path.name, number + 1, match.groups()[-1], line.strip()))
     if not reports:

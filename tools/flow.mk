@@ -86,7 +86,7 @@ GPLACE_INPUTS = flow/hooks/derate.tcl flow/hooks/timing_report.tcl \
 PLACE_INPUTS = flow/hooks/derate.tcl flow/hooks/timing_report.tcl flow/hooks/post_detail_place.tcl \
   flow/checks.tcl
 CTS_INPUTS = flow/hooks/derate.tcl flow/hooks/post_cts.tcl flow/hooks/stage_report.tcl $($(1)_SDC) \
-  $(if $(filter top,$(1)),flow/top/pre_cts.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl flow/top/post_cts.tcl)
+  flow/$(1)/post_cts.tcl $(if $(filter top,$(1)),flow/top/pre_cts.tcl flow/top/reset_trunk.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl)
 GROUTE_INPUTS = flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl flow/hooks/stage_report.tcl \
   $(if $(filter top,$(1)),flow/top/pre_global_route.tcl)
 ROUTE_INPUTS = flow/hooks/pre_detail_route.tcl
