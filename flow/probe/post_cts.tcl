@@ -17,6 +17,13 @@ foreach pin $pointer_pins {
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins [get_full_name $pin]] \
     -buffer_name pointer_hold_[incr delayed] -net_name pointer_hold_net_$delayed
 }
+
+# Setup repair would take the cells out again, as they do nothing for it.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match pointer_hold_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 puts "pointer hold: $delayed synchronizer inputs behind a delay cell"
 detailed_placement
 

@@ -143,6 +143,8 @@ foreach inst [$block getInsts] {
 # the runs at the strip outline it rebuilt the scan inputs' buffers into
 # logic, and the ADC valid bits go straight to their rank. The clocks and
 # the two test controls, which are constant in each mode, keep their trees.
+# The buffer is an sg13g2_buf_2: an sg13g2_buf_1 on a scan input drove 310
+# fF of wire, over its limit of 300.
 set port_buffers 0
 foreach port [get_ports -filter "direction == input"] {
   set port_name [get_full_name $port]
@@ -165,7 +167,7 @@ foreach port [get_ports -filter "direction == input"] {
     set bbox [[lindex [$box getBoxes] 0] getBox]
     set x [expr {([$bbox xMin] + [$bbox xMax]) / 2000.0}]
     set y [expr {([$bbox yMin] + [$bbox yMax]) / 2000.0}]
-    insert_buffer -buffer_cell sg13g2_buf_1 -net [get_full_name $net] -location [list $x $y] \
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_full_name $net] -location [list $x $y] \
       -buffer_name eco_input_[incr port_buffers] -net_name eco_input_net_$port_buffers
     puts "eco: input buffer on $port_name"
   }

@@ -3,6 +3,36 @@
 # waiting for another, so each tap's tree ends at its own depth. The groups
 # are balanced here on placement estimates (flow/top/clock_balance.tcl),
 # and again in the routed ECO.
+# The tree builder can leave a tap with one load over the fanout limit of
+# 8 (nine leaf buffers on the u_probe3 rank's tap in one run). Such a tap
+# drives two buffers instead, each taking the loads on its side.
+set block [ord::get_db_block]
+set split 0
+foreach net [$block getNets] {
+  if {![string match clock_branch_*_net [$net getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set half [expr {[llength $loads] / 2}]
+  foreach part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    set pins [lmap load $part {get_pins "[[lindex $load 1] getName]/[lindex $load 2]"}]
+    incr split
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -buffer_name clock_split_$split -net_name clock_split_net_$split
+  }
+  puts "clock fanout: [$net getName] had [llength $loads] loads, split in two"
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::fcp_parasitics -placement
