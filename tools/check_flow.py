@@ -85,7 +85,10 @@ def check_global_route(path):
     for number, line in enumerate(lines):
         named = REPORT_FILE.search(line)
         if named:
+            # Each incremental route gives the overflow left in the whole
+            # grid, so only the last one's word counts.
             report_file = named.group(1)
+            later = []
         if REPORT_START in line:
             try:
                 reports.append((number + 1, *read_table(lines, number)))
