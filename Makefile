@@ -66,7 +66,7 @@ test-flow-checks:
 	@for case in overflow incremental cut no_report missing; do \
 	  if $(PYTHON) tools/check_flow.py --global-route tools/cases/flow/grt/$$case.log > build/test-flow-checks-$$case.log; then \
 	    cat build/test-flow-checks-$$case.log; echo "check_flow passed the global route log $$case"; exit 1; fi; done
-	@for miss in "overflow:14: total overflow 13 in the last" "overflow:27: overflow of 26 after" \
+	@for miss in "overflow:14: total overflow 13 in the last" "overflow:35: overflow of 11 after" \
 	  "incremental:29: overflow of 5 after" "incremental:30: overflow of 5 after" \
 	  "cut:16: unreadable congestion report" "no_report:15: .ERROR GRT-0118" "no_report: no Final congestion report" \
 	  "missing:log .* is missing"; do \
@@ -114,6 +114,23 @@ test-cell-counts:
 	@$(call refused,$(CELL_COUNTS_DIR)/test/stale.log,"5 repair cells older than .* are not in it")
 	@$(call refused,$(CELL_COUNTS_DIR)/test/other_die.log,"die 0 0 120 60 is not the routed die 0 0 100 60")
 	@echo "test-cell-counts: cell_counts refused every bad case"
+
+# DRC WITH THE EXTRA RULES
+# The top's sign-off leaves the kit's extra rules out, as the decks allow
+# above 10,000 cells, because they run on one core for over an hour. This
+# target runs the sign-off command's drc check once with them, from a copy
+# of the top's configuration in the build folder.
+DRC_EXTRA_DIR := build/drc_extra
+
+.PHONY: drc-extra-top
+drc-extra-top:
+	$(call need,build/fcp_top/final.gds build/fcp_top/final.def)
+	@mkdir -p $(DRC_EXTRA_DIR)/signoff
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/fcp_top.toml > $(DRC_EXTRA_DIR)/signoff/fcp_top.toml
+	@grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/signoff/fcp_top.toml \
+	  || { echo "drc-extra-top: no extra_rules setting to turn on"; exit 1; }
+	cp signoff/fcp_top.limits.toml $(DRC_EXTRA_DIR)/signoff/
+	signoff run $(DRC_EXTRA_DIR)/signoff/fcp_top.toml -j 4 --only drc --out build/signoff/fcp_top_drc_extra
 
 # SIGN-OFF CHECKS
 # Function checks need only the sources. The early check holds each level's
