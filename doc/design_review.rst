@@ -200,3 +200,70 @@ Second review
        acquisition and raise a break on a difference; the start marker goes
        only with a word where all four are valid.
      - bench ``valid_mismatch``
+
+Review of the revision after the first full pass
+------------------------------------------------
+
+The revision of the outline, the size and the clock structure after the
+first layouts was reviewed in the same way, with the layouts as they stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-14
+     - The partitions' ``clk_adc`` pins are at their west corners (local x
+       44.16 um) and their ``clk_core`` pins at their south centres (400.32
+       um). A ``clk_adc`` trunk of the ``clk_core`` trunk's shape gives two
+       partitions about 356 um less trunk and two about 356 um more, so the
+       lag lands near -0.2 and +0.2 ns and the ring pointer path in capture
+       misses hold again.
+     - high
+     - The ``clk_adc`` trunk taps each partition where the band passes its
+       pin, and the nearer pins get stages of their own, stated per
+       partition in the clock tree log (``flow/top/clock_trunk.tcl``).
+     - own clock check: lag per partition at slow, typical and fast;
+       flat capture-mode hold of each partition's ring crossing
+   * - DR-15
+     - A lag of 0.10 ns set on placement estimates loses up to 0.15 ns in
+       routing, which leaves the pointer path inside the partition short of
+       hold where the top's repair cannot reach it. One buffer stage (0.094
+       ns) is wider than the 0.10 to 0.12 ns window.
+     - high
+     - The lag is a routed bound at every corner: at least 0.10 ns at slow
+       and 0.05 ns at typical and fast, at most 0.30 ns at slow. The clock
+       tree aims at 0.15 to 0.25 ns, and the routed ECO measures it on the
+       extracted wires at all three corners and adds a stage where it is
+       short.
+     - own clock check, seen to fail on a lag of 0.06 ns at slow; flat
+       timing of both ring crossings in ``shift`` and ``capture``
+   * - DR-16
+     - At 4:1 the fit region is 476.6 + 4 x (partition height - partition
+       width) um wide, so a wider and lower partition narrows it below the
+       1,300 um that already overflowed.
+     - medium
+     - The partition keeps its width; the floorplan generator refuses a fit
+       region under 1,300 um and a die more than 1% off 4:1.
+     - floorplan check on the ratio, seen to fail on the 3.76:1 first
+       outline; top global route with no overflow
+   * - DR-17
+     - The plan's loop budget said 135 cycles at C = 5, over the 128 that
+       the loop is held to, while the frozen C = 5 design measures 118.
+     - low
+     - The budget row gives 118 cycles at C = 5 (5 + 113).
+     - bench ``workload`` (``FIGURE loop_cycles``)
+   * - DR-18
+     - The ``clk_core`` to ``clk_link`` match was measured on mean
+       arrivals, while insertion is the latest arrival. The means can agree
+       while the latest sinks are 0.45 ns apart.
+     - medium
+     - The match is measured on both, the latest arrival at a flop or SRAM
+       clock pin of each clock and the mean, each within 0.4 ns at every
+       corner.
+     - own clock check at three corners, seen to fail on a 0.45 ns gap of
+       the latest arrivals

@@ -316,6 +316,238 @@ synchronizer and by the ADC's frequency offset, so the loop is held below
 about 128 cycles. At C = 5 it leaves 22 cycles. A move back to C = 6 would
 take the loop to about 100 cycles.
 
+Floorplan
+---------
+
+Both outlines are computed by ``flow/floorplan.py`` from the routed layouts
+of the frozen RTL, and the flow and the floorplan check read its numbers.
+Sizes are on the site grid (0.48 um) and the row grid (3.78 um).
+
+Partition
+~~~~~~~~~
+
+The partition keeps the width of the first outline, 800.64 um, so that the
+fit region keeps its width in a 4:1 strip. Its height follows from the
+utilization target. The first outline routed to 324,221 um2 of standard
+cells (run 012). The SRAM pair and its halos take 225,963 um2 of the core,
+and the core takes the fewest rows that keep the routed cells at or below
+54% of the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows
+     - core less SRAMs and halos, um2
+     - utilization of 324,221 um2
+   * - 276
+     - 599,313
+     - 54.10%
+   * - 277
+     - 602,303
+     - 53.83%
+   * - 278
+     - 605,293
+     - 53.56%
+
+At 277 rows the core is 791.04 x 1,047.06 um and the die 800.64 x
+1,054.62 um (844,370 um2). A routed cell area within 0.5% of the first
+outline's lands between 53.5% and 54.0%, the window that the utilization
+check holds. The routed partition of run 015 holds 324,014 um2 of cells,
+53.80%.
+
+The two SRAMs sit flush with the core's north-east corner and face each
+other across a FIFO channel of 13 rows (upper R0 with its pins south, lower
+MX with its pins north). Halos are 10 um where an SRAM backs onto logic and
+15 um on its pin edge. The ADC column west of the SRAMs takes the ring's
+write side, with ``adc_*`` and ``clk_adc`` on the north edge at x = 8.16 to
+80.16 um. The logic below follows the data flow south to the ``cfg_``,
+``prd_``, ``phs_``, ``sts_`` and scan pins on the south edge, with
+``clk_core`` at the south edge centre.
+
+Top
+~~~
+
+From south to north the strip holds a margin of one row, the south spine
+(34 rows, 128.52 um), the partitions (1,054.62 um), the north band (10
+rows, 37.80 um) and a margin of one row: 1,228.50 um. The spine carries
+about 560 tracks on Metal3 and Metal5 after the router's reserve, against
+417 needed at ``u_probe2``'s west edge in the first global route. The band
+holds the ADC capture ranks and the ``clk_adc`` trunk.
+
+The width is four times the height within 1%. Four partitions, four
+channels of 24.96 um and two margins of 59.52 um take 3,421.44 um, and the
+fit region takes the rest, 1,492.32 um on the site grid. The die is
+4,913.76 x 1,228.50 um (3.9998:1, 6,036,555 um2). A fit region narrower than
+1,300 um is refused: the region of the first outline was 1,300.32 um wide
+and overflowed in global routing beside its SRAMs.
+
+.. list-table:: Regions of the top, um
+   :header-rows: 1
+
+   * - region
+     - x
+     - y
+   * - ``u_probe0``
+     - 59.52 to 860.16
+     - 132.30 to 1,186.92
+   * - ``u_probe1``
+     - 885.12 to 1,685.76
+     - 132.30 to 1,186.92
+   * - fit region
+     - 1,710.72 to 3,203.04
+     - 132.30 to 1,186.92
+   * - ``u_probe2``
+     - 3,228.00 to 4,028.64
+     - 132.30 to 1,186.92
+   * - ``u_probe3``
+     - 4,053.60 to 4,854.24
+     - 132.30 to 1,186.92
+   * - south spine
+     - 59.52 to 4,854.24
+     - 3.78 to 132.30
+   * - north band
+     - 59.52 to 4,854.24
+     - 1,186.92 to 1,224.72
+
+The channels between the partitions hold no cells. In the fit region the
+four SRAMs stand in one column at its centre (x = 2,064.48 um), from north
+to south: matrix A (R0, pins south), the MAC array, matrix B (MX), the fit
+control, history C (R0), the history logic, history D (MX), then the stream
+logic and the south pins. The SRAMs' ends get 25 um halos, because the nets
+from the history and matrix SRAMs turn round their ends and the gcells at
+those corners overflowed with 10 um. The ``clk_core``, ``clk_link`` and
+``clk_apb`` pins are at the south centre, ``clk_adc`` at the north centre,
+the ``apb_`` and ``coef_`` pins either side of them, and each ADC group on
+the north edge above its partition.
+
+Global route runs with no overflow at either level before detailed routing
+starts, and the flow refuses to route otherwise. What it took, from the
+congestion reports:
+
+* Partition: one Metal2 track over in two gcells of the ADC column, with
+  Metal4 at 15%. Metal2 keeps 45% of its tracks in reserve, not 55%.
+* Top: Metal2 and Metal4 one track over at the via stacks of the TopMetal1
+  straps, in the spine where it meets the channels and beside the fit
+  SRAMs. The TopMetal1 straps stand 100.8 um apart, not 50.4 (the top's IR
+  drop share had read 0.04% against 2.0%), the placement density is 0.50,
+  which keeps the fit region's logic from packing the spine to 59%, and the
+  top routes with small reserves (Metal2 0.20, Metal3 0.05, Metal4 and
+  Metal5 none).
+
+Size
+----
+
+The plan put the block at about 75,000 placed cells: 14,000 in each
+partition and 19,000 in the top's own logic. The partition meets its
+estimate (14,336 synthesized cells). The top's own logic came to 29,447
+synthesized cells at ``MAC_COLUMNS`` = 5, the smallest allowed, about 55%
+over its estimate, so the planned size is corrected to the measured one
+below. No function is cut and no logic is added to reach a count. The
+tables come from ``make cell-counts`` (``scripts/cell_counts.py``) on the
+synthesized netlist and the routed layouts of run 015.
+
+.. list-table:: The top's synthesized cells by unit
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - area, um2
+   * - MAC columns
+     - 12,779
+     - 134,732
+   * - fit collection, operand banks and schedule
+     - 7,637
+     - 147,382
+   * - registers
+     - 2,580
+     - 50,159
+   * - stream and send buffer
+     - 2,341
+     - 43,281
+   * - host bridge
+     - 1,460
+     - 20,920
+   * - history access
+     - 1,078
+     - 16,976
+   * - partition ports
+     - 644
+     - 17,491
+   * - start marker
+     - 374
+     - 7,933
+   * - ADC capture ranks
+     - 266
+     - 12,790
+   * - matrix access
+     - 206
+     - 2,498
+   * - reset synchronizers, synchronizers, acquisition control, scan
+     - 82
+     - 2,577
+   * - all
+     - 29,447
+     - 456,737
+
+Only the 4,558 registers keep their RTL names in the flat netlist. The
+other cells are given to the unit that takes their output.
+
+.. list-table:: Routed cells by cause (run 015)
+   :header-rows: 1
+
+   * - cause
+     - ``fcp_probe``
+     - ``fcp_top``
+   * - logic from synthesis, kept or rebuilt by setup repair
+     - 13,543
+     - 26,995
+   * - clock tree below the taps
+     - 573
+     - 1,355
+   * - clock trunks and balance stages
+     - 0
+     - 223
+   * - ADC reset trunk
+     - 0
+     - 19
+   * - repeaters of placement repair
+     - 2,155
+     - 5,956
+   * - setup repair buffers
+     - 187
+     - 1,619
+   * - hold repair
+     - 229
+     - 391
+   * - port buffers, scan port buffers, removal delay cells
+     - 195
+     - 396
+   * - lockup latches
+     - 3
+     - 108
+   * - ties
+     - 509
+     - 661
+   * - antenna diodes
+     - 6
+     - 800
+   * - all
+     - 17,400
+     - 38,523
+
+Buffers are 19% of the partition's routed cells and 26% of the top's. In
+the top the placement and setup repair buffers sit mostly inside the fit
+region (5,590 of 7,575), where they serve fanout: the fit collection and
+operand banks (2,245), ``scan_en`` to the top's 4,558 scan flops at the
+fanout limit of 8 (1,007), the MAC columns (856) and the 128-bit matrix
+word to the columns (444). The one bus that crosses the die, ``cfg_data``
+to all four partitions, takes 110. The partitions' ``phs_`` and ``prd_``
+buses are a one-cycle path between flops at both ends, so their wire is as
+long wherever the top's port flops stand. No pin or macro move shortens
+any of them, so the floorplan keeps them and the planned size stands as
+measured: 4 x 17,400 + 38,523 = 108,123 routed cells, 82,071 without
+buffers and ties.
+
 Clocks and modes
 ----------------
 
@@ -343,43 +575,61 @@ bypasses the reset synchronizers.
 Clock plan
 ----------
 
-Every sink of all four clocks is built to one insertion target, about 3.8 ns
-at the slow corner, under the 5.1 ns limit. One target for all keeps the
-``clk_core`` skew across the five instances under 0.6 ns, keeps ``clk_link``
-within 0.4 ns of ``clk_core`` at every corner, and keeps capture-mode hold
-between domains small.
+Every sink of all four clocks is built to one insertion target at the slow
+corner, under the 5.1 ns limit. One target for all keeps the ``clk_core``
+skew across the five instances under 0.6 ns (we aim at 0.45), keeps
+``clk_link`` within 0.4 ns of ``clk_core`` at every corner (we aim at 0.2),
+and keeps capture-mode hold between domains small. Identical buffers at
+equal depths scale alike with the corner ("Clock Network Synthesis",
+section Clock Buffering), so the trunks are built of one cell,
+``sg13g2_buf_8``, by ``flow/top/clock_trunk.tcl``, which finds the clock
+ports, the partition instances and the sinks by query. The tree builder
+works only below the trunks' taps, and no tree waits for another.
 
-* ``clk_core`` trunk: from the south centre pin along the spine to a tap
-  midway between the two partitions of each side, then equal branches to
-  each partition's pin, so the four partitions see equal trunks as in an H
-  tree. The top's own ``clk_core`` sinks are delayed by buffers of the same
-  kind to the partitions' trunk plus internal insertion. Identical buffers
-  at equal depths scale alike with the corner ("Clock Network Synthesis",
-  section Clock Buffering).
-* ``clk_adc`` trunk: the same shape in the north band; the top's falling-edge
-  capture ranks are balanced to the partitions' ``clk_adc`` flops.
-* ``clk_link``: a small tree of the same buffer cells and stage count as
-  ``clk_core``, so that the two scale alike from slow to fast.
-* SRAM clock pins are sinks like the flops. A deliberate offset stays within
-  0.3 ns, inside the skew target, because insertion and skew count SRAM
-  pins.
+* ``clk_core``: a root buffer at the south centre pin, then four stages
+  along the spine to a tap midway between the two partitions of each side,
+  at most 400 um apart, and a branch buffer beside each partition's pin.
+  The four partitions see equal trunks, as in an H tree. The fit region's
+  sinks hang from the same four stages, run from the root to their
+  centroid, and a branch buffer for each quarter of the region. The top's
+  few sinks beside the partitions (port flops and lockup latches in the
+  spine and the band) hang from a shared branch at each side tap.
+* ``clk_adc``: a root buffer at the north centre pin and a trunk along the
+  band that taps each partition where the band passes its ``clk_adc`` pin.
+  Those pins are near the partitions' west corners and the ``clk_core``
+  pins at their south centres, so the trunk reaches them at very different
+  depths (2 to 7 stages). The nearer pins get stages of their own beside
+  the pin until each lags its partition's ``clk_core`` pin, and where even
+  the farthest lags by more than 0.21 ns every ``clk_core`` branch gets a
+  stage. The ADC capture rank beside each partition hangs from the same
+  tap, its falling-edge half behind a clock inverter of its own.
+* ``clk_link`` and ``clk_apb``: a root buffer and four trunk stages of the
+  same cell towards their sinks, then a branch buffer, as for the fit
+  region's ``clk_core`` sinks.
+* Balance: after the tree, ``flow/top/clock_balance.tcl`` delays every
+  group below a tap to the latest of the partitions' flops (the
+  ``clk_core`` pins' arrival plus the partition's internal insertion, from
+  its timing view) and the top's own groups, by stages of the trunk cell
+  ahead of the group's branch buffer, never at a root. ``clk_link`` and
+  ``clk_apb`` are delayed to the top's ``clk_core`` flops, and each ADC
+  rank to its partition's ``clk_adc`` flops. The routed ECO runs the same
+  balance again on the extracted wires.
+* Lag: each partition's ``clk_adc`` pin lags its ``clk_core`` pin. In
+  ``shift`` and ``capture`` the ring's write pointer crosses into its
+  ``clk_core`` synchronizer inside the partition as an ordinary path, out
+  of the top's reach. The lag is a routed bound at every corner: at least
+  0.10 ns at slow and 0.05 ns at typical and fast, at most 0.30 ns at slow,
+  where the reverse crossing has over 1 ns inside the partition. The clock
+  stage aims at 0.15 to 0.25 ns on placement estimates, and the routed ECO
+  measures it on the extracted wires at all three corners and adds a stage
+  at any pin that falls short. The partition also holds these paths by
+  itself, with a delay cell at each synchronizer input.
+* SRAM clock pins are sinks like the flops.
 
-* Partition clock pins: each partition's ``clk_adc`` pin lags its
-  ``clk_core`` pin by 0.10 to 0.12 ns at slow. In ``shift`` and ``capture``
-  the ring's write pointer crosses into its ``clk_core`` synchronizer as an
-  ordinary path, and the top's two trees to the pins are derated apart, so
-  equal pin arrivals leave that path about 0.26 ns short of its +0.278 ns in
-  the partition alone. The path the other way has +1.227 ns there.
-
-Insertion, skew and the ``clk_core`` to ``clk_link`` match are measured by
-the project's own script on flat timing at all three corners.
-
-As built, the four clocks meet at about 3.0 ns at slow, not 3.8 ns. The
-tree builder balances each clock on its own, and buffers at the roots of
-``clk_link``, ``clk_apb`` and ``clk_adc`` bring their mean arrival at the
-top's registers to within half a stage of ``clk_core``'s. The
-``clk_core`` skew is 0.549 ns at slow, with the latest sinks in
-``u_probe2`` (run 011).
+Insertion, skew, the ``clk_core`` to ``clk_link`` match (on the latest
+arrival at a flop or SRAM clock pin and on the mean) and the lag are
+measured by the project's own clock check on flat timing at all three
+corners (``make check-clocks``).
 
 Timing budgets
 --------------
@@ -394,7 +644,7 @@ Timing budgets
    * - partition port flop to top flop, up to about 2 mm
      - one ``clk_core`` cycle, flops at both ends
    * - unwrap-to-prediction loop
-     - 118 cycles planned at C = 6, goal 140
+     - 118 cycles measured at C = 5 (5 to leave the partition, 113 in the fit), goal 140
    * - ADC inputs
      - 22 ns max, 1.0 ns min at the pin; falling-edge capture leaves about 4.7 ns setup at slow, 3.1 ns at fast, and about 22 ns hold
    * - ``coef_`` stream
@@ -403,9 +653,9 @@ Timing budgets
      - 9 ns each way; ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` from flops
 
 ``clk_adc`` is the ADC's forwarded clock, so its inputs are timed at the pin,
-where the tree delay (about 3.8 ns at slow, half that at fast) counts in
-full. A rising-edge capture would need about 3 ns of delay cells on each of
-the 260 inputs. The falling-edge rank needs none.
+where the tree delay (about 2.4 ns at slow as built, under half that at
+fast) counts in full. A rising-edge capture would need about 2 ns of delay
+cells on each of the 260 inputs. The falling-edge rank needs none.
 
 Test
 ----
@@ -417,10 +667,12 @@ Test
 * No chain ends on a synchronizer's first stage. The falling-edge ADC ranks
   come ahead of rising-edge flops in their chains, so shift never takes one
   value twice.
-* The chains hold 1,989 to 2,113 scan flops each, 16,066 in all. In a
-  four-state simulation of shift on the routed netlists of sign-off runs 009
-  and 010, every chain returns its pattern after exactly as many test-clock
-  cycles as it holds flops.
+* The chains hold 1,989 to 2,113 scan flops each, 16,066 in all. The scan
+  shift check simulates shift on the routed netlists with the fast corner's
+  delays, and again with the clock of the flop behind each lockup latch
+  held back a quarter period, so that a latch held open loses a bit. Every
+  chain must return its pattern after exactly as many test-clock cycles as
+  it holds flops.
 
 RTL freeze
 ----------
@@ -430,7 +682,9 @@ The RTL is frozen at commit 090e553, its last change. The layouts of run
 ``rtl/`` needs a reason from a report, a review or a failing test, and an
 ECO patch once the layout is handed off.
 
-The outlines, from the routed layouts of run 011:
+The outline joined the frozen design with the first full pass (run 011)
+and was revised from its layouts (see Floorplan). The outlines now in force,
+from the routed layouts of run 015:
 
 .. list-table::
    :header-rows: 1
@@ -441,13 +695,15 @@ The outlines, from the routed layouts of run 011:
      - core, um
      - core area
    * - ``fcp_top``
-     - 4,721.76 x 1,254.96
-     - 5.926 mm2
-     - 4,602.72 x 1,247.40, from (59.52, 3.78)
-     - 5.741 mm2
+     - 4,913.76 x 1,228.50
+     - 6.037 mm2 (goal at most 6.1)
+     - 4,794.72 x 1,220.94, from (59.52, 3.78)
+     - 5.854 mm2
    * - ``fcp_probe``
-     - 800.64 x 1,081.08
-     - 0.866 mm2
-     - 791.04 x 1,073.52, from (4.80, 3.78)
-     - 0.849 mm2
+     - 800.64 x 1,054.62
+     - 0.844 mm2 (goal at most 0.85)
+     - 791.04 x 1,047.06, from (4.80, 3.78)
+     - 0.828 mm2
 
+The first outlines were 4,721.76 x 1,254.96 um (3.76:1) and 800.64 x
+1,081.08 um (52.0% after routing).

@@ -35,3 +35,10 @@ run,level,stage,constraints,mac_columns,cells,registers_or_scan_flops,buffers,ce
 012,fcp_top,sign-off,constraints,5,39708,4558,,615374,0.178,0.000,0.066,13,0,012-clean-signoff.rst
 014,fcp_probe,sign-off,constraints,,17201,2877,,324221,0.167,0.000,0.030,0,0,014-release-signoff.rst
 014,fcp_top,sign-off,constraints,5,39708,4558,,615374,0.178,0.000,0.066,13,0,014-release-signoff.rst
+015,fcp_probe,global route,constraints,,17161,2877,4692,331747,0.354,0.000,0.379,2,not routed,015-strip-outline.rst
+015,fcp_probe,detailed route,constraints,,17400,2877,3339,324014,0.411,0.000,0.104,0,0,015-strip-outline.rst
+015,fcp_probe,sign-off,constraints,,17400,2877,,324014,0.396,0.000,0.023,0,0,015-strip-outline.rst
+015,fcp_top,global route,constraints,5,38954,4558,12115,605652,0.591,0.000,0.327,7,not routed,015-strip-outline.rst
+015,fcp_top,global route,constraints,5,38800,4558,12179,608339,0.335,0.000,0.300,0,not routed,015-strip-outline.rst
+015,fcp_top,routed ECO,constraints,5,38523,4558,9959,616372,0.527,0.000,0.087,0,0,015-strip-outline.rst
+015,fcp_top,sign-off,constraints,5,38523,4558,,616372,0.279,0.000,0.089,0,0,015-strip-outline.rst

@@ -1,31 +1,31 @@
 name,figure,value
 fcp_probe,bench_loop_cycles,118
 fcp_probe,bench_vector_cycles,140
-fcp_probe,cell_area_um2,324221
-fcp_probe,core_area_um2,849197
-fcp_probe,die_area_um2,865556
+fcp_probe,cell_area_um2,324014
+fcp_probe,core_area_um2,828266
+fcp_probe,die_area_um2,844371
 fcp_probe,excepted_endpoints,44
 fcp_probe,exceptions,10
-fcp_probe,hold_slack_ns,0.029602
+fcp_probe,hold_slack_ns,0.022999
 fcp_probe,max_delays_ns,7.142
 fcp_probe,period_ns,7.142
-fcp_probe,power_mw,24.2959
-fcp_probe,setup_slack_ns,0.167478
+fcp_probe,power_mw,23.4395
+fcp_probe,setup_slack_ns,0.396406
 fcp_probe,synth_cells,14336
 fcp_probe,timed_endpoints,26358
-fcp_probe,wire_length_um,696832
+fcp_probe,wire_length_um,717012
 fcp_top,bench_loop_cycles,118
 fcp_top,bench_vector_cycles,140
-fcp_top,cell_area_um2,615374
-fcp_top,core_area_um2,5.74143e+06
-fcp_top,die_area_um2,5.92562e+06
+fcp_top,cell_area_um2,626723
+fcp_top,core_area_um2,5.85407e+06
+fcp_top,die_area_um2,6.03655e+06
 fcp_top,excepted_endpoints,320
 fcp_top,exceptions,18
-fcp_top,hold_slack_ns,0.066361
+fcp_top,hold_slack_ns,0.089215
 fcp_top,max_delays_ns,7.142
 fcp_top,period_ns,7.142
-fcp_top,power_mw,145.183
-fcp_top,setup_slack_ns,0.17779
+fcp_top,power_mw,51.0198
+fcp_top,setup_slack_ns,0.278804
 fcp_top,synth_cells,29447
 fcp_top,timed_endpoints,44559
-fcp_top,wire_length_um,3.01377e+06
+fcp_top,wire_length_um,3.15036e+06
