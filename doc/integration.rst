@@ -100,7 +100,7 @@ pair, mode and corner below. Pairs without a hold check (the ``func``
 crossings, which are freed from hold) and pairs without paths are left
 out. Setup is in ``build/targets/flat_timing.csv``.
 
-.. list-table:: worst hold slack by launch and capture clock, flat, ns (run 011)
+.. list-table:: worst hold slack by launch and capture clock, flat, ns (run 015)
    :header-rows: 1
 
    * - launch
@@ -111,116 +111,110 @@ out. Setup is in ``build/targets/flat_timing.csv``.
      - fast
    * - ``clk_adc``
      - ``clk_adc``
-     - func, capture
-     - +0.207
-     - +0.092
-     - +0.030
-   * - ``clk_adc``
-     - ``clk_adc``
-     - shift
-     - +0.207
-     - +0.092
-     - +0.029
+     - func, shift, capture
+     - +0.429
+     - +0.257
+     - +0.146
    * - ``clk_adc``
      - ``clk_apb``
      - shift, capture
-     - +20.066
-     - +20.040
-     - +19.966
+     - +20.167
+     - +20.102
+     - +20.012
    * - ``clk_adc``
      - ``clk_core``
      - func
-     - +3.214
-     - +3.145
-     - +3.080
+     - +3.720
+     - +3.434
+     - +3.250
    * - ``clk_adc``
      - ``clk_core``
      - shift, capture
-     - +0.126
-     - +0.065
-     - +0.030
+     - +0.194
+     - +0.093
+     - +0.040
    * - ``clk_apb``
      - ``clk_apb``
      - func
-     - +0.447
-     - +0.255
-     - +0.147
+     - +0.427
+     - +0.237
+     - +0.136
    * - ``clk_apb``
      - ``clk_apb``
      - shift, capture
-     - +0.311
-     - +0.156
-     - +0.075
+     - +0.365
+     - +0.193
+     - +0.102
    * - ``clk_apb``
      - ``clk_core``
      - shift, capture
-     - +0.411
-     - +0.228
-     - +0.144
+     - +0.421
+     - +0.240
+     - +0.164
    * - ``clk_apb``
      - ``clk_link``
      - shift, capture
-     - +20.388
-     - +20.254
-     - +20.103
+     - +20.282
+     - +20.179
+     - +20.053
    * - ``clk_core``
      - ``clk_adc``
      - shift, capture
-     - +0.622
-     - +0.344
-     - +0.188
+     - +0.404
+     - +0.222
+     - +0.114
    * - ``clk_core``
      - ``clk_apb``
      - shift
-     - +0.695
-     - +0.412
-     - +0.207
+     - +0.665
+     - +0.372
+     - +0.180
    * - ``clk_core``
      - ``clk_apb``
      - capture
-     - +0.689
-     - +0.409
-     - +0.205
+     - +0.658
+     - +0.369
+     - +0.178
    * - ``clk_core``
      - ``clk_core``
      - func, shift, capture
-     - +0.344
-     - +0.199
-     - +0.119
+     - +0.370
+     - +0.202
+     - +0.113
    * - ``clk_core``
      - ``clk_link``
      - func, shift, capture
-     - +0.685
-     - +0.380
-     - +0.197
+     - +0.606
+     - +0.345
+     - +0.164
    * - ``clk_link``
      - ``clk_core``
      - func
-     - +0.806
-     - +0.498
-     - +0.293
+     - +0.477
+     - +0.325
+     - +0.203
    * - ``clk_link``
      - ``clk_core``
      - shift, capture
-     - +0.974
-     - +0.563
-     - +0.354
+     - +0.629
+     - +0.374
+     - +0.249
    * - ``clk_link``
      - ``clk_link``
      - func
-     - +0.436
-     - +0.249
-     - +0.144
+     - +0.462
+     - +0.267
+     - +0.150
    * - ``clk_link``
      - ``clk_link``
      - shift, capture
-     - +0.249
-     - +0.122
-     - +0.055
+     - +0.294
+     - +0.162
+     - +0.080
 
-The hold-fix cells take 0.54% of the partition's standard-cell area (159
-cells) and 0.99% of the top's (610 cells), against a limit of 8% at each
-level (run 011). The top's north band, which holds the ADC capture ranks,
-has 17 of them. Each level's own sign-off, the top on the partition's
-views, reads its worst hold as +0.030 ns (partition, run 009) and +0.066 ns
-(top, run 011).
+The hold-fix cells take 0.74% of the partition's standard-cell area (231
+cells) and 0.75% of the top's (430 cells), against a limit of 8% at each
+level (run 015). The top's north band, which holds the ADC capture ranks,
+has 13 of them. Each level's own sign-off, the top on the partition's
+views, reads its worst hold as +0.023 ns (partition) and +0.089 ns (top,
+run 015).

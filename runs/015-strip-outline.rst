@@ -209,7 +209,7 @@ first and cannot meet this. The top's full run before that had failed
      - 616,372 um2 (sign-off 626,720 with fill)
    * - workload power
      - 23.4 mW
-     - 51.0 mW
+     - 51.0 mW of its own, 144.8 mW with the four partitions
    * - mutants caught, all / control
      - 26 of 30 / 15 of 20
      - 26 of 30 / 17 of 20
@@ -262,5 +262,10 @@ runs on 8 chains of 1,989 to 2,114 flops (16,066 in all) in 82 s, and
 refused ``scan_lockup_3_1`` held open (chain 3 one bit short in run
 ``lag``) in 87 s.
 
-Not run here: the kit's extra DRC rules on the top (run 017), and the whole
-``make signoff`` in a clean clone (run 016).
+The top's recorded power was 51.0 mW, its own alone, because its levels
+check had not yet seen the partition's run on the same GDS; with it the
+figure counts the four partitions too. A run of ``power`` and ``levels``
+with ``--record`` renewed it to 144.8 mW.
+
+Not run here: the kit's extra DRC rules on the top (run 018), and the whole
+``make signoff`` in a clean clone (runs 016 and 017).
