@@ -42,3 +42,7 @@ run,level,stage,constraints,mac_columns,cells,registers_or_scan_flops,buffers,ce
 015,fcp_top,global route,constraints,5,38800,4558,12179,608339,0.335,0.000,0.300,0,not routed,015-strip-outline.rst
 015,fcp_top,routed ECO,constraints,5,38523,4558,9959,616372,0.527,0.000,0.087,0,0,015-strip-outline.rst
 015,fcp_top,sign-off,constraints,5,38523,4558,,616372,0.279,0.000,0.089,0,0,015-strip-outline.rst
+016,fcp_probe,sign-off,constraints,,17400,2877,,324014,0.396,0.000,0.023,0,0,016-017-clean-signoff.rst
+016,fcp_top,sign-off (record failed),constraints,5,38523,4558,,616372,0.279,0.000,0.089,0,0,016-017-clean-signoff.rst
+017,fcp_probe,sign-off,constraints,,17400,2877,,324014,0.396,0.000,0.023,0,0,016-017-clean-signoff.rst
+017,fcp_top,sign-off,constraints,5,38523,4558,,616372,0.279,0.000,0.089,0,0,016-017-clean-signoff.rst
