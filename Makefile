@@ -115,6 +115,58 @@ test-cell-counts:
 	@$(call refused,$(CELL_COUNTS_DIR)/test/other_die.log,"die 0 0 120 60 is not the routed die 0 0 100 60")
 	@echo "test-cell-counts: cell_counts refused every bad case"
 
+# HAND-OFF VIEWS CHECK
+# The check of a level's hand-off views on a small level that must pass, and
+# on copies of it with faults put in, which it must refuse for the reasons
+# given. The cases are written by tests/cases/handoff/make_cases.py, which
+# also writes their small GDS.
+HANDOFF_CHECK_DIR := build/handoff_helper/test
+handoff_check = $(PYTHON) scripts/check_handoff.py $(HANDOFF_CHECK_DIR)/$(1) --design tiny --clocks clk_a clk_b \
+  --modes func shift capture > $(HANDOFF_CHECK_DIR)/$(2).log
+
+.PHONY: test-handoff-check
+test-handoff-check:
+	@rm -rf $(HANDOFF_CHECK_DIR)
+	@mkdir -p $(dir $(HANDOFF_CHECK_DIR))
+	@$(PYTHON) tests/cases/handoff/make_cases.py $(HANDOFF_CHECK_DIR)
+	@$(call handoff_check,good,good) && grep -q "^0 misses" $(HANDOFF_CHECK_DIR)/good.log \
+	  || { cat $(HANDOFF_CHECK_DIR)/good.log; echo "check_handoff refused the good level"; exit 1; }
+	@for case in $$(ls $(HANDOFF_CHECK_DIR)/bad); do \
+	  if $(call handoff_check,bad/$$case,$$case); then \
+	    cat $(HANDOFF_CHECK_DIR)/$$case.log; echo "check_handoff passed the case $$case"; exit 1; fi; done
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/no_sdc.log,"view tiny_shift.sdc: missing" \
+	  "sdc shift: mode shift has no file tiny_shift.sdc",2)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/empty_sdc.log,"view tiny_func.sdc: empty" \
+	  "sdc func: cannot read: .*tiny_func.sdc is empty",2)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/test_mode_sdc.log,"view tiny_test.sdc: not expected" \
+	  "sdc test: mode test is not one of --modes",2)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/other_corner.log,"view tiny_ss.lib: not expected",1)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/other_module.log,"netlist: cannot read the design's pins: .* has no module tiny",1)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/lib_unknown_pin.log,"liberty fast: names the pins din.4.. which the design",1)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/lib_false_clock.log,"liberty typ: marks scan_en as clock. not one of",1)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/lib_corners.log,"liberty slow: does not mark the clock pins clk_b" \
+	  "liberty slow: nom_voltage 1.08 and nom_temperature 85.0. the slow corner is 1.08 V 125 C" \
+	  "liberty fast: nom_voltage 1.2 and nom_temperature -40.0. the fast corner is 1.32 V -40 C" \
+	  "liberty typ: library tiny_typical. not tiny_typ" "liberty typ: cells tiny tiny_spare. not the one cell tiny",5)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/sdc_unknown_clock.log,"sdc shift: creates the clocks clk_div. not in",1)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/sdc_unknown_port.log,"sdc capture: get_ports names dout.2.. which the design",1)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/sdc_shift_case.log,"sdc capture: case analysis on scan_en is 1. the mode capture wants 0",1)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/sdc_names.log,"sdc func: get_cells names u_core.count.2..*. which the netlist" \
+	  "sdc func: get_pins names u_sync.stage2.*/Q_N. whose instance" "sdc shift: creates no clock clk_b" \
+	  "sdc capture: get_clocks names clk_c. not in --clocks",4)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/spef_unit.log,"spef rcmin: C_UNIT 1 PF. the rcmin corner is 0.88 PF",1)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/spef_header_ports.log,"spef rctyp: .DESIGN tiny_core. not tiny" \
+	  "spef rcmax: leaves out the design pins scan_out",2)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/lef_supply.log,"lef: no VSS pin with USE GROUND" "lef: has the signal pins VSS",2)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/lef_other_macro.log,"lef: no MACRO tiny .found tiny_core.",1)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/pin_order.log,"pins: line 15: test_mode is on the side top" \
+	  "pins: line 15: test_mode is on the layer Metal6" "pins: lists scan_in more than once" \
+	  "pins: line 9: dout.0. is input. the netlist has it output",4)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/gds_other_top.log,"gds: holds no structure tiny",1)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/gds_cut.log,"gds: does not end with an ENDLIB record",1)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/gds_text.log,"gds: does not start with a GDSII HEADER record",1)
+	@echo "test-handoff-check: check_handoff passed the good level and refused every bad case"
+
 # DRC WITH THE EXTRA RULES
 # The top's sign-off leaves the kit's extra rules out, as the decks allow
 # above 10,000 cells, because they run on one core for over an hour. This
@@ -154,7 +206,7 @@ early-top: synth-top
 
 # CI
 .PHONY: ci
-ci: test-model function-probe function-top bench-inject test-floorplan test-flow-checks test-targets test-cell-counts ci-flow \
+ci: test-model function-probe function-top bench-inject test-floorplan test-flow-checks test-targets test-cell-counts test-handoff-check ci-flow \
   check-floorplan-probe equiv-probe test-equiv-fault xcheck-top test-xcheck-fault early-probe early-top
 
 # WHOLE SIGN-OFF

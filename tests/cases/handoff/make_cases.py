@@ -1,0 +1,137 @@
+#!/usr/bin/env python3
+import shutil
+import struct
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+
+# GOOD LEVEL
+# tiny/ holds the text views of a small level with two clocks. Its GDS is
+# drawn here at test time, so that no binary file is committed. Each bad
+# case is a copy of the good level with one or a few faults put in.
+
+
+# GDSII STREAM
+# A few records are enough for the check, which reads the header, the
+# structure names and the end of the library.
+def record(kind, data=b""):
+    return struct.pack(">HH", len(data) + 4, kind) + data
+
+
+def name(kind, text):
+    data = text.encode("ascii")
+    return record(kind, data + b"\0" * (len(data) % 2))
+
+
+def real8(value):
+    """GDSII eight-byte real: sign, excess-64 exponent of 16, 56-bit mantissa."""
+    exponent = 64
+    while value >= 1:
+        value /= 16
+        exponent += 1
+    while value < 1 / 16:
+        value *= 16
+        exponent -= 1
+    return struct.pack(">Q", (exponent << 56) | int(value * (1 << 56)))
+
+
+def boundary(layer, datatype, x0, y0, x1, y1):
+    points = [x0, y0, x1, y0, x1, y1, x0, y1, x0, y0]
+    return (record(0x0800) + record(0x0D02, struct.pack(">h", layer)) + record(0x0E02, struct.pack(">h", datatype))
+            + record(0x1003, struct.pack(">10i", *points)) + record(0x1100))
+
+
+def structure(title, body):
+    return record(0x0502, struct.pack(">12h", *[2026, 1, 1, 0, 0, 0] * 2)) + name(0x0606, title) + body + record(0x0700)
+
+
+def draw_gds(path, top):
+    flop = structure("sg13g2_dfrbp_1", boundary(8, 0, 0, 0, 8160, 3780))
+    body = boundary(189, 4, 0, 0, 40000, 30240)
+    for index in range(4):
+        body += (record(0x0A00) + name(0x1206, "sg13g2_dfrbp_1")
+                 + record(0x1003, struct.pack(">2i", 2000 + 9000 * index, 7560)) + record(0x1100))
+    stream = (record(0x0002, struct.pack(">h", 600)) + record(0x0102, struct.pack(">12h", *[2026, 1, 1, 0, 0, 0] * 2))
+              + name(0x0206, "handoff_case") + record(0x0305, real8(0.001) + real8(1e-9))
+              + flop + structure(top, body) + record(0x0400))
+    Path(path).write_bytes(stream)
+
+
+def copy(name):
+    folder = OUT / "bad" / name
+    shutil.copytree(OUT / "good", folder)
+    return folder
+
+
+def edit(folder, file, old, new):
+    path = folder / file
+    text = path.read_text()
+    if old not in text:
+        sys.exit("make_cases: %s has no %r" % (path, old))
+    path.write_text(text.replace(old, new, 1))
+
+
+OUT = Path(sys.argv[1])
+shutil.copytree(HERE / "tiny", OUT / "good")
+draw_gds(OUT / "good" / "tiny.gds", "tiny")
+
+# VIEWS
+(copy("no_sdc") / "tiny_shift.sdc").unlink()
+(copy("empty_sdc") / "tiny_func.sdc").write_text("")
+folder = copy("test_mode_sdc")
+shutil.copy(folder / "tiny_capture.sdc", folder / "tiny_test.sdc")
+folder = copy("other_corner")
+shutil.copy(folder / "tiny_slow.lib", folder / "tiny_ss.lib")
+
+# NETLIST
+edit(copy("other_module"), "tiny.v", "module tiny (", "module tiny_core (")
+
+# LIBERTY
+edit(copy("lib_unknown_pin"), "tiny_fast.lib", '      pin("din[3]") {',
+     '      pin("din[4]") {\n        direction : input;\n      }\n      pin("din[3]") {')
+edit(copy("lib_false_clock"), "tiny_typ.lib", 'pin("scan_en") {\n      direction : input;\n',
+     'pin("scan_en") {\n      direction : input;\n      clock : true;\n')
+folder = copy("lib_corners")
+edit(folder, "tiny_slow.lib", 'pin("clk_b") {\n      direction : input;\n      clock : true;\n',
+     'pin("clk_b") {\n      direction : input;\n')
+edit(folder, "tiny_slow.lib", "nom_temperature : 125.0;", "nom_temperature : 85.0;")
+edit(folder, "tiny_fast.lib", "nom_voltage : 1.32;", "nom_voltage : 1.20;")
+edit(folder, "tiny_typ.lib", "library (tiny_typ) {", "library (tiny_typical) {")
+edit(folder, "tiny_typ.lib", "  cell (\"tiny\") {", "  cell (\"tiny_spare\") {\n  }\n  cell (\"tiny\") {")
+
+# CONSTRAINTS
+edit(copy("sdc_unknown_clock"), "tiny_shift.sdc", "set_timing_derate -early",
+     "create_generated_clock -name clk_div -source [get_ports {clk_a}] -divide_by 2"
+     " [get_pins {u_core.count[0]$_DFF_PN0_/Q}]\nset_timing_derate -early")
+edit(copy("sdc_unknown_port"), "tiny_capture.sdc", "set_load -pin_load 0.0200 [get_ports {dout[1]}]",
+     "set_load -pin_load 0.0200 [get_ports {dout[2]}]")
+edit(copy("sdc_shift_case"), "tiny_capture.sdc", "set_case_analysis 0 [get_ports {scan_en}]",
+     "set_case_analysis 1 [get_ports {scan_en}]")
+folder = copy("sdc_names")
+edit(folder, "tiny_func.sdc", "[get_pins {u_sync.stage2$_DFF_PN0_/D}]", "[get_pins {u_sync.stage2$_DFF_PN0_/Q_N}]")
+edit(folder, "tiny_func.sdc", "[get_cells {u_core.count[1]$_DFF_PN0_}]", "[get_cells {u_core.count[2]$_DFF_PN0_}]")
+edit(folder, "tiny_shift.sdc", "create_clock -name clk_b -period 40.0000 [get_ports {clk_b}]\n", "")
+edit(folder, "tiny_capture.sdc", "[get_clocks {clk_b}] -add_delay [get_ports {din[2]}]",
+     "[get_clocks {clk_c}] -add_delay [get_ports {din[2]}]")
+
+# PARASITICS
+edit(copy("spef_unit"), "tiny_rcmin.spef", "*C_UNIT 0.88 PF", "*C_UNIT 1 PF")
+folder = copy("spef_header_ports")
+edit(folder, "tiny_rctyp.spef", '*DESIGN "tiny"', '*DESIGN "tiny_core"')
+edit(folder, "tiny_rcmax.spef", "scan_out O\n", "")
+
+# ABSTRACT AND PIN ORDER
+edit(copy("lef_supply"), "tiny.lef", "USE GROUND ;", "USE SIGNAL ;")
+edit(copy("lef_other_macro"), "tiny.lef", "MACRO tiny\n", "MACRO tiny_core\n")
+folder = copy("pin_order")
+edit(folder, "tiny_pins.csv", "west,3,test_mode,input,Metal3,", "top,3,test_mode,input,Metal6,")
+edit(folder, "tiny_pins.csv", "south,1,dout[0],output,", "south,1,dout[0],input,")
+edit(folder, "tiny_pins.csv", "west,2,scan_in,input,Metal3,0.360,12.000\n",
+     "west,2,scan_in,input,Metal3,0.360,12.000\nwest,3,scan_in,input,Metal3,0.360,14.000\n")
+
+# GDS
+draw_gds(copy("gds_other_top") / "tiny.gds", "tiny_old")
+path = copy("gds_cut") / "tiny.gds"
+path.write_bytes(path.read_bytes()[:path.stat().st_size // 2])
+(copy("gds_text") / "tiny.gds").write_text("tiny\n")
