@@ -378,22 +378,25 @@ run-abstract-probe:
 .PHONY: views-probe run-views-probe
 views-probe: final-probe abstract-probe
 	$(call stage,views-probe,$(BUILD)/fcp_probe/stamps/views,\
-	  $(BUILD)/fcp_probe/stamps/final $(BUILD)/fcp_probe/stamps/abstract flow/abstract.tcl,\
-	  slow typ fast,run-views-probe)
+	  $(BUILD)/fcp_probe/stamps/final $(BUILD)/fcp_probe/stamps/abstract flow/abstract.tcl \
+	  scripts/spef_corners.py,slow typ fast,run-views-probe)
 
 run-views-probe:
-	$(call write_views,6_final,FCP_SPEF=$(call results,probe)/6_final.spef)
+	$(call write_views,6_final,spef)
 
-# $(call write_views,STAGE,SETTINGS): LEF and timing views from the flow's
-# database and constraints of STAGE, one session a corner
+# $(call write_views,STAGE[,spef]): LEF and timing views from the flow's
+# database and constraints of STAGE, one session a corner, each on its
+# extraction corner's parasitics when spef is given
 define write_views
 	mkdir -p $(PROBE_VIEWS)
+	$(if $(2),$(PYTHON) scripts/spef_corners.py $(call results,probe)/6_final.spef $(PROBE_VIEWS)/fcp_probe)
 	grep -v set_driving_cell $(call results,probe)/$(1).sdc > $(PROBE_VIEWS)/abstract.sdc
 	for corner in slow typ fast; do \
 	  case $$corner in \
-	    slow) libs="$(call corner_libs,slow)";; typ) libs="$(call corner_libs,typ)";; \
-	    fast) libs="$(call corner_libs,fast)";; esac; \
-	  FCP_CORNER=$$corner FCP_LIBS="$$libs" FCP_DB=$(call results,probe)/$(1).odb $(2) \
+	    slow) libs="$(call corner_libs,slow)"; rc=rcmax;; typ) libs="$(call corner_libs,typ)"; rc=rctyp;; \
+	    fast) libs="$(call corner_libs,fast)"; rc=rcmin;; esac; \
+	  FCP_CORNER=$$corner FCP_LIBS="$$libs" FCP_DB=$(call results,probe)/$(1).odb \
+	  $(if $(2),FCP_SPEF=$(PROBE_VIEWS)/fcp_probe_$$rc.spef) \
 	  FCP_ABSTRACT_SDC=$(PROBE_VIEWS)/abstract.sdc FCP_VIEWS=$(PROBE_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PLACER) -exit flow/abstract.tcl > $(PROBE_VIEWS)/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(PROBE_VIEWS)/abstract_$$corner.log; exit 1; }; \
@@ -404,14 +407,17 @@ endef
 
 # HAND-OFF VIEWS
 # build/handoff/LEVEL/ holds what chip integration takes from each level:
-# the GDS, the LEF, a timing view a corner, the routed netlist, the flow's
-# extracted parasitics, the constraints of each mode with the port budgets
-# resolved on the routed tree, and the pin order. The top's timing views
-# and LEF are written like the partition's, one session a corner.
+# the GDS, the LEF, a timing view a corner, the routed netlist, the
+# parasitics of the three extraction corners, the constraints of each mode
+# with the port budgets resolved on the routed tree, and the pin order. The
+# top's timing views and LEF are written like the partition's, one session
+# a corner on that corner's parasitics.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift capture
 top_VIEW_LIBS = $(call corner_libs,$(1)) $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(word 2,$(subst :, ,$(CORNER_LIBS_$(1)))).lib \
   $(PROBE_VIEWS)/fcp_probe_$(1).lib
+probe_CLOCKS := clk_core clk_adc
+top_CLOCKS := clk_core clk_link clk_adc clk_apb
 
 .PHONY: handoff handoff-probe handoff-top
 handoff: handoff-probe handoff-top
@@ -421,37 +427,37 @@ handoff-probe: views-probe
 	mkdir -p $(HANDOFF)/fcp_probe
 	cp $(BUILD)/fcp_probe/final.gds $(HANDOFF)/fcp_probe/fcp_probe.gds
 	cp $(PROBE_VIEWS)/fcp_probe.lef $(PROBE_VIEWS)/fcp_probe_slow.lib $(PROBE_VIEWS)/fcp_probe_typ.lib \
-	  $(PROBE_VIEWS)/fcp_probe_fast.lib $(HANDOFF)/fcp_probe/
+	  $(PROBE_VIEWS)/fcp_probe_fast.lib $(PROBE_VIEWS)/fcp_probe_rcmax.spef $(PROBE_VIEWS)/fcp_probe_rctyp.spef \
+	  $(PROBE_VIEWS)/fcp_probe_rcmin.spef $(HANDOFF)/fcp_probe/
 	$(call handoff_level,probe,base,$(call corner_libs,slow))
-	ls -l $(HANDOFF)/fcp_probe
 
 handoff-top: final-top handoff-probe
 	rm -rf $(HANDOFF)/fcp_top
 	mkdir -p $(HANDOFF)/fcp_top
 	cp $(BUILD)/fcp_top/final.gds $(HANDOFF)/fcp_top/fcp_top.gds
+	$(PYTHON) scripts/spef_corners.py $(call results,top,eco)/6_final.spef $(HANDOFF)/fcp_top/fcp_top
 	grep -v set_driving_cell $(call results,top,eco)/6_final.sdc > $(HANDOFF)/fcp_top/abstract.sdc
 	for corner in slow typ fast; do \
 	  case $$corner in \
-	    slow) libs="$(call top_VIEW_LIBS,slow)";; typ) libs="$(call top_VIEW_LIBS,typ)";; \
-	    fast) libs="$(call top_VIEW_LIBS,fast)";; esac; \
+	    slow) libs="$(call top_VIEW_LIBS,slow)"; rc=rcmax;; typ) libs="$(call top_VIEW_LIBS,typ)"; rc=rctyp;; \
+	    fast) libs="$(call top_VIEW_LIBS,fast)"; rc=rcmin;; esac; \
 	  FCP_CORNER=$$corner FCP_LIBS="$$libs" FCP_DB=$(call results,top,eco)/6_final.odb \
-	  FCP_SPEF=$(call results,top,eco)/6_final.spef FCP_ABSTRACT_SDC=$(HANDOFF)/fcp_top/abstract.sdc \
+	  FCP_SPEF=$(HANDOFF)/fcp_top/fcp_top_$$rc.spef FCP_ABSTRACT_SDC=$(HANDOFF)/fcp_top/abstract.sdc \
 	  FCP_VIEWS=$(HANDOFF)/fcp_top PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PLACER) -exit flow/abstract.tcl > $(HANDOFF)/fcp_top/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/fcp_top/abstract_$$corner.log; exit 1; }; \
 	done
 	rm $(HANDOFF)/fcp_top/abstract.sdc $(HANDOFF)/fcp_top/abstract_*.log
 	$(call handoff_level,top,eco,$(call top_VIEW_LIBS,slow))
-	ls -l $(HANDOFF)/fcp_top
 
-# $(call handoff_level,LEVEL,VARIANT,SLOW LIBS): netlist, parasitics, the
-# constraints of each mode and the pin order of a level's final database
+# $(call handoff_level,LEVEL,VARIANT,SLOW LIBS): netlist, the constraints of
+# each mode and the pin order of a level's final database, then the check
+# of the level's views
 define handoff_level
 	cp $(call results,$(1),$(2))/6_final.v $(HANDOFF)/$($(1)_DESIGN)/$($(1)_DESIGN).v
-	cp $(call results,$(1),$(2))/6_final.spef $(HANDOFF)/$($(1)_DESIGN)/$($(1)_DESIGN).spef
 	for mode in $(HANDOFF_MODES); do \
 	  FCP_MODE=$$mode FCP_LIBS="$(3)" FCP_DB=$(call results,$(1),$(2))/6_final.odb \
-	  FCP_SPEF=$(call results,$(1),$(2))/6_final.spef FCP_SDC=$(abspath $($(1)_SDC)) \
+	  FCP_SPEF=$(HANDOFF)/$($(1)_DESIGN)/$($(1)_DESIGN)_rcmax.spef FCP_SDC=$(abspath $($(1)_SDC)) \
 	  FCP_MODE_SDC=$(HANDOFF)/$($(1)_DESIGN)/$($(1)_DESIGN)_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PLACER) -exit flow/write_mode_sdc.tcl > $(HANDOFF)/$($(1)_DESIGN)/sdc_$$mode.log 2>&1 \
 	    || { tail -20 $(HANDOFF)/$($(1)_DESIGN)/sdc_$$mode.log; exit 1; }; \
@@ -459,6 +465,9 @@ define handoff_level
 	rm $(HANDOFF)/$($(1)_DESIGN)/sdc_*.log
 	$(PYTHON) scripts/pin_order.py $(BUILD)/$($(1)_DESIGN)/final.def \
 	  --output $(HANDOFF)/$($(1)_DESIGN)/$($(1)_DESIGN)_pins.csv
+	ls -l $(HANDOFF)/$($(1)_DESIGN)
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF)/$($(1)_DESIGN) --design $($(1)_DESIGN) \
+	  --clocks $($(1)_CLOCKS) --modes $(HANDOFF_MODES) | tee $(BUILD)/$($(1)_DESIGN)/handoff_check.log
 endef
 
 # PICTURES
