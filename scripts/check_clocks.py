@@ -133,7 +133,9 @@ def main():
             if arrival["late"] is not None:
                 group = latches if arrival["kind"] == "latch" else sinks
                 group.setdefault(arrival["clock"], []).append(arrival)
-        for clock in sorted(set(args.insertion) | set(args.skew) | set(args.match)):
+        # Every clock with sinks is listed, since the chip's tree balances
+        # to the insertion of each clock pin. Only the named ones are judged.
+        for clock in sorted(set(args.insertion) | set(args.skew) | set(args.match) | set(sinks)):
             if clock not in sinks:
                 check("%s %s sinks" % (corner, clock), False, "no sink has an arrival of %s" % clock)
                 continue

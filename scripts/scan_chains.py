@@ -325,6 +325,14 @@ def main():
             flat = chains[chain]
             print("CHAIN %d FLOPS %d LATCHES %d" % (chain, sum(kind == "flop" for kind, _, _ in flat),
                                                    sum(kind == "latch" for kind, _, _ in flat)))
+            segments = []
+            for kind, name, _ in flat:
+                head = name.split("/", 1)[0] if "/" in name else "top"
+                if not segments or segments[-1][0] != head:
+                    segments.append([head, 0])
+                segments[-1][1] += kind == "flop"
+            print("CHAIN %d ORDER %s" % (chain, " ".join("%s:%d" % (head, count) for head, count in segments
+                                                         if count)))
         else:
             print("CHAIN %d BROKEN" % chain)
     for fault in block_faults + faults:
