@@ -231,7 +231,7 @@ signoff:
 	step fcp_probe signoff run signoff/fcp_probe.toml -j $(SIGNOFF_RUN_JOBS) --out build/signoff/fcp_probe; \
 	step fcp_top signoff run signoff/fcp_top.toml -j $(SIGNOFF_RUN_JOBS) --out build/signoff/fcp_top; \
 	step equivalence $(MAKE) --no-print-directory equiv-routed test-equiv-top-fault; \
-	step targets $(MAKE) --no-print-directory check-targets; \
+	step targets $(MAKE) --no-print-directory check-targets integration-tables; \
 	step scan_shift $(MAKE) --no-print-directory scan-shift-top test-scan-shift-lockup; \
 	step cell_counts $(MAKE) --no-print-directory cell-counts; \
 	step reset_x $(MAKE) --no-print-directory xcheck-top $(ROUTED_NETLISTS) XCHECK_DIR=build/xcheck_routed; \
