@@ -176,6 +176,18 @@ check-ir:
 .PHONY: check-targets
 check-targets: flat-timing check-clocks check-holdfix check-utilization check-ir port-reports check-holdfix-band
 
+# INTEGRATION TABLES
+# Hold by clock pair and the clock insertion of each pin, from the sessions
+# that check-targets left, for the integration notes.
+.PHONY: integration-tables
+integration-tables:
+	$(call need,$(TARGETS_DIR)/flat_timing.csv $(TARGETS_DIR)/clocks.log $(call func_results,$(PROBE_RESULTS)))
+	$(PYTHON) scripts/check_clocks.py $(call func_results,$(PROBE_RESULTS)) --blocks 0 --match \
+	  > $(TARGETS_DIR)/clocks_probe.log
+	$(PYTHON) scripts/integration_tables.py --flat $(TARGETS_DIR)/flat_timing.csv --clocks $(TARGETS_DIR)/clocks.log \
+	  --probe-clocks $(TARGETS_DIR)/clocks_probe.log > $(TARGETS_DIR)/integration_tables.rst
+	@echo "integration-tables: $(TARGETS_DIR)/integration_tables.rst"
+
 # BAD INPUTS
 # Each check on a doctored input under tests/cases/targets/, where it must
 # fail, and fail for the reasons listed.
