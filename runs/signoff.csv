@@ -21,11 +21,11 @@ fcp_top,core_area_um2,5.85407e+06
 fcp_top,die_area_um2,6.03655e+06
 fcp_top,excepted_endpoints,320
 fcp_top,exceptions,18
-fcp_top,hold_slack_ns,0.089215
+fcp_top,hold_slack_ns,0.080966
 fcp_top,max_delays_ns,7.142
 fcp_top,period_ns,7.142
 fcp_top,power_mw,144.778
-fcp_top,setup_slack_ns,0.278804
+fcp_top,setup_slack_ns,0.424211
 fcp_top,synth_cells,29447
 fcp_top,timed_endpoints,44559
 fcp_top,wire_length_um,3.15036e+06
