@@ -217,6 +217,8 @@ ci: test-model function-probe function-top bench-inject test-floorplan test-flow
 # even when an earlier one fails. The summary in build/signoff/steps.txt
 # gives each step's verdict and log, and the target fails if any step did.
 SIGNOFF_RUN_JOBS ?= 12
+# The release bars: nothing may be open. SIGNOFF_BARS= runs the everyday ones.
+SIGNOFF_BARS ?= --release
 ROUTED_NETLISTS = XCHECK_TOP_NETLIST=build/signoff/fcp_top/layout/final.v \
   XCHECK_PROBE_NETLIST=build/signoff/fcp_probe/layout/final.v XCHECK_NETLIST_TARGETS=
 
@@ -228,8 +230,8 @@ signoff:
 	@step() { name=$$1; shift; log=build/signoff/step_$$name.log; echo "running $$name: $$*"; \
 	  if "$$@" > $$log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict $$name ($$log)" | tee -a build/signoff/steps.txt; }; \
-	step fcp_probe signoff run signoff/fcp_probe.toml -j $(SIGNOFF_RUN_JOBS) --out build/signoff/fcp_probe; \
-	step fcp_top signoff run signoff/fcp_top.toml -j $(SIGNOFF_RUN_JOBS) --out build/signoff/fcp_top; \
+	step fcp_probe signoff run signoff/fcp_probe.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_BARS) --out build/signoff/fcp_probe; \
+	step fcp_top signoff run signoff/fcp_top.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_BARS) --out build/signoff/fcp_top; \
 	step equivalence $(MAKE) --no-print-directory equiv-routed test-equiv-top-fault; \
 	step targets $(MAKE) --no-print-directory check-targets integration-tables; \
 	step scan_shift $(MAKE) --no-print-directory scan-shift-top test-scan-shift-lockup; \
