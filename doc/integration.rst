@@ -6,16 +6,44 @@ the link framer to the south. These notes say what the chip around it must
 provide. Ports and registers are in the interface note, and the timing
 budgets in the specification.
 
-Placement and pins
-------------------
+Outline, pins and supplies
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die, um
+     - core, um
+     - pins
+     - supply pins
+     - IR-drop share
+   * - ``fcp_top``
+     - 4,913.76 x 1,228.50
+     - 4,794.72 x 1,220.94 from (59.52, 3.78)
+     - 261 north, 142 south, Metal2
+     - ``VDD``, ``VSS``: TopMetal2 straps over the whole die
+     - 2.0%
+   * - ``fcp_probe``
+     - 800.64 x 1,054.62
+     - 791.04 x 1,047.06 from (4.80, 3.78)
+     - 68 north, 131 south, Metal2
+     - ``VDD``, ``VSS``: TopMetal1 straps over the whole die
+     - 1.0%
 
 * The ADC groups enter on the north edge, ``adc0_`` to ``adc3_`` each above
   its own partition (``u_probe0`` to ``u_probe3`` from west to east), with
   ``clk_adc`` at the north centre.
 * ``clk_core``, ``clk_link``, ``clk_apb``, the ``coef_`` stream, the ``apb_``
-  bus, the resets and the scan ports are at the south centre.
-* Signals use Metal1 to Metal5. The block's supply pins are TopMetal2 straps
-  over the whole die, so the chip grid joins it from above.
+  bus, the resets and the scan ports are at the south centre, between x =
+  1,897 and 3,017 um.
+* Signals use Metal1 to Metal5. The chip grid joins the block on its
+  TopMetal2 straps from above. The top joins each partition's TopMetal1
+  straps from its own TopMetal2.
+* The static IR drop of each rail is shared between the levels, because
+  their drops add: 1.0% of the supply in a partition and 2.0% in the top.
+  The release run measured 0.107% on ``VDD`` (0.023% in the partition,
+  0.084% in the top) and 0.113% on ``VSS`` (0.029% and 0.084%).
 
 Clocks
 ------
@@ -24,22 +52,205 @@ Clocks
   divided by two at chip level, with its rising edges on ``clk_core`` rising
   edges, because the block times paths between them both ways and has no
   synchronizer there. The chip's divider output and the ``clk_core`` pad
-  path must match within the block's 0.4 ns insertion budget between the two.
+  path must match within 0.4 ns, the block's budget between the two
+  insertions. Inside the block the latest ``clk_link`` sink is 0.202 ns
+  earlier than the latest ``clk_core`` sink at slow, 0.072 ns earlier at
+  typical and 0.019 ns later at fast, and the mean arrivals lie within
+  0.051 ns.
 * ``clk_adc`` is the ADC front end's forwarded clock. The ADC inputs are
   budgeted at the pin: 22 ns after the rising edge at most, 1.0 ns at least.
   The block captures them on the falling edge, so the front end needs no
   delay matching beyond these figures.
 * ``clk_apb`` (50 MHz) is asynchronous to the others.
-* In the scan modes one 25 MHz test clock must drive all four clock pins.
+* In the scan modes one 25 MHz test clock must drive all four clock pins,
+  with ``test_mode`` high.
+
+The chip's tree must balance each clock pin to the insertion below. Each
+sink's arrival is taken as the mean of its early and late arrival on the
+extracted wires. The latest late arrival (the insertion target's figure)
+at slow is 3.050 ns on ``clk_core`` and 2.830 ns on ``clk_adc``, against
+5.1 ns. ``clk_core`` skew over all five instances is 0.308, 0.171 and
+0.098 ns at slow, typical and fast.
+
+.. list-table:: clock insertion from the top's pins, flat, ns (run 019)
+   :header-rows: 1
+
+   * - pin
+     - corner
+     - sinks
+     - earliest
+     - mean
+     - latest
+   * - ``clk_adc``
+     - slow
+     - 468
+     - 2.434
+     - 2.539
+     - 2.695
+   * - ``clk_adc``
+     - typ
+     - 468
+     - 1.540
+     - 1.605
+     - 1.677
+   * - ``clk_adc``
+     - fast
+     - 468
+     - 1.038
+     - 1.081
+     - 1.127
+   * - ``clk_apb``
+     - slow
+     - 88
+     - 2.629
+     - 2.632
+     - 2.634
+   * - ``clk_apb``
+     - typ
+     - 88
+     - 1.656
+     - 1.658
+     - 1.661
+   * - ``clk_apb``
+     - fast
+     - 88
+     - 1.145
+     - 1.147
+     - 1.149
+   * - ``clk_core``
+     - slow
+     - 15489
+     - 2.597
+     - 2.724
+     - 2.905
+   * - ``clk_core``
+     - typ
+     - 15489
+     - 1.626
+     - 1.714
+     - 1.797
+   * - ``clk_core``
+     - fast
+     - 15489
+     - 1.090
+     - 1.155
+     - 1.188
+   * - ``clk_link``
+     - slow
+     - 41
+     - 2.710
+     - 2.712
+     - 2.713
+   * - ``clk_link``
+     - typ
+     - 41
+     - 1.726
+     - 1.727
+     - 1.728
+   * - ``clk_link``
+     - fast
+     - 41
+     - 1.205
+     - 1.206
+     - 1.207
+
+The partition's own tree, from its clock pins, alone:
+
+.. list-table:: clock insertion from the partition's pins, alone, ns (run 019)
+   :header-rows: 1
+
+   * - pin
+     - corner
+     - sinks
+     - earliest
+     - mean
+     - latest
+   * - ``clk_adc``
+     - slow
+     - 32
+     - 1.038
+     - 1.130
+     - 1.178
+   * - ``clk_adc``
+     - typ
+     - 32
+     - 0.654
+     - 0.708
+     - 0.732
+   * - ``clk_adc``
+     - fast
+     - 32
+     - 0.448
+     - 0.483
+     - 0.492
+   * - ``clk_core``
+     - slow
+     - 2849
+     - 1.357
+     - 1.392
+     - 1.573
+   * - ``clk_core``
+     - typ
+     - 2849
+     - 0.858
+     - 0.885
+     - 0.968
+   * - ``clk_core``
+     - fast
+     - 2849
+     - 0.583
+     - 0.605
+     - 0.640
 
 Resets
 ------
 
 Each domain has its own active-low reset pin, and the block synchronizes
-each one. The minimum lengths are in the interface note. ``rst_core_n`` and
-``rst_link_n`` are sampled like data, so their pins need a clock running
-while they are asserted. ``test_mode`` must be low in operation: it bypasses
-the synchronizers.
+each one. Each reset must stay low for at least the length below, which
+clears every clock, pipeline and handshake that it owns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - assertion
+     - release
+     - minimum length
+   * - ``rst_core_n``
+     - through two ``clk_core`` flops
+     - through two ``clk_core`` flops
+     - 16 ``clk_core`` cycles and 4 ``clk_adc`` cycles (0.32 us)
+   * - ``rst_link_n``
+     - through two ``clk_link`` flops
+     - through two ``clk_link`` flops
+     - 8 ``clk_link`` cycles (0.12 us)
+   * - ``rst_adc_n``
+     - asynchronous
+     - through two ``clk_adc`` flops
+     - 4 ``clk_adc`` cycles and 8 ``clk_core`` cycles (0.26 us)
+   * - ``rst_apb_n``
+     - asynchronous
+     - through two ``clk_apb`` flops
+     - 4 ``clk_apb`` cycles and 8 ``clk_core`` cycles (0.14 us)
+
+``rst_core_n`` and ``rst_link_n`` are sampled like data, so their clocks
+must run while they are low. A reset of one domain alone does this at the
+ports (the interface note gives the full behaviour):
+
+* ``rst_core_n``: ``coef_valid`` falls in the first ``clk_link`` cycle that
+  sees the core reset, and a vector being sent is abandoned. APB accesses
+  during the reset end with ``apb_pslverr`` high. ADC samples presented
+  during the reset are lost, since the ADC side of each ring is held clear.
+* ``rst_link_n``: ``coef_valid`` is low. The vector being sent is
+  abandoned, and the next one carries the drop tag. The APB bus and the ADC
+  inputs keep working.
+* ``rst_adc_n``: samples presented during the reset are lost, and an
+  acquisition in progress breaks with cause ``ADC_RESET``, which the host
+  reads over APB.
+* ``rst_apb_n``: an access in progress is abandoned without a response.
+  After the release ``apb_pready`` stays low until the core side is idle.
+
+``test_mode`` must be low in operation: it bypasses the synchronizers.
 
 Port budgets
 ------------
@@ -64,32 +275,177 @@ The stream's ``coef_ready`` is used directly by the output register, so the
 framer may drive it from logic. ``coef_valid``, ``coef_data``,
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from flops.
 
+Scan
+----
+
+Eight mux-D scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``,
+each through all five instances in floorplan order, with a lockup latch at
+every instance's chain ends. They hold 16,066 scan flops in all.
+
+.. list-table:: scan chains, in shift order from ``scan_in`` (run 019)
+   :header-rows: 1
+
+   * - chain
+     - flops
+     - ``u_probe0``
+     - ``u_probe1``
+     - top
+     - ``u_probe2``
+     - ``u_probe3``
+     - lockup latches
+   * - 0
+     - 1,989
+     - 355
+     - 355
+     - 569
+     - 355
+     - 355
+     - 9
+   * - 1
+     - 1,994
+     - 356
+     - 356
+     - 570
+     - 356
+     - 356
+     - 9
+   * - 2
+     - 1,993
+     - 356
+     - 356
+     - 569
+     - 356
+     - 356
+     - 9
+   * - 3
+     - 2,114
+     - 386
+     - 386
+     - 570
+     - 386
+     - 386
+     - 17
+   * - 4
+     - 1,993
+     - 356
+     - 356
+     - 569
+     - 356
+     - 356
+     - 9
+   * - 5
+     - 1,994
+     - 356
+     - 356
+     - 570
+     - 356
+     - 356
+     - 9
+   * - 6
+     - 1,993
+     - 356
+     - 356
+     - 569
+     - 356
+     - 356
+     - 9
+   * - 7
+     - 1,996
+     - 356
+     - 356
+     - 572
+     - 356
+     - 356
+     - 9
+
+.. list-table:: settings by mode
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - the functional clocks
+   * - ``shift``
+     - 1
+     - 1
+     - one 25 MHz test clock on all four clock pins
+   * - ``capture``
+     - 1
+     - 0
+     - one 25 MHz test clock on all four clock pins
+
+A chain returns its pattern after exactly as many test-clock cycles as it
+holds flops. The falling-edge ADC capture ranks sit ahead of rising-edge
+flops in their chains.
+
+Power
+-----
+
+The sign-off command's power check runs the sustained workload of the
+testbench (the stated 140-cycle vector interval, ``test=workload``) on the
+routed netlists at the typical corner in ``func``, with every pin's
+activity from that simulation and no glitch power.
+
+.. list-table:: workload power (run 019)
+   :header-rows: 1
+
+   * - level
+     - power
+     - of which
+   * - ``fcp_probe``, each
+     - 23.4 mW
+     - its logic and two SRAMs
+   * - ``fcp_top``, whole
+     - 143.2 mW
+     - 93.8 mW in the four partitions, 5.6 mW in the top's four SRAMs,
+       49.5 mW in the top's own logic
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level from its final database
-into ``build/handoff/fcp_probe/`` and ``build/handoff/fcp_top/``:
+into ``build/handoff/fcp_probe/`` and ``build/handoff/fcp_top/``, then
+checks them (``scripts/check_handoff.py``). The check fails when a view is
+missing, empty or unexpected, or when a view names a clock, mode or pin
+that the routed netlist does not have. ``make signoff`` ends with the same
+target.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - contents
+     - written by
    * - ``LEVEL.gds``
-     - the merged GDS; the top's holds the partition's four times
+     - the merged GDS; the top's holds the partition four times
+     - the flow's final stage, copied
    * - ``LEVEL.lef``
-     - the abstract, with pins and obstructions
+     - the abstract, with signal pins, supply pins and obstructions
+     - ``flow/abstract.tcl`` (``write_abstract_lef``), slow session
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
-     - timing models on the routed tree and its extracted wires, each corner
-       written in a session of its own, from constraints without the
-       driving cells, so that the fast view carries the fast clock-to-output
-   * - ``LEVEL.v``, ``LEVEL.spef``
-     - the routed netlist and the flow's extraction (one RC corner)
+     - timing models on the routed tree and the extracted wires, each
+       corner written in a session of its own on that corner's parasitics,
+       from constraints without driving cells
+     - ``flow/abstract.tcl`` (``write_timing_model``)
+   * - ``LEVEL.v``
+     - the routed netlist
+     - the flow's final stage, copied
+   * - ``LEVEL_rcmax.spef``, ``LEVEL_rctyp.spef``, ``LEVEL_rcmin.spef``
+     - the extraction corners of sign-off: maximum RC for slow, typical,
+       minimum RC for fast (capacitance 1.12, 1.00 and 0.88 times the
+       extracted figure, resistance as extracted)
+     - ``scripts/spef_corners.py`` on the flow's final extraction
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``
      - the constraints of each mode, with the port budgets resolved on the
-       routed tree at the slow corner
+       routed tree at slow on maximum RC
+     - ``flow/write_mode_sdc.tcl`` (``write_sdc``)
    * - ``LEVEL_pins.csv``
-     - the pin order, side by side, with layer and position
+     - every pin with its side, order along the side, layer and position
+     - ``scripts/pin_order.py`` on the final DEF
 
 Hold by clock pair
 ------------------
@@ -98,9 +454,10 @@ Flat timing of both levels' routed netlists and parasitics, with the
 partition in its four instances, gives the worst hold slack of each clock
 pair, mode and corner below. Pairs without a hold check (the ``func``
 crossings, which are freed from hold) and pairs without paths are left
-out. Setup is in ``build/targets/flat_timing.csv``.
+out. Setup is in ``build/targets/flat_timing.csv``. Modes with equal
+figures share a row.
 
-.. list-table:: worst hold slack by launch and capture clock, flat, ns (run 015)
+.. list-table:: worst hold slack by launch and capture clock, flat, ns (run 019)
    :header-rows: 1
 
    * - launch
@@ -111,110 +468,128 @@ out. Setup is in ``build/targets/flat_timing.csv``.
      - fast
    * - ``clk_adc``
      - ``clk_adc``
-     - func, shift, capture
+     - func, capture
      - +0.429
-     - +0.257
-     - +0.146
+     - +0.246
+     - +0.126
+   * - ``clk_adc``
+     - ``clk_adc``
+     - shift
+     - +0.429
+     - +0.245
+     - +0.126
    * - ``clk_adc``
      - ``clk_apb``
      - shift, capture
-     - +20.167
-     - +20.102
-     - +20.012
+     - +20.093
+     - +20.067
+     - +19.994
    * - ``clk_adc``
      - ``clk_core``
      - func
-     - +3.720
-     - +3.434
-     - +3.250
+     - +3.690
+     - +3.412
+     - +3.233
    * - ``clk_adc``
      - ``clk_core``
      - shift, capture
-     - +0.194
-     - +0.093
-     - +0.040
+     - +0.175
+     - +0.079
+     - +0.026
    * - ``clk_apb``
      - ``clk_apb``
      - func
-     - +0.427
-     - +0.237
-     - +0.136
+     - +0.425
+     - +0.239
+     - +0.128
    * - ``clk_apb``
      - ``clk_apb``
      - shift, capture
-     - +0.365
-     - +0.193
-     - +0.102
+     - +0.295
+     - +0.156
+     - +0.082
    * - ``clk_apb``
      - ``clk_core``
      - shift, capture
-     - +0.421
-     - +0.240
-     - +0.164
+     - +0.443
+     - +0.248
+     - +0.150
    * - ``clk_apb``
      - ``clk_link``
      - shift, capture
-     - +20.282
-     - +20.179
-     - +20.053
+     - +20.275
+     - +20.168
+     - +20.039
    * - ``clk_core``
      - ``clk_adc``
      - shift, capture
-     - +0.404
-     - +0.222
-     - +0.114
+     - +0.471
+     - +0.277
+     - +0.148
    * - ``clk_core``
      - ``clk_apb``
      - shift
-     - +0.665
-     - +0.372
-     - +0.180
+     - +0.677
+     - +0.404
+     - +0.213
    * - ``clk_core``
      - ``clk_apb``
      - capture
-     - +0.658
-     - +0.369
-     - +0.178
+     - +0.670
+     - +0.401
+     - +0.213
    * - ``clk_core``
      - ``clk_core``
      - func, shift, capture
-     - +0.370
+     - +0.380
      - +0.202
-     - +0.113
+     - +0.105
    * - ``clk_core``
      - ``clk_link``
-     - func, shift, capture
-     - +0.606
-     - +0.345
-     - +0.164
+     - func, capture
+     - +0.577
+     - +0.328
+     - +0.158
+   * - ``clk_core``
+     - ``clk_link``
+     - shift
+     - +0.578
+     - +0.328
+     - +0.158
    * - ``clk_link``
      - ``clk_core``
      - func
-     - +0.477
-     - +0.325
-     - +0.203
+     - +0.423
+     - +0.302
+     - +0.187
    * - ``clk_link``
      - ``clk_core``
      - shift, capture
-     - +0.629
-     - +0.374
-     - +0.249
+     - +0.530
+     - +0.320
+     - +0.215
    * - ``clk_link``
      - ``clk_link``
      - func
-     - +0.462
-     - +0.267
-     - +0.150
+     - +0.445
+     - +0.265
+     - +0.147
    * - ``clk_link``
      - ``clk_link``
      - shift, capture
-     - +0.294
-     - +0.162
-     - +0.080
+     - +0.303
+     - +0.166
+     - +0.079
 
 The hold-fix cells take 0.74% of the partition's standard-cell area (231
-cells) and 0.75% of the top's (430 cells), against a limit of 8% at each
-level (run 015). The top's north band, which holds the ADC capture ranks,
-has 13 of them. Each level's own sign-off, the top on the partition's
-views, reads its worst hold as +0.023 ns (partition) and +0.089 ns (top,
-run 015).
+cells) and 0.94% of the top's (499 cells), against a limit of 8% at each
+level (run 019). The top's north band, which holds the ADC capture ranks,
+has 10 of them. Each level's own sign-off, the top on the partition's
+timing views, reads its worst hold as +0.023 ns (partition) and +0.081 ns
+(top). Flat timing reads +0.026 ns, on the ring pointer crossing from
+``clk_adc`` to ``clk_core`` inside a partition in ``shift`` and ``capture``
+at fast.
+
+The tables of this note are written by ``make integration-tables``
+(``scripts/integration_tables.py``) from the flat timing and clock checks of
+the run.

@@ -444,7 +444,7 @@ synthesized cells at ``MAC_COLUMNS`` = 5, the smallest allowed, about 55%
 over its estimate, so the planned size is corrected to the measured one
 below. No function is cut and no logic is added to reach a count. The
 tables come from ``make cell-counts`` (``scripts/cell_counts.py``) on the
-synthesized netlist and the routed layouts of run 015.
+synthesized netlist and the routed layouts of run 019, the release run.
 
 .. list-table:: The top's synthesized cells by unit
    :header-rows: 1
@@ -492,7 +492,7 @@ synthesized netlist and the routed layouts of run 015.
 Only the 4,558 registers keep their RTL names in the flat netlist. The
 other cells are given to the unit that takes their output.
 
-.. list-table:: Routed cells by cause (run 015)
+.. list-table:: Routed cells by cause (run 019)
    :header-rows: 1
 
    * - cause
@@ -500,52 +500,52 @@ other cells are given to the unit that takes their output.
      - ``fcp_top``
    * - logic from synthesis, kept or rebuilt by setup repair
      - 13,543
-     - 26,995
+     - 27,725
    * - clock tree below the taps
      - 573
-     - 1,355
-   * - clock trunks and balance stages
+     - 1,351
+   * - clock trunks, balance stages and lag buffers
      - 0
-     - 223
+     - 250
    * - ADC reset trunk
      - 0
-     - 19
+     - 20
    * - repeaters of placement repair
      - 2,155
-     - 5,956
+     - 5,826
    * - setup repair buffers
      - 187
-     - 1,619
+     - 1,317
    * - hold repair
      - 229
-     - 391
+     - 439
    * - port buffers, scan port buffers, removal delay cells
      - 195
-     - 396
+     - 397
    * - lockup latches
      - 3
      - 108
    * - ties
      - 509
-     - 661
+     - 662
    * - antenna diodes
      - 6
-     - 800
+     - 795
    * - all
      - 17,400
-     - 38,523
+     - 38,890
 
-Buffers are 19% of the partition's routed cells and 26% of the top's. In
+Buffers are 19% of the partition's routed cells and 25% of the top's. In
 the top the placement and setup repair buffers sit mostly inside the fit
-region (5,590 of 7,575), where they serve fanout: the fit collection and
-operand banks (2,245), ``scan_en`` to the top's 4,558 scan flops at the
-fanout limit of 8 (1,007), the MAC columns (856) and the 128-bit matrix
-word to the columns (444). The one bus that crosses the die, ``cfg_data``
-to all four partitions, takes 110. The partitions' ``phs_`` and ``prd_``
+region (5,469 of 7,143), where they serve fanout: the fit collection and
+operand banks (2,074), the MAC columns (837), ``scan_en`` to the top's
+4,558 scan flops at the fanout limit of 8 (802) and the 128-bit matrix
+word to the columns (460). The one bus that crosses the die, ``cfg_data``
+to all four partitions, takes 122. The partitions' ``phs_`` and ``prd_``
 buses are a one-cycle path between flops at both ends, so their wire is as
 long wherever the top's port flops stand. No pin or macro move shortens
 any of them, so the floorplan keeps them and the planned size stands as
-measured: 4 x 17,400 + 38,523 = 108,123 routed cells, 82,071 without
+measured: 4 x 17,400 + 38,890 = 108,490 routed cells, 82,796 without
 buffers and ties.
 
 Clocks and modes
@@ -631,6 +631,15 @@ arrival at a flop or SRAM clock pin and on the mean) and the lag are
 measured by the project's own clock check on flat timing at all three
 corners (``make check-clocks``).
 
+As built (run 019), the latest sinks arrive at 3.050 ns on ``clk_core`` and
+2.830 ns on ``clk_adc`` at slow. ``clk_core`` skew across the five instances
+is 0.308, 0.171 and 0.098 ns at slow, typical and fast. The latest
+``clk_link`` sink is 0.202, 0.072 and 0.019 ns from the latest ``clk_core``
+sink, just over the 0.2 ns aim at slow, and the mean arrivals lie 0.013,
+0.013 and 0.051 ns apart. The partitions' ``clk_adc`` pins lag by 0.142 to
+0.195 ns at slow, 0.088 to 0.123 ns at typical and 0.064 to 0.092 ns at
+fast.
+
 Timing budgets
 --------------
 
@@ -684,7 +693,7 @@ ECO patch once the layout is handed off.
 
 The outline joined the frozen design with the first full pass (run 011)
 and was revised from its layouts (see Floorplan). The outlines now in force,
-from the routed layouts of run 015:
+from the routed layouts of run 015, unchanged in the release run 019:
 
 .. list-table::
    :header-rows: 1

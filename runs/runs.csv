@@ -46,3 +46,7 @@ run,level,stage,constraints,mac_columns,cells,registers_or_scan_flops,buffers,ce
 016,fcp_top,sign-off (record failed),constraints,5,38523,4558,,616372,0.279,0.000,0.089,0,0,016-017-clean-signoff.rst
 017,fcp_probe,sign-off,constraints,,17400,2877,,324014,0.396,0.000,0.023,0,0,016-017-clean-signoff.rst
 017,fcp_top,sign-off,constraints,5,38523,4558,,616372,0.279,0.000,0.089,0,0,016-017-clean-signoff.rst
+018,fcp_top,DRC with the kit's extra rules (GDS of runs 015-017),constraints,5,38523,4558,,616372,,,,0,0,018-extra-rules-corner-views.rst
+018,fcp_top,sign-off (record failed) on timing views of their corners,constraints,5,38890,4558,,615722,0.424,0.000,0.081,0,0,018-extra-rules-corner-views.rst
+019,fcp_probe,release sign-off,constraints,,17400,2877,,324014,0.396,0.000,0.023,0,0,019-release-1.0.rst
+019,fcp_top,release sign-off,constraints,5,38890,4558,,615722,0.424,0.000,0.081,0,0,019-release-1.0.rst
