@@ -228,7 +228,8 @@ first layouts was reviewed in the same way, with the layouts as they stood.
        pin, and the nearer pins get stages of their own, stated per
        partition in the clock tree log (``flow/top/clock_trunk.tcl``).
      - own clock check: lag per partition at slow, typical and fast;
-       flat capture-mode hold of each partition's ring crossing
+       flat capture-mode hold of each partition's ring crossing (run 019:
+       lag 0.142 to 0.195 ns at slow, hold +0.026 ns at fast)
    * - DR-15
      - A lag of 0.10 ns set on placement estimates loses up to 0.15 ns in
        routing, which leaves the pointer path inside the partition short of
@@ -241,7 +242,8 @@ first layouts was reviewed in the same way, with the layouts as they stood.
        extracted wires at all three corners and adds a stage where it is
        short.
      - own clock check, seen to fail on a lag of 0.06 ns at slow; flat
-       timing of both ring crossings in ``shift`` and ``capture``
+       timing of both ring crossings in ``shift`` and ``capture`` (run
+       019: lag at least 0.088 ns at typical and 0.064 ns at fast)
    * - DR-16
      - At 4:1 the fit region is 476.6 + 4 x (partition height - partition
        width) um wide, so a wider and lower partition narrows it below the
@@ -250,7 +252,8 @@ first layouts was reviewed in the same way, with the layouts as they stood.
      - The partition keeps its width; the floorplan generator refuses a fit
        region under 1,300 um and a die more than 1% off 4:1.
      - floorplan check on the ratio, seen to fail on the 3.76:1 first
-       outline; top global route with no overflow
+       outline; top global route with no overflow (run 019: 4.000:1, fit
+       region 1,492.32 um, overflow 0)
    * - DR-17
      - The plan's loop budget said 135 cycles at C = 5, over the 128 that
        the loop is held to, while the frozen C = 5 design measures 118.
@@ -266,4 +269,5 @@ first layouts was reviewed in the same way, with the layouts as they stood.
        clock pin of each clock and the mean, each within 0.4 ns at every
        corner.
      - own clock check at three corners, seen to fail on a 0.45 ns gap of
-       the latest arrivals
+       the latest arrivals (run 019: 0.202, 0.072 and 0.019 ns latest,
+       0.013, 0.013 and 0.051 ns mean)
