@@ -178,7 +178,7 @@ for run in $run_names; do
 done
 
 # FIGURES
-chain_list=$(grep -E '^CHAIN [0-9]+ ' "$out/chains.log" | awk '{printf "%s%s", sep, ($3 == "BROKEN" ? "broken" : $4); sep=", "}')
+chain_list=$(grep -E '^CHAIN [0-9]+ (FLOPS|BROKEN)' "$out/chains.log" | awk '{printf "%s%s", sep, ($3 == "BROKEN" ? "broken" : $4); sep=", "}')
 latches=$(grep -c '^LOCKUP ' "$out/chains.log")
 falling=$(grep -c ' fall, no lag$' "$out/chains.log")
 ports=$(grep -c ' port$' "$out/chains.log")
