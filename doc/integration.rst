@@ -37,9 +37,15 @@ Outline, pins and supplies
 * ``clk_core``, ``clk_link``, ``clk_apb``, the ``coef_`` stream, the ``apb_``
   bus, the resets and the scan ports are at the south centre, between x =
   1,897 and 3,017 um.
-* Signals use Metal1 to Metal5. The chip grid joins the block on its
-  TopMetal2 straps from above. The top joins each partition's TopMetal1
-  straps from its own TopMetal2.
+* Signals use Metal1 to Metal5. The top's supply pins are horizontal
+  TopMetal2 straps 5 um wide over the core (x = 59.52 to 4,854.24 um),
+  ``VDD`` and ``VSS`` interleaved, each net's straps 50.4 um apart. The
+  northmost ``VDD`` strap is split between x = 1,787.72 and 3,194.92 um
+  over the fit SRAMs. TopMetal2 is the kit's top metal, so the chip's
+  supply reaches these straps by pads or bumps on them or by TopMetal2
+  wires at the die's edge; the abstract blocks every layer over the whole
+  die, and no chip wire may cross it. The top joins each partition's
+  TopMetal1 straps from its own TopMetal2.
 * The static IR drop of each rail is shared between the levels, because
   their drops add: 1.0% of the supply in a partition and 2.0% in the top.
   The release run measured 0.107% on ``VDD`` (0.023% in the partition,
@@ -51,26 +57,82 @@ Clocks
 * ``clk_core`` (140 MHz) comes from a pad. ``clk_link`` must be that clock
   divided by two at chip level, with its rising edges on ``clk_core`` rising
   edges, because the block times paths between them both ways and has no
-  synchronizer there. The chip's divider output and the ``clk_core`` pad
-  path must match within 0.4 ns, the block's budget between the two
-  insertions. Inside the block the latest ``clk_link`` sink is 0.202 ns
-  earlier than the latest ``clk_core`` sink at slow, 0.072 ns earlier at
-  typical and 0.019 ns later at fast, and the mean arrivals lie within
-  0.051 ns.
-* ``clk_adc`` is the ADC front end's forwarded clock. The ADC inputs are
-  budgeted at the pin: 22 ns after the rising edge at most, 1.0 ns at least.
-  The block captures them on the falling edge, so the front end needs no
-  delay matching beyond these figures.
+  synchronizer there. Inside the block the latest ``clk_link`` sink is
+  0.202 ns earlier than the latest ``clk_core`` sink at slow, 0.072 ns
+  earlier at typical and 0.019 ns later at fast, and the mean arrivals lie
+  within 0.051 ns, against the block's own target of 0.4 ns. That target
+  is spent inside the block: the chip must bring the two pins' rising edges
+  together within the window of the table below, which is the block's
+  worst hold slack between the two clocks (flat, every mode).
+* ``clk_adc`` (20 MHz) is the ADC front end's forwarded clock. The ADC
+  inputs are budgeted at the pin: 22 ns after the rising edge at most,
+  1.0 ns at least. The block captures them on the falling edge, so the
+  front end needs no delay matching beyond these figures.
 * ``clk_apb`` (50 MHz) is asynchronous to the others.
 * In the scan modes one 25 MHz test clock must drive all four clock pins,
-  with ``test_mode`` high.
+  with ``test_mode`` high. Capture then times every crossing, so the four
+  pins must be balanced within the window of the table below. The tightest
+  is ``clk_core`` against ``clk_adc`` at fast: the ring pointer crossing
+  inside each partition leaves 0.026 ns.
 
-The chip's tree must balance each clock pin to the insertion below. Each
-sink's arrival is taken as the mean of its early and late arrival on the
-extracted wires. The latest late arrival (the insertion target's figure)
-at slow is 3.050 ns on ``clk_core`` and 2.830 ns on ``clk_adc``, against
-5.1 ns. ``clk_core`` skew over all five instances is 0.308, 0.171 and
-0.098 ns at slow, typical and fast.
+.. list-table:: skew allowed between clock pins, rising edges, ns (run 019)
+   :header-rows: 1
+
+   * - modes
+     - pin arriving later
+     - than pin
+     - slow
+     - typical
+     - fast
+   * - every mode
+     - ``clk_link``
+     - ``clk_core``
+     - 0.577
+     - 0.328
+     - 0.158
+   * - every mode
+     - ``clk_core``
+     - ``clk_link``
+     - 0.423
+     - 0.302
+     - 0.187
+   * - ``shift``, ``capture``
+     - ``clk_core``
+     - ``clk_adc``
+     - 0.175
+     - 0.079
+     - 0.026
+   * - ``shift``, ``capture``
+     - ``clk_adc``
+     - ``clk_core``
+     - 0.471
+     - 0.277
+     - 0.148
+   * - ``shift``, ``capture``
+     - ``clk_core``
+     - ``clk_apb``
+     - 0.443
+     - 0.248
+     - 0.150
+   * - ``shift``, ``capture``
+     - ``clk_apb``
+     - ``clk_core``
+     - 0.670
+     - 0.401
+     - 0.213
+
+Other pairs allow more than 19 ns. Setup between different clocks leaves
+at least 1.6 ns in every mode and corner.
+
+The chip's tree sees each clock pin through the insertion below. In the
+tables each sink's arrival is the mean of its early and late arrival on
+the extracted wires, and the port budgets count from the mean column. The
+insertion target is judged on the late arrival instead: the latest late
+arrival at slow is 3.050 ns on ``clk_core`` and 2.830 ns on ``clk_adc``,
+against 5.1 ns. ``clk_core`` skew over all five instances is 0.308, 0.171
+and 0.098 ns at slow, typical and fast. The timing views carry the same
+insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
+which also depend on the slew at the pin.
 
 .. list-table:: clock insertion from the top's pins, flat, ns (run 019)
    :header-rows: 1
@@ -271,6 +333,12 @@ Port budgets
      - ``clk_apb``
      - 9 ns in and out, from the mean clock arrival
 
+In ``func`` the scan ports ``scan_in`` and ``scan_out`` take 1.43 ns
+against ``clk_core``. In ``shift`` and ``capture`` every port, the resets
+and the ADC inputs included, takes 8.0 ns in and out against its own
+clock's mean arrival (20% of the 40 ns test clock), and the ADC inputs are
+no longer taken at the pin.
+
 The stream's ``coef_ready`` is used directly by the output register, so the
 framer may drive it from logic. ``coef_valid``, ``coef_data``,
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from flops.
@@ -402,7 +470,7 @@ activity from that simulation and no glitch power.
    * - ``fcp_top``, whole
      - 143.2 mW
      - 93.8 mW in the four partitions, 5.6 mW in the top's four SRAMs,
-       49.5 mW in the top's own logic
+       43.8 mW in the top's own logic
 
 Hand-off views
 --------------
@@ -447,6 +515,20 @@ target.
      - every pin with its side, order along the side, layer and position
      - ``scripts/pin_order.py`` on the final DEF
 
+Notes on the views:
+
+* The netlist holds every cell with a logic function. Fill cells and the
+  antenna diodes (795 in the top, 6 in each partition) are in the DEF and
+  the GDS but not in the netlist, so an LVS netlist must add the diodes
+  from the DEF.
+* The timing views' ``area`` is the sum of the cells, not the die. Take the
+  outline from the LEF.
+* The three SPEF files hold the same resistors and capacitors and differ
+  only in their ``*C_UNIT`` header line (1.12, 1 and 0.88 pF).
+* The mode SDCs count the port budgets from the clock pin of a flop inside
+  the level (``-reference_pin``), so they serve with the netlist, not with
+  the timing views, which carry the budgets already.
+
 Hold by clock pair
 ------------------
 
@@ -454,8 +536,11 @@ Flat timing of both levels' routed netlists and parasitics, with the
 partition in its four instances, gives the worst hold slack of each clock
 pair, mode and corner below. Pairs without a hold check (the ``func``
 crossings, which are freed from hold) and pairs without paths are left
-out. Setup is in ``build/targets/flat_timing.csv``. Modes with equal
-figures share a row.
+out. The one ``func`` row of ``clk_adc`` to ``clk_core`` is the scan hop
+from a partition's ``clk_adc`` lockup latch to the next flop's scan input,
+which carries no data with ``scan_en`` low. Modes with equal figures share
+a row. ``make signoff`` writes the setup and hold of every pair to
+``build/targets/flat_timing.csv``.
 
 .. list-table:: worst hold slack by launch and capture clock, flat, ns (run 019)
    :header-rows: 1
@@ -590,6 +675,9 @@ timing views, reads its worst hold as +0.023 ns (partition) and +0.081 ns
 ``clk_adc`` to ``clk_core`` inside a partition in ``shift`` and ``capture``
 at fast.
 
-The tables of this note are written by ``make integration-tables``
-(``scripts/integration_tables.py``) from the flat timing and clock checks of
-the run.
+The hold and insertion tables of this note are written by
+``make integration-tables`` (``scripts/integration_tables.py``) from the
+flat timing and clock checks of ``make signoff``. The skew windows, the
+scan chains (from the scan shift step's chain trace) and the power split
+(from the sign-off command's power check of the top) were copied by hand
+from the same run.
