@@ -118,3 +118,70 @@ Not run or left out
   95, 96, 99, 101 and 107. Of these, 19, 104 and 106 need the partitions
   out of step, which the ports cannot make. The injection runs that reach
   them (``make bench-inject``, run 013) are not part of ``make signoff``.
+
+As a new user
+-------------
+
+After the release run, a clean clone of commit 0b0f0cb was taken through
+the README alone, as an integrator would: link ``build/``, run
+``make handoff``, read the views and the integration notes. The build took
+4 minutes 54 s on 8 threads and gave the same final DEFs (``472dcd44bfa4``,
+``e6229a743490``), and the views' check passed at both levels with 13
+files each. What was missing or unclear, and what followed (commit
+12c02c3 unless stated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - done
+   * - The 0.4 ns ``clk_core`` to ``clk_link`` budget read as a window for
+       the chip, while the block's hold between them is +0.158 and +0.187
+       ns at fast.
+     - The notes give the skew allowed between clock pins by mode and
+       corner, from the flat hold table; the 0.4 ns is the block's own.
+   * - No skew limit for the one test clock on four pins in the scan modes.
+     - Same table: ``clk_core`` may trail ``clk_adc`` by 0.026 ns at fast.
+       Listed in the README as a weakness for the chip.
+   * - Insertion in the text (late arrival) and in the tables (mean of
+       early and late) disagreed, and the Liberty clock-tree arcs differ
+       again.
+     - Each figure now says which arrival it is, and that the port budgets
+       count from the mean. No late-arrival column was added.
+   * - Tables without a source in runs/.
+     - The notes say which tables the script writes and which were copied
+       from which step of this run.
+   * - The power split did not add up (49.5 mW for the top's own logic).
+     - Corrected to 43.8 mW (clock, sequential and combinational groups
+       of the power check); the recorded power was renewed (below).
+   * - A ``func`` hold row between asynchronous clocks.
+     - Explained: a scan hop through a lockup latch inside a partition.
+   * - Port budgets of the scan ports and of the scan modes were missing.
+     - Added.
+   * - tools/README.rst gave the scan chains of run 012.
+     - Renewed from this run (commit e0158d5).
+   * - The hand-off netlist has no antenna diodes (795 in the top).
+     - Stated in the notes and the README. Not changed: an LVS netlist
+       must add them from the DEF.
+   * - The README assumed the sign-off command's SDC helper, ``python3``,
+       the thread count and the build link without saying so, and gave 15
+       minutes for ``make handoff``.
+     - A quick start and these needs are in the README, with the measured
+       five minutes.
+   * - Supply straps described as "over the whole die", and nothing on
+       the abstract's blockage.
+     - Straps, direction, pitch, the split strap and the blockage of every
+       layer are described.
+   * - Terms before their definitions ("flat", "release bars").
+     - Defined in the README.
+   * - Liberty ``area``, SPEF corners by ``*C_UNIT`` and SDC reference pins.
+     - Each stated under the hand-off views.
+
+One more fault was found in this run's own log: the scan shift summary
+line listed the chain order lines among the chain lengths. Its verdict did
+not read them. Commit e0158d5 prints the lengths alone, a change to a
+tool script after the release commit that alters no result.
+
+The recorded power of the top still held run 015's 144.78 mW, within the
+record check's 2% of this run's 143.22 mW. It was renewed from this run's
+build with ``signoff run signoff/fcp_top.toml --only power --record``.

@@ -24,7 +24,7 @@ fcp_top,exceptions,18
 fcp_top,hold_slack_ns,0.080966
 fcp_top,max_delays_ns,7.142
 fcp_top,period_ns,7.142
-fcp_top,power_mw,144.778
+fcp_top,power_mw,143.223
 fcp_top,setup_slack_ns,0.424211
 fcp_top,synth_cells,29447
 fcp_top,timed_endpoints,44559
