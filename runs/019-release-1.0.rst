@@ -185,3 +185,28 @@ tool script after the release commit that alters no result.
 The recorded power of the top still held run 015's 144.78 mW, within the
 record check's 2% of this run's 143.22 mW. It was renewed from this run's
 build with ``signoff run signoff/fcp_top.toml --only power --record``.
+
+Run 020: the tagged commit
+--------------------------
+
+Run 020 repeated ``make signoff`` in a clean clone of commit 1a724d3, which
+is tagged ``release-1.0`` and differs from bc54eaf only in documents, run
+records, the renewed recorded power and the scan shift summary line. It
+took 25 minutes, every step passed, and the final DEFs are again
+``472dcd44bfa4`` and ``e6229a743490``:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fcp_probe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fcp_top: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS fcp_probe (build/signoff/step_fcp_probe.log)
+   PASS fcp_top (build/signoff/step_fcp_top.log)
+   PASS equivalence (build/signoff/step_equivalence.log)
+   PASS targets (build/signoff/step_targets.log)
+   PASS scan_shift (build/signoff/step_scan_shift.log)
+   PASS cell_counts (build/signoff/step_cell_counts.log)
+   PASS reset_x (build/signoff/step_reset_x.log)
+   PASS handoff (build/signoff/step_handoff.log)
+   scan_shift: 8 chains of 1989, 1994, 1993, 2114, 1993, 1994, 1993, 1996 flops, 16066 scan flops

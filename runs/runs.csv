@@ -50,3 +50,5 @@ run,level,stage,constraints,mac_columns,cells,registers_or_scan_flops,buffers,ce
 018,fcp_top,sign-off (record failed) on timing views of their corners,constraints,5,38890,4558,,615722,0.424,0.000,0.081,0,0,018-extra-rules-corner-views.rst
 019,fcp_probe,release sign-off,constraints,,17400,2877,,324014,0.396,0.000,0.023,0,0,019-release-1.0.rst
 019,fcp_top,release sign-off,constraints,5,38890,4558,,615722,0.424,0.000,0.081,0,0,019-release-1.0.rst
+020,fcp_probe,release sign-off (tagged commit),constraints,,17400,2877,,324014,0.396,0.000,0.023,0,0,019-release-1.0.rst
+020,fcp_top,release sign-off (tagged commit),constraints,5,38890,4558,,615722,0.424,0.000,0.081,0,0,019-release-1.0.rst
