@@ -107,8 +107,12 @@ Not run or left out
 
 * The release bars leave the kit's extra DRC rules out above 10,000 cells.
   They ran on the top of runs 015 to 017 (runs/018). On this release GDS
-  they were started after the run (``make drc-extra-top``) and had no
-  result when this record was written.
+  they were started after the run (``make drc-extra-top``). When the
+  release was landed, the main decks and extra decks 1, 2, 3 and 5 had
+  ended with no marker (deck logs and marker files read directly), and
+  extra decks 0 and 4, which took 1 h 53 min and 2 h 25 min on the earlier
+  GDS, were still running after 2 h 13 min. So the release GDS has no
+  verdict of the extra rules.
 * The sign-off command checks no density (the block has no fill of its
   own) and no glitch power, and its equivalence check settles 253 of the
   top's 15,461 compare points by random simulation. The project's own
