@@ -22,15 +22,19 @@ need = @missing=""; for file in $(1); do test -s $$file || missing="$$missing $$
 # One laypnr session a mode and corner on one thread, TARGETS_JOBS at a
 # time. flat/ holds the whole design, probe/ the partition alone.
 # TOP_SIGNOFF may name a partial sign-off run of the top that has written
-# its netlist and parasitics.
+# its netlist and parasitics. The sign-off runs, final DEFs and TARGETS_DIR
+# are settings, so that the checks also run on the release 1.1 ECO.
 TOP_SIGNOFF ?= $(SIGNOFF_OUT)/fcp_top
-PROBE_NETLIST := $(SIGNOFF_OUT)/fcp_probe/layout/final.v
+PROBE_SIGNOFF ?= $(SIGNOFF_OUT)/fcp_probe
+TARGET_DEF_probe ?= $(BUILD)/fcp_probe/final.def
+TARGET_DEF_top ?= $(BUILD)/fcp_top/final.def
+PROBE_NETLIST := $(PROBE_SIGNOFF)/layout/final.v
 TOP_NETLIST = $(TOP_SIGNOFF)/layout/final.v
 FLAT_RESULTS := $(foreach m,$(TARGET_MODES),$(foreach c,$(TARGET_CORNERS),$(TARGETS_DIR)/flat/$(m)_$(c).txt))
 PROBE_RESULTS := $(foreach m,$(TARGET_MODES),$(foreach c,$(TARGET_CORNERS),$(TARGETS_DIR)/probe/$(m)_$(c).txt))
 func_results = $(filter %/func_slow.txt %/func_typ.txt %/func_fast.txt,$(1))
 PROBE_INPUTS = $(PROBE_NETLIST) \
-  $(foreach c,$(TARGET_CORNERS),$(SIGNOFF_OUT)/fcp_probe/parasitics/$(call target_spef,$(c)))
+  $(foreach c,$(TARGET_CORNERS),$(PROBE_SIGNOFF)/parasitics/$(call target_spef,$(c)))
 FLAT_INPUTS = $(PROBE_INPUTS) $(TOP_NETLIST) $(foreach c,$(TARGET_CORNERS),$(TOP_SIGNOFF)/parasitics/$(call target_spef,$(c)))
 
 # $(call flat_session,NETLISTS,TOP,BLOCK,SPEF,BLOCK SPEF,SDC[,SCRIPT]): the
@@ -54,11 +58,11 @@ endef
 $(TARGETS_DIR)/flat/%.txt: scripts/flat_timing.tcl constraints/fcp_top.sdc
 	$(call flat_session,$(TOP_NETLIST) $(PROBE_NETLIST),fcp_top,fcp_probe,\
 	  $(TOP_SIGNOFF)/parasitics/$(call target_spef,$(word 2,$(subst _, ,$*))),\
-	  $(SIGNOFF_OUT)/fcp_probe/parasitics/$(call target_spef,$(word 2,$(subst _, ,$*))),constraints/fcp_top.sdc)
+	  $(PROBE_SIGNOFF)/parasitics/$(call target_spef,$(word 2,$(subst _, ,$*))),constraints/fcp_top.sdc)
 
 $(TARGETS_DIR)/probe/%.txt: scripts/flat_timing.tcl constraints/fcp_probe.sdc
 	$(call flat_session,$(PROBE_NETLIST),fcp_probe,,\
-	  $(SIGNOFF_OUT)/fcp_probe/parasitics/$(call target_spef,$(word 2,$(subst _, ,$*))),,constraints/fcp_probe.sdc)
+	  $(PROBE_SIGNOFF)/parasitics/$(call target_spef,$(word 2,$(subst _, ,$*))),,constraints/fcp_probe.sdc)
 
 # FLAT TIMING
 # Worst setup and hold slack by launch and capture clock, mode and corner,
@@ -79,6 +83,18 @@ flat-timing-probe:
 	$(MAKE) --no-print-directory -j $(TARGETS_JOBS) $(PROBE_RESULTS)
 	$(PYTHON) scripts/check_flat_timing.py $(PROBE_RESULTS) --blocks 0 --table $(TARGETS_DIR)/flat_timing_probe.csv \
 	  | tee $(TARGETS_DIR)/flat_timing_probe.log
+
+# CLOCK PIN WINDOW
+# The skew that the specification allows between any two clock pins that
+# the block times against each other, read from the flat timing table.
+# Release 1.0 misses it, so make signoff runs it on the ECO only.
+WINDOW_NS := slow=0.30 typ=0.20 fast=0.15
+
+.PHONY: check-window
+check-window:
+	$(call need,$(TARGETS_DIR)/flat_timing.csv)
+	$(PYTHON) scripts/check_window.py $(TARGETS_DIR)/flat_timing.csv --window $(WINDOW_NS) \
+	  | tee $(TARGETS_DIR)/window.log
 
 # CLOCKS
 # Insertion, skew, the clk_core to clk_link match and the partitions'
@@ -112,12 +128,12 @@ PORT_MODES := func capture
 PORT_CORNERS := slow fast
 PORT_RESULTS := $(foreach m,$(PORT_MODES),$(foreach c,$(PORT_CORNERS),$(PORTS_DIR)/$(m)_$(c).txt))
 PORT_INPUTS = $(PROBE_NETLIST) $(TOP_NETLIST) $(foreach c,$(PORT_CORNERS),\
-  $(SIGNOFF_OUT)/fcp_probe/parasitics/$(call target_spef,$(c)) $(TOP_SIGNOFF)/parasitics/$(call target_spef,$(c)))
+  $(PROBE_SIGNOFF)/parasitics/$(call target_spef,$(c)) $(TOP_SIGNOFF)/parasitics/$(call target_spef,$(c)))
 
 $(PORTS_DIR)/%.txt: scripts/port_reports.tcl constraints/fcp_top.sdc
 	$(call flat_session,$(TOP_NETLIST) $(PROBE_NETLIST),fcp_top,fcp_probe,\
 	  $(TOP_SIGNOFF)/parasitics/$(call target_spef,$(word 2,$(subst _, ,$*))),\
-	  $(SIGNOFF_OUT)/fcp_probe/parasitics/$(call target_spef,$(word 2,$(subst _, ,$*))),constraints/fcp_top.sdc,\
+	  $(PROBE_SIGNOFF)/parasitics/$(call target_spef,$(word 2,$(subst _, ,$*))),constraints/fcp_top.sdc,\
 	  scripts/port_reports.tcl)
 	@mv $(@:.txt=.rpt).part $(@:.txt=.rpt)
 
@@ -136,15 +152,15 @@ port-reports:
 check-holdfix: check-holdfix-probe check-holdfix-top
 
 check-holdfix-probe check-holdfix-top: check-holdfix-%:
-	$(call need,$(BUILD)/$($*_DESIGN)/final.def)
+	$(call need,$(TARGET_DEF_$*))
 	@mkdir -p $(TARGETS_DIR)
-	$(PYTHON) scripts/check_holdfix.py $(BUILD)/$($*_DESIGN)/final.def --lef $(TARGET_CELL_LEF) \
+	$(PYTHON) scripts/check_holdfix.py $(TARGET_DEF_$*) --lef $(TARGET_CELL_LEF) \
 	  | tee $(TARGETS_DIR)/holdfix_$*.log
 
 check-holdfix-band:
-	$(call need,$(BUILD)/$(top_DESIGN)/final.def $(BUILD)/$(top_DESIGN)/floorplan/floorplan.json)
+	$(call need,$(TARGET_DEF_top) $(BUILD)/$(top_DESIGN)/floorplan/floorplan.json)
 	@mkdir -p $(PORTS_DIR)
-	$(PYTHON) scripts/check_holdfix.py $(BUILD)/$(top_DESIGN)/final.def --lef $(TARGET_CELL_LEF) \
+	$(PYTHON) scripts/check_holdfix.py $(TARGET_DEF_top) --lef $(TARGET_CELL_LEF) \
 	  --band $(BUILD)/$(top_DESIGN)/floorplan/floorplan.json | tee $(PORTS_DIR)/holdfix_band.log
 
 # UTILIZATION AND CHANNELS
@@ -152,25 +168,25 @@ check-holdfix-band:
 check-utilization: check-utilization-probe check-channels-top
 
 check-utilization-probe:
-	$(call need,$(BUILD)/fcp_probe/final.def $(BUILD)/fcp_probe/floorplan/floorplan.json)
+	$(call need,$(TARGET_DEF_probe) $(BUILD)/fcp_probe/floorplan/floorplan.json)
 	@mkdir -p $(TARGETS_DIR)
-	$(PYTHON) scripts/check_utilization.py $(BUILD)/fcp_probe/final.def --plan $(BUILD)/fcp_probe/floorplan/floorplan.json \
+	$(PYTHON) scripts/check_utilization.py $(TARGET_DEF_probe) --plan $(BUILD)/fcp_probe/floorplan/floorplan.json \
 	  --lef $(TARGET_CELL_LEF) $(foreach m,$(probe_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
 	  | tee $(TARGETS_DIR)/utilization_probe.log
 
 check-channels-top:
-	$(call need,$(BUILD)/fcp_top/final.def $(BUILD)/fcp_probe/views/fcp_probe.lef)
+	$(call need,$(TARGET_DEF_top) $(BUILD)/fcp_probe/views/fcp_probe.lef)
 	@mkdir -p $(TARGETS_DIR)
-	$(PYTHON) scripts/check_utilization.py $(BUILD)/fcp_top/final.def --block fcp_probe \
+	$(PYTHON) scripts/check_utilization.py $(TARGET_DEF_top) --block fcp_probe \
 	  --lef $(TARGET_CELL_LEF) $(foreach m,$(top_MACROS),$(SRAM_DIR)/lef/$(m).lef) $(BUILD)/fcp_probe/views/fcp_probe.lef \
 	  | tee $(TARGETS_DIR)/channels_top.log
 
 # IR DROP
 .PHONY: check-ir
 check-ir:
-	$(call need,$(SIGNOFF_OUT)/fcp_probe/report.json $(SIGNOFF_OUT)/fcp_top/report.json)
+	$(call need,$(PROBE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json)
 	@mkdir -p $(TARGETS_DIR)
-	$(PYTHON) scripts/check_ir.py $(SIGNOFF_OUT)/fcp_probe/report.json $(SIGNOFF_OUT)/fcp_top/report.json \
+	$(PYTHON) scripts/check_ir.py $(PROBE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json \
 	  | tee $(TARGETS_DIR)/ir.log
 
 .PHONY: check-targets
@@ -273,6 +289,18 @@ test-targets: test-port-reports
 	@if $(PYTHON) scripts/check_ir.py $(CASES)/ir_probe.json $(CASES)/ir_no_figure.json > $(TEST_TARGETS_DIR)/ir_figure.log; then \
 	  cat $(TEST_TARGETS_DIR)/ir_figure.log; echo "check_ir passed a report without its figure"; exit 1; fi
 	@$(call refused,$(TEST_TARGETS_DIR)/ir_figure.log,"no figure ir_drop_pct")
+	@$(PYTHON) scripts/check_window.py $(CASES)/window_good.csv --window $(WINDOW_NS) \
+	  > $(TEST_TARGETS_DIR)/window_good.log \
+	  && grep -q "^PASS window clk_link -> clk_core: least margin +0.000 ns" $(TEST_TARGETS_DIR)/window_good.log \
+	  || { cat $(TEST_TARGETS_DIR)/window_good.log; echo "check_window refused holds on the window"; exit 1; }
+	@if $(PYTHON) scripts/check_window.py $(CASES)/window_bad.csv --window $(WINDOW_NS) \
+	  > $(TEST_TARGETS_DIR)/window_bad.log; then \
+	  cat $(TEST_TARGETS_DIR)/window_bad.log; echo "check_window passed a hold of 0.100 ns at fast"; exit 1; fi
+	@$(call refused_only,$(TEST_TARGETS_DIR)/window_bad.log,"window clk_adc -> clk_core capture fast: +0.100 ns.*under 0.15",1)
+	@if $(PYTHON) scripts/check_window.py $(CASES)/window_cut.csv --window $(WINDOW_NS) \
+	  > $(TEST_TARGETS_DIR)/window_cut.log; then \
+	  cat $(TEST_TARGETS_DIR)/window_cut.log; echo "check_window passed a row without its last column"; exit 1; fi
+	@$(call refused,$(TEST_TARGETS_DIR)/window_cut.log,"window_cut.csv:12: 8 fields")
 	@echo "test-targets: every check refused its bad input"
 
 # The port report summaries, the port report script on a top without

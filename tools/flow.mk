@@ -384,25 +384,26 @@ views-probe: final-probe abstract-probe
 run-views-probe:
 	$(call write_views,6_final,spef)
 
-# $(call write_views,STAGE[,spef]): LEF and timing views from the flow's
-# database and constraints of STAGE, one session a corner, each on its
-# extraction corner's parasitics when spef is given
+# $(call write_views,STAGE[,spef[,VARIANT,VIEWS]]): LEF and timing views
+# from the flow's database and constraints of STAGE, one session a corner,
+# each on its extraction corner's parasitics when spef is given. VARIANT
+# and VIEWS default to the flow's base variant and the partition's views.
 define write_views
-	mkdir -p $(PROBE_VIEWS)
-	$(if $(2),$(PYTHON) scripts/spef_corners.py $(call results,probe)/6_final.spef $(PROBE_VIEWS)/fcp_probe)
-	grep -v set_driving_cell $(call results,probe)/$(1).sdc > $(PROBE_VIEWS)/abstract.sdc
+	mkdir -p $(or $(4),$(PROBE_VIEWS))
+	$(if $(2),$(PYTHON) scripts/spef_corners.py $(call results,probe,$(3))/6_final.spef $(or $(4),$(PROBE_VIEWS))/fcp_probe)
+	grep -v set_driving_cell $(call results,probe,$(3))/$(1).sdc > $(or $(4),$(PROBE_VIEWS))/abstract.sdc
 	for corner in slow typ fast; do \
 	  case $$corner in \
 	    slow) libs="$(call corner_libs,slow)"; rc=rcmax;; typ) libs="$(call corner_libs,typ)"; rc=rctyp;; \
 	    fast) libs="$(call corner_libs,fast)"; rc=rcmin;; esac; \
-	  FCP_CORNER=$$corner FCP_LIBS="$$libs" FCP_DB=$(call results,probe)/$(1).odb \
-	  $(if $(2),FCP_SPEF=$(PROBE_VIEWS)/fcp_probe_$$rc.spef) \
-	  FCP_ABSTRACT_SDC=$(PROBE_VIEWS)/abstract.sdc FCP_VIEWS=$(PROBE_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PLACER) -exit flow/abstract.tcl > $(PROBE_VIEWS)/abstract_$$corner.log 2>&1 \
-	    || { tail -20 $(PROBE_VIEWS)/abstract_$$corner.log; exit 1; }; \
+	  FCP_CORNER=$$corner FCP_LIBS="$$libs" FCP_DB=$(call results,probe,$(3))/$(1).odb \
+	  $(if $(2),FCP_SPEF=$(or $(4),$(PROBE_VIEWS))/fcp_probe_$$rc.spef) \
+	  FCP_ABSTRACT_SDC=$(or $(4),$(PROBE_VIEWS))/abstract.sdc FCP_VIEWS=$(or $(4),$(PROBE_VIEWS)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PLACER) -exit flow/abstract.tcl > $(or $(4),$(PROBE_VIEWS))/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(or $(4),$(PROBE_VIEWS))/abstract_$$corner.log; exit 1; }; \
 	done
-	echo "views from $(1)" > $(PROBE_VIEWS)/source.txt
-	ls -l $(PROBE_VIEWS)
+	echo "views from $(1)$(if $(3), of $(3))" > $(or $(4),$(PROBE_VIEWS))/source.txt
+	ls -l $(or $(4),$(PROBE_VIEWS))
 endef
 
 # HAND-OFF VIEWS
@@ -415,7 +416,7 @@ endef
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift capture
 top_VIEW_LIBS = $(call corner_libs,$(1)) $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(word 2,$(subst :, ,$(CORNER_LIBS_$(1)))).lib \
-  $(PROBE_VIEWS)/fcp_probe_$(1).lib
+  $(or $(2),$(PROBE_VIEWS))/fcp_probe_$(1).lib
 probe_CLOCKS := clk_core clk_adc
 top_CLOCKS := clk_core clk_link clk_adc clk_apb
 
@@ -423,51 +424,74 @@ top_CLOCKS := clk_core clk_link clk_adc clk_apb
 handoff: handoff-probe handoff-top
 
 handoff-probe: views-probe
-	rm -rf $(HANDOFF)/fcp_probe
-	mkdir -p $(HANDOFF)/fcp_probe
-	cp $(BUILD)/fcp_probe/final.gds $(HANDOFF)/fcp_probe/fcp_probe.gds
-	cp $(PROBE_VIEWS)/fcp_probe.lef $(PROBE_VIEWS)/fcp_probe_slow.lib $(PROBE_VIEWS)/fcp_probe_typ.lib \
-	  $(PROBE_VIEWS)/fcp_probe_fast.lib $(PROBE_VIEWS)/fcp_probe_rcmax.spef $(PROBE_VIEWS)/fcp_probe_rctyp.spef \
-	  $(PROBE_VIEWS)/fcp_probe_rcmin.spef $(HANDOFF)/fcp_probe/
-	$(call handoff_level,probe,base,$(call corner_libs,slow))
+	$(call handoff_probe,$(HANDOFF),$(PROBE_VIEWS),$(BUILD)/fcp_probe,base,$(abspath $(probe_SDC)))
 
 handoff-top: final-top handoff-probe
-	rm -rf $(HANDOFF)/fcp_top
-	mkdir -p $(HANDOFF)/fcp_top
-	cp $(BUILD)/fcp_top/final.gds $(HANDOFF)/fcp_top/fcp_top.gds
-	$(PYTHON) scripts/spef_corners.py $(call results,top,eco)/6_final.spef $(HANDOFF)/fcp_top/fcp_top
-	grep -v set_driving_cell $(call results,top,eco)/6_final.sdc > $(HANDOFF)/fcp_top/abstract.sdc
+	$(call handoff_top,$(HANDOFF),eco,$(BUILD)/fcp_top,$(PROBE_VIEWS),$(abspath $(top_SDC)))
+
+# $(call handoff_probe,OUT,VIEWS,FINAL DIR,VARIANT,SDC): the partition's
+# views, GDS and the rest of its level, from the flow's VARIANT and the
+# final DEF and GDS in FINAL DIR
+define handoff_probe
+	rm -rf $(1)/fcp_probe
+	mkdir -p $(1)/fcp_probe
+	cp $(3)/final.gds $(1)/fcp_probe/fcp_probe.gds
+	cp $(2)/fcp_probe.lef $(2)/fcp_probe_slow.lib $(2)/fcp_probe_typ.lib \
+	  $(2)/fcp_probe_fast.lib $(2)/fcp_probe_rcmax.spef $(2)/fcp_probe_rctyp.spef \
+	  $(2)/fcp_probe_rcmin.spef $(1)/fcp_probe/
+	$(call handoff_level,probe,$(4),$(call corner_libs,slow),$(1),$(5),$(3)/final.def)
+endef
+
+# $(call handoff_top,OUT,VARIANT,FINAL DIR,PROBE VIEWS,SDC): the top's
+# views on the partition's VIEWS, with the rest of its level
+define handoff_top
+	rm -rf $(1)/fcp_top
+	mkdir -p $(1)/fcp_top
+	cp $(3)/final.gds $(1)/fcp_top/fcp_top.gds
+	$(PYTHON) scripts/spef_corners.py $(call results,top,$(2))/6_final.spef $(1)/fcp_top/fcp_top
+	grep -v set_driving_cell $(call results,top,$(2))/6_final.sdc > $(1)/fcp_top/abstract.sdc
 	for corner in slow typ fast; do \
 	  case $$corner in \
-	    slow) libs="$(call top_VIEW_LIBS,slow)"; rc=rcmax;; typ) libs="$(call top_VIEW_LIBS,typ)"; rc=rctyp;; \
-	    fast) libs="$(call top_VIEW_LIBS,fast)"; rc=rcmin;; esac; \
-	  FCP_CORNER=$$corner FCP_LIBS="$$libs" FCP_DB=$(call results,top,eco)/6_final.odb \
-	  FCP_SPEF=$(HANDOFF)/fcp_top/fcp_top_$$rc.spef FCP_ABSTRACT_SDC=$(HANDOFF)/fcp_top/abstract.sdc \
-	  FCP_VIEWS=$(HANDOFF)/fcp_top PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PLACER) -exit flow/abstract.tcl > $(HANDOFF)/fcp_top/abstract_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/fcp_top/abstract_$$corner.log; exit 1; }; \
+	    slow) libs="$(call top_VIEW_LIBS,slow,$(4))"; rc=rcmax;; typ) libs="$(call top_VIEW_LIBS,typ,$(4))"; rc=rctyp;; \
+	    fast) libs="$(call top_VIEW_LIBS,fast,$(4))"; rc=rcmin;; esac; \
+	  FCP_CORNER=$$corner FCP_LIBS="$$libs" FCP_DB=$(call results,top,$(2))/6_final.odb \
+	  FCP_SPEF=$(1)/fcp_top/fcp_top_$$rc.spef FCP_ABSTRACT_SDC=$(1)/fcp_top/abstract.sdc \
+	  FCP_VIEWS=$(1)/fcp_top PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PLACER) -exit flow/abstract.tcl > $(1)/fcp_top/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(1)/fcp_top/abstract_$$corner.log; exit 1; }; \
 	done
-	rm $(HANDOFF)/fcp_top/abstract.sdc $(HANDOFF)/fcp_top/abstract_*.log
-	$(call handoff_level,top,eco,$(call top_VIEW_LIBS,slow))
+	rm $(1)/fcp_top/abstract.sdc $(1)/fcp_top/abstract_*.log
+	$(call handoff_level,top,$(2),$(call top_VIEW_LIBS,slow,$(4)),$(1),$(5),$(3)/final.def)
+endef
 
-# $(call handoff_level,LEVEL,VARIANT,SLOW LIBS): netlist, the constraints of
-# each mode and the pin order of a level's final database, then the check
-# of the level's views
+# $(call handoff_level,LEVEL,VARIANT,SLOW LIBS,OUT,SDC,DEF): netlists, the
+# constraints of each mode and the pin order of a level's final database,
+# then the check of the level's views. The LVS netlist holds every cell of
+# the GDS that has devices, the antenna diodes among them, and leaves out
+# the fill cells that have none.
+LVS_CDL := $(firstword $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/*.cdl))
+NO_DEVICE_CELLS := sg13g2_fill_1 sg13g2_fill_2
+
 define handoff_level
-	cp $(call results,$(1),$(2))/6_final.v $(HANDOFF)/$($(1)_DESIGN)/$($(1)_DESIGN).v
+	cp $(call results,$(1),$(2))/6_final.v $(4)/$($(1)_DESIGN)/$($(1)_DESIGN).v
+	FCP_DB=$(call results,$(1),$(2))/6_final.odb FCP_CDL=$(LVS_CDL) FCP_LVS_NETLIST=$(4)/$($(1)_DESIGN)/$($(1)_DESIGN)_lvs.v \
+	$(PLACER) -exit flow/write_lvs_netlist.tcl > $(4)/$($(1)_DESIGN)/lvs_netlist.log 2>&1 \
+	  || { tail -20 $(4)/$($(1)_DESIGN)/lvs_netlist.log; exit 1; }
+	grep -v "^\[" $(4)/$($(1)_DESIGN)/lvs_netlist.log | tail -5
+	rm $(4)/$($(1)_DESIGN)/lvs_netlist.log
 	for mode in $(HANDOFF_MODES); do \
 	  FCP_MODE=$$mode FCP_LIBS="$(3)" FCP_DB=$(call results,$(1),$(2))/6_final.odb \
-	  FCP_SPEF=$(HANDOFF)/$($(1)_DESIGN)/$($(1)_DESIGN)_rcmax.spef FCP_SDC=$(abspath $($(1)_SDC)) \
-	  FCP_MODE_SDC=$(HANDOFF)/$($(1)_DESIGN)/$($(1)_DESIGN)_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PLACER) -exit flow/write_mode_sdc.tcl > $(HANDOFF)/$($(1)_DESIGN)/sdc_$$mode.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/$($(1)_DESIGN)/sdc_$$mode.log; exit 1; }; \
+	  FCP_SPEF=$(4)/$($(1)_DESIGN)/$($(1)_DESIGN)_rcmax.spef FCP_SDC=$(5) \
+	  FCP_MODE_SDC=$(4)/$($(1)_DESIGN)/$($(1)_DESIGN)_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PLACER) -exit flow/write_mode_sdc.tcl > $(4)/$($(1)_DESIGN)/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(4)/$($(1)_DESIGN)/sdc_$$mode.log; exit 1; }; \
 	done
-	rm $(HANDOFF)/$($(1)_DESIGN)/sdc_*.log
-	$(PYTHON) scripts/pin_order.py $(BUILD)/$($(1)_DESIGN)/final.def \
-	  --output $(HANDOFF)/$($(1)_DESIGN)/$($(1)_DESIGN)_pins.csv
-	ls -l $(HANDOFF)/$($(1)_DESIGN)
-	$(PYTHON) scripts/check_handoff.py $(HANDOFF)/$($(1)_DESIGN) --design $($(1)_DESIGN) \
-	  --clocks $($(1)_CLOCKS) --modes $(HANDOFF_MODES) | tee $(BUILD)/$($(1)_DESIGN)/handoff_check.log
+	rm $(4)/$($(1)_DESIGN)/sdc_*.log
+	$(PYTHON) scripts/pin_order.py $(6) --output $(4)/$($(1)_DESIGN)/$($(1)_DESIGN)_pins.csv
+	ls -l $(4)/$($(1)_DESIGN)
+	$(PYTHON) scripts/check_handoff.py $(4)/$($(1)_DESIGN) --design $($(1)_DESIGN) \
+	  --clocks $($(1)_CLOCKS) --modes $(HANDOFF_MODES) --no-device-cells $(NO_DEVICE_CELLS) \
+	  | tee $(4)/$($(1)_DESIGN).handoff_check.log
 endef
 
 # PICTURES
