@@ -5,6 +5,7 @@ all: place-probe
 
 include tools/flow.mk
 include tools/checks.mk
+include tools/window.mk
 
 # PARTITION AND TOP
 .PHONY: probe top
@@ -83,7 +84,9 @@ test-flow-checks:
 # level's floorplan and placed DEF, which must be of the same run.
 CELL_COUNTS_DIR ?= build/cell_counts
 CELL_COUNTS_CASES := tests/cases/cell_counts
-cell_count_inputs = build/$(1)/synth/$(1).v build/$(1)/floorplan.def build/$(1)/placed.def build/$(1)/final.def
+CELL_COUNTS_FINAL_fcp_probe ?= build/fcp_probe/final.def
+CELL_COUNTS_FINAL_fcp_top ?= build/fcp_top/final.def
+cell_count_inputs = build/$(1)/synth/$(1).v build/$(1)/floorplan.def build/$(1)/placed.def $(CELL_COUNTS_FINAL_$(1))
 
 .PHONY: cell-counts test-cell-counts
 cell-counts:
@@ -122,7 +125,7 @@ test-cell-counts:
 # also writes their small GDS.
 HANDOFF_CHECK_DIR := build/handoff_helper/test
 handoff_check = $(PYTHON) scripts/check_handoff.py $(HANDOFF_CHECK_DIR)/$(1) --design tiny --clocks clk_a clk_b \
-  --modes func shift capture > $(HANDOFF_CHECK_DIR)/$(2).log
+  --modes func shift capture --no-device-cells sg13g2_fill_1 sg13g2_fill_2 > $(HANDOFF_CHECK_DIR)/$(2).log
 
 .PHONY: test-handoff-check
 test-handoff-check:
@@ -162,27 +165,43 @@ test-handoff-check:
 	@$(call refused_only,$(HANDOFF_CHECK_DIR)/pin_order.log,"pins: line 15: test_mode is on the side top" \
 	  "pins: line 15: test_mode is on the layer Metal6" "pins: lists scan_in more than once" \
 	  "pins: line 9: dout.0. is input. the netlist has it output",4)
-	@$(call refused_only,$(HANDOFF_CHECK_DIR)/gds_other_top.log,"gds: holds no structure tiny",1)
-	@$(call refused_only,$(HANDOFF_CHECK_DIR)/gds_cut.log,"gds: does not end with an ENDLIB record",1)
-	@$(call refused_only,$(HANDOFF_CHECK_DIR)/gds_text.log,"gds: does not start with a GDSII HEADER record",1)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/lvs_missing.log,"view tiny_lvs.v: missing" \
+	  "lvs: cannot read: .*tiny_lvs.v",2)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/lvs_no_antenna.log,"lvs: sg13g2_antennanp: the GDS places 2 in tiny. the netlist holds 0",1)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/lvs_fill.log,"lvs: holds 1 sg13g2_fill_2. a cell without devices",1)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/lvs_supply_pins.log,"netlist: has the supply ports VDD. which only the LVS" \
+	  "lvs: leaves out the design pins din.3." "lvs: has no supply port VSS",3)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/netlist_fill.log,"netlist: holds 1 sg13g2_fill_1. a cell without devices",1)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/gds_other_top.log,"gds: holds no structure tiny" \
+	  "lvs: no cell is compared. because the GDS placements could not be counted",2)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/gds_cut.log,"gds: does not end with an ENDLIB record" \
+	  "gds: cannot count the placements of tiny" "lvs: no cell is compared",3)
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/gds_text.log,"gds: does not start with a GDSII HEADER record" \
+	  "lvs: no cell is compared",2)
 	@echo "test-handoff-check: check_handoff passed the good level and refused every bad case"
 
 # DRC WITH THE EXTRA RULES
 # The top's sign-off leaves the kit's extra rules out, as the decks allow
 # above 10,000 cells, because they run on one core for over an hour. This
 # target runs the sign-off command's drc check once with them, from a copy
-# of the top's configuration in the build folder.
+# of a top configuration in the build folder (release 1.0's by default;
+# DRC_EXTRA_CONFIG=signoff/fcp_top_window.toml for release 1.1). Each deck
+# takes one job.
 DRC_EXTRA_DIR := build/drc_extra
+DRC_EXTRA_CONFIG ?= signoff/fcp_top.toml
+DRC_EXTRA_JOBS ?= 4
+DRC_EXTRA_NAME = $(basename $(notdir $(DRC_EXTRA_CONFIG)))
 
 .PHONY: drc-extra-top
 drc-extra-top:
-	$(call need,build/fcp_top/final.gds build/fcp_top/final.def)
+	$(call need,$(shell sed -n 's/^\(def\|gds\) = "\(.*\)"$$/\2/p' $(DRC_EXTRA_CONFIG)))
 	@mkdir -p $(DRC_EXTRA_DIR)/signoff
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/fcp_top.toml > $(DRC_EXTRA_DIR)/signoff/fcp_top.toml
-	@grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/signoff/fcp_top.toml \
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(DRC_EXTRA_CONFIG) > $(DRC_EXTRA_DIR)/signoff/$(DRC_EXTRA_NAME).toml
+	@grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/signoff/$(DRC_EXTRA_NAME).toml \
 	  || { echo "drc-extra-top: no extra_rules setting to turn on"; exit 1; }
 	cp signoff/fcp_top.limits.toml $(DRC_EXTRA_DIR)/signoff/
-	signoff run $(DRC_EXTRA_DIR)/signoff/fcp_top.toml -j 4 --only drc --out build/signoff/fcp_top_drc_extra
+	signoff run $(DRC_EXTRA_DIR)/signoff/$(DRC_EXTRA_NAME).toml -j $(DRC_EXTRA_JOBS) --only drc \
+	  --out build/signoff/$(DRC_EXTRA_NAME)_drc_extra
 
 # SIGN-OFF CHECKS
 # Function checks need only the sources. The early check holds each level's
@@ -211,20 +230,37 @@ ci: test-model function-probe function-top bench-inject test-floorplan test-flow
 
 # WHOLE SIGN-OFF
 # Both levels from the committed files to GDS, the top's ECO included, then
-# the sign-off command on each level, the project's own scripts on the
-# routed design (equivalence of the routed netlists, target checks, scan
-# shift, four-state reset on the routed netlists) and the hand-off views. Once the build stands, every step runs
-# even when an earlier one fails. The summary in build/signoff/steps.txt
-# gives each step's verdict and log, and the target fails if any step did.
+# release 1.1's window ECO on both, the sign-off command on each level of
+# both releases, the project's own scripts on each release's routed design
+# (equivalence of the routed netlists, target checks, the window on the
+# ECO, scan shift, cell counts, four-state reset on the routed netlists) and
+# the hand-off views of both. The tests of the checks themselves (a faulty
+# netlist, an open lockup latch) run on release 1.0 only. Once the build
+# stands, every step runs even when an earlier one fails. The summary in
+# build/signoff/steps.txt gives each step's verdict and log, and the target
+# fails if any step did.
 SIGNOFF_RUN_JOBS ?= 12
 # The release bars: nothing may be open. SIGNOFF_BARS= runs the everyday ones.
 SIGNOFF_BARS ?= --release
 ROUTED_NETLISTS = XCHECK_TOP_NETLIST=build/signoff/fcp_top/layout/final.v \
   XCHECK_PROBE_NETLIST=build/signoff/fcp_probe/layout/final.v XCHECK_NETLIST_TARGETS=
+WINDOW_SIGNOFF_TOP := build/signoff/fcp_top_window
+WINDOW_SIGNOFF_PROBE := build/signoff/fcp_probe_window
+WINDOW_TARGETS = TARGETS_DIR=$(WINDOW)/targets TOP_SIGNOFF=$(BUILD)/signoff/fcp_top_window \
+  PROBE_SIGNOFF=$(BUILD)/signoff/fcp_probe_window TARGET_DEF_probe=$(WINDOW)/fcp_probe/final.def \
+  TARGET_DEF_top=$(WINDOW)/fcp_top/final.def
+WINDOW_SCAN = SCAN_DIR=$(WINDOW)/scan_shift SCAN_TOP_NETLIST=$(WINDOW_SIGNOFF_TOP)/layout/final.v \
+  SCAN_PROBE_NETLIST=$(WINDOW_SIGNOFF_PROBE)/layout/final.v \
+  SCAN_TOP_SPEF=$(WINDOW_SIGNOFF_TOP)/parasitics/$(SCAN_CORNER).spef \
+  SCAN_PROBE_SPEF=$(WINDOW_SIGNOFF_PROBE)/parasitics/$(SCAN_CORNER).spef
+WINDOW_CELLS = CELL_COUNTS_DIR=$(WINDOW)/cell_counts CELL_COUNTS_FINAL_fcp_probe=build/window/fcp_probe/final.def \
+  CELL_COUNTS_FINAL_fcp_top=build/window/fcp_top/final.def
+WINDOW_NETLISTS = XCHECK_TOP_NETLIST=$(WINDOW_SIGNOFF_TOP)/layout/final.v \
+  XCHECK_PROBE_NETLIST=$(WINDOW_SIGNOFF_PROBE)/layout/final.v XCHECK_NETLIST_TARGETS= XCHECK_DIR=$(WINDOW)/xcheck_routed
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory views-probe final-top
+	$(MAKE) --no-print-directory views-probe final-top window
 	@mkdir -p build/signoff
 	@rm -f build/signoff/steps.txt
 	@step() { name=$$1; shift; log=build/signoff/step_$$name.log; echo "running $$name: $$*"; \
@@ -232,12 +268,22 @@ signoff:
 	  echo "$$verdict $$name ($$log)" | tee -a build/signoff/steps.txt; }; \
 	step fcp_probe signoff run signoff/fcp_probe.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_BARS) --out build/signoff/fcp_probe; \
 	step fcp_top signoff run signoff/fcp_top.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_BARS) --out build/signoff/fcp_top; \
+	step fcp_probe_window signoff run signoff/fcp_probe_window.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_BARS) \
+	  --out $(WINDOW_SIGNOFF_PROBE); \
+	step fcp_top_window signoff run signoff/fcp_top_window.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_BARS) \
+	  --out $(WINDOW_SIGNOFF_TOP); \
 	step equivalence $(MAKE) --no-print-directory equiv-routed test-equiv-top-fault; \
+	step equivalence_window $(MAKE) --no-print-directory equiv-window; \
 	step targets $(MAKE) --no-print-directory check-targets integration-tables; \
+	step targets_window $(MAKE) --no-print-directory check-targets check-window integration-tables $(WINDOW_TARGETS); \
 	step scan_shift $(MAKE) --no-print-directory scan-shift-top test-scan-shift-lockup; \
+	step scan_shift_window $(MAKE) --no-print-directory scan-shift-top $(WINDOW_SCAN); \
 	step cell_counts $(MAKE) --no-print-directory cell-counts; \
+	step cell_counts_window $(MAKE) --no-print-directory cell-counts $(WINDOW_CELLS); \
 	step reset_x $(MAKE) --no-print-directory xcheck-top $(ROUTED_NETLISTS) XCHECK_DIR=build/xcheck_routed; \
-	step handoff $(MAKE) --no-print-directory handoff
-	@grep -h "^SIGNOFF" build/signoff/step_fcp_probe.log build/signoff/step_fcp_top.log || true
+	step reset_x_window $(MAKE) --no-print-directory xcheck-top $(WINDOW_NETLISTS); \
+	step handoff $(MAKE) --no-print-directory handoff; \
+	step handoff_window $(MAKE) --no-print-directory handoff-window
+	@grep -h "^SIGNOFF" build/signoff/step_fcp_*.log || true
 	@cat build/signoff/steps.txt
 	@! grep -q '^FAIL' build/signoff/steps.txt

@@ -151,6 +151,12 @@ def main():
                     "%.3f-%.3f" % (min(srams), max(srams)) if srams else "-",
                     "%.3f-%.3f" % (min(held), max(held)) if held else "-"))
 
+        # LATEST LATE ARRIVAL
+        print("  %-8s %-6s %11s  %s" % ("clock", "corner", "late_max_ns", "sink"))
+        for clock in sorted(sinks):
+            latest = max(sinks[clock], key=lambda a: a["late"])
+            print("  %-8s %-6s %11.3f  %s" % (clock, corner, latest["late"], latest["pin"]))
+
         # INSERTION
         for clock in args.insertion:
             if clock in sinks:

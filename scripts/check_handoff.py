@@ -3,7 +3,9 @@ import argparse
 import csv
 import mmap
 import re
+import struct
 import sys
+from collections import Counter
 from pathlib import Path
 
 # CORNERS AND MODES
@@ -410,13 +412,40 @@ def check_pins(path, ports):
 
 # GDS
 # The structure is found by its STRNAME record right after a BGNSTR record,
-# without walking every record, because the top's GDS runs to 100 MB.
+# without walking every record, because the top's GDS runs to 100 MB. Only
+# the records of that structure are walked, to count its placements.
 HEADER = b"\x00\x06\x00\x02"
 BGNSTR = b"\x00\x1c\x05\x02"
 ENDLIB = b"\x00\x04\x04\x00"
+ENDSTR, SREF, AREF, ENDEL, SNAME, COLROW = 0x0700, 0x0A00, 0x0B00, 0x1100, 0x1206, 0x1302
 
 
-def check_gds(path, design):
+def placements(data, position):
+    """Instances by cell in the structure whose elements start at position."""
+    placed, element, cell, copies = Counter(), None, None, 1
+    while position + 4 <= len(data):
+        length, kind = struct.unpack_from(">HH", data, position)
+        if length < 4 or length % 2 or position + length > len(data):
+            raise ValueError("a record of %d bytes at byte %d" % (length, position))
+        if kind == ENDSTR:
+            return placed
+        if kind in (SREF, AREF):
+            element, cell, copies = kind, None, 1
+        elif kind == SNAME and element:
+            cell = data[position + 4:position + length].rstrip(b"\x00").decode("ascii", "replace")
+        elif kind == COLROW and element == AREF:
+            columns, rows = struct.unpack_from(">hh", data, position + 4)
+            copies = columns * rows
+        elif kind == ENDEL and element:
+            if cell is None:
+                raise ValueError("a reference without SNAME before byte %d" % position)
+            placed[cell] += copies
+            element = None
+        position += length
+    raise ValueError("no ENDSTR record before the end of the file")
+
+
+def check_gds(path, design, placed):
     with open(path, "rb") as stream, mmap.mmap(stream.fileno(), 0, access=mmap.ACCESS_READ) as data:
         if data[:4] != HEADER:
             return ["does not start with a GDSII HEADER record"], ""
@@ -431,12 +460,60 @@ def check_gds(path, design):
             position = data.find(record, position + 1)
         if position < 0:
             problems.append("holds no structure %s" % design)
-        return problems, "HEADER record, structure %s, ENDLIB, %.1f MB" % (design, len(data) / 1e6)
+            return problems, ""
+        try:
+            placed.update(cells=placements(data, position + len(record)))
+        except ValueError as error:
+            problems.append("cannot count the placements of %s: %s" % (design, error))
+            return problems, ""
+        return problems, "HEADER record, structure %s with %d placements, ENDLIB, %.1f MB" % (
+            design, sum(placed["cells"].values()), len(data) / 1e6)
+
+
+# LVS NETLIST
+# The GDS merge writes every via of the routing as a structure of its own
+# (VIA_Via1_YY and the like) placed in the top. Those hold no devices and no
+# netlist has them, so they are left out of the comparison.
+SUPPLIES = ("VDD", "VSS")
+VIA_PREFIX = "VIA_"
+ANTENNA = "sg13g2_antennanp"
+
+
+def without_devices(counts, cells):
+    return ["holds %d %s, a cell without devices" % (counts[cell], cell) for cell in sorted(cells) if counts[cell]]
+
+
+def check_lvs(path, design, ports, placed, empty):
+    found, instances = read_netlist(path, design)
+    problems = compare([pin for pin in found if pin not in SUPPLIES], ports, "has the pins")
+    lacking = [name for name in SUPPLIES if name not in found]
+    if lacking:
+        problems.append("has no supply port %s" % " ".join(lacking))
+    counts = Counter(cell for cell, _ in instances.values())
+    problems += without_devices(counts, empty)
+    if placed is None:
+        return problems + ["no cell is compared, because the GDS placements could not be counted"], ""
+    compared, skipped, vias = 0, 0, 0
+    for cell in sorted(set(placed) | set(counts)):
+        if cell in empty:
+            skipped += placed[cell]
+        elif cell.startswith(VIA_PREFIX) and not counts[cell]:
+            vias += placed[cell]
+        elif placed[cell] != counts[cell]:
+            problems.append("%s: the GDS places %d in %s, the netlist holds %d" % (cell, placed[cell], design,
+                                                                                 counts[cell]))
+        else:
+            compared += 1
+    detail = ("module %s, %d pins and %s, %d instances of %d cells as placed in the GDS (%d %s), "
+              "%d placements of cells without devices and %d of vias not compared" % (
+                  design, len(found) - len(SUPPLIES), " ".join(SUPPLIES), sum(counts.values()), compared,
+                  counts[ANTENNA], ANTENNA, skipped, vias))
+    return problems, detail
 
 
 # VIEWS
 def expected_views(design, modes):
-    return ([design + suffix for suffix in (".gds", ".lef", ".v", "_pins.csv")]
+    return ([design + suffix for suffix in (".gds", ".lef", ".v", "_lvs.v", "_pins.csv")]
             + ["%s_%s.lib" % (design, corner) for corner in TIMING_CORNERS]
             + ["%s_%s.spef" % (design, corner) for corner in RC_CORNERS]
             + ["%s_%s.sdc" % (design, mode) for mode in modes])
@@ -456,6 +533,8 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--no-device-cells", nargs="*", default=[], metavar="CELL",
+                        help="cells whose subcircuit holds no device, which neither netlist may have")
     args = parser.parse_args()
     design, folder = args.design, args.folder
 
@@ -482,8 +561,13 @@ def main():
         checks.report("netlist", ["cannot read the design's pins: %s" % error], "")
         print("%d misses" % checks.misses)
         return 1
+    supplies = [name for name in SUPPLIES if name in ports]
+    problems = ["has the supply ports %s, which only the LVS netlist may have" % " ".join(supplies)] if supplies else []
+    for name in supplies:
+        del ports[name]
+    problems += without_devices(Counter(cell for cell, _ in instances.values()), args.no_device_cells)
     directions = list(ports.values())
-    checks.report("netlist", [], "module %s, %d pins (%d inputs, %d outputs), %d instances" % (
+    checks.report("netlist", problems, "module %s, %d pins (%d inputs, %d outputs), %d instances" % (
         design, len(ports), directions.count("input"), directions.count("output"), len(instances)))
 
     for corner in TIMING_CORNERS:
@@ -500,7 +584,10 @@ def main():
         run(checks, "spef %s" % corner, check_spef, folder / ("%s_%s.spef" % (design, corner)), design, corner, ports)
     run(checks, "lef", check_lef, folder / (design + ".lef"), design, ports)
     run(checks, "pins", check_pins, folder / (design + "_pins.csv"), ports)
-    run(checks, "gds", check_gds, folder / (design + ".gds"), design)
+    placed = {}
+    run(checks, "gds", check_gds, folder / (design + ".gds"), design, placed)
+    run(checks, "lvs", check_lvs, folder / (design + "_lvs.v"), design, ports, placed.get("cells"),
+        set(args.no_device_cells))
 
     print("%d misses" % checks.misses)
     return 1 if checks.misses else 0

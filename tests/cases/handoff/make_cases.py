@@ -14,7 +14,7 @@ HERE = Path(__file__).resolve().parent
 
 # GDSII STREAM
 # A few records are enough for the check, which reads the header, the
-# structure names and the end of the library.
+# structure names, the placements in the top and the end of the library.
 def record(kind, data=b""):
     return struct.pack(">HH", len(data) + 4, kind) + data
 
@@ -46,15 +46,33 @@ def structure(title, body):
     return record(0x0502, struct.pack(">12h", *[2026, 1, 1, 0, 0, 0] * 2)) + name(0x0606, title) + body + record(0x0700)
 
 
+def place(cell, x, y):
+    return record(0x0A00) + name(0x1206, cell) + record(0x1003, struct.pack(">2i", x, y)) + record(0x1100)
+
+
+def place_row(cell, x, y, columns, pitch):
+    return (record(0x0B00) + name(0x1206, cell) + record(0x1302, struct.pack(">2h", columns, 1))
+            + record(0x1003, struct.pack(">6i", x, y, x + columns * pitch, y, x, y + 3780)) + record(0x1100))
+
+
+# The top places the cells of tiny_lvs.v, a fill cell that no netlist holds
+# and a via structure as the GDS merge writes one. The flops are an AREF of
+# four columns.
+CELL_WIDTHS = {"sg13g2_dfrbp_1": 8160, "sg13g2_xor2_1": 3360, "sg13g2_mux2_1": 4320, "sg13g2_and2_1": 2400,
+               "sg13g2_or2_1": 2400, "sg13g2_antennanp": 960, "sg13g2_fill_2": 960}
+
+
 def draw_gds(path, top):
-    flop = structure("sg13g2_dfrbp_1", boundary(8, 0, 0, 0, 8160, 3780))
-    body = boundary(189, 4, 0, 0, 40000, 30240)
-    for index in range(4):
-        body += (record(0x0A00) + name(0x1206, "sg13g2_dfrbp_1")
-                 + record(0x1003, struct.pack(">2i", 2000 + 9000 * index, 7560)) + record(0x1100))
+    cells = b"".join(structure(cell, boundary(8, 0, 0, 0, width, 3780)) for cell, width in CELL_WIDTHS.items())
+    cells += structure("VIA_Via1_YY", boundary(19, 0, -95, -95, 95, 95))
+    body = boundary(189, 4, 0, 0, 40000, 30240) + place_row("sg13g2_dfrbp_1", 2000, 7560, 4, 9000)
+    for index, cell in enumerate(["sg13g2_xor2_1", "sg13g2_mux2_1", "sg13g2_and2_1", "sg13g2_or2_1"]):
+        body += place(cell, 2000 + 9000 * index, 15120)
+    body += place("sg13g2_antennanp", 2000, 18900) + place("sg13g2_antennanp", 3000, 18900)
+    body += place("sg13g2_fill_2", 4000, 18900) + place("VIA_Via1_YY", 5500, 16000)
     stream = (record(0x0002, struct.pack(">h", 600)) + record(0x0102, struct.pack(">12h", *[2026, 1, 1, 0, 0, 0] * 2))
               + name(0x0206, "handoff_case") + record(0x0305, real8(0.001) + real8(1e-9))
-              + flop + structure(top, body) + record(0x0400))
+              + cells + structure(top, body) + record(0x0400))
     Path(path).write_bytes(stream)
 
 
@@ -130,8 +148,22 @@ edit(folder, "tiny_pins.csv", "south,1,dout[0],output,", "south,1,dout[0],input,
 edit(folder, "tiny_pins.csv", "west,2,scan_in,input,Metal3,0.360,12.000\n",
      "west,2,scan_in,input,Metal3,0.360,12.000\nwest,3,scan_in,input,Metal3,0.360,14.000\n")
 
+# LVS NETLIST
+(copy("lvs_missing") / "tiny_lvs.v").unlink()
+edit(copy("lvs_no_antenna"), "tiny_lvs.v", " sg13g2_antennanp ANTENNA_1 (.A(din[0]),\n    .VDD(VDD),\n    .VSS(VSS));\n"
+     " sg13g2_antennanp ANTENNA_2 (.A(scan_in),\n    .VDD(VDD),\n    .VSS(VSS));\n", "")
+edit(copy("lvs_fill"), "tiny_lvs.v", "endmodule", " sg13g2_fill_2 FILLER_0_0 (.VDD(VDD),\n    .VSS(VSS));\nendmodule")
+folder = copy("lvs_supply_pins")
+edit(folder, "tiny.v", "    dout);", "    dout,\n    VDD);")
+edit(folder, "tiny.v", " input test_mode;\n", " input test_mode;\n inout VDD;\n")
+edit(folder, "tiny_lvs.v", "    VSS,\n", "")
+edit(folder, "tiny_lvs.v", " inout VSS;\n", "")
+edit(folder, "tiny_lvs.v", " input [3:0] din;", " input [2:0] din;")
+edit(copy("netlist_fill"), "tiny.v", "endmodule", " sg13g2_fill_1 FILLER_0_0 ();\nendmodule")
+
 # GDS
 draw_gds(copy("gds_other_top") / "tiny.gds", "tiny_old")
+# The cut falls inside the top structure, among its placements.
 path = copy("gds_cut") / "tiny.gds"
-path.write_bytes(path.read_bytes()[:path.stat().st_size // 2])
+path.write_bytes(path.read_bytes()[:path.stat().st_size - 64])
 (copy("gds_text") / "tiny.gds").write_text("tiny\n")
