@@ -271,3 +271,35 @@ first layouts was reviewed in the same way, with the layouts as they stood.
      - own clock check at three corners, seen to fail on a 0.45 ns gap of
        the latest arrivals (run 019: 0.202, 0.072 and 0.019 ns latest,
        0.013, 0.013 and 0.051 ns mean)
+
+After release 1.0
+-----------------
+
+The first hand-off was read against what a chip-level test-clock tree can
+deliver. The finding and its fix follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-19
+     - In the scan modes the chip had to bring the test clock to
+       ``clk_core`` no more than 0.026 ns after ``clk_adc`` at fast (the
+       ring's start toggle synchronizer in each partition), over pins
+       1.2 mm apart and behind the multiplexer that replaces the ADC's
+       clock. No chip tree promises that, and two more pairs sat at 0.148
+       and 0.150 ns.
+     - high
+     - The specification gives the block a window of 0.30, 0.20 and
+       0.15 ns at slow, typical and fast between any two clock pins, carried
+       in the test modes' constraints as inter-clock hold uncertainty.
+       Release 1.1 meets it by delay cells on the crossing paths, as an ECO
+       on the release 1.0 layouts.
+     - own window check on flat timing, seen to fail on a pair at 0.10 ns
+       at fast; the ECO's sign-off at both levels (run 021: at least 0.520,
+       0.309 and 0.180 ns)

@@ -70,12 +70,16 @@ Clocks
   front end needs no delay matching beyond these figures.
 * ``clk_apb`` (50 MHz) is asynchronous to the others.
 * In the scan modes one 25 MHz test clock must drive all four clock pins,
-  with ``test_mode`` high. Capture then times every crossing, so the four
-  pins must be balanced within the window of the table below. The tightest
-  is ``clk_core`` against ``clk_adc`` at fast: the ring pointer crossing
-  inside each partition leaves 0.026 ns.
+  with ``test_mode`` high. Capture then times every crossing, so the
+  chip's test-clock tree must bring any two pins within the block's
+  window: 0.30 ns at slow, 0.20 ns at typical and 0.15 ns at fast, in
+  either direction (specification, Clocks and modes). The table below
+  gives what the routed block allows, every pair at least that. The
+  mode SDCs of the hand-off carry the window as an inter-clock hold
+  uncertainty in ``shift`` and ``capture``, 50 ps plus the window of the
+  corner, written at slow (0.35 ns).
 
-.. list-table:: skew allowed between clock pins, rising edges, ns (run 019)
+.. list-table:: skew allowed between clock pins, rising edges, ns (run 021)
    :header-rows: 1
 
    * - modes
@@ -87,9 +91,9 @@ Clocks
    * - every mode
      - ``clk_link``
      - ``clk_core``
-     - 0.577
-     - 0.328
-     - 0.158
+     - 0.669
+     - 0.380
+     - 0.188
    * - every mode
      - ``clk_core``
      - ``clk_link``
@@ -99,21 +103,21 @@ Clocks
    * - ``shift``, ``capture``
      - ``clk_core``
      - ``clk_adc``
-     - 0.175
-     - 0.079
-     - 0.026
+     - 0.520
+     - 0.309
+     - 0.180
    * - ``shift``, ``capture``
      - ``clk_adc``
      - ``clk_core``
-     - 0.471
-     - 0.277
-     - 0.148
+     - 0.624
+     - 0.341
+     - 0.184
    * - ``shift``, ``capture``
      - ``clk_core``
      - ``clk_apb``
-     - 0.443
-     - 0.248
-     - 0.150
+     - 0.670
+     - 0.387
+     - 0.241
    * - ``shift``, ``capture``
      - ``clk_apb``
      - ``clk_core``
@@ -121,148 +125,174 @@ Clocks
      - 0.401
      - 0.213
 
-Other pairs allow more than 19 ns. Setup between different clocks leaves
-at least 1.6 ns in every mode and corner.
+Other pairs allow more than 19 ns. The ``func`` hold check from
+``clk_adc`` to ``clk_core`` is the scan hop from a partition's ``clk_adc``
+lockup latch and sets no window, because the two clocks are asynchronous in
+``func``. Setup between different clocks leaves at least 1.6 ns in every
+mode and corner, and setup between ``clk_core`` and ``clk_link`` at least
+3.3 ns.
 
 The chip's tree sees each clock pin through the insertion below. In the
-tables each sink's arrival is the mean of its early and late arrival on
-the extracted wires, and the port budgets count from the mean column. The
-insertion target is judged on the late arrival instead: the latest late
-arrival at slow is 3.050 ns on ``clk_core`` and 2.830 ns on ``clk_adc``,
-against 5.1 ns. ``clk_core`` skew over all five instances is 0.308, 0.171
+first three columns each sink's arrival is the mean of its early and late
+arrival on the extracted wires, and the port budgets count from the mean
+column. The last column is the latest late arrival at any flop or SRAM
+clock pin, on which the insertion target is judged: 3.050 ns on
+``clk_core`` and 2.830 ns on ``clk_adc`` at slow, against 5.1 ns. The
+window ECO of release 1.1 left the trees as released, so these figures
+are release 1.0's too. ``clk_core`` skew over all five instances is 0.308, 0.171
 and 0.098 ns at slow, typical and fast. The timing views carry the same
 insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
 which also depend on the slew at the pin.
 
-.. list-table:: clock insertion from the top's pins, flat, ns (run 019)
+.. list-table:: clock insertion from the top's pins, flat, ns (run 021)
    :header-rows: 1
 
    * - pin
      - corner
      - sinks
-     - earliest
+     - earliest mean
      - mean
-     - latest
+     - latest mean
+     - latest late
    * - ``clk_adc``
      - slow
      - 468
      - 2.434
      - 2.539
      - 2.695
+     - 2.830
    * - ``clk_adc``
      - typ
      - 468
      - 1.540
      - 1.605
      - 1.677
+     - 1.761
    * - ``clk_adc``
      - fast
      - 468
      - 1.038
      - 1.081
      - 1.127
+     - 1.183
    * - ``clk_apb``
      - slow
      - 88
      - 2.629
      - 2.632
      - 2.634
+     - 2.766
    * - ``clk_apb``
      - typ
      - 88
      - 1.656
      - 1.658
      - 1.661
+     - 1.744
    * - ``clk_apb``
      - fast
      - 88
      - 1.145
      - 1.147
      - 1.149
+     - 1.207
    * - ``clk_core``
      - slow
      - 15489
      - 2.597
      - 2.724
      - 2.905
+     - 3.050
    * - ``clk_core``
      - typ
      - 15489
      - 1.626
      - 1.714
      - 1.797
+     - 1.887
    * - ``clk_core``
      - fast
      - 15489
      - 1.090
      - 1.155
      - 1.188
+     - 1.248
    * - ``clk_link``
      - slow
      - 41
      - 2.710
      - 2.712
      - 2.713
+     - 2.849
    * - ``clk_link``
      - typ
      - 41
      - 1.726
      - 1.727
      - 1.728
+     - 1.814
    * - ``clk_link``
      - fast
      - 41
      - 1.205
      - 1.206
      - 1.207
+     - 1.267
 
 The partition's own tree, from its clock pins, alone:
 
-.. list-table:: clock insertion from the partition's pins, alone, ns (run 019)
+.. list-table:: clock insertion from the partition's pins, alone, ns (run 021)
    :header-rows: 1
 
    * - pin
      - corner
      - sinks
-     - earliest
+     - earliest mean
      - mean
-     - latest
+     - latest mean
+     - latest late
    * - ``clk_adc``
      - slow
      - 32
      - 1.038
      - 1.130
      - 1.178
+     - 1.237
    * - ``clk_adc``
      - typ
      - 32
      - 0.654
      - 0.708
      - 0.732
+     - 0.769
    * - ``clk_adc``
      - fast
      - 32
      - 0.448
      - 0.483
      - 0.492
+     - 0.516
    * - ``clk_core``
      - slow
      - 2849
      - 1.357
      - 1.392
      - 1.573
+     - 1.652
    * - ``clk_core``
      - typ
      - 2849
      - 0.858
      - 0.885
      - 0.968
+     - 1.016
    * - ``clk_core``
      - fast
      - 2849
      - 0.583
      - 0.605
      - 0.640
+     - 0.672
 
 Resets
 ------
@@ -475,12 +505,14 @@ activity from that simulation and no glitch power.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each level from its final database
-into ``build/handoff/fcp_probe/`` and ``build/handoff/fcp_top/``, then
-checks them (``scripts/check_handoff.py``). The check fails when a view is
-missing, empty or unexpected, or when a view names a clock, mode or pin
-that the routed netlist does not have. ``make signoff`` ends with the same
-target.
+``make handoff-window`` writes the views of release 1.1 from each level's
+ECO database into ``build/window/handoff/fcp_probe/`` and
+``build/window/handoff/fcp_top/`` (``make handoff`` writes release 1.0's
+into ``build/handoff/``), then checks them (``scripts/check_handoff.py``).
+The check fails when a view is missing, empty or unexpected, when a view
+names a clock, mode or pin that the routed netlist does not have, or when
+the LVS netlist does not hold each cell that the GDS places, as often as
+it is placed. ``make signoff`` ends with both targets.
 
 .. list-table::
    :header-rows: 1
@@ -500,8 +532,15 @@ target.
        from constraints without driving cells
      - ``flow/abstract.tcl`` (``write_timing_model``)
    * - ``LEVEL.v``
-     - the routed netlist
+     - the routed netlist for timing, without supplies and without cells
+       that have no logic function
      - the flow's final stage, copied
+   * - ``LEVEL_lvs.v``
+     - the LVS netlist: every cell of the GDS that has devices (logic,
+       ties, antenna diodes, SRAMs, the partitions) with ``VDD`` and
+       ``VSS``; the fill cells, which have no devices, are left out
+     - ``flow/write_lvs_netlist.tcl`` (``write_verilog -include_pwr_gnd``),
+       which reads which cells have devices from the kit's CDL
    * - ``LEVEL_rcmax.spef``, ``LEVEL_rctyp.spef``, ``LEVEL_rcmin.spef``
      - the extraction corners of sign-off: maximum RC for slow, typical,
        minimum RC for fast (capacitance 1.12, 1.00 and 0.88 times the
@@ -517,14 +556,17 @@ target.
 
 Notes on the views:
 
-* The netlist holds every cell with a logic function. Fill cells and the
-  antenna diodes (795 in the top, 6 in each partition) are in the DEF and
-  the GDS but not in the netlist, so an LVS netlist must add the diodes
-  from the DEF.
+* The timing netlist holds every cell with a logic function. The antenna
+  diodes (795 in the top, 6 in each partition) are in the LVS netlist,
+  the DEF and the GDS. The kit has no tap or decap cells in these layouts.
 * The timing views' ``area`` is the sum of the cells, not the die. Take the
   outline from the LEF.
 * The three SPEF files hold the same resistors and capacitors and differ
   only in their ``*C_UNIT`` header line (1.12, 1 and 0.88 pF).
+* The mode SDCs of release 1.1 carry the clock-pin window as inter-clock
+  hold uncertainty in ``shift`` and ``capture``, resolved at slow. A chip
+  timing the block in its context with the real skew of its own tree can
+  drop those lines and hold the skew to the window instead.
 * The mode SDCs count the port budgets from the clock pin of a flop inside
   the level (``-reference_pin``), so they serve with the netlist, not with
   the timing views, which carry the budgets already.
@@ -542,7 +584,7 @@ which carries no data with ``scan_en`` low. Modes with equal figures share
 a row. ``make signoff`` writes the setup and hold of every pair to
 ``build/targets/flat_timing.csv``.
 
-.. list-table:: worst hold slack by launch and capture clock, flat, ns (run 019)
+.. list-table:: worst hold slack by launch and capture clock, flat, ns (run 021)
    :header-rows: 1
 
    * - launch
@@ -553,15 +595,9 @@ a row. ``make signoff`` writes the setup and hold of every pair to
      - fast
    * - ``clk_adc``
      - ``clk_adc``
-     - func, capture
+     - func, shift, capture
      - +0.429
      - +0.246
-     - +0.126
-   * - ``clk_adc``
-     - ``clk_adc``
-     - shift
-     - +0.429
-     - +0.245
      - +0.126
    * - ``clk_adc``
      - ``clk_apb``
@@ -574,13 +610,13 @@ a row. ``make signoff`` writes the setup and hold of every pair to
      - func
      - +3.690
      - +3.412
-     - +3.233
+     - +3.234
    * - ``clk_adc``
      - ``clk_core``
      - shift, capture
-     - +0.175
-     - +0.079
-     - +0.026
+     - +0.520
+     - +0.309
+     - +0.180
    * - ``clk_apb``
      - ``clk_apb``
      - func
@@ -596,9 +632,9 @@ a row. ``make signoff`` writes the setup and hold of every pair to
    * - ``clk_apb``
      - ``clk_core``
      - shift, capture
-     - +0.443
-     - +0.248
-     - +0.150
+     - +0.670
+     - +0.387
+     - +0.241
    * - ``clk_apb``
      - ``clk_link``
      - shift, capture
@@ -608,9 +644,9 @@ a row. ``make signoff`` writes the setup and hold of every pair to
    * - ``clk_core``
      - ``clk_adc``
      - shift, capture
-     - +0.471
-     - +0.277
-     - +0.148
+     - +0.624
+     - +0.341
+     - +0.184
    * - ``clk_core``
      - ``clk_apb``
      - shift
@@ -626,21 +662,15 @@ a row. ``make signoff`` writes the setup and hold of every pair to
    * - ``clk_core``
      - ``clk_core``
      - func, shift, capture
-     - +0.380
+     - +0.379
      - +0.202
      - +0.105
    * - ``clk_core``
      - ``clk_link``
-     - func, capture
-     - +0.577
-     - +0.328
-     - +0.158
-   * - ``clk_core``
-     - ``clk_link``
-     - shift
-     - +0.578
-     - +0.328
-     - +0.158
+     - func, shift, capture
+     - +0.669
+     - +0.380
+     - +0.188
    * - ``clk_link``
      - ``clk_core``
      - func
@@ -650,15 +680,15 @@ a row. ``make signoff`` writes the setup and hold of every pair to
    * - ``clk_link``
      - ``clk_core``
      - shift, capture
-     - +0.530
-     - +0.320
+     - +0.531
+     - +0.321
      - +0.215
    * - ``clk_link``
      - ``clk_link``
      - func
      - +0.445
      - +0.265
-     - +0.147
+     - +0.148
    * - ``clk_link``
      - ``clk_link``
      - shift, capture
@@ -666,18 +696,17 @@ a row. ``make signoff`` writes the setup and hold of every pair to
      - +0.166
      - +0.079
 
-The hold-fix cells take 0.74% of the partition's standard-cell area (231
-cells) and 0.94% of the top's (499 cells), against a limit of 8% at each
-level (run 019). The top's north band, which holds the ADC capture ranks,
-has 10 of them. Each level's own sign-off, the top on the partition's
-timing views, reads its worst hold as +0.023 ns (partition) and +0.081 ns
-(top). Flat timing reads +0.026 ns, on the ring pointer crossing from
-``clk_adc`` to ``clk_core`` inside a partition in ``shift`` and ``capture``
-at fast.
+The hold-fix cells, the window ECO's delay cells among them, take 0.77% of
+the partition's standard-cell area (238 cells) and 1.00% of the top's (528
+cells), against a limit of 8% at each level (run 021). The top's north
+band, which holds the ADC capture ranks, has 17 of them. Flat timing reads
++0.079 ns as the worst hold of any path, on ``clk_link`` to itself in the
+scan modes at fast. Each level's own sign-off includes the window in its
+hold figure in the scan modes.
 
 The hold and insertion tables of this note are written by
 ``make integration-tables`` (``scripts/integration_tables.py``) from the
-flat timing and clock checks of ``make signoff``. The skew windows, the
-scan chains (from the scan shift step's chain trace) and the power split
-(from the sign-off command's power check of the top) were copied by hand
-from the same run.
+flat timing and clock checks of ``make signoff``, the skew window table
+among them. The scan chains (from the scan shift step's chain trace) and
+the power split (from the sign-off command's power check of the top) were
+copied by hand.

@@ -572,6 +572,20 @@ In ``shift`` and ``capture`` one 25 MHz test clock drives all four clock
 pins, so capture times every crossing as a synchronous path. ``test_mode``
 bypasses the reset synchronizers.
 
+The chip's test clock reaches the four pins through its own tree, over
+pins up to 1.2 mm apart and through the multiplexer that puts it in place
+of the ADC's forwarded ``clk_adc``. The block therefore tolerates a skew
+between any two of its clock pins that it times against each other, in
+either direction, of at least 0.30 ns at slow, 0.20 ns at typical and
+0.15 ns at fast. This is the block's window. It is the worst flat hold
+slack between the two clocks with the 50 ps hold uncertainty kept, and it
+holds in every mode. In ``shift`` and ``capture`` the constraints carry it
+as an inter-clock hold uncertainty of 50 ps plus the window of the corner
+(``eco/window/window.sdc``), so that the layout's repair and sign-off both
+see it. Release 1.0 left 0.026 ns at fast on the ring pointer crossing
+inside each partition. Release 1.1 meets the window by delay cells on the
+crossing paths, as an ECO on the release 1.0 layouts.
+
 Clock plan
 ----------
 
@@ -639,6 +653,8 @@ sink, just over the 0.2 ns aim at slow, and the mean arrivals lie 0.013,
 0.013 and 0.051 ns apart. The partitions' ``clk_adc`` pins lag by 0.142 to
 0.195 ns at slow, 0.088 to 0.123 ns at typical and 0.064 to 0.092 ns at
 fast.
+Release 1.1's ECO (run 021) left the trees as they were and these figures
+with them, apart from two lag figures at slow that moved by 1 ps.
 
 Timing budgets
 --------------
@@ -660,6 +676,8 @@ Timing budgets
      - 6.4 ns in and out against ``clk_link``; registered outputs, ``coef_ready`` used directly
    * - ``apb_`` bus
      - 9 ns each way; ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` from flops
+   * - hold between two different clocks in ``shift`` and ``capture``
+     - 50 ps uncertainty plus the window between the clock pins, 0.30 ns (0.20 ns at typical, 0.15 ns at fast)
 
 ``clk_adc`` is the ADC's forwarded clock, so its inputs are timed at the pin,
 where the tree delay (about 2.4 ns at slow as built, under half that at
