@@ -169,7 +169,13 @@ which did not exist yet, on the top's levels check, which wants a passing
 run of the partition's GDS, and on a ``frozen.except`` entry for fill cells
 that matched no change (the fill cells came back with their names and
 places, so the entry was taken out). The partition's run with ``--record``
-above wrote its row. The top's and the clean ``make signoff`` are in
+above wrote its row. A comment in the ECO script was then shortened, which
+changed the stage's inputs, so the next make ran the ECO again: the same
+final DEFs came out, but a GDS with new timestamps, on which the partition's
+run no longer stood. The top's run with the partition's report named then
+failed lvs and levels for that reason alone. The partition's run was
+repeated on the new GDS (PASS again, same figures) before the top's
+recording run. The top's record and the clean ``make signoff`` are in
 run 022.
 
 Not run here: the tests of the checks that stand on release 1.0 only (a

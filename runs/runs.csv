@@ -52,3 +52,5 @@ run,level,stage,constraints,mac_columns,cells,registers_or_scan_flops,buffers,ce
 019,fcp_top,release sign-off,constraints,5,38890,4558,,615722,0.424,0.000,0.081,0,0,019-release-1.0.rst
 020,fcp_probe,release sign-off (tagged commit),constraints,,17400,2877,,324014,0.396,0.000,0.023,0,0,019-release-1.0.rst
 020,fcp_top,release sign-off (tagged commit),constraints,5,38890,4558,,615722,0.424,0.000,0.081,0,0,019-release-1.0.rst
+021,fcp_probe,window ECO sign-off (recording run),constraints with the window,,17407,2877,,324117,0.332,0.000,0.033,0,0,021-window-eco.rst
+021,fcp_top,window ECO sign-off (recording run),constraints with the window,5,38919,4558,,616143,0.424,0.000,0.029,0,0,021-window-eco.rst

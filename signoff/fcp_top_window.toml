@@ -47,6 +47,8 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "fcp_probe"
 lef = "build/window/fcp_probe/views/fcp_probe.lef"
 gds = "build/window/fcp_probe/final.gds"
+# The partition's ECO has a sign-off run of its own.
+report = "build/signoff/fcp_probe_window/report.json"
 lib = { slow = "build/window/fcp_probe/views/fcp_probe_slow.lib", typical = "build/window/fcp_probe/views/fcp_probe_typ.lib", fast = "build/window/fcp_probe/views/fcp_probe_fast.lib" }
 
 # PORT BUDGETS
