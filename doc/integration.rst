@@ -488,7 +488,7 @@ testbench (the stated 140-cycle vector interval, ``test=workload``) on the
 routed netlists at the typical corner in ``func``, with every pin's
 activity from that simulation and no glitch power.
 
-.. list-table:: workload power (run 019)
+.. list-table:: workload power (run 019; run 021 reads the same for release 1.1)
    :header-rows: 1
 
    * - level

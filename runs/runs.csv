@@ -54,3 +54,5 @@ run,level,stage,constraints,mac_columns,cells,registers_or_scan_flops,buffers,ce
 020,fcp_top,release sign-off (tagged commit),constraints,5,38890,4558,,615722,0.424,0.000,0.081,0,0,019-release-1.0.rst
 021,fcp_probe,window ECO sign-off (recording run),constraints with the window,,17407,2877,,324117,0.332,0.000,0.033,0,0,021-window-eco.rst
 021,fcp_top,window ECO sign-off (recording run),constraints with the window,5,38919,4558,,616143,0.424,0.000,0.029,0,0,021-window-eco.rst
+022,fcp_probe,release 1.1 sign-off (clean clone),constraints with the window,,17407,2877,,324117,0.332,0.000,0.033,0,0,022-release-1.1.rst
+022,fcp_top,release 1.1 sign-off (clean clone),constraints with the window,5,38919,4558,,616143,0.424,0.000,0.029,0,0,022-release-1.1.rst
