@@ -1,6 +1,7 @@
 {
   "top": "fcp_probe",
   "files": [
+    "rtl/lib/fcp_clock_gate.sv",
     "rtl/lib/fcp_sync2.sv",
     "rtl/lib/fcp_reset_sync.sv",
     "rtl/lib/fcp_sram_2p_256x32.sv",
@@ -43,6 +44,7 @@
   "bench": {
     "top": "fcp_top_tb",
     "files": [
+      "rtl/lib/fcp_clock_gate.sv",
       "rtl/lib/fcp_sync2.sv",
       "rtl/lib/fcp_reset_sync.sv",
       "rtl/lib/fcp_reset_sync_both.sv",

@@ -1,6 +1,7 @@
 {
   "top": "fcp_top",
   "files": [
+    "rtl/lib/fcp_clock_gate.sv",
     "rtl/lib/fcp_sync2.sv",
     "rtl/lib/fcp_reset_sync.sv",
     "rtl/lib/fcp_reset_sync_both.sv",

@@ -29,9 +29,7 @@ module fcp_probe (
   input  logic [7:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  scan_out,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        test_mode
 );
 
@@ -83,21 +81,67 @@ module fcp_probe (
   logic [15:0]      margin_limit;
   logic             loop_clear;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
+  // Each host word has a gate of its own, opened by its write.
+  for (genvar probe = 0; probe < 4; probe++) begin : g_frequency
+    logic        frequency_enable;
+    logic        frequency_clk;
+    logic [31:0] frequency_word;
+
+    assign frequency_enable = cfg_valid_q & (cfg_addr_q == 3'(probe));
+
+    fcp_clock_gate u_frequency_gate (
+      .clk         (clk_core),
+      .enable      (frequency_enable),
+      .test_enable (scan_en),
+      .gated_clk   (frequency_clk)
+    );
+
+    always_ff @(posedge frequency_clk or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        frequency_word <= 32'd0;
+      end else begin
+        frequency_word <= cfg_data_q;
+      end
+    end
+
+    assign frequency[probe] = frequency_word;
+  end
+
+  logic threshold_enable;
+  logic threshold_clk;
+  logic margin_enable;
+  logic margin_clk;
+
+  assign threshold_enable = cfg_valid_q & (cfg_addr_q == 3'd4);
+  assign margin_enable = cfg_valid_q & (cfg_addr_q == 3'd5);
+
+  fcp_clock_gate u_threshold_gate (
+    .clk         (clk_core),
+    .enable      (threshold_enable),
+    .test_enable (scan_en),
+    .gated_clk   (threshold_clk)
+  );
+
+  fcp_clock_gate u_margin_gate (
+    .clk         (clk_core),
+    .enable      (margin_enable),
+    .test_enable (scan_en),
+    .gated_clk   (margin_clk)
+  );
+
+  always_ff @(posedge threshold_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      frequency <= '0;
       threshold <= 16'd0;
+    end else begin
+      threshold <= cfg_data_q[15:0];
+    end
+  end
+
+  always_ff @(posedge margin_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       margin_limit <= 16'd0;
-    end else if (cfg_valid_q) begin
-      if (cfg_addr_q[2] == 1'b0) begin
-        frequency[cfg_addr_q[1:0]] <= cfg_data_q;
-      end
-      if (cfg_addr_q == 3'd4) begin
-        threshold <= cfg_data_q[15:0];
-      end
-      if (cfg_addr_q == 3'd5) begin
-        margin_limit <= cfg_data_q[15:0];
-      end
+    end else begin
+      margin_limit <= cfg_data_q[15:0];
     end
   end
 
@@ -131,6 +175,7 @@ module fcp_probe (
   logic               phs_first;
 
   fcp_probe_ring u_ring (
+    .scan_en    (scan_en),
     .clk_core   (clk_core),
     .clk_adc    (clk_adc),
     .rst_core_n (rst_core_n),
@@ -168,6 +213,7 @@ module fcp_probe (
   );
 
   fcp_probe_mixer u_mixer (
+    .scan_en    (scan_en),
     .clk              (clk_core),
     .rst_n            (rst_core_n),
     .start            (start),
@@ -184,6 +230,7 @@ module fcp_probe (
   );
 
   fcp_probe_cic u_cic (
+    .scan_en    (scan_en),
     .clk              (clk_core),
     .rst_n            (rst_core_n),
     .flush            (flush),
@@ -199,6 +246,7 @@ module fcp_probe (
   );
 
   fcp_probe_cordic u_cordic (
+    .scan_en    (scan_en),
     .clk       (clk_core),
     .rst_n     (rst_core_n),
     .flush     (flush),
@@ -212,6 +260,7 @@ module fcp_probe (
   );
 
   fcp_probe_unwrap u_unwrap (
+    .scan_en    (scan_en),
     .clk          (clk_core),
     .rst_n        (rst_core_n),
     .running      (running),

@@ -3,6 +3,7 @@ module fcp_probe_cic (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               flush,
+  input  logic               scan_en,
   input  logic               mix_valid,
   input  logic               mix_first,
   input  logic               mix_last,
@@ -56,6 +57,7 @@ module fcp_probe_cic (
   fcp_probe_cic_lane u_lane_i (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .sample       (mix_i),
     .stage_enable (stage_valid),
     .stage_clear  (stage_clear),
@@ -65,6 +67,7 @@ module fcp_probe_cic (
   fcp_probe_cic_lane u_lane_q (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .sample       (mix_q),
     .stage_enable (stage_valid),
     .stage_clear  (stage_clear),

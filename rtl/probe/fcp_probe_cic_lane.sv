@@ -2,6 +2,7 @@
 module fcp_probe_cic_lane (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic signed [15:0] sample,
   input  logic [5:0]         stage_enable,  // integrators 1 to 3, then combs 1 to 3
   input  logic [5:0]         stage_clear,   // take the stored operand as zero
@@ -35,23 +36,44 @@ module fcp_probe_cic_lane (
   assign delay2_old = stage_clear[4] ? 32'd0 : delay2[0];
   assign delay3_old = stage_clear[5] ? 32'd0 : delay3[0];
 
+  // STAGE GATES
+
+  // Each stage's ring turns only in the cycles of its stage flag: the
+  // integrators in four of each seven cycles, the combs once a sample.
+  logic [5:0] stage_clk;
+
+  for (genvar stage = 0; stage < 6; stage++) begin : g_stage_gate
+    fcp_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_enable[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
   // INTEGRATORS
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       integrator1 <= '0;
+    end else begin
+      integrator1 <= {integrator1_old + 32'(sample), integrator1[3:1]};
+    end
+  end
+
+  always_ff @(posedge stage_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
       integrator2 <= '0;
+    end else begin
+      integrator2 <= {integrator2_old + integrator1[3], integrator2[3:1]};
+    end
+  end
+
+  always_ff @(posedge stage_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
       integrator3 <= '0;
     end else begin
-      if (stage_enable[0]) begin
-        integrator1 <= {integrator1_old + 32'(sample), integrator1[3:1]};
-      end
-      if (stage_enable[1]) begin
-        integrator2 <= {integrator2_old + integrator1[3], integrator2[3:1]};
-      end
-      if (stage_enable[2]) begin
-        integrator3 <= {integrator3_old + integrator2[3], integrator3[3:1]};
-      end
+      integrator3 <= {integrator3_old + integrator2[3], integrator3[3:1]};
     end
   end
 
@@ -59,23 +81,35 @@ module fcp_probe_cic_lane (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      delay1 <= '0;
-      delay2 <= '0;
-      delay3 <= '0;
       comb1 <= 32'd0;
       comb2 <= 32'd0;
     end else begin
       comb1 <= integrator3[3] - delay1_old;
       comb2 <= comb1 - delay2_old;
-      if (stage_enable[3]) begin
-        delay1 <= {integrator3[3], delay1[3:1]};
-      end
-      if (stage_enable[4]) begin
-        delay2 <= {comb1, delay2[3:1]};
-      end
-      if (stage_enable[5]) begin
-        delay3 <= {comb2, delay3[3:1]};
-      end
+    end
+  end
+
+  always_ff @(posedge stage_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      delay1 <= '0;
+    end else begin
+      delay1 <= {integrator3[3], delay1[3:1]};
+    end
+  end
+
+  always_ff @(posedge stage_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
+      delay2 <= '0;
+    end else begin
+      delay2 <= {comb1, delay2[3:1]};
+    end
+  end
+
+  always_ff @(posedge stage_clk[5] or negedge rst_n) begin
+    if (!rst_n) begin
+      delay3 <= '0;
+    end else begin
+      delay3 <= {comb2, delay3[3:1]};
     end
   end
 

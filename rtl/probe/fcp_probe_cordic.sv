@@ -3,6 +3,7 @@ module fcp_probe_cordic (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        flush,
+  input  logic        scan_en,
   input  logic        cic_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] cic_i,      // c3 fits 29 bits, and the shift by 5 drops the rest
@@ -23,11 +24,22 @@ module fcp_probe_cordic (
   logic [1:0]       write_count;
   logic             sample_ready;
   logic             load;
+  logic             buffer_enable;
+  logic             buffer_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign buffer_enable = cic_valid | load;
+
+  fcp_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer <= '0;
-    end else if (cic_valid || load) begin
+    end else begin
       buffer <= {cic_i[28:5], cic_q[28:5], buffer[3:1]};
     end
   end
@@ -95,6 +107,36 @@ module fcp_probe_cordic (
   assign y_step = y[25] ? y + x_shifted : y - x_shifted;
   assign z_step = y[25] ? z - angle : z + angle;
 
+  // The vector registers change on a load and in every step before the
+  // last, and never in a flush cycle.
+  logic vector_enable;
+  logic vector_clk;
+
+  assign vector_enable = ~flush & (load | (busy & ~finish));
+
+  fcp_clock_gate u_vector_gate (
+    .clk         (clk),
+    .enable      (vector_enable),
+    .test_enable (scan_en),
+    .gated_clk   (vector_clk)
+  );
+
+  always_ff @(posedge vector_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x <= 26'sd0;
+      y <= 26'sd0;
+      z <= 16'd0;
+    end else if (load) begin
+      x <= x_load;
+      y <= y_load;
+      z <= z_load;
+    end else begin
+      x <= x_step;
+      y <= y_step;
+      z <= z_step;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_count <= 2'd0;
@@ -102,9 +144,6 @@ module fcp_probe_cordic (
       busy <= 1'b0;
       probe <= 2'd0;
       step <= 5'd0;
-      x <= 26'sd0;
-      y <= 26'sd0;
-      z <= 16'd0;
     end else if (flush) begin
       write_count <= 2'd0;
       sample_ready <= 1'b0;
@@ -120,18 +159,12 @@ module fcp_probe_cordic (
       end
 
       if (load) begin
-        x <= x_load;
-        y <= y_load;
-        z <= z_load;
         step <= 5'd0;
         busy <= 1'b1;
         probe <= busy ? probe + 2'd1 : 2'd0;
       end else if (finish) begin
         busy <= 1'b0;
       end else if (busy) begin
-        x <= x_step;
-        y <= y_step;
-        z <= z_step;
         step <= step + 5'd1;
       end
     end
@@ -141,15 +174,31 @@ module fcp_probe_cordic (
 
   // M = x >> 9 fits 16 bits, because the 24-bit inputs grow by at most
   // 1.65 times the square root of two.
+  // The phase register holds between results.
+  logic result_clk;
+
+  fcp_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (finish),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       raw_valid <= 1'b0;
-      raw_phase <= 16'd0;
       raw_subst <= 1'b0;
     end else begin
       raw_valid <= finish & ~flush;
-      raw_phase <= z;
       raw_subst <= x[24:9] < threshold;
+    end
+  end
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      raw_phase <= 16'd0;
+    end else begin
+      raw_phase <= z;
     end
   end
 

@@ -4,6 +4,7 @@ module fcp_probe_mixer (
   input  logic               rst_n,
   input  logic               start,
   input  logic               flush,
+  input  logic               scan_en,
   input  logic [63:0]        word,
   input  logic               word_valid,
   input  logic [3:0][31:0]   frequency,
@@ -82,10 +83,22 @@ module fcp_probe_mixer (
 
   assign phase_used = word_first ? 32'd0 : phase[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The phases turn once per probe slot, four of each seven cycles in the
+  // workload, so the slot opens their gate. The same gate holds the table
+  // stage between samples.
+  logic slot_clk;
+
+  fcp_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_active),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
-    end else if (slot_active) begin
+    end else begin
       phase <= {phase_used + frequency_selected, phase[3:1]};
     end
   end
@@ -142,15 +155,22 @@ module fcp_probe_mixer (
       table_first <= 1'b0;
       table_last <= 1'b0;
       table_sample_first <= 1'b0;
-      factor_i <= 17'sd0;
-      factor_q <= 17'sd0;
-      magnitude_i <= 15'd0;
-      magnitude_q <= 15'd0;
     end else begin
       table_valid <= slot_active & ~flush;
       table_first <= word_first;
       table_last <= word_last;
       table_sample_first <= sample_first;
+    end
+  end
+
+  // operands held between samples
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      factor_i <= 17'sd0;
+      factor_q <= 17'sd0;
+      magnitude_i <= 15'd0;
+      magnitude_q <= 15'd0;
+    end else begin
       factor_i <= cosine_negative ? sample_negated : sample_wide;
       factor_q <= sine_negative ? sample_wide : sample_negated;
       magnitude_i <= cosine_value;
@@ -168,21 +188,36 @@ module fcp_probe_mixer (
   logic               partial_last;
   logic               partial_sample_first;
 
+  logic partial_clk;
+
+  fcp_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (table_valid),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_valid <= 1'b0;
       partial_first <= 1'b0;
       partial_last <= 1'b0;
       partial_sample_first <= 1'b0;
-      partial_i_high <= 26'sd0;
-      partial_i_low <= 25'sd0;
-      partial_q_high <= 26'sd0;
-      partial_q_low <= 25'sd0;
     end else begin
       partial_valid <= table_valid & ~flush;
       partial_first <= table_first;
       partial_last <= table_last;
       partial_sample_first <= table_sample_first;
+    end
+  end
+
+  always_ff @(posedge partial_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_i_high <= 26'sd0;
+      partial_i_low <= 25'sd0;
+      partial_q_high <= 26'sd0;
+      partial_q_low <= 25'sd0;
+    end else begin
       partial_i_high <= factor_i * signed'({1'b0, magnitude_i[14:7]});
       partial_i_low <= factor_i * signed'({1'b0, magnitude_i[6:0]});
       partial_q_high <= factor_q * signed'({1'b0, magnitude_q[14:7]});
@@ -199,19 +234,34 @@ module fcp_probe_mixer (
   assign product_i = (32'(partial_i_high) <<< 7) + 32'(partial_i_low);
   assign product_q = (32'(partial_q_high) <<< 7) + 32'(partial_q_low);
 
+  logic product_clk;
+
+  fcp_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (partial_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mix_valid <= 1'b0;
       mix_first <= 1'b0;
       mix_last <= 1'b0;
       mix_sample_first <= 1'b0;
-      mix_i <= 16'sd0;
-      mix_q <= 16'sd0;
     end else begin
       mix_valid <= partial_valid & ~flush;
       mix_first <= partial_first;
       mix_last <= partial_last;
       mix_sample_first <= partial_sample_first;
+    end
+  end
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mix_i <= 16'sd0;
+      mix_q <= 16'sd0;
+    end else begin
       mix_i <= product_i[30:15];
       mix_q <= product_q[30:15];
     end

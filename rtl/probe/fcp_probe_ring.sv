@@ -5,6 +5,7 @@ module fcp_probe_ring (
   input  logic        rst_core_n,
   input  logic        rst_adc_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic [63:0] adc_data,
   input  logic        adc_valid,
   input  logic        adc_start,
@@ -157,6 +158,8 @@ module fcp_probe_ring (
   logic [8:0] occupancy;
   logic [1:0] read_gap;
   logic       read_done;
+  logic       read_taken;   // a read was issued in the last cycle
+  logic       word_clk;
 
   // The start address was written before the toggle flipped, so it is
   // stable here, and it lies at most one lap behind the write pointer.
@@ -172,7 +175,7 @@ module fcp_probe_ring (
       read_gap <= 2'd0;
       overflow <= 1'b0;
       read_done <= 1'b0;
-      word <= 64'd0;
+      read_taken <= 1'b0;
       word_valid <= 1'b0;
     end else begin
       if (start) begin
@@ -190,11 +193,26 @@ module fcp_probe_ring (
       end
       overflow <= running & (occupancy > 9'd192);
       read_done <= read_issue & ~flush;
-      // The read access takes most of the period, so nothing may stand
-      // between the memory and this flop. The memory holds its output
-      // between reads, which keeps the word for all four probe slots.
-      word <= read_data;
+      read_taken <= read_issue;
       word_valid <= read_done & ~flush;
+    end
+  end
+
+  // The read access takes most of the period, so nothing may stand between
+  // the memory and the word register. The memory holds its output between
+  // reads, so the word only needs a clock in the cycle after a read.
+  fcp_clock_gate u_word_gate (
+    .clk         (clk_core),
+    .enable      (read_taken),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      word <= 64'd0;
+    end else begin
+      word <= read_data;
     end
   end
 

@@ -5,6 +5,7 @@ module fcp_probe_unwrap (
   input  logic        running,
   input  logic        start,
   input  logic        flush,
+  input  logic        scan_en,
   input  logic        raw_valid,
   input  logic [15:0] raw_phase,
   input  logic        raw_subst,
@@ -63,24 +64,60 @@ module fcp_probe_unwrap (
   assign launch_held = running & raw_full & prd_held;
   assign launch = launch_zero | launch_port | launch_held;
 
-  // A prediction that is taken straight away is still written to the
-  // buffer, and the stream runs one cycle behind it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      raw_phases <= '0;
-      raw_substituted <= 4'd0;
-      predictions <= '0;
-      restarts <= 4'd0;
-    end else begin
-      if (raw_valid) begin
-        raw_phases[raw_count] <= raw_phase;
-        raw_substituted[raw_count] <= raw_subst;
-      end
-      if (prd_valid) begin
-        predictions[prd_count] <= prd_phase;
-        restarts[prd_count] <= prd_restart;
+  // One gate for each entry, opened by the write that selects it. A
+  // prediction that is taken straight away is still written to the buffer,
+  // and the stream runs one cycle behind it.
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+    logic raw_enable;
+    logic raw_clk;
+    logic prediction_enable;
+    logic prediction_clk;
+    logic [15:0] raw_phase_entry;
+    logic raw_subst_entry;
+    logic [23:0] prediction_entry;
+    logic restart_entry;
+
+    assign raw_enable = raw_valid & (raw_count == 2'(entry));
+    assign prediction_enable = prd_valid & (prd_count == 2'(entry));
+
+    fcp_clock_gate u_raw_gate (
+      .clk         (clk),
+      .enable      (raw_enable),
+      .test_enable (scan_en),
+      .gated_clk   (raw_clk)
+    );
+
+    fcp_clock_gate u_prediction_gate (
+      .clk         (clk),
+      .enable      (prediction_enable),
+      .test_enable (scan_en),
+      .gated_clk   (prediction_clk)
+    );
+
+    always_ff @(posedge raw_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        raw_phase_entry <= 16'd0;
+        raw_subst_entry <= 1'b0;
+      end else begin
+        raw_phase_entry <= raw_phase;
+        raw_subst_entry <= raw_subst;
       end
     end
+
+    always_ff @(posedge prediction_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        prediction_entry <= 24'd0;
+        restart_entry <= 1'b0;
+      end else begin
+        prediction_entry <= prd_phase;
+        restart_entry <= prd_restart;
+      end
+    end
+
+    assign raw_phases[entry] = raw_phase_entry;
+    assign raw_substituted[entry] = raw_subst_entry;
+    assign predictions[entry] = prediction_entry;
+    assign restarts[entry] = restart_entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -239,15 +276,39 @@ module fcp_probe_unwrap (
     if (!rst_n) begin
       substituted1 <= 4'd0;
       substituted2 <= 4'd0;
-      corrections <= '0;
     end else if (start) begin
       substituted1 <= 4'd0;
       substituted2 <= 4'd0;
     end else if (stage_valid) begin
       substituted1[stage_probe] <= stage_subst;
       substituted2[stage_probe] <= substituted1[stage_probe];
-      corrections[stage_probe] <= correction;
     end
+  end
+
+  // A start clears the substitution history but keeps the corrections.
+  for (genvar entry = 0; entry < 4; entry++) begin : g_correction
+    logic correction_enable;
+    logic correction_clk;
+    logic [15:0] correction_entry;
+
+    assign correction_enable = ~start & stage_valid & (stage_probe == 2'(entry));
+
+    fcp_clock_gate u_correction_gate (
+      .clk         (clk),
+      .enable      (correction_enable),
+      .test_enable (scan_en),
+      .gated_clk   (correction_clk)
+    );
+
+    always_ff @(posedge correction_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        correction_entry <= 16'd0;
+      end else begin
+        correction_entry <= correction;
+      end
+    end
+
+    assign corrections[entry] = correction_entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
