@@ -16,20 +16,24 @@ SRAM_1P = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 SRAM_1P_SIZE = (784.48, 118.78)
 
 # SIZING FROM THE ROUTED PARTITION
-# The first outline (800.64 x 1,081.08 um) was sized from the first
-# synthesis with 15% for the tree and repair, and read 52.0% after routing
-# (run 012): 324,221 um2 of cells in 623,234 um2 of core less the SRAMs and
-# their halos. The outline is now derived from that routed cell area of the
-# frozen RTL. The width stays, so that the fit region keeps its width at
-# 4:1, and the core takes the fewest rows that keep utilization after
-# routing at or below 54%. A routed area within 0.5% of the measured one
-# then lands between 53.5% and 54.0%.
-PROBE_ROUTED_CELL_AREA = 324221.0
+# Release 2.0 gates most of the partition's registers, which takes their
+# hold multiplexers away. The gated RTL, placed and routed globally in the
+# release 1.1 outline (800.64 x 1,054.62 um), gave 286,661 um2 of cells
+# (run 023), against 324,221 um2 before. The outline is derived from that
+# area. Width and height are found together, because the top's fit region
+# is 476.6 + 4 x (height - width) um at 4:1 and must stay at least 1,300 um
+# wide: the height stays at least 205.9 um more than the width. Of the
+# outlines that keep this, we take the fewest rows at which the widest
+# width keeps utilization after routing at or below 54%, and then the width
+# in sites that brings it nearest 53.75%, the middle of the 53.5% to 54.0%
+# band, so that a routed area within 0.25% of the measured one lands in it.
+PROBE_ROUTED_CELL_AREA = 286661.0
 PROBE_UTILIZATION = 0.54
+PROBE_UTILIZATION_AIM = 0.5375
 PROBE_UTILIZATION_BOUNDS = (0.535, 0.540)
+PROBE_HEIGHT_OVER_WIDTH = 205.9
 
 # PARTITION OUTLINE
-PROBE_WIDTH = 800.64
 PROBE_CORE_MARGIN = (4.80, 3.78)
 
 # Halos: 10 um where an SRAM backs onto logic, 15 um on its pin edge, so
@@ -100,27 +104,43 @@ def rect(x1, y1, x2, y2):
     return [round(x1, 3), round(y1, 3), round(x2, 3), round(y2, 3)]
 
 
-def probe_rows():
-    """The fewest rows that keep the routed cells at or below the target."""
-    rows = 200
-    while PROBE_ROUTED_CELL_AREA / probe_free_area(rows) > PROBE_UTILIZATION:
-        rows += 1
-    return rows
-
-
-def probe_die(rows):
+def probe_outline():
+    """Rows and die width of the partition."""
     _, margin_y = PROBE_CORE_MARGIN
-    return (PROBE_WIDTH, round(rows * ROW_Y + 2 * margin_y, 3))
+    rows = 200
+    while True:
+        height = rows * ROW_Y + 2 * margin_y
+        widest = snap(height - PROBE_HEIGHT_OVER_WIDTH, SITE_X)
+        if PROBE_ROUTED_CELL_AREA / probe_free_area(rows, widest) <= PROBE_UTILIZATION:
+            break
+        rows += 1
+    width = widest
+    best = widest
+    while True:
+        width = round(width - SITE_X, 3)
+        utilization = PROBE_ROUTED_CELL_AREA / probe_free_area(rows, width)
+        if utilization > PROBE_UTILIZATION_BOUNDS[1]:
+            break
+        if abs(utilization - PROBE_UTILIZATION_AIM) < abs(
+                PROBE_ROUTED_CELL_AREA / probe_free_area(rows, best) - PROBE_UTILIZATION_AIM):
+            best = width
+    return rows, best
 
 
-def probe_free_area(rows):
-    plan = probe_plan(rows, checked=False)
+def probe_die(rows, width):
+    _, margin_y = PROBE_CORE_MARGIN
+    return (width, round(rows * ROW_Y + 2 * margin_y, 3))
+
+
+def probe_free_area(rows, width):
+    plan = probe_plan(rows, width, checked=False)
     return plan["projection"]["free_area_um2"]
 
 
-def probe_plan(rows=None, checked=True):
-    rows = rows or probe_rows()
-    width, height = probe_die(rows)
+def probe_plan(rows=None, width=None, checked=True):
+    if rows is None:
+        rows, width = probe_outline()
+    width, height = probe_die(rows, width)
     margin_x, margin_y = PROBE_CORE_MARGIN
     core = rect(margin_x, margin_y, width - margin_x, height - margin_y)
     sram_w, sram_h = SRAM_2P_SIZE
@@ -166,6 +186,9 @@ def probe_plan(rows=None, checked=True):
     free_area = core_area - macro_area
     routed_utilization = PROBE_ROUTED_CELL_AREA / free_area
     low, high = PROBE_UTILIZATION_BOUNDS
+    if checked and height - width < PROBE_HEIGHT_OVER_WIDTH:
+        raise SystemExit("floorplan: the partition is only %.2f um taller than wide, under %.1f"
+                         % (height - width, PROBE_HEIGHT_OVER_WIDTH))
     if checked and not low <= routed_utilization <= high:
         raise SystemExit("floorplan: %d rows give %.2f%% after routing, outside %.1f%% to %.1f%%"
                          % (rows, 100 * routed_utilization, 100 * low, 100 * high))
@@ -187,6 +210,7 @@ def probe_plan(rows=None, checked=True):
         "pins": pins,
         "fixed_pins": fixed_pins,
         "macro_orients": ["R0", "MX"],
+        "clock_gates": True,
         "utilization_target": PROBE_UTILIZATION,
         "utilization_min": 0.44,
         "utilization_bounds": list(PROBE_UTILIZATION_BOUNDS),
@@ -197,7 +221,7 @@ def probe_plan(rows=None, checked=True):
 
 
 def top_plan():
-    probe_w, probe_h = probe_die(probe_rows())
+    probe_w, probe_h = probe_die(*probe_outline())
     margin_x, margin_y = TOP_MARGIN
     height = round(2 * margin_y + SOUTH_SPINE + probe_h + NORTH_BAND, 3)
     fixed = 2 * margin_x + 4 * probe_w + 4 * CHANNEL
@@ -291,6 +315,7 @@ def top_plan():
         "pins": pins,
         "fixed_pins": fixed_pins,
         "macro_orients": ["R0", "MX"],
+        "clock_gates": True,
         "utilization_target": None,
         "utilization_min": None,
         "top_signal_layer": "Metal5",

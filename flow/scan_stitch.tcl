@@ -59,6 +59,13 @@ proc ::scan_domain {inst} {
       continue
     }
     set driver [$iterm getInst]
+    # a gated flop belongs to the clock of its gate
+    if {[regexp {^sg13g2_slgcp_} [[$driver getMaster] getName]]} {
+      set input [[$driver findITerm CLK] getNet]
+      if {$input ne "NULL" && [set port [::scan_port_of $input]] ne ""} {
+        return [list $port rise]
+      }
+    }
     if {[regexp {^sg13g2_inv_} [[$driver getMaster] getName]]} {
       set input [[$driver findITerm A] getNet]
       if {$input ne "NULL" && [set port [::scan_port_of $input]] ne ""} {
@@ -98,7 +105,9 @@ proc ::scan_keep_first_stage_inside {order} {
 # FLOPS BY CLOCK
 set domains [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SCE] eq "NULL"} {
+  set master [$inst getMaster]
+  # clock gates have a test enable too, and no scan data
+  if {[$master findMTerm SCE] eq "NULL" || [$master findMTerm GCLK] ne "NULL"} {
     continue
   }
   dict lappend domains [::scan_domain $inst] $inst

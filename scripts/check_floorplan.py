@@ -92,6 +92,16 @@ def read_def(path):
             "x": int(place.group(2)) / scale if place else None,
             "y": int(place.group(3)) / scale if place else None,
         })
+    # nets as lists of (component, pin); PIN stands for a port
+    design["nets"] = None
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if section:
+        design["nets"] = {}
+        for entry in section.group(1).split(";"):
+            words = entry.split()
+            if len(words) < 2 or words[0] != "-":
+                continue
+            design["nets"][words[1]] = re.findall(r"\( (\S+) (\S+) \)", entry)
     return design
 
 
@@ -194,6 +204,38 @@ def check_cells(checks, plan, design, sizes, blocks):
     scan = [c for c in placed if re.match(r"sg13g2_sdf", c["master"])]
     checks.check("scan flops", not plain and scan,
                  "%d scan flops, %d plain flops%s" % (len(scan), len(plain), ", such as %s" % plain[0] if plain else ""))
+
+
+def check_clock_gates(checks, plan, design):
+    """Every clock gate's test enable hangs on the scan_en port, through buffers at most."""
+    gates = [c["name"] for c in design["components"] if re.match(r"sg13g2_slgcp_", c["master"])]
+    if plan.get("clock_gates") and not gates:
+        checks.check("clock gate test enables", False, "no clock gate in the design")
+        return
+    if not gates:
+        return
+    if design["nets"] is None:
+        checks.check("clock gate test enables", False, "cannot read the nets of %d clock gates" % len(gates))
+        return
+    masters = {c["name"]: c["master"] for c in design["components"]}
+    pins_of = {}
+    for net, pins in design["nets"].items():
+        for component, pin in pins:
+            pins_of.setdefault((component, pin), []).append(net)
+    reached = {net for net, pins in design["nets"].items() if ("PIN", "scan_en") in pins}
+    pending = list(reached)
+    while pending:
+        net = pending.pop()
+        for component, pin in design["nets"][net]:
+            if pin == "A" and re.match(r"sg13g2_buf_", masters.get(component, "")):
+                for out in pins_of.get((component, "X"), []):
+                    if out not in reached:
+                        reached.add(out)
+                        pending.append(out)
+    loose = [gate for gate in gates if not set(pins_of.get((gate, "SCE"), [])) & reached]
+    checks.check("clock gate test enables", bool(reached) and not loose,
+                 "%d clock gates, %d with SCE off the scan_en net%s" % (
+                     len(gates), len(loose), ", such as %s" % loose[0] if loose else ""))
 
 
 def check_pins(checks, plan, design):
@@ -304,6 +346,7 @@ def main():
     print("plan %s, design %s" % (args.plan, args.def_file))
     blocks = check_macros(checks, plan, design, sizes)
     check_cells(checks, plan, design, sizes, blocks)
+    check_clock_gates(checks, plan, design)
     check_pins(checks, plan, design)
     check_layers(checks, plan, design, settings)
     check_regions(checks, plan, design)

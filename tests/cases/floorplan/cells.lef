@@ -19,4 +19,12 @@ MACRO sg13g2_dfrbpq_1
   CLASS CORE ;
   SIZE 12.96 BY 3.78 ;
 END sg13g2_dfrbpq_1
+MACRO sg13g2_slgcp_1
+  CLASS CORE ;
+  SIZE 7.68 BY 3.78 ;
+END sg13g2_slgcp_1
+MACRO sg13g2_tielo
+  CLASS CORE ;
+  SIZE 1.92 BY 3.78 ;
+END sg13g2_tielo
 END LIBRARY
