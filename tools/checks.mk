@@ -339,3 +339,46 @@ test-port-reports:
 	@$(call refused,$(TEST_PORTS_DIR)/band_empty.log,"north band .* holds no standard cells")
 	@$(call refused,$(TEST_PORTS_DIR)/band_missing.log,"cannot read regions.north_band")
 	@echo "test-port-reports: every check refused its bad input"
+
+# LOCKSTEP WITH RELEASE 1.1
+# Every bench run of the RTL with release 1.1's RTL beside it (renamed
+# r11_*, tests/reference), bound into fcp_top: ports in every cycle, the
+# gated registers as the gate tables say. The workload run also counts each
+# gate's enable, which gives the load duty. The fault test drops the flush
+# term of one enable and must see a mismatch.
+LOCKSTEP_DIR := $(BUILD)/lockstep
+LOCKSTEP_TABLES := rtl/clock_gates_probe.csv rtl/clock_gates_top.csv
+LOCKSTEP_RUNS = $(shell $(PYTHON) -c "import json; print(len(json.load(open('designs/fcp_top.json'))['bench']['plusargs']))")
+LOCKSTEP_FAULT_DIR := $(BUILD)/lockstep_fault
+LOCKSTEP_FAULT_RUN := test=valid_mismatch
+
+.PHONY: lockstep test-lockstep-fault
+lockstep:
+	rm -rf $(LOCKSTEP_DIR)
+	mkdir -p $(LOCKSTEP_DIR)
+	$(PYTHON) scripts/lockstep.py -o $(LOCKSTEP_DIR)/fcp_lockstep.sv $(LOCKSTEP_TABLES)
+	BENCH_LOGS=$(LOCKSTEP_DIR)/runs BENCH_EXTRA_FILES="tests/reference/release_1_1_rtl.sv $(LOCKSTEP_DIR)/fcp_lockstep.sv" \
+	  tools/run_bench.sh designs/fcp_top.json > $(LOCKSTEP_DIR)/bench.log 2>&1; cat $(LOCKSTEP_DIR)/bench.log
+	$(PYTHON) scripts/check_lockstep.py $(LOCKSTEP_DIR)/runs --tables $(LOCKSTEP_TABLES) \
+	  --expect-runs $(LOCKSTEP_RUNS) --duty $(LOCKSTEP_DIR)/duty.csv
+
+test-lockstep-fault:
+	rm -rf $(LOCKSTEP_FAULT_DIR)
+	mkdir -p $(LOCKSTEP_FAULT_DIR)/rtl
+	sed 's/assign vector_enable = ~flush & (load | (busy & ~finish));/assign vector_enable = load | (busy \& ~finish);/' \
+	  rtl/probe/fcp_probe_cordic.sv > $(LOCKSTEP_FAULT_DIR)/rtl/fcp_probe_cordic.sv
+	! cmp -s rtl/probe/fcp_probe_cordic.sv $(LOCKSTEP_FAULT_DIR)/rtl/fcp_probe_cordic.sv \
+	  || { echo "test-lockstep-fault: the enable to break was not found"; exit 1; }
+	$(PYTHON) -c "import json; d = json.load(open('designs/fcp_top.json')); \
+	  d['files'] = [f.replace('rtl/probe/fcp_probe_cordic.sv', '$(LOCKSTEP_FAULT_DIR)/rtl/fcp_probe_cordic.sv') for f in d['files']]; \
+	  d['bench']['plusargs'] = [a for a in d['bench']['plusargs'] if a.startswith('+$(LOCKSTEP_FAULT_RUN) ')]; \
+	  json.dump(d, open('$(LOCKSTEP_FAULT_DIR)/design.json', 'w'))"
+	$(PYTHON) scripts/lockstep.py -o $(LOCKSTEP_FAULT_DIR)/fcp_lockstep.sv $(LOCKSTEP_TABLES)
+	-BENCH_LOGS=$(LOCKSTEP_FAULT_DIR)/runs BENCH_EXTRA_FILES="tests/reference/release_1_1_rtl.sv $(LOCKSTEP_FAULT_DIR)/fcp_lockstep.sv" \
+	  tools/run_bench.sh $(LOCKSTEP_FAULT_DIR)/design.json > $(LOCKSTEP_FAULT_DIR)/bench.log 2>&1
+	if $(PYTHON) scripts/check_lockstep.py $(LOCKSTEP_FAULT_DIR)/runs --tables $(LOCKSTEP_TABLES) --expect-runs 1 \
+	  > $(LOCKSTEP_FAULT_DIR)/check.log; then cat $(LOCKSTEP_FAULT_DIR)/check.log; \
+	  echo "test-lockstep-fault: an enable without its flush term passed"; exit 1; fi
+	grep -q "LOCKSTEP MISMATCH .*u_cordic\.[xyz]" $(LOCKSTEP_FAULT_DIR)/runs/*.log \
+	  || { cat $(LOCKSTEP_FAULT_DIR)/check.log; echo "test-lockstep-fault: no mismatch on the vector registers"; exit 1; }
+	@echo "test-lockstep-fault: the enable without its flush term was refused"

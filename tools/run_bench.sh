@@ -4,8 +4,9 @@ set -u
 cd "$(dirname "$0")/.."
 config=${1:-design.json}
 filter=${2:-}
-logs=build/tb/poppy
+logs=${BENCH_LOGS:-build/tb/poppy}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$logs"
 
 if [ ! -f "$config" ]; then
@@ -14,9 +15,10 @@ if [ ! -f "$config" ]; then
 fi
 
 # file list, top, period and runs from design.json
-python3 - "$config" "$logs" "$sram" <<'EOF' || exit 1
+python3 - "$config" "$logs" "$sram" "$cells" ${BENCH_EXTRA_FILES:-} <<'EOF' || exit 1
 import json, sys
-config, logs, sram = sys.argv[1:4]
+config, logs, sram, cells = sys.argv[1:5]
+extra = sys.argv[5:]
 design = json.load(open(config))
 bench = design["bench"]
 def defines(table):
@@ -29,7 +31,9 @@ lines += design["files"]
 lines += [f"{sram}/{name}" for name in ("RM_IHPSG13_1P_256x64_c2_bm_bist.v", "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
                                          "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
                                          "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")]
-lines += bench["files"]
+# the clock gate cell's model
+lines += [f"{cells}/sg13g2_udp.v", f"{cells}/sg13g2_stdcell.v"]
+lines += extra + bench["files"]
 open(f"{logs}/files.f", "w").write("\n".join(lines) + "\n")
 period = design["clocks"][0]["period_ns"]
 with open(f"{logs}/runs.txt", "w") as runs:
@@ -57,7 +61,7 @@ while IFS=$'\t' read -r name args; do
   else
     verdict=FAIL
     failed=$((failed + 1))
-    miss=$(grep "^fcp_top:bench:$name " tb/pending 2>/dev/null | cut -d' ' -f2-)
+    miss=$(grep "^fcp_top:bench:$name " signoff/pending 2>/dev/null | cut -d' ' -f2-)
     [ -n "$miss" ] && verdict="FAIL (listed miss: $miss)"
   fi
   printf "%-55s %s, %.1f s, exit %d\n" "$name" "$verdict" "$wall" $rc
