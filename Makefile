@@ -124,6 +124,7 @@ test-cell-counts:
 # given. The cases are written by tests/cases/handoff/make_cases.py, which
 # also writes their small GDS.
 HANDOFF_CHECK_DIR := build/handoff_helper/test
+HANDOFF_TEST_MODES := shift_slow shift_typ shift_fast capture_slow capture_typ capture_fast
 handoff_check = $(PYTHON) scripts/check_handoff.py $(HANDOFF_CHECK_DIR)/$(1) --design tiny --clocks clk_a clk_b \
   --modes func shift capture --no-device-cells sg13g2_fill_1 sg13g2_fill_2 > $(HANDOFF_CHECK_DIR)/$(2).log
 
@@ -178,6 +179,15 @@ test-handoff-check:
 	  "gds: cannot count the placements of tiny" "lvs: no cell is compared",3)
 	@$(call refused_only,$(HANDOFF_CHECK_DIR)/gds_text.log,"gds: does not start with a GDSII HEADER record" \
 	  "lvs: no cell is compared",2)
+	@$(PYTHON) scripts/check_handoff.py $(HANDOFF_CHECK_DIR)/window --design tiny --clocks clk_a clk_b \
+	  --modes func $(HANDOFF_TEST_MODES) --no-device-cells sg13g2_fill_1 sg13g2_fill_2 > $(HANDOFF_CHECK_DIR)/window.log \
+	  || { cat $(HANDOFF_CHECK_DIR)/window.log; echo "check_handoff refused the test modes by corner"; exit 1; }
+	@if $(PYTHON) scripts/check_handoff.py $(HANDOFF_CHECK_DIR)/window_bad --design tiny --clocks clk_a clk_b \
+	  --modes func $(HANDOFF_TEST_MODES) --no-device-cells sg13g2_fill_1 sg13g2_fill_2 > $(HANDOFF_CHECK_DIR)/window_bad.log; then \
+	  cat $(HANDOFF_CHECK_DIR)/window_bad.log; echo "check_handoff passed the slow window at fast"; exit 1; fi
+	@$(call refused_only,$(HANDOFF_CHECK_DIR)/window_bad.log,"sdc shift_fast: hold uncertainty 0.3500 from clk_a to clk_b. the window at fast wants 0.2000" \
+	  "sdc shift_fast: hold uncertainty 0.3500 from clk_b to clk_a" "sdc capture_fast: hold uncertainty 0.3500 from clk_a to clk_b" \
+	  "sdc capture_fast: hold uncertainty 0.3500 from clk_b to clk_a",4)
 	@echo "test-handoff-check: check_handoff passed the good level and refused every bad case"
 
 # DRC WITH THE EXTRA RULES

@@ -41,6 +41,13 @@ PROBE_CORE_MARGIN = (4.80, 3.78)
 HALO = 10.0
 PIN_HALO = 15.0
 
+# The nets from the ADC column and the read data turn round the SRAMs'
+# west ends. With the narrower outline of release 2.0 the gcell at the
+# lower SRAM's south-west corner overflowed Metal4 by a track with a 10 um
+# halo (run 024). The west ends get 25 um, as the fit SRAMs' ends do at the
+# top, so that no cell's pins crowd them.
+PROBE_END_HALO = 25.0
+
 # The FIFO channel between the two SRAMs holds the pin halos and about six
 # rows of ring logic. With 13 rows the ADC bus, turning in at its west
 # mouth under the upper SRAM's pins, overflowed Metal3 there by a track
@@ -161,8 +168,8 @@ def probe_plan(rows=None, width=None, checked=True):
     ]
 
     halos = [
-        rect(upper_x - HALO, upper_y - PIN_HALO, core[2], core[3]),
-        rect(upper_x - HALO, lower_y - HALO, core[2], lower_y + sram_h + PIN_HALO),
+        rect(upper_x - PROBE_END_HALO, upper_y - PIN_HALO, core[2], core[3]),
+        rect(upper_x - PROBE_END_HALO, lower_y - HALO, core[2], lower_y + sram_h + PIN_HALO),
     ]
 
     # PINS

@@ -219,8 +219,15 @@ GET = re.compile(r"\[\s*get_(\w+)\s+((?:\{[^}]*\}|[^\]{])*)\]")
 CASE_VALUES = {"0": "0", "zero": "0", "1": "1", "one": "1"}
 
 
+# The clock-pin window of the test modes, on top of the 50 ps of hold
+# uncertainty, by corner
+WINDOW_HOLD = {"slow": 0.35, "typ": 0.25, "fast": 0.20}
+INTER_CLOCK = re.compile(r"-(?:rise_|fall_)?from \[get_clocks \{?(\S+?)\}?\].*?-(?:rise_|fall_)?to \[get_clocks \{?(\S+?)\}?\]")
+
+
 def read_sdc(path):
     created, cases = [], {}
+    inter_clock = []
     objects = {"ports": set(), "clocks": set(), "cells": set(), "pins": set()}
     for command in read_text(path).replace("\\\n", " ").splitlines():
         words = command.split()
@@ -242,11 +249,16 @@ def read_sdc(path):
                 created.extend(found["ports"])
             else:
                 raise ValueError("the clock of '%s' has no name" % command.strip())
+        elif words[0] == "set_clock_uncertainty" and "-hold" in words and INTER_CLOCK.search(command):
+            launch, capture = INTER_CLOCK.search(command).groups()
+            value = words[words.index("-hold") + 1]
+            inter_clock.append((launch, capture, float(value)))
         elif words[0] == "set_case_analysis":
             if len(words) < 2 or words[1] not in CASE_VALUES or not found["ports"]:
                 raise ValueError("'%s' has no value 0 or 1 and no port" % command.strip())
             for port in found["ports"]:
                 cases[port] = CASE_VALUES[words[1]]
+    objects["inter_clock"] = inter_clock
     return created, cases, objects
 
 
@@ -261,8 +273,24 @@ def check_sdc(path, mode, modes, clocks, ports, instances):
         problems.append("creates the clocks %s, not in --clocks" % listing(set(created) - set(clocks)))
     if set(clocks) - set(created):
         problems.append("creates no clock %s" % listing(set(clocks) - set(created)))
+    base, _, corner = mode.partition("_")
+    inter_clock = objects.pop("inter_clock")
+    if corner and base != "func":
+        # each corner's file carries that corner's window between every two clocks
+        if corner not in WINDOW_HOLD:
+            problems.append("mode %s names no corner of %s" % (mode, " ".join(WINDOW_HOLD)))
+        else:
+            wanted = WINDOW_HOLD[corner]
+            pairs = {(launch, capture) for launch, capture, _ in inter_clock}
+            missing = {(a, b) for a in created for b in created if a != b} - pairs
+            if missing:
+                problems.append("no hold window from %s" % ", ".join("%s to %s" % pair for pair in sorted(missing)))
+            for launch, capture, value in inter_clock:
+                if abs(value - wanted) > 0.0005:
+                    problems.append("hold uncertainty %.4f from %s to %s, the window at %s wants %.4f"
+                                    % (value, launch, capture, corner, wanted))
     if mode in modes:
-        wanted = MODE_CASES.get(mode)
+        wanted = MODE_CASES.get(base if corner else mode)
         if wanted is None:
             problems.append("no case analysis is known for the mode %s" % mode)
         for port, value in (wanted or {}).items():

@@ -6,10 +6,13 @@
 # by a track or two, run after run, at single gcells: on Metal2 in the ADC
 # column and at the west edge, on Metal3 at the FIFO channel's west mouth.
 # Metal2 is 22% used and the others 14 to 20%, so the reserves are small,
-# and detailed routing still takes seconds.
+# and detailed routing still takes seconds. In the narrower outline of
+# release 2.0 one Metal4 gcell in the ADC column stayed a track over with a
+# reserve of 5% (run 024), so Metal4 keeps none, as at the top, where it is
+# 12% used.
 set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3 0.05
-set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.05
 
 # Congestion reports of an earlier run would stand for this one's, since

@@ -22,24 +22,11 @@ set block [ord::get_db_block]
 
 # MODES
 # func takes the corners' own scenes, and each test mode gets one scene a
-# corner, so that every repair below sees all nine.
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
-read_sdc -mode func $::env(FCP_SDC)
-set_propagated_clock [all_clocks]
-foreach mode {shift capture} {
-  set_mode $mode
-  foreach corner {slow typ fast} {
-    define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libs $corner]
-  }
-  set ::env(SIGNOFF_MODE) $mode
-  read_sdc -mode $mode $::env(FCP_SDC)
-  set_propagated_clock [all_clocks]
-}
-unset ::env(SIGNOFF_MODE)
-set_mode func
+# corner, so that every repair below sees all nine with the window of each
+# corner.
+source $::env(FCP_FLOW_DIR)/scenes.tcl
+::fcp_define_scenes $corner_libs $::env(FCP_SDC)
 set scenes [lmap scene [sta::scenes] {$scene name}]
-puts "eco: scenes $scenes"
 
 set extract_args [list -ext_model_file $::env(RCX_RULES)]
 extract_parasitics {*}$extract_args -for_timing

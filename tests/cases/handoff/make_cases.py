@@ -167,3 +167,28 @@ draw_gds(copy("gds_other_top") / "tiny.gds", "tiny_old")
 path = copy("gds_cut") / "tiny.gds"
 path.write_bytes(path.read_bytes()[:path.stat().st_size - 64])
 (copy("gds_text") / "tiny.gds").write_text("tiny\n")
+
+# TEST MODES BY CORNER
+# window/ holds the test modes' constraints once a corner, each with that
+# corner's clock-pin window between the two clocks. window_bad/ carries the
+# slow corner's window in its fast files.
+WINDOW_HOLD = {"slow": "0.3500", "typ": "0.2500", "fast": "0.2000"}
+
+
+def window_level(name, wrong_corner=None):
+    folder = OUT / name
+    shutil.copytree(OUT / "good", folder)
+    for mode in ("shift", "capture"):
+        base = folder / ("tiny_%s.sdc" % mode)
+        text = base.read_text()
+        for corner, value in WINDOW_HOLD.items():
+            if corner == wrong_corner:
+                value = WINDOW_HOLD["slow"]
+            lines = ["set_clock_uncertainty -from [get_clocks {%s}] -to [get_clocks {%s}] -hold %s" % (a, b, value)
+                     for a, b in (("clk_a", "clk_b"), ("clk_b", "clk_a"))]
+            (folder / ("tiny_%s_%s.sdc" % (mode, corner))).write_text(text + "\n".join(lines) + "\n")
+        base.unlink()
+
+
+window_level("window")
+window_level("window_bad", wrong_corner="fast")
