@@ -67,10 +67,10 @@ results = $(BUILD)/$($(1)_DESIGN)/orfs/results/ihp-sg13g2/$($(1)_DESIGN)/$(or $(
 logs = $(BUILD)/$($(1)_DESIGN)/orfs/logs/ihp-sg13g2/$($(1)_DESIGN)/$(or $(2),base)
 reports = $(BUILD)/$($(1)_DESIGN)/orfs/reports/ihp-sg13g2/$($(1)_DESIGN)/$(or $(2),base)
 
-# The top's final database is that of its routed ECO, a variant of the flow
-# of its own. The partition's is the routed database itself.
-probe_FINAL_VARIANT := base
-probe_FINAL_FROM := route
+# Each level's final database is that of its routed ECO, a variant of the
+# flow of its own.
+probe_FINAL_VARIANT := eco
+probe_FINAL_FROM := eco
 top_FINAL_VARIANT := eco
 top_FINAL_FROM := eco
 
@@ -217,17 +217,40 @@ ECO_HOLD_MARGIN := 0.04
 ECO_SETUP_MARGIN := 0.3
 ECO_RESULTS = $(call results,top,eco)
 
+# PARTITION ECO
+# The test modes' hold with the clock-pin window, which the flow's repair
+# before routing does not see, is repaired on the routed partition by
+# flow/probe/eco.tcl in every mode and corner at once.
+PROBE_ECO_RESULTS = $(call results,probe,eco)
+
+.PHONY: eco-probe run-eco-probe
+eco-probe: route-probe
+	$(call stage,eco-probe,$(BUILD)/fcp_probe/stamps/eco,\
+	  $(BUILD)/fcp_probe/stamps/route flow/probe/eco.tcl flow/scenes.tcl $(probe_SDC),$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(FLOW_THREADS),run-eco-probe)
+
+run-eco-probe:
+	rm -rf $(PROBE_ECO_RESULTS) $(call logs,probe,eco) $(call reports,probe,eco)
+	mkdir -p $(PROBE_ECO_RESULTS) $(call logs,probe,eco) $(call reports,probe,eco)
+	cp $(call results,probe)/5_route.sdc $(PROBE_ECO_RESULTS)/5_route.sdc
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FCP_SDC=$(abspath $(probe_SDC)) FCP_FLOW_DIR=$(CURDIR)/flow \
+	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REPORTS_DIR=$(call reports,probe,eco) \
+	FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/platform.mk)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	FCP_DB=$(call results,probe)/5_route.odb FCP_ECO_DB=$(PROBE_ECO_RESULTS)/5_route.odb \
+	$(PLACER) -threads $(FLOW_THREADS) -exit flow/probe/eco.tcl > $(call logs,probe,eco)/5_4_eco.log 2>&1 \
+	  || { tail -20 $(call logs,probe,eco)/5_4_eco.log; exit 1; }
+	grep -h "^eco" $(call logs,probe,eco)/5_4_eco.log
+
 .PHONY: eco-top run-eco-top
 eco-top: route-top
 	$(call stage,eco-top,$(BUILD)/fcp_top/stamps/eco,\
-	  $(BUILD)/fcp_top/stamps/route flow/top/eco.tcl flow/top/clock_balance.tcl $(top_SDC),$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(FLOW_THREADS),run-eco-top)
+	  $(BUILD)/fcp_top/stamps/route flow/top/eco.tcl flow/top/clock_balance.tcl flow/scenes.tcl $(top_SDC),$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(FLOW_THREADS),run-eco-top)
 
 run-eco-top:
 	rm -rf $(ECO_RESULTS) $(call logs,top,eco) $(call reports,top,eco)
 	mkdir -p $(ECO_RESULTS) $(call logs,top,eco) $(call reports,top,eco)
 	cp $(call results,top)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FCP_VIEWS=$(PROBE_VIEWS) FCP_SDC=$(abspath $(top_SDC)) \
-	FCP_LEVEL_DIR=$(CURDIR)/flow/top \
+	FCP_LEVEL_DIR=$(CURDIR)/flow/top FCP_FLOW_DIR=$(CURDIR)/flow \
 	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REPORTS_DIR=$(call reports,top,eco) \
 	FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/platform.mk)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	FCP_DB=$(call results,top)/5_route.odb FCP_ECO_DB=$(ECO_RESULTS)/5_route.odb \
@@ -329,7 +352,7 @@ endef
 equiv-routed: equiv-routed-probe equiv-routed-top
 
 equiv-routed-probe: final-probe
-	$(call equiv_routed,probe,$(call results,probe)/6_final.odb)
+	$(call equiv_routed,probe,$(call results,probe,$(probe_FINAL_VARIANT))/6_final.odb)
 
 equiv-routed-top: final-top
 	$(call equiv_routed,top,$(call results,top,eco)/6_final.odb,FCP_TIE_BLOCK_SCAN=1)
@@ -382,7 +405,7 @@ views-probe: final-probe abstract-probe
 	  scripts/spef_corners.py,slow typ fast,run-views-probe)
 
 run-views-probe:
-	$(call write_views,6_final,spef)
+	$(call write_views,6_final,spef,$(probe_FINAL_VARIANT))
 
 # $(call write_views,STAGE[,spef[,VARIANT,VIEWS]]): LEF and timing views
 # from the flow's database and constraints of STAGE, one session a corner,
@@ -414,7 +437,9 @@ endef
 # top's timing views and LEF are written like the partition's, one session
 # a corner on that corner's parasitics.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_MODES := func shift capture
+# The test modes' constraints are written once a corner, each with that
+# corner's clock-pin window, on that corner's libraries and parasitics.
+HANDOFF_MODES := func shift_slow shift_typ shift_fast capture_slow capture_typ capture_fast
 top_VIEW_LIBS = $(call corner_libs,$(1)) $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(word 2,$(subst :, ,$(CORNER_LIBS_$(1)))).lib \
   $(or $(2),$(PROBE_VIEWS))/fcp_probe_$(1).lib
 probe_CLOCKS := clk_core clk_adc
@@ -424,7 +449,7 @@ top_CLOCKS := clk_core clk_link clk_adc clk_apb
 handoff: handoff-probe handoff-top
 
 handoff-probe: views-probe
-	$(call handoff_probe,$(HANDOFF),$(PROBE_VIEWS),$(BUILD)/fcp_probe,base,$(abspath $(probe_SDC)))
+	$(call handoff_probe,$(HANDOFF),$(PROBE_VIEWS),$(BUILD)/fcp_probe,$(probe_FINAL_VARIANT),$(abspath $(probe_SDC)))
 
 handoff-top: final-top handoff-probe
 	$(call handoff_top,$(HANDOFF),eco,$(BUILD)/fcp_top,$(PROBE_VIEWS),$(abspath $(top_SDC)))
@@ -439,7 +464,7 @@ define handoff_probe
 	cp $(2)/fcp_probe.lef $(2)/fcp_probe_slow.lib $(2)/fcp_probe_typ.lib \
 	  $(2)/fcp_probe_fast.lib $(2)/fcp_probe_rcmax.spef $(2)/fcp_probe_rctyp.spef \
 	  $(2)/fcp_probe_rcmin.spef $(1)/fcp_probe/
-	$(call handoff_level,probe,$(4),$(call corner_libs,slow),$(1),$(5),$(3)/final.def)
+	$(call handoff_level,probe,$(4),$(call corner_libs,slow),$(1),$(5),$(3)/final.def,$(call corner_libs,typ),$(call corner_libs,fast))
 endef
 
 # $(call handoff_top,OUT,VARIANT,FINAL DIR,PROBE VIEWS,SDC): the top's
@@ -461,10 +486,10 @@ define handoff_top
 	    || { tail -20 $(1)/fcp_top/abstract_$$corner.log; exit 1; }; \
 	done
 	rm $(1)/fcp_top/abstract.sdc $(1)/fcp_top/abstract_*.log
-	$(call handoff_level,top,$(2),$(call top_VIEW_LIBS,slow,$(4)),$(1),$(5),$(3)/final.def)
+	$(call handoff_level,top,$(2),$(call top_VIEW_LIBS,slow,$(4)),$(1),$(5),$(3)/final.def,$(call top_VIEW_LIBS,typ,$(4)),$(call top_VIEW_LIBS,fast,$(4)))
 endef
 
-# $(call handoff_level,LEVEL,VARIANT,SLOW LIBS,OUT,SDC,DEF): netlists, the
+# $(call handoff_level,LEVEL,VARIANT,SLOW LIBS,OUT,SDC,DEF,TYP LIBS,FAST LIBS): netlists, the
 # constraints of each mode and the pin order of a level's final database,
 # then the check of the level's views. The LVS netlist holds every cell of
 # the GDS that has devices, the antenna diodes among them, and leaves out
@@ -480,8 +505,11 @@ define handoff_level
 	grep -v "^\[" $(4)/$($(1)_DESIGN)/lvs_netlist.log | tail -5
 	rm $(4)/$($(1)_DESIGN)/lvs_netlist.log
 	for mode in $(HANDOFF_MODES); do \
-	  FCP_MODE=$$mode FCP_LIBS="$(3)" FCP_DB=$(call results,$(1),$(2))/6_final.odb \
-	  FCP_SPEF=$(4)/$($(1)_DESIGN)/$($(1)_DESIGN)_rcmax.spef FCP_SDC=$(5) \
+	  case $$mode in \
+	    *_typ) libs="$(7)"; rc=rctyp; role=typical;; *_fast) libs="$(8)"; rc=rcmin; role=fast;; \
+	    *) libs="$(3)"; rc=rcmax; role=slow;; esac; \
+	  FCP_MODE=$${mode%%_*} SIGNOFF_ROLE=$$role FCP_LIBS="$$libs" FCP_DB=$(call results,$(1),$(2))/6_final.odb \
+	  FCP_SPEF=$(4)/$($(1)_DESIGN)/$($(1)_DESIGN)_$$rc.spef FCP_SDC=$(5) \
 	  FCP_MODE_SDC=$(4)/$($(1)_DESIGN)/$($(1)_DESIGN)_$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PLACER) -exit flow/write_mode_sdc.tcl > $(4)/$($(1)_DESIGN)/sdc_$$mode.log 2>&1 \
 	    || { tail -20 $(4)/$($(1)_DESIGN)/sdc_$$mode.log; exit 1; }; \
