@@ -2,6 +2,7 @@
 module fcp_fit #(parameter int MAC_COLUMNS = 5) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   // acquisition control
   input  logic              acq_active,
   input  logic              acq_start,
@@ -75,6 +76,7 @@ module fcp_fit #(parameter int MAC_COLUMNS = 5) (
 
   logic                         host_access;
   logic                         host_access_write;
+  logic                         host_reading;
   logic [7:0]                   host_address;
   logic [MAC_COLUMNS-1:0]       host_slot;
   logic                         memory_enable;
@@ -89,6 +91,7 @@ module fcp_fit #(parameter int MAC_COLUMNS = 5) (
   logic [MAC_COLUMNS-1:0]       access_row_slots;
   logic [MAC_COLUMNS-1:0]       access_next_row_slots;
   logic                         access_row_closes;
+  logic                         multiply_next;
   logic [MAC_COLUMNS-1:0][17:0] matrix_word;
   logic [MAC_COLUMNS-1:0][25:0] operand;
   logic                         multiply_valid;
@@ -111,7 +114,9 @@ module fcp_fit #(parameter int MAC_COLUMNS = 5) (
   logic                         sample_ready;
   logic [15:0]                  substituted;
   logic [15:0]                  margin_flagged;
+  /* verilator lint_off MULTIDRIVEN */
   logic [15:0][23:0]            phase_bank;         // u of the sample, then its predictions e
+  /* verilator lint_on MULTIDRIVEN */
   logic [15:0][23:0]            phase_bank_next;
   logic [15:0][25:0]            extrapolation_bank; // q
   logic [15:0][23:0]            coefficient_bank;   // c(n-1), shifted out while c(n) shifts in
@@ -241,12 +246,25 @@ module fcp_fit #(parameter int MAC_COLUMNS = 5) (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // first product of the word
+  logic issue_enable;
+  logic issue_clk;
+
+  assign issue_enable = abort || engine_read;
+
+  fcp_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_enable),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_first_product <= '0;
-    end else if (abort || (engine_read && last_word)) begin
+    end else if (abort || last_word) begin
       word_first_product <= '0;
-    end else if (engine_read) begin
+    end else begin
       word_first_product <= word_first_product + 9'(MAC_COLUMNS);
     end
   end
@@ -258,6 +276,7 @@ module fcp_fit #(parameter int MAC_COLUMNS = 5) (
   ) u_host (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .host_req       (host_req),
     .host_wr        (host_wr),
     .host_active    (host_active),
@@ -270,6 +289,7 @@ module fcp_fit #(parameter int MAC_COLUMNS = 5) (
     .matrix_word    (matrix_word),
     .access         (host_access),
     .access_write   (host_access_write),
+    .reading        (host_reading),
     .access_address (host_address),
     .access_slot    (host_slot),
     .host_ack       (host_ack),
@@ -314,8 +334,8 @@ module fcp_fit #(parameter int MAC_COLUMNS = 5) (
 
   // OPERAND STAGE
 
-  // The read data goes straight into matrix_word. The operand banks rotate by
-  // one word per access, so that column s always takes entry s.
+  assign multiply_next = (access_fit || access_prediction) && !abort;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_fit <= 1'b0;
@@ -323,8 +343,6 @@ module fcp_fit #(parameter int MAC_COLUMNS = 5) (
       access_row_slots <= '0;
       access_next_row_slots <= '0;
       access_row_closes <= 1'b0;
-      matrix_word <= '0;
-      operand <= '0;
       multiply_valid <= 1'b0;
       multiply_prediction <= 1'b0;
       multiply_row_slots <= '0;
@@ -336,8 +354,57 @@ module fcp_fit #(parameter int MAC_COLUMNS = 5) (
       access_row_slots <= row_slots;
       access_next_row_slots <= next_row_slots;
       access_row_closes <= row_closes;
+      multiply_valid <= multiply_next;
+      multiply_prediction <= access_prediction;
+      multiply_row_slots <= access_row_slots;
+      multiply_next_row_slots <= access_next_row_slots;
+      multiply_row_closes <= access_row_closes;
+    end
+  end
 
+  // matrix word
+  // The read data goes straight into matrix_word, but only for a word whose
+  // product is used and for a host read, which takes its coefficient from
+  // here. Between passes the multipliers' inputs hold.
+  logic matrix_word_enable;
+  logic matrix_word_clk;
+
+  assign matrix_word_enable = multiply_next || host_reading;
+
+  fcp_clock_gate u_matrix_word_gate (
+    .clk         (clk),
+    .enable      (matrix_word_enable),
+    .test_enable (scan_en),
+    .gated_clk   (matrix_word_clk)
+  );
+
+  always_ff @(posedge matrix_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      matrix_word <= '0;
+    end else begin
       matrix_word <= read_data[18 * MAC_COLUMNS - 1:0];
+    end
+  end
+
+  // operands
+  // The operand banks rotate by one word per access, so that column s
+  // always takes entry s.
+  logic operand_enable;
+  logic operand_clk;
+
+  assign operand_enable = multiply_next;
+
+  fcp_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_enable),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand <= '0;
+    end else begin
       for (int column = 0; column < MAC_COLUMNS; column++) begin
         if (access_prediction) begin
           operand[column] <= extrapolation_bank[column];
@@ -345,11 +412,6 @@ module fcp_fit #(parameter int MAC_COLUMNS = 5) (
           operand[column] <= 26'(signed'(phase_bank[column]));
         end
       end
-      multiply_valid <= (access_fit || access_prediction) && !abort;
-      multiply_prediction <= access_prediction;
-      multiply_row_slots <= access_row_slots;
-      multiply_next_row_slots <= access_next_row_slots;
-      multiply_row_closes <= access_row_closes;
     end
   end
 
@@ -360,6 +422,7 @@ module fcp_fit #(parameter int MAC_COLUMNS = 5) (
   ) u_mac (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .abort           (abort),
     .word_valid      (multiply_valid),
     .word_prediction (multiply_prediction),
@@ -391,11 +454,11 @@ module fcp_fit #(parameter int MAC_COLUMNS = 5) (
 
   // BANKS
 
+  // Each phase entry has its own gate, which opens for an access, a
+  // prediction row or a write of that probe. The rotation of an access is
+  // therefore the default here.
   always_comb begin
-    phase_bank_next = phase_bank;
-    if (access_fit) begin
-      phase_bank_next = {phase_bank[MAC_COLUMNS-1:0], phase_bank[15:MAC_COLUMNS]};
-    end
+    phase_bank_next = {phase_bank[MAC_COLUMNS-1:0], phase_bank[15:MAC_COLUMNS]};
     if (prediction_row) begin
       phase_bank_next = {row_sum[23:0], phase_bank[15:1]};
     end
@@ -406,19 +469,69 @@ module fcp_fit #(parameter int MAC_COLUMNS = 5) (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  for (genvar probe = 0; probe < 16; probe++) begin : g_phase_bank
+    logic phase_bank_enable;
+    logic phase_bank_clk;
+
+    assign phase_bank_enable = access_fit || prediction_row || phase_write[probe];
+
+    fcp_clock_gate u_phase_bank_gate (
+      .clk         (clk),
+      .enable      (phase_bank_enable),
+      .test_enable (scan_en),
+      .gated_clk   (phase_bank_clk)
+    );
+
+    always_ff @(posedge phase_bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        phase_bank[probe] <= '0;
+      end else begin
+        phase_bank[probe] <= phase_bank_next[probe];
+      end
+    end
+  end
+
+  // extrapolations
+  logic extrapolation_bank_enable;
+  logic extrapolation_bank_clk;
+
+  assign extrapolation_bank_enable = fit_row || access_prediction;
+
+  fcp_clock_gate u_extrapolation_bank_gate (
+    .clk         (clk),
+    .enable      (extrapolation_bank_enable),
+    .test_enable (scan_en),
+    .gated_clk   (extrapolation_bank_clk)
+  );
+
+  always_ff @(posedge extrapolation_bank_clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase_bank <= '0;
       extrapolation_bank <= '0;
+    end else if (fit_row) begin
+      extrapolation_bank <= {extrapolation, extrapolation_bank[15:1]};
+    end else begin
+      extrapolation_bank <= {extrapolation_bank[MAC_COLUMNS-1:0], extrapolation_bank[15:MAC_COLUMNS]};
+    end
+  end
+
+  // previous coefficients
+  logic coefficient_bank_enable;
+  logic coefficient_bank_clk;
+
+  assign coefficient_bank_enable = fit_row;
+
+  fcp_clock_gate u_coefficient_bank_gate (
+    .clk         (clk),
+    .enable      (coefficient_bank_enable),
+    .test_enable (scan_en),
+    .gated_clk   (coefficient_bank_clk)
+  );
+
+  always_ff @(posedge coefficient_bank_clk or negedge rst_n) begin
+    if (!rst_n) begin
       coefficient_bank <= '0;
     end else begin
-      phase_bank <= phase_bank_next;
-      if (fit_row) begin
-        extrapolation_bank <= {extrapolation, extrapolation_bank[15:1]};
-        coefficient_bank <= {coefficient, coefficient_bank[15:1]};
-      end else if (access_prediction) begin
-        extrapolation_bank <= {extrapolation_bank[MAC_COLUMNS-1:0], extrapolation_bank[15:MAC_COLUMNS]};
-      end
+      coefficient_bank <= {coefficient, coefficient_bank[15:1]};
     end
   end
 
@@ -436,20 +549,37 @@ module fcp_fit #(parameter int MAC_COLUMNS = 5) (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vec_valid <= 1'b0;
+    end else begin
+      vec_valid <= vector_done;
+    end
+  end
+
+  // fitted vector
+  logic vector_enable;
+  logic vector_clk;
+
+  assign vector_enable = vector_done;
+
+  fcp_clock_gate u_vector_gate (
+    .clk         (clk),
+    .enable      (vector_enable),
+    .test_enable (scan_en),
+    .gated_clk   (vector_clk)
+  );
+
+  always_ff @(posedge vector_clk or negedge rst_n) begin
+    if (!rst_n) begin
       vec_coef <= '0;
       vec_first <= 1'b0;
       vec_set <= 1'b0;
       vec_subst <= '0;
       vec_margin <= '0;
     end else begin
-      vec_valid <= vector_done;
-      if (vector_done) begin
-        vec_coef <= {coefficient, coefficient_bank[15:1]};
-        vec_first <= pass_first;
-        vec_set <= active_set;
-        vec_subst <= substituted;
-        vec_margin <= margin_flagged;
-      end
+      vec_coef <= {coefficient, coefficient_bank[15:1]};
+      vec_first <= pass_first;
+      vec_set <= active_set;
+      vec_subst <= substituted;
+      vec_margin <= margin_flagged;
     end
   end
 

@@ -4,6 +4,7 @@ module fcp_fit_host #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic                         host_req,
   input  logic                         host_wr,
   input  logic                         host_active,
@@ -16,6 +17,7 @@ module fcp_fit_host #(
   input  logic [MAC_COLUMNS-1:0][17:0] matrix_word,    // read data, two cycles after the access
   output logic                         access,         // the host holds the memories in this cycle
   output logic                         access_write,
+  output logic                         reading,        // read data leaves the memories in this cycle
   output logic [7:0]                   access_address,
   output logic [MAC_COLUMNS-1:0]       access_slot,    // one-hot
   output logic                         host_ack,
@@ -51,6 +53,7 @@ module fcp_fit_host #(
   // A shadow access waits for a swap so that it lands in the new shadow set.
   assign access = state == WAITING && !engine_read && !(swap_waiting && !request_active);
   assign access_write = request_write;
+  assign reading = state == READING;
   assign access_address = {request_active ? active_set : !active_set, word};
 
   always_comb begin
@@ -65,10 +68,6 @@ module fcp_fit_host #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      word <= '0;
-      access_slot <= '0;
-      request_active <= 1'b0;
-      request_write <= 1'b0;
       host_ack <= 1'b0;
       host_err <= 1'b0;
     end else begin
@@ -81,12 +80,6 @@ module fcp_fit_host #(
             host_err <= 1'b1;
           end else if (request) begin
             state <= WAITING;
-            word <= 7'(host_matrix ? WORDS : 0) + 7'(index / 8'(MAC_COLUMNS));
-            for (int slot = 0; slot < MAC_COLUMNS; slot++) begin
-              access_slot[slot] <= index % 8'(MAC_COLUMNS) == 8'(slot);
-            end
-            request_active <= host_active;
-            request_write <= host_wr;
           end
         end
         WAITING: begin
@@ -105,6 +98,35 @@ module fcp_fit_host #(
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // request
+  logic request_enable;
+  logic request_clk;
+
+  assign request_enable = request && !refused;
+
+  fcp_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_enable),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= '0;
+      access_slot <= '0;
+      request_active <= 1'b0;
+      request_write <= 1'b0;
+    end else begin
+      word <= 7'(host_matrix ? WORDS : 0) + 7'(index / 8'(MAC_COLUMNS));
+      for (int slot = 0; slot < MAC_COLUMNS; slot++) begin
+        access_slot[slot] <= index % 8'(MAC_COLUMNS) == 8'(slot);
+      end
+      request_active <= host_active;
+      request_write <= host_wr;
     end
   end
 

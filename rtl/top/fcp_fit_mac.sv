@@ -4,6 +4,7 @@ module fcp_fit_mac #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic                         abort,
   input  logic                         word_valid,      // the operands belong to an engine word
   input  logic                         word_prediction, // P pass word
@@ -29,12 +30,34 @@ module fcp_fit_mac #(
 
   // PRODUCTS
 
-  // Only the low 42 bits are kept. They are exact for the W pass, and the P
-  // pass needs no more than its low 39 bits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product <= '0;
       product_valid <= 1'b0;
+    end else begin
+      product_valid <= word_valid && !abort;
+    end
+  end
+
+  // products and their row flags
+  // They load only for a valid word and keep stale values between words, so
+  // every reader must qualify them with product_valid.
+  logic product_enable;
+  logic product_clk;
+
+  assign product_enable = word_valid && !abort;
+
+  fcp_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_enable),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  // Only the low 42 bits are kept. They are exact for the W pass, and the P
+  // pass needs no more than its low 39 bits.
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product <= '0;
       product_prediction <= 1'b0;
       product_row_slots <= '0;
       product_next_row_slots <= '0;
@@ -43,7 +66,6 @@ module fcp_fit_mac #(
       for (int column = 0; column < MAC_COLUMNS; column++) begin
         product[column] <= 42'(signed'(coefficient[column]) * signed'(operand[column]));
       end
-      product_valid <= word_valid && !abort;
       product_prediction <= word_prediction;
       product_row_slots <= row_slots;
       product_next_row_slots <= next_row_slots;
@@ -66,17 +88,55 @@ module fcp_fit_mac #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accumulator <= '0;
       sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= product_valid && product_row_closes && !abort;
+    end
+  end
+
+  // accumulator
+  logic accumulator_enable;
+  logic accumulator_clk;
+
+  assign accumulator_enable = abort || product_valid;
+
+  fcp_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (accumulator_enable),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulator <= '0;
+    end else if (abort) begin
+      accumulator <= '0;
+    end else if (product_row_closes) begin
+      accumulator <= next_row_total;
+    end else begin
+      accumulator <= row_total;
+    end
+  end
+
+  // row sum, qualified by sum_valid
+  logic sum_enable;
+  logic sum_clk;
+
+  assign sum_enable = product_valid && product_row_closes && !abort;
+
+  fcp_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sum_prediction <= 1'b0;
       row_sum <= '0;
     end else begin
-      if (abort) begin
-        accumulator <= '0;
-      end else if (product_valid) begin
-        accumulator <= product_row_closes ? next_row_total : row_total;
-      end
-      sum_valid <= product_valid && product_row_closes && !abort;
       sum_prediction <= product_prediction;
       row_sum <= row_total[45:15];
     end

@@ -3,6 +3,7 @@ module fcp_history (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              link_rst_n,        // synchronized link reset, seen as data
+  input  logic              scan_en,
 
   // fitted vectors
   input  logic              vec_valid,
@@ -83,26 +84,45 @@ module fcp_history (
     if (!rst_n) begin
       write_busy <= 1'b0;
       write_word <= '0;
-      write_slot <= '0;
-      next_slot  <= '0;
-      tag_first  <= 1'b0;
-      tag_set    <= 1'b0;
-      tag_subst  <= 1'b0;
     end else begin
       if (vec_valid) begin
         write_busy <= 1'b1;
         write_word <= '0;
-        write_slot <= vector_slot;
-        next_slot  <= vector_slot + 6'd1;
-        tag_first  <= vec_first;
-        tag_set    <= vec_set;
-        tag_subst  <= vec_subst_any;
       end else if (write_busy) begin
         write_word <= write_word + 2'd1;
         if (write_word == 2'd3) begin
           write_busy <= 1'b0;
         end
       end
+    end
+  end
+
+  // slot and tags
+  logic vector_enable;
+  logic vector_clk;
+
+  assign vector_enable = vec_valid;
+
+  fcp_clock_gate u_vector_gate (
+    .clk         (clk),
+    .enable      (vector_enable),
+    .test_enable (scan_en),
+    .gated_clk   (vector_clk)
+  );
+
+  always_ff @(posedge vector_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_slot <= '0;
+      next_slot  <= '0;
+      tag_first  <= 1'b0;
+      tag_set    <= 1'b0;
+      tag_subst  <= 1'b0;
+    end else begin
+      write_slot <= vector_slot;
+      next_slot  <= vector_slot + 6'd1;
+      tag_first  <= vec_first;
+      tag_set    <= vec_set;
+      tag_subst  <= vec_subst_any;
     end
   end
 
@@ -233,13 +253,30 @@ module fcp_history (
     if (!rst_n) begin
       landing_host  <= 1'b0;
       history_ready <= 1'b0;
-      history_word  <= '0;
     end else begin
       landing_host  <= history_grant;
       history_ready <= landing_host;
-      if (landing_host) begin
-        history_word <= sram_read_data;
-      end
+    end
+  end
+
+  // read word
+  logic history_word_enable;
+  logic history_word_clk;
+
+  assign history_word_enable = landing_host;
+
+  fcp_clock_gate u_history_word_gate (
+    .clk         (clk),
+    .enable      (history_word_enable),
+    .test_enable (scan_en),
+    .gated_clk   (history_word_clk)
+  );
+
+  always_ff @(posedge history_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_word <= '0;
+    end else begin
+      history_word <= sram_read_data;
     end
   end
 

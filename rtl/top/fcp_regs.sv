@@ -4,6 +4,7 @@ module fcp_regs #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // access from the host bridge
   input  logic              access_request,
@@ -94,7 +95,9 @@ module fcp_regs #(
   logic [31:0]      register_value;
   logic [31:0]      history_value;
 
-  logic [15:0][31:0] frequency;
+  /* verilator lint_off MULTIDRIVEN */
+  logic [15:0][31:0] frequency;             // one clock gate an entry
+  /* verilator lint_on MULTIDRIVEN */
   logic [15:0]      threshold;
   logic [15:0]      margin_limit;
   logic [5:0]       break_flags;
@@ -249,41 +252,14 @@ module fcp_regs #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frequency    <= '0;
-      threshold    <= '0;
-      margin_limit <= '0;
-      break_flags  <= '0;
-      drops        <= '0;
-      subst_now    <= '0;
-      subst_seen   <= '0;
-      margin_seen  <= '0;
-      vectors      <= '0;
+      break_flags <= '0;
+      drops       <= '0;
     end else begin
-      if (register_write && offset[4]) begin
-        frequency[offset[3:0]] <= access_write_data;
-      end
-      if (register_write && offset == THRESHOLD) begin
-        threshold <= access_write_data[15:0];
-      end
-      if (register_write && offset == MARGIN_LIMIT) begin
-        margin_limit <= access_write_data[15:0];
-      end
-
       // sticky bits: a new event wins over the clear
       if (register_write && offset == BREAK) begin
         break_flags <= (break_flags & ~access_write_data[5:0]) | break_causes;
       end else begin
         break_flags <= break_flags | break_causes;
-      end
-      if (register_write && offset == SUBST_SEEN) begin
-        subst_seen <= (subst_seen & ~access_write_data[15:0]) | (vec_valid ? vec_subst : 16'd0);
-      end else if (vec_valid) begin
-        subst_seen <= subst_seen | vec_subst;
-      end
-      if (register_write && offset == MARGIN_SEEN) begin
-        margin_seen <= (margin_seen & ~access_write_data[15:0]) | (vec_valid ? vec_margin : 16'd0);
-      end else if (vec_valid) begin
-        margin_seen <= margin_seen | vec_margin;
       end
 
       // drop count saturates
@@ -294,15 +270,161 @@ module fcp_regs #(
       end else begin
         drops <= drops_sum[15:0];
       end
+    end
+  end
 
-      if (vec_valid) begin
-        subst_now <= vec_subst;
+  // frequencies
+  for (genvar entry = 0; entry < 16; entry++) begin : g_frequency
+    logic frequency_enable;
+    logic frequency_clk;
+
+    assign frequency_enable = register_write && offset[4] && offset[3:0] == 4'(entry);
+
+    fcp_clock_gate u_frequency_gate (
+      .clk         (clk),
+      .enable      (frequency_enable),
+      .test_enable (scan_en),
+      .gated_clk   (frequency_clk)
+    );
+
+    always_ff @(posedge frequency_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        frequency[entry] <= '0;
+      end else begin
+        frequency[entry] <= access_write_data;
       end
-      if (acq_start) begin
-        vectors <= '0;
-      end else if (vec_valid) begin
-        vectors <= vectors + 32'd1;
-      end
+    end
+  end
+
+  // threshold
+  logic threshold_enable;
+  logic threshold_clk;
+
+  assign threshold_enable = register_write && offset == THRESHOLD;
+
+  fcp_clock_gate u_threshold_gate (
+    .clk         (clk),
+    .enable      (threshold_enable),
+    .test_enable (scan_en),
+    .gated_clk   (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold <= '0;
+    end else begin
+      threshold <= access_write_data[15:0];
+    end
+  end
+
+  // margin limit
+  logic margin_limit_enable;
+  logic margin_limit_clk;
+
+  assign margin_limit_enable = register_write && offset == MARGIN_LIMIT;
+
+  fcp_clock_gate u_margin_limit_gate (
+    .clk         (clk),
+    .enable      (margin_limit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (margin_limit_clk)
+  );
+
+  always_ff @(posedge margin_limit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      margin_limit <= '0;
+    end else begin
+      margin_limit <= access_write_data[15:0];
+    end
+  end
+
+  // substitutions seen, sticky
+  logic subst_seen_enable;
+  logic subst_seen_clk;
+
+  assign subst_seen_enable = (register_write && offset == SUBST_SEEN) || vec_valid;
+
+  fcp_clock_gate u_subst_seen_gate (
+    .clk         (clk),
+    .enable      (subst_seen_enable),
+    .test_enable (scan_en),
+    .gated_clk   (subst_seen_clk)
+  );
+
+  always_ff @(posedge subst_seen_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      subst_seen <= '0;
+    end else if (register_write && offset == SUBST_SEEN) begin
+      subst_seen <= (subst_seen & ~access_write_data[15:0]) | (vec_valid ? vec_subst : 16'd0);
+    end else begin
+      subst_seen <= subst_seen | vec_subst;
+    end
+  end
+
+  // margin alarms seen, sticky
+  logic margin_seen_enable;
+  logic margin_seen_clk;
+
+  assign margin_seen_enable = (register_write && offset == MARGIN_SEEN) || vec_valid;
+
+  fcp_clock_gate u_margin_seen_gate (
+    .clk         (clk),
+    .enable      (margin_seen_enable),
+    .test_enable (scan_en),
+    .gated_clk   (margin_seen_clk)
+  );
+
+  always_ff @(posedge margin_seen_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      margin_seen <= '0;
+    end else if (register_write && offset == MARGIN_SEEN) begin
+      margin_seen <= (margin_seen & ~access_write_data[15:0]) | (vec_valid ? vec_margin : 16'd0);
+    end else begin
+      margin_seen <= margin_seen | vec_margin;
+    end
+  end
+
+  // substitutions of the last vector
+  logic subst_now_enable;
+  logic subst_now_clk;
+
+  assign subst_now_enable = vec_valid;
+
+  fcp_clock_gate u_subst_now_gate (
+    .clk         (clk),
+    .enable      (subst_now_enable),
+    .test_enable (scan_en),
+    .gated_clk   (subst_now_clk)
+  );
+
+  always_ff @(posedge subst_now_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      subst_now <= '0;
+    end else begin
+      subst_now <= vec_subst;
+    end
+  end
+
+  // vector count
+  logic vectors_enable;
+  logic vectors_clk;
+
+  assign vectors_enable = acq_start || vec_valid;
+
+  fcp_clock_gate u_vectors_gate (
+    .clk         (clk),
+    .enable      (vectors_enable),
+    .test_enable (scan_en),
+    .gated_clk   (vectors_clk)
+  );
+
+  always_ff @(posedge vectors_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vectors <= '0;
+    end else if (acq_start) begin
+      vectors <= '0;
+    end else begin
+      vectors <= vectors + 32'd1;
     end
   end
 
@@ -312,27 +434,45 @@ module fcp_regs #(
     if (!rst_n) begin
       cfg_valid <= '0;
       cfg_addr  <= '0;
-      cfg_data  <= '0;
     end else begin
       cfg_valid <= '0;
       if (register_write) begin
         if (offset[4]) begin
           cfg_valid[offset[3:2]] <= 1'b1;
           cfg_addr               <= {1'b0, offset[1:0]};
-          cfg_data               <= access_write_data;
         end else if (offset == THRESHOLD) begin
           cfg_valid <= 4'hF;
           cfg_addr  <= 3'd4;
-          cfg_data  <= {16'd0, access_write_data[15:0]};
         end else if (offset == MARGIN_LIMIT) begin
           cfg_valid <= 4'hF;
           cfg_addr  <= 3'd5;
-          cfg_data  <= {16'd0, access_write_data[15:0]};
         end else if (offset == LOOP_MAX) begin
           cfg_valid <= 4'hF;
           cfg_addr  <= 3'd6;
         end
       end
+    end
+  end
+
+  // configuration data
+  // A LOOP_MAX write sends no data, so cfg_data keeps the last word.
+  logic cfg_data_enable;
+  logic cfg_data_clk;
+
+  assign cfg_data_enable = register_write && (offset[4] || offset == THRESHOLD || offset == MARGIN_LIMIT);
+
+  fcp_clock_gate u_cfg_data_gate (
+    .clk         (clk),
+    .enable      (cfg_data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_data_clk)
+  );
+
+  always_ff @(posedge cfg_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_data <= '0;
+    end else begin
+      cfg_data <= offset[4] ? access_write_data : {16'd0, access_write_data[15:0]};
     end
   end
 

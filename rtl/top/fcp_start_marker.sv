@@ -4,6 +4,7 @@ module fcp_start_marker (
   input  logic        rst_adc_n,
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
 
   // ADC side
   input  logic [3:0]  word_valid,     // captured valids of the four ranks
@@ -135,7 +136,6 @@ module fcp_start_marker (
       marked             <= 1'b0;
       mismatch_seen      <= 1'b0;
       mismatch_change    <= 1'b0;
-      start_word         <= '0;
     end else begin
       served_before      <= served_core;
       adc_running_before <= adc_running_core;
@@ -153,8 +153,7 @@ module fcp_start_marker (
         partition_arm <= 1'b0;
         marked        <= 1'b0;
       end else if (marker_event) begin
-        marked     <= 1'b1;
-        start_word <= start_word_adc;
+        marked <= 1'b1;
       end else if (!marked && quiet_cycles == 5'd31 && adc_running_core) begin
         partition_arm <= 1'b1;
       end
@@ -166,6 +165,27 @@ module fcp_start_marker (
       end else if (armed && !marked && quiet_cycles == 5'd31 && adc_running_core) begin
         request <= 1'b1;
       end
+    end
+  end
+
+  // start word
+  logic start_word_enable;
+  logic start_word_clk;
+
+  assign start_word_enable = armed && marker_event;
+
+  fcp_clock_gate u_start_word_gate (
+    .clk         (clk_core),
+    .enable      (start_word_enable),
+    .test_enable (scan_en),
+    .gated_clk   (start_word_clk)
+  );
+
+  always_ff @(posedge start_word_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      start_word <= '0;
+    end else begin
+      start_word <= start_word_adc;
     end
   end
 

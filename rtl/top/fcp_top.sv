@@ -240,6 +240,7 @@ module fcp_top #(
     .rst_adc_n      (adc_reset_n),
     .clk_core       (clk_core),
     .rst_core_n     (core_reset_n),
+    .scan_en        (scan_en),
     .word_valid     (rank_valid),
     .adc_start      (adc_start),
     .armed          (armed),
@@ -387,6 +388,7 @@ module fcp_top #(
   ) u_fit (
     .clk          (clk_core),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .acq_active   (acquiring),
     .acq_start    (acq_start),
     .acq_flush    (acq_flush),
@@ -478,6 +480,7 @@ module fcp_top #(
   ) u_regs (
     .clk               (clk_core),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .access_request    (access_request),
     .access_live       (access_live),
     .access_address    (access_address),
@@ -526,6 +529,7 @@ module fcp_top #(
     .clk             (clk_core),
     .rst_n           (core_reset_n),
     .link_rst_n      (link_reset_n),
+    .scan_en         (scan_en),
     .vec_valid       (vec_valid),
     .vec_coef        (vec_coef),
     .vec_first       (vec_first),
