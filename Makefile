@@ -5,7 +5,6 @@ all: place-probe
 
 include tools/flow.mk
 include tools/checks.mk
-include tools/window.mk
 
 # PARTITION AND TOP
 .PHONY: probe top
@@ -194,9 +193,7 @@ test-handoff-check:
 # The top's sign-off leaves the kit's extra rules out, as the decks allow
 # above 10,000 cells, because they run on one core for over an hour. This
 # target runs the sign-off command's drc check once with them, from a copy
-# of a top configuration in the build folder (release 1.0's by default;
-# DRC_EXTRA_CONFIG=signoff/fcp_top_window.toml for release 1.1). Each deck
-# takes one job.
+# of the top's configuration in the build folder. Each deck takes one job.
 DRC_EXTRA_DIR := build/drc_extra
 DRC_EXTRA_CONFIG ?= signoff/fcp_top.toml
 DRC_EXTRA_JOBS ?= 4
@@ -235,42 +232,29 @@ early-top: synth-top
 
 # CI
 .PHONY: ci
-ci: test-model function-probe function-top bench-inject test-floorplan test-flow-checks test-targets test-cell-counts test-handoff-check ci-flow \
+ci: test-model function-probe function-top bench-inject lockstep test-lockstep-fault test-floorplan test-flow-checks test-targets \
+  test-cell-counts test-handoff-check ci-flow \
   check-floorplan-probe equiv-probe test-equiv-fault xcheck-top test-xcheck-fault early-probe early-top
 
 # WHOLE SIGN-OFF
-# Both levels from the committed files to GDS, the top's ECO included, then
-# release 1.1's window ECO on both, the sign-off command on each level of
-# both releases, the project's own scripts on each release's routed design
-# (equivalence of the routed netlists, target checks, the window on the
-# ECO, scan shift, cell counts, four-state reset on the routed netlists) and
-# the hand-off views of both. The tests of the checks themselves (a faulty
-# netlist, an open lockup latch) run on release 1.0 only. Once the build
-# stands, every step runs even when an earlier one fails. The summary in
-# build/signoff/steps.txt gives each step's verdict and log, and the target
-# fails if any step did.
+# Both levels from the committed files to GDS, their routed ECOs included,
+# the sign-off command on each level, then the project's own scripts on the
+# routed design (equivalence of the routed netlists with the fault test,
+# the target checks with power and the clock-pin window, the lockstep runs
+# with release 1.1 and their fault test, scan shift with its open-latch
+# test, cell counts, four-state reset on the routed netlists) and the
+# hand-off views. Once the build stands, every step runs even when an
+# earlier one fails. The summary in build/signoff/steps.txt gives each
+# step's verdict and log, and the target fails if any step did.
 SIGNOFF_RUN_JOBS ?= 12
 # The release bars: nothing may be open. SIGNOFF_BARS= runs the everyday ones.
 SIGNOFF_BARS ?= --release
 ROUTED_NETLISTS = XCHECK_TOP_NETLIST=build/signoff/fcp_top/layout/final.v \
   XCHECK_PROBE_NETLIST=build/signoff/fcp_probe/layout/final.v XCHECK_NETLIST_TARGETS=
-WINDOW_SIGNOFF_TOP := build/signoff/fcp_top_window
-WINDOW_SIGNOFF_PROBE := build/signoff/fcp_probe_window
-WINDOW_TARGETS = TARGETS_DIR=$(WINDOW)/targets TOP_SIGNOFF=$(BUILD)/signoff/fcp_top_window \
-  PROBE_SIGNOFF=$(BUILD)/signoff/fcp_probe_window TARGET_DEF_probe=$(WINDOW)/fcp_probe/final.def \
-  TARGET_DEF_top=$(WINDOW)/fcp_top/final.def
-WINDOW_SCAN = SCAN_DIR=$(WINDOW)/scan_shift SCAN_TOP_NETLIST=$(WINDOW_SIGNOFF_TOP)/layout/final.v \
-  SCAN_PROBE_NETLIST=$(WINDOW_SIGNOFF_PROBE)/layout/final.v \
-  SCAN_TOP_SPEF=$(WINDOW_SIGNOFF_TOP)/parasitics/$(SCAN_CORNER).spef \
-  SCAN_PROBE_SPEF=$(WINDOW_SIGNOFF_PROBE)/parasitics/$(SCAN_CORNER).spef
-WINDOW_CELLS = CELL_COUNTS_DIR=$(WINDOW)/cell_counts CELL_COUNTS_FINAL_fcp_probe=build/window/fcp_probe/final.def \
-  CELL_COUNTS_FINAL_fcp_top=build/window/fcp_top/final.def
-WINDOW_NETLISTS = XCHECK_TOP_NETLIST=$(WINDOW_SIGNOFF_TOP)/layout/final.v \
-  XCHECK_PROBE_NETLIST=$(WINDOW_SIGNOFF_PROBE)/layout/final.v XCHECK_NETLIST_TARGETS= XCHECK_DIR=$(WINDOW)/xcheck_routed
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory views-probe final-top window
+	$(MAKE) --no-print-directory views-probe final-top
 	@mkdir -p build/signoff
 	@rm -f build/signoff/steps.txt
 	@step() { name=$$1; shift; log=build/signoff/step_$$name.log; echo "running $$name: $$*"; \
@@ -278,22 +262,13 @@ signoff:
 	  echo "$$verdict $$name ($$log)" | tee -a build/signoff/steps.txt; }; \
 	step fcp_probe signoff run signoff/fcp_probe.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_BARS) --out build/signoff/fcp_probe; \
 	step fcp_top signoff run signoff/fcp_top.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_BARS) --out build/signoff/fcp_top; \
-	step fcp_probe_window signoff run signoff/fcp_probe_window.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_BARS) \
-	  --out $(WINDOW_SIGNOFF_PROBE); \
-	step fcp_top_window signoff run signoff/fcp_top_window.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_BARS) \
-	  --out $(WINDOW_SIGNOFF_TOP); \
 	step equivalence $(MAKE) --no-print-directory equiv-routed test-equiv-top-fault; \
-	step equivalence_window $(MAKE) --no-print-directory equiv-window; \
 	step targets $(MAKE) --no-print-directory check-targets integration-tables; \
-	step targets_window $(MAKE) --no-print-directory check-targets check-window integration-tables $(WINDOW_TARGETS); \
+	step lockstep $(MAKE) --no-print-directory lockstep test-lockstep-fault; \
 	step scan_shift $(MAKE) --no-print-directory scan-shift-top test-scan-shift-lockup; \
-	step scan_shift_window $(MAKE) --no-print-directory scan-shift-top $(WINDOW_SCAN); \
 	step cell_counts $(MAKE) --no-print-directory cell-counts; \
-	step cell_counts_window $(MAKE) --no-print-directory cell-counts $(WINDOW_CELLS); \
 	step reset_x $(MAKE) --no-print-directory xcheck-top $(ROUTED_NETLISTS) XCHECK_DIR=build/xcheck_routed; \
-	step reset_x_window $(MAKE) --no-print-directory xcheck-top $(WINDOW_NETLISTS); \
-	step handoff $(MAKE) --no-print-directory handoff; \
-	step handoff_window $(MAKE) --no-print-directory handoff-window
+	step handoff $(MAKE) --no-print-directory handoff
 	@grep -h "^SIGNOFF" build/signoff/step_fcp_*.log || true
 	@cat build/signoff/steps.txt
 	@! grep -q '^FAIL' build/signoff/steps.txt

@@ -75,12 +75,17 @@ def main():
     parser.add_argument("--window", nargs="+", type=window_bound, required=True, metavar="CORNER=NS",
                         help="least hold slack between two clocks, each of slow, typ and fast once")
     parser.add_argument("--pairs-min", type=int, default=1, help="pairs of two clocks that must have a hold path")
+    parser.add_argument("--included", nargs="*", default=[], metavar="MODE",
+                        help="modes whose constraints already hold the window as hold uncertainty")
     args = parser.parse_args()
 
     given = [corner for corner, _ in args.window]
     if sorted(given) != sorted(CORNERS):
         parser.error("--window takes each of %s exactly once, not %s" % (", ".join(CORNERS), " ".join(given)))
     windows = dict(args.window)
+    unknown = [mode for mode in args.included if mode not in MODES]
+    if unknown:
+        parser.error("--included names %s, not modes of %s" % (" ".join(unknown), ", ".join(MODES)))
     if args.pairs_min < 1:
         parser.error("--pairs-min must be 1 or more")
 
@@ -108,14 +113,18 @@ def main():
             if hold is None:
                 misses.append("window %s -> %s %s: no row in %s" % (launch, capture, mode, args.table))
                 continue
-            margins = {corner: hold[corner] - windows[corner] for corner in CORNERS if hold[corner] is not None}
+            # where the constraints hold the window, the slack is the margin
+            applied = 0 if mode in args.included else 1
+            margins = {corner: hold[corner] - applied * windows[corner] for corner in CORNERS
+                       if hold[corner] is not None}
             worst = min(margins, key=margins.get) if margins else None
             rows.append([capture, launch, mode] + [slack_text(hold[corner]) for corner in CORNERS]
                         + ["none" if worst is None else "%s %s" % (slack_text(margins[worst]), worst)])
             for corner, margin in margins.items():
                 if margin < 0:
-                    misses.append("window %s -> %s %s %s: %s ns, under %s" % (
-                        launch, capture, mode, corner, slack_text(hold[corner]), windows[corner]))
+                    misses.append("window %s -> %s %s %s: %s ns, under %s%s" % (
+                        launch, capture, mode, corner, slack_text(hold[corner]), windows[corner],
+                        " with the window in the constraints" if applied == 0 else ""))
             if worst is not None and (least is None or margins[worst] < least[0]):
                 least = (margins[worst], mode, worst)
         if len(misses) == pair_misses:

@@ -124,6 +124,26 @@ def main():
               "      $error(\"LOCKSTEP MISMATCH %s at %0t\", name, $time);",
               "    end",
               "  endtask", "",
+              "  // Registers count from 16 clk_core cycles after every reset port has",
+              "  // been seen low: the resets reach the flops through synchronizers,",
+              "  // and before that a gate's enable is unknown where release 1.1's",
+              "  // flops hold x.",
+              "  logic [3:0] resets_seen;",
+              "  int unsigned reset_cycles;",
+              "  logic reset_seen;",
+              "",
+              "  initial begin",
+              "    resets_seen = 4'd0;",
+              "    reset_cycles = 0;",
+              "  end",
+              "",
+              "  always @(posedge clk_core) begin",
+              "    resets_seen <= resets_seen | {rst_core_n === 1'b0, rst_link_n === 1'b0, rst_adc_n === 1'b0, rst_apb_n === 1'b0};",
+              "    if (&resets_seen && reset_cycles < 16) reset_cycles <= reset_cycles + 1;",
+              "  end",
+              "",
+              "  assign reset_seen = reset_cycles >= 16;",
+              "",
               "  always @(posedge clk_core) begin",
               "    #1;"]
     for width, name in outputs:
@@ -137,10 +157,14 @@ def main():
             if row["kind"] == "hold":
                 condition = "1'b1"
             elif row["qualifier"]:
-                condition = f"{dut}.{scope + '.' if scope else ''}{row['qualifier']} === 1'b1"
+                # every signal of the qualifier lies in the row's scope
+                prefix = f"{dut}.{scope + '.' if scope else ''}"
+                expression = re.sub(r"(?<![\w.'])([A-Za-z_]\w*)", lambda match: prefix + match.group(1),
+                                    row["qualifier"])
+                condition = f"({expression}) === 1'b1"
             else:
                 condition = f"loaded[{index}]"
-            lines.append(f"    if ({condition}) begin")
+            lines.append(f"    if (reset_seen && {condition}) begin")
             lines.append(f"      compared++;")
             lines.append(f"      if ({dut}.{name} !== u_reference.{name}) report(\"{name}\");")
             lines.append(f"    end")

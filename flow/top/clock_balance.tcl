@@ -8,7 +8,8 @@
 # mean of its minimum and maximum clock tree path. Where a top group is
 # later than that, each partition's clk_core and clk_adc branches take the
 # same extra stages, which keeps the lag between its pins. Every top group
-# of clk_core is then delayed to the latest of them, clk_link and clk_apb to
+# of clk_core, the registers below each clock gate being a group of their
+# own, is then delayed to the latest of them, clk_link and clk_apb to
 # the top's clk_core flops, and each ADC capture rank to its partition's
 # clk_adc flops. Macros' clock pins are left out of the group means.
 
@@ -80,6 +81,10 @@ proc ::fcp_tap_of {iterm taps} {
     }
     set input [[$driver getInst] findITerm A]
     if {$input eq "NULL"} {
+      # a clock gate passes its clock input
+      set input [[$driver getInst] findITerm CLK]
+    }
+    if {$input eq "NULL"} {
       return ""
     }
     set net [$input getNet]
@@ -112,8 +117,35 @@ proc ::fcp_group_means {taps} {
   return $means
 }
 
-# Stages ahead of a group's branch buffer, the tap's name less _net
+# The output nets of the top's clock gates, each a group of its own, with
+# the gate that drives it
+proc ::fcp_gate_taps {} {
+  set taps [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      dict set taps [[$output getNet] getName] [$inst getName]
+    }
+  }
+  return $taps
+}
+
+# Stages ahead of a group's branch buffer, the tap's name less _net, or
+# ahead of the clock input of the gate that drives a gated group
 proc ::fcp_delay_group {tap count} {
+  set gates [::fcp_gate_taps]
+  if {[dict exists $gates $tap]} {
+    set gate [dict get $gates $tap]
+    lassign [[[ord::get_db_block] findInst $gate] getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    for {set index 0} {$index < $count} {incr index} {
+      set number [incr ::fcp_balance_count]
+      insert_buffer -buffer_cell $::fcp_trunk_cell -load_pins [get_pins $gate/CLK] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${::fcp_balance_prefix}_$number -net_name ${::fcp_balance_prefix}_net_$number
+    }
+    return
+  }
   regsub {_net$} $tap {} branch
   lassign [[[ord::get_db_block] findInst $branch] getLocation] x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -196,7 +228,8 @@ proc ::fcp_balance_clocks {label} {
 
   # Partitions against the latest top group
   set flops [expr {[::fcp_mean [lmap name $partitions {::fcp_late $name/clk_core}]] + $core_internal}]
-  set top_means [::fcp_group_means [::fcp_taps clock_branch_core_*]]
+  set core_taps [dict merge [::fcp_taps clock_branch_core_*] [::fcp_gate_taps]]
+  set top_means [::fcp_group_means $core_taps]
   set latest [lindex [lsort -real [dict values $top_means]] end]
   set extra 0
   if {$latest > $flops + 0.05} {
@@ -228,7 +261,7 @@ proc ::fcp_balance_clocks {label} {
     }
   }
   ::fcp_reestimate
-  ::fcp_balance [::fcp_taps clock_branch_core_*] $target "$label clk_core"
+  ::fcp_balance $core_taps $target "$label clk_core"
 
   # clk_link and clk_apb to the top's clk_core flops
   set top_core [::fcp_mean [dict values [::fcp_group_means [::fcp_taps clock_branch_core_fit_*]]]]

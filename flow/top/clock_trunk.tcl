@@ -95,6 +95,30 @@ proc ::fcp_port_xy {name} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
+# CLOCK GATES
+# A gate's registers hang below the gate and the tree the tree builder puts
+# under it, so they come about one tree later than the free registers of
+# the same branch. The gates of a branch are therefore lifted above the
+# branch buffer, onto its input net, and each gate's output net gets a tree
+# of its own. The balance after the tree evens out what is left.
+set ::fcp_gate_nets {}
+proc ::fcp_lift_gates {sinks input} {
+  set lifted 0
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL"} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $input
+    lappend ::fcp_tap_nets [[$output getNet] getName]
+    lappend ::fcp_gate_nets [[$output getNet] getName]
+    incr lifted
+  }
+  return $lifted
+}
+
 # The buffer between a clock port and its trunk, just inside the core
 proc ::fcp_root {name} {
   lassign [::fcp_port_xy $name] x y
@@ -213,7 +237,8 @@ foreach side {west east} pair [list [lrange $partitions 0 1] [lrange $partitions
         set top_branch [::fcp_trunk_buffer clock_branch_core_top_$group $sink_x $sink_y $side_branch]
         ::fcp_move_loads $sinks $top_branch
         lappend ::fcp_tap_nets [$top_branch getName]
-        puts [format "clock trunks: clk_core %s branch for %d sinks" $group [llength $sinks]]
+        set gates [::fcp_lift_gates $sinks $side_branch]
+        puts [format "clock trunks: clk_core %s branch for %d sinks, %d gates above it" $group [llength $sinks] $gates]
       }
     }
   }
@@ -237,7 +262,9 @@ dict for {quarter sinks} $quarters {
   set branch [::fcp_trunk_buffer clock_branch_core_fit_$quarter $sink_x $sink_y $fit_tap]
   ::fcp_move_loads $sinks $branch
   lappend ::fcp_tap_nets [$branch getName]
-  puts [format "clock trunks: clk_core fit %s branch at %.1f %.1f for %d sinks" $quarter $sink_x $sink_y [llength $sinks]]
+  set gates [::fcp_lift_gates $sinks $fit_tap]
+  puts [format "clock trunks: clk_core fit %s branch at %.1f %.1f for %d sinks, %d gates above it" \
+    $quarter $sink_x $sink_y [llength $sinks] $gates]
 }
 dict set ::fcp_trunk_stages clk_core [expr {$side_stages + 2}]
 
