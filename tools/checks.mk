@@ -46,9 +46,9 @@ define flat_session
 	@echo "flat session $* of $(strip $(2)): $(@:.txt=.log)"
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
 	case $$corner in \
-	  slow) libs="$(call target_libs,slow)";; typ) libs="$(call target_libs,typ)";; \
-	  fast) libs="$(call target_libs,fast)";; esac; \
-	FCP_LIBS="$$libs" FCP_NETLISTS="$(strip $(1))" FCP_TOP=$(strip $(2)) FCP_BLOCK=$(strip $(3)) \
+	  slow) libs="$(call target_libs,slow)"; role=slow;; typ) libs="$(call target_libs,typ)"; role=typical;; \
+	  fast) libs="$(call target_libs,fast)"; role=fast;; esac; \
+	SIGNOFF_ROLE=$$role FCP_LIBS="$$libs" FCP_NETLISTS="$(strip $(1))" FCP_TOP=$(strip $(2)) FCP_BLOCK=$(strip $(3)) \
 	FCP_SPEF=$(strip $(4)) FCP_BLOCK_SPEF=$(strip $(5)) FCP_SDC=$(strip $(6)) FCP_MODE=$$mode FCP_CORNER=$$corner \
 	FCP_ARRIVALS=$$([ $$mode = func ] && echo 1 || echo 0) FCP_RESULT=$@.part FCP_REPORT=$(@:.txt=.rpt).part \
 	$(PLACER) -threads 1 -exit $(or $(strip $(7)),scripts/flat_timing.tcl) > $(@:.txt=.log) 2>&1 \
@@ -86,14 +86,16 @@ flat-timing-probe:
 
 # CLOCK PIN WINDOW
 # The skew that the specification allows between any two clock pins that
-# the block times against each other, read from the flat timing table.
-# Release 1.0 misses it, so make signoff runs it on the ECO only.
+# the block times against each other, read from the flat timing table. The
+# flat sessions read each corner's role, so the test modes' slacks already
+# take the window off; the functional mode's clk_core to clk_link paths
+# must keep it on top of theirs.
 WINDOW_NS := slow=0.30 typ=0.20 fast=0.15
 
 .PHONY: check-window
 check-window:
 	$(call need,$(TARGETS_DIR)/flat_timing.csv)
-	$(PYTHON) scripts/check_window.py $(TARGETS_DIR)/flat_timing.csv --window $(WINDOW_NS) \
+	$(PYTHON) scripts/check_window.py $(TARGETS_DIR)/flat_timing.csv --window $(WINDOW_NS) --included shift capture \
 	  | tee $(TARGETS_DIR)/window.log
 
 # CLOCKS
@@ -190,7 +192,21 @@ check-ir:
 	  | tee $(TARGETS_DIR)/ir.log
 
 .PHONY: check-targets
-check-targets: flat-timing check-clocks check-holdfix check-utilization check-ir port-reports check-holdfix-band
+check-targets: flat-timing check-clocks check-window check-holdfix check-utilization check-ir port-reports check-holdfix-band \
+  check-power
+
+# WORKLOAD POWER
+# The release's own targets on the sign-off's power check of both levels,
+# typical corner, func, the locked workload's activity: at most 17.5 mW a
+# partition and 107 mW for the whole block, with the split of each level.
+POWER_PROBE_MAX := 17.5
+POWER_BLOCK_MAX := 107
+
+.PHONY: check-power
+check-power:
+	$(call need,$(PROBE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json)
+	$(PYTHON) scripts/check_power.py --probe $(PROBE_SIGNOFF) --top $(TOP_SIGNOFF) --probe-max $(POWER_PROBE_MAX) \
+	  --block-max $(POWER_BLOCK_MAX) --table $(TARGETS_DIR)/power.csv | tee $(TARGETS_DIR)/power.log
 
 # INTEGRATION TABLES
 # Hold by clock pair and the clock insertion of each pin, from the sessions
@@ -301,6 +317,22 @@ test-targets: test-port-reports
 	  > $(TEST_TARGETS_DIR)/window_cut.log; then \
 	  cat $(TEST_TARGETS_DIR)/window_cut.log; echo "check_window passed a row without its last column"; exit 1; fi
 	@$(call refused,$(TEST_TARGETS_DIR)/window_cut.log,"window_cut.csv:12: 8 fields")
+	@if $(PYTHON) scripts/check_window.py $(CASES)/window_included_bad.csv --window $(WINDOW_NS) --included shift capture \
+	  > $(TEST_TARGETS_DIR)/window_included.log; then \
+	  cat $(TEST_TARGETS_DIR)/window_included.log; echo "check_window passed a test-mode hold under the window it holds"; exit 1; fi
+	@$(call refused_only,$(TEST_TARGETS_DIR)/window_included.log,"window clk_adc -> clk_core capture fast: -0.010 ns.*with the window in the constraints",1)
+	@$(PYTHON) scripts/check_power.py --probe $(CASES)/power/good/probe --top $(CASES)/power/good/top \
+	  --probe-max $(POWER_PROBE_MAX) --block-max $(POWER_BLOCK_MAX) > $(TEST_TARGETS_DIR)/power_good.log \
+	  || { cat $(TEST_TARGETS_DIR)/power_good.log; echo "check_power refused power under its targets"; exit 1; }
+	@if $(PYTHON) scripts/check_power.py --probe $(CASES)/power/bad/probe --top $(CASES)/power/bad/top \
+	  --probe-max $(POWER_PROBE_MAX) --block-max $(POWER_BLOCK_MAX) > $(TEST_TARGETS_DIR)/power_bad.log; then \
+	  cat $(TEST_TARGETS_DIR)/power_bad.log; echo "check_power passed 18 and 112 mW"; exit 1; fi
+	@$(call refused_only,$(TEST_TARGETS_DIR)/power_bad.log,"partition workload power 18.00 mW" \
+	  "whole block workload power 112.00 mW",2)
+	@if $(PYTHON) scripts/check_power.py --probe $(CASES)/power/cut/probe --top $(CASES)/power/cut/top \
+	  --probe-max $(POWER_PROBE_MAX) --block-max $(POWER_BLOCK_MAX) > $(TEST_TARGETS_DIR)/power_cut.log; then \
+	  cat $(TEST_TARGETS_DIR)/power_cut.log; echo "check_power passed a report without its clock figure"; exit 1; fi
+	@$(call refused,$(TEST_TARGETS_DIR)/power_cut.log,"no figure clock_power_mw")
 	@echo "test-targets: every check refused its bad input"
 
 # The port report summaries, the port report script on a top without

@@ -54,7 +54,8 @@ while IFS=$'\t' read -r name args; do
   poppy sim -f "$logs/files.f" --top "$top" --threads 4 $args > "$log" 2>&1
   rc=$?
   wall=$(echo "$(date +%s.%N) - $start" | bc)
-  last=$(grep -v '^$' "$log" | tail -1)
+  # lines of bound checks may follow the bench's own last line
+  last=$(grep -v '^$' "$log" | grep -v '^LOCKSTEP ' | tail -1)
   if [ $rc -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     verdict=PASS
     passed=$((passed + 1))
