@@ -91,6 +91,7 @@ module fcp_probe (
 
     fcp_clock_gate u_frequency_gate (
       .clk         (clk_core),
+      .reset_n     (rst_core_n),
       .enable      (frequency_enable),
       .test_enable (scan_en),
       .gated_clk   (frequency_clk)
@@ -117,6 +118,7 @@ module fcp_probe (
 
   fcp_clock_gate u_threshold_gate (
     .clk         (clk_core),
+    .reset_n     (rst_core_n),
     .enable      (threshold_enable),
     .test_enable (scan_en),
     .gated_clk   (threshold_clk)
@@ -124,6 +126,7 @@ module fcp_probe (
 
   fcp_clock_gate u_margin_gate (
     .clk         (clk_core),
+    .reset_n     (rst_core_n),
     .enable      (margin_enable),
     .test_enable (scan_en),
     .gated_clk   (margin_clk)

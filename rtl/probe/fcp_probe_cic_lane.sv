@@ -45,6 +45,7 @@ module fcp_probe_cic_lane (
   for (genvar stage = 0; stage < 6; stage++) begin : g_stage_gate
     fcp_clock_gate u_stage_gate (
       .clk         (clk),
+      .reset_n     (rst_n),
       .enable      (stage_enable[stage]),
       .test_enable (scan_en),
       .gated_clk   (stage_clk[stage])

@@ -31,6 +31,7 @@ module fcp_probe_cordic (
 
   fcp_clock_gate u_buffer_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (buffer_enable),
     .test_enable (scan_en),
     .gated_clk   (buffer_clk)
@@ -116,6 +117,7 @@ module fcp_probe_cordic (
 
   fcp_clock_gate u_vector_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (vector_enable),
     .test_enable (scan_en),
     .gated_clk   (vector_clk)
@@ -179,6 +181,7 @@ module fcp_probe_cordic (
 
   fcp_clock_gate u_result_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (finish),
     .test_enable (scan_en),
     .gated_clk   (result_clk)

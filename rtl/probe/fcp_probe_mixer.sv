@@ -90,6 +90,7 @@ module fcp_probe_mixer (
 
   fcp_clock_gate u_slot_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (slot_active),
     .test_enable (scan_en),
     .gated_clk   (slot_clk)
@@ -192,6 +193,7 @@ module fcp_probe_mixer (
 
   fcp_clock_gate u_partial_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (table_valid),
     .test_enable (scan_en),
     .gated_clk   (partial_clk)
@@ -238,6 +240,7 @@ module fcp_probe_mixer (
 
   fcp_clock_gate u_product_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (partial_valid),
     .test_enable (scan_en),
     .gated_clk   (product_clk)

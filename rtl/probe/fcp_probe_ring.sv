@@ -203,6 +203,7 @@ module fcp_probe_ring (
   // reads, so the word only needs a clock in the cycle after a read.
   fcp_clock_gate u_word_gate (
     .clk         (clk_core),
+    .reset_n     (rst_core_n),
     .enable      (read_taken),
     .test_enable (scan_en),
     .gated_clk   (word_clk)

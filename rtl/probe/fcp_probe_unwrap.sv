@@ -82,6 +82,7 @@ module fcp_probe_unwrap (
 
     fcp_clock_gate u_raw_gate (
       .clk         (clk),
+      .reset_n     (rst_n),
       .enable      (raw_enable),
       .test_enable (scan_en),
       .gated_clk   (raw_clk)
@@ -89,6 +90,7 @@ module fcp_probe_unwrap (
 
     fcp_clock_gate u_prediction_gate (
       .clk         (clk),
+      .reset_n     (rst_n),
       .enable      (prediction_enable),
       .test_enable (scan_en),
       .gated_clk   (prediction_clk)
@@ -295,6 +297,7 @@ module fcp_probe_unwrap (
 
     fcp_clock_gate u_correction_gate (
       .clk         (clk),
+      .reset_n     (rst_n),
       .enable      (correction_enable),
       .test_enable (scan_en),
       .gated_clk   (correction_clk)

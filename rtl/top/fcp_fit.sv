@@ -254,6 +254,7 @@ module fcp_fit #(parameter int MAC_COLUMNS = 5) (
 
   fcp_clock_gate u_issue_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (issue_enable),
     .test_enable (scan_en),
     .gated_clk   (issue_clk)
@@ -373,6 +374,7 @@ module fcp_fit #(parameter int MAC_COLUMNS = 5) (
 
   fcp_clock_gate u_matrix_word_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (matrix_word_enable),
     .test_enable (scan_en),
     .gated_clk   (matrix_word_clk)
@@ -396,6 +398,7 @@ module fcp_fit #(parameter int MAC_COLUMNS = 5) (
 
   fcp_clock_gate u_operand_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (operand_enable),
     .test_enable (scan_en),
     .gated_clk   (operand_clk)
@@ -477,6 +480,7 @@ module fcp_fit #(parameter int MAC_COLUMNS = 5) (
 
     fcp_clock_gate u_phase_bank_gate (
       .clk         (clk),
+      .reset_n     (rst_n),
       .enable      (phase_bank_enable),
       .test_enable (scan_en),
       .gated_clk   (phase_bank_clk)
@@ -499,6 +503,7 @@ module fcp_fit #(parameter int MAC_COLUMNS = 5) (
 
   fcp_clock_gate u_extrapolation_bank_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (extrapolation_bank_enable),
     .test_enable (scan_en),
     .gated_clk   (extrapolation_bank_clk)
@@ -522,6 +527,7 @@ module fcp_fit #(parameter int MAC_COLUMNS = 5) (
 
   fcp_clock_gate u_coefficient_bank_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (coefficient_bank_enable),
     .test_enable (scan_en),
     .gated_clk   (coefficient_bank_clk)
@@ -562,6 +568,7 @@ module fcp_fit #(parameter int MAC_COLUMNS = 5) (
 
   fcp_clock_gate u_vector_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (vector_enable),
     .test_enable (scan_en),
     .gated_clk   (vector_clk)

@@ -109,6 +109,7 @@ module fcp_fit_host #(
 
   fcp_clock_gate u_request_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (request_enable),
     .test_enable (scan_en),
     .gated_clk   (request_clk)

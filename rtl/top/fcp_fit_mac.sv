@@ -48,6 +48,7 @@ module fcp_fit_mac #(
 
   fcp_clock_gate u_product_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (product_enable),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
@@ -102,6 +103,7 @@ module fcp_fit_mac #(
 
   fcp_clock_gate u_accumulator_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (accumulator_enable),
     .test_enable (scan_en),
     .gated_clk   (accumulator_clk)
@@ -127,6 +129,7 @@ module fcp_fit_mac #(
 
   fcp_clock_gate u_sum_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (sum_enable),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)

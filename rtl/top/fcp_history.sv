@@ -105,6 +105,7 @@ module fcp_history (
 
   fcp_clock_gate u_vector_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (vector_enable),
     .test_enable (scan_en),
     .gated_clk   (vector_clk)
@@ -267,6 +268,7 @@ module fcp_history (
 
   fcp_clock_gate u_history_word_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (history_word_enable),
     .test_enable (scan_en),
     .gated_clk   (history_word_clk)

@@ -282,6 +282,7 @@ module fcp_regs #(
 
     fcp_clock_gate u_frequency_gate (
       .clk         (clk),
+      .reset_n     (rst_n),
       .enable      (frequency_enable),
       .test_enable (scan_en),
       .gated_clk   (frequency_clk)
@@ -304,6 +305,7 @@ module fcp_regs #(
 
   fcp_clock_gate u_threshold_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (threshold_enable),
     .test_enable (scan_en),
     .gated_clk   (threshold_clk)
@@ -325,6 +327,7 @@ module fcp_regs #(
 
   fcp_clock_gate u_margin_limit_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (margin_limit_enable),
     .test_enable (scan_en),
     .gated_clk   (margin_limit_clk)
@@ -346,6 +349,7 @@ module fcp_regs #(
 
   fcp_clock_gate u_subst_seen_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (subst_seen_enable),
     .test_enable (scan_en),
     .gated_clk   (subst_seen_clk)
@@ -369,6 +373,7 @@ module fcp_regs #(
 
   fcp_clock_gate u_margin_seen_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (margin_seen_enable),
     .test_enable (scan_en),
     .gated_clk   (margin_seen_clk)
@@ -392,6 +397,7 @@ module fcp_regs #(
 
   fcp_clock_gate u_subst_now_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (subst_now_enable),
     .test_enable (scan_en),
     .gated_clk   (subst_now_clk)
@@ -413,6 +419,7 @@ module fcp_regs #(
 
   fcp_clock_gate u_vectors_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (vectors_enable),
     .test_enable (scan_en),
     .gated_clk   (vectors_clk)
@@ -463,6 +470,7 @@ module fcp_regs #(
 
   fcp_clock_gate u_cfg_data_gate (
     .clk         (clk),
+    .reset_n     (rst_n),
     .enable      (cfg_data_enable),
     .test_enable (scan_en),
     .gated_clk   (cfg_data_clk)

@@ -176,6 +176,7 @@ module fcp_start_marker (
 
   fcp_clock_gate u_start_word_gate (
     .clk         (clk_core),
+    .reset_n     (rst_core_n),
     .enable      (start_word_enable),
     .test_enable (scan_en),
     .gated_clk   (start_word_clk)
