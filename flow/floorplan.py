@@ -76,16 +76,22 @@ ADC_PIN_SPAN = (8.16, 80.16)
 # region and u_probe2 or u_probe3 runs east through the south spine or the
 # north band. The first global route of the top needed 417 horizontal
 # tracks across the west edge of u_probe2, where a spine of 18 rows gave
-# 342. The spine has 34 rows, about 560 tracks on Metal3 and Metal5 after
+# 342. The spine had 34 rows, about 560 tracks on Metal3 and Metal5 after
 # the router's reserve. With a north band of 5 rows the third capture
 # rank spilled west of u_probe2 and its words overflowed the band there,
 # so the band has 10.
 #
+# In release 2.0 the partitions are 261 rows high and the fit region 1,318
+# um wide, and the gcells where the partition buses turn out of the spine
+# into the fit region and up to u_probe2's pins overflowed Metal3 by a
+# track or two (64 gcells, run 025). The spine has 38 rows, which gives
+# about 65 more tracks there and, at 4:1, 60 um more fit region.
+#
 # The strip is four times as wide as it is high, within 1%. The partitions,
 # channels and margins take a fixed width, and the fit region takes the
-# rest: 1,492.32 um at 277 partition rows, against 1,300 um in the first
-# outline, where the columns beside the fit SRAMs overflowed. A fit region
-# narrower than 1,300 um is refused.
+# rest: 1,492.32 um at 277 partition rows in release 1.0, against 1,300 um
+# in the first outline, where the columns beside the fit SRAMs overflowed.
+# A fit region narrower than 1,300 um is refused.
 CHANNEL = 24.96
 STRIP_RATIO = 4.0
 
@@ -96,10 +102,12 @@ STRIP_RATIO = 4.0
 # that no cell's pins crowd them.
 SRAM_END_HALO = 25.0
 
+MOUTH_MARGIN = 40.0
+MOUTH_DENSITY = 0.3
 STRIP_TOLERANCE = 0.01
 FIT_MIN_WIDTH = 1300.0
 NORTH_BAND = 37.80
-SOUTH_SPINE = 128.52
+SOUTH_SPINE = 143.64
 TOP_MARGIN = (59.52, 3.78)
 
 
@@ -312,6 +320,14 @@ def top_plan():
         {"name": "clk_adc", "edge": "top", "x": centre},
     ]
 
+    # CHANNEL MOUTHS
+    # The partition buses turn out of the spine at the channels, into the
+    # fit region and up to the partitions' south pins. Cells placed there,
+    # such as phase bank flops drawn towards the ports, left single gcells a
+    # track or two over on Metal2 (run 027). The spine below each channel
+    # and 40 um either side of it takes cells at 30% density at most.
+    mouths = [rect(c[0] - MOUTH_MARGIN, spine[1], c[2] + MOUTH_MARGIN, spine[3]) for c in channels]
+
     return {
         "design": "fcp_top",
         "die": rect(0, 0, width, height),
@@ -319,6 +335,8 @@ def top_plan():
         "macros": macros,
         "halos": halos,
         "keepouts": halos + channels,
+        "partial_keepouts": mouths,
+        "partial_density": MOUTH_DENSITY,
         "pins": pins,
         "fixed_pins": fixed_pins,
         "macro_orients": ["R0", "MX"],
@@ -357,6 +375,8 @@ def write(plan, folder):
     lines = ["# Written by flow/floorplan.py"]
     for key in ["die", "core", "macros", "keepouts", "pins", "fixed_pins"]:
         lines.append("set ::floorplan_%s %s" % (key, tcl_value(plan[key])))
+    lines.append("set ::floorplan_partial_keepouts %s" % tcl_value(plan.get("partial_keepouts", [])))
+    lines.append("set ::floorplan_partial_density %s" % tcl_value(plan.get("partial_density", 1.0)))
     (folder / "floorplan.tcl").write_text("\n".join(lines) + "\n")
     (folder / "floorplan.json").write_text(json.dumps(plan, indent=1) + "\n")
 

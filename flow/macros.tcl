@@ -45,3 +45,13 @@ foreach box $::floorplan_keepouts {
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
 }
 puts "keep-outs: [llength $::floorplan_keepouts]"
+
+# Areas where the placer may fill only part of the rows
+foreach box $::floorplan_partial_keepouts {
+  lassign $box x1 y1 x2 y2
+  set blockage [odb::dbBlockage_create $block \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  $blockage setMaxDensity [expr {100.0 * $::floorplan_partial_density}]
+}
+puts "partial keep-outs: [llength $::floorplan_partial_keepouts] at [expr {100.0 * $::floorplan_partial_density}]%"

@@ -164,7 +164,8 @@ proc ::fcp_balance {taps target label} {
     set added 0
     set start $mean
     while {$mean < $target - $stage / 2 && $added < 24} {
-      set count [expr {max(1, int(round(($target - $mean) / $stage)))}]
+      # a stage's delay depends on what it drives, so the first count falls short
+      set count [expr {max(1, int(floor(0.7 * ($target - $mean) / $stage)))}]
       ::fcp_delay_group $tap $count
       incr added $count
       ::fcp_reestimate
@@ -226,11 +227,15 @@ proc ::fcp_balance_clocks {label} {
   set adc_internal [::fcp_internal_insertion clk_adc]
   set start $::fcp_balance_count
 
-  # Partitions against the latest top group
+  # Partitions against the latest free top group. A group of gated
+  # registers later than that has its gate lifted along the trunk instead,
+  # across buffers only, so that the clock keeps its sense.
   set flops [expr {[::fcp_mean [lmap name $partitions {::fcp_late $name/clk_core}]] + $core_internal}]
-  set core_taps [dict merge [::fcp_taps clock_branch_core_*] [::fcp_gate_taps]]
-  set top_means [::fcp_group_means $core_taps]
-  set latest [lindex [lsort -real [dict values $top_means]] end]
+  set free_taps [::fcp_taps clock_branch_core_*]
+  set gate_taps [::fcp_gate_taps]
+  set core_taps [dict merge $free_taps $gate_taps]
+  set free_means [::fcp_group_means $free_taps]
+  set latest [lindex [lsort -real [dict values $free_means]] end]
   set extra 0
   if {$latest > $flops + 0.05} {
     set extra [expr {int(round(($latest - $flops) / 0.1))}]
@@ -240,17 +245,53 @@ proc ::fcp_balance_clocks {label} {
     set flops [expr {[::fcp_mean [lmap name $partitions {::fcp_late $name/clk_core}]] + $core_internal}]
   }
   set target [expr {max($flops, $latest)}]
-  puts [format "clock balance %s: partitions' clk_core flops at %.3f ns at slow with %d extra stages, latest top group %.3f" \
+  puts [format "clock balance %s: partitions' clk_core flops at %.3f ns at slow with %d extra stages, latest free top group %.3f" \
     $label $flops $extra $latest]
 
-  # The sides' shared branches first, by what their latest group lacks
+  set lifted 0
+  dict for {tap gate} $gate_taps {
+    set mean [dict get [::fcp_group_means [dict create $tap 1]] $tap]
+    set unlifted $mean
+    set steps 0
+    while {$mean > $target + 0.05 && $steps < 6} {
+      set pin [[$block findInst $gate] findITerm CLK]
+      set driver [[$pin getNet] getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm X] eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+        break
+      }
+      set upper [[[$driver getInst] findITerm A] getNet]
+      $pin disconnect
+      $pin connect $upper
+      incr steps
+      ::fcp_reestimate
+      set mean [dict get [::fcp_group_means [dict create $tap 1]] $tap]
+    }
+    if {$steps} {
+      incr lifted
+      puts [format "clock balance %s: gate %s lifted %d buffers, its registers from %.3f to %.3f ns" \
+        $label $gate $steps $unlifted $mean]
+    }
+  }
+  set top_means [::fcp_group_means $core_taps]
+  puts "clock balance $label: $lifted gates lifted along the trunk"
+
+  # The sides' shared branches first, by what their latest group lacks,
+  # the gates lifted onto the side branch included
   foreach side {west east} pattern {{u_probe0_* u_probe1_*} {u_probe2_* u_probe3_*}} {
     set side_latest ""
     dict for {tap mean} $top_means {
+      set on_side 0
       foreach group $pattern {
-        if {[string match clock_branch_core_top_$group $tap] && ($side_latest eq "" || $mean > $side_latest)} {
-          set side_latest $mean
+        if {[string match clock_branch_core_top_$group $tap]} {
+          set on_side 1
         }
+      }
+      if {[dict exists $gate_taps $tap]} {
+        set clock [[[$block findInst [dict get $gate_taps $tap]] findITerm CLK] getNet]
+        set on_side [expr {[$clock getName] eq "clock_branch_core_side_${side}_net"}]
+      }
+      if {$on_side && ($side_latest eq "" || $mean > $side_latest)} {
+        set side_latest $mean
       }
     }
     set side_buffer clock_branch_core_side_$side

@@ -97,16 +97,15 @@ proc ::fcp_port_xy {name} {
 
 # CLOCK GATES
 # A gate's registers hang below the gate and the tree the tree builder puts
-# under it, so they come about one tree later than the free registers of
-# the same branch. The gates of a branch are therefore lifted above the
+# under it, so they would come about one tree later than the free registers
+# of the same branch. The gates of a branch are therefore lifted above the
 # branch buffer, onto its input net, and each gate's output net gets a tree
 # of its own. The balance after the tree evens out what is left.
 set ::fcp_gate_nets {}
 proc ::fcp_lift_gates {sinks input} {
   set lifted 0
   foreach iterm $sinks {
-    set inst [$iterm getInst]
-    set output [$inst findITerm GCLK]
+    set output [[$iterm getInst] findITerm GCLK]
     if {$output eq "NULL"} {
       continue
     }
@@ -133,6 +132,32 @@ proc ::fcp_root {name} {
 }
 set ::fcp_trunk_master $trunk_master
 set ::fcp_stage_length $stage_length
+
+# The placer leaves clock nets out, so a gate lands beside its enable logic,
+# up to a few hundred microns from its registers, and the tree under it
+# then starts with a long wire. Each gate is moved to the centroid of its
+# registers before the sinks are grouped, and legalized with the trunks.
+set gates_placed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  lassign [::fcp_centroid $loads] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  incr gates_placed
+}
+puts "clock trunks: $gates_placed clock gates moved to their registers"
 
 # FLOORPLAN BY QUERY
 # Partitions west to east, the spine below them and the band above
@@ -238,7 +263,7 @@ foreach side {west east} pair [list [lrange $partitions 0 1] [lrange $partitions
         ::fcp_move_loads $sinks $top_branch
         lappend ::fcp_tap_nets [$top_branch getName]
         set gates [::fcp_lift_gates $sinks $side_branch]
-        puts [format "clock trunks: clk_core %s branch for %d sinks, %d gates above it" $group [llength $sinks] $gates]
+        puts [format "clock trunks: clk_core %s branch for %d sinks, %d gates lifted above it" $group [llength $sinks] $gates]
       }
     }
   }
@@ -263,7 +288,7 @@ dict for {quarter sinks} $quarters {
   ::fcp_move_loads $sinks $branch
   lappend ::fcp_tap_nets [$branch getName]
   set gates [::fcp_lift_gates $sinks $fit_tap]
-  puts [format "clock trunks: clk_core fit %s branch at %.1f %.1f for %d sinks, %d gates above it" \
+  puts [format "clock trunks: clk_core fit %s branch at %.1f %.1f for %d sinks, %d gates lifted above it" \
     $quarter $sink_x $sink_y [llength $sinks] $gates]
 }
 dict set ::fcp_trunk_stages clk_core [expr {$side_stages + 2}]
