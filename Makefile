@@ -242,7 +242,7 @@ ci: test-model function-probe function-top bench-inject lockstep test-lockstep-f
 # routed design (equivalence of the routed netlists with the fault test,
 # the target checks with power and the clock-pin window, the lockstep runs
 # with release 1.1 and their fault test, scan shift with its open-latch
-# test, cell counts, four-state reset on the routed netlists) and the
+# and closed-gate tests, cell counts, four-state reset on the routed netlists) and the
 # hand-off views. Once the build stands, every step runs even when an
 # earlier one fails. The summary in build/signoff/steps.txt gives each
 # step's verdict and log, and the target fails if any step did.
@@ -265,7 +265,7 @@ signoff:
 	step equivalence $(MAKE) --no-print-directory equiv-routed test-equiv-top-fault; \
 	step targets $(MAKE) --no-print-directory check-targets integration-tables; \
 	step lockstep $(MAKE) --no-print-directory lockstep test-lockstep-fault; \
-	step scan_shift $(MAKE) --no-print-directory scan-shift-top test-scan-shift-lockup; \
+	step scan_shift $(MAKE) --no-print-directory scan-shift-top test-scan-shift-lockup test-scan-shift-gate; \
 	step cell_counts $(MAKE) --no-print-directory cell-counts; \
 	step reset_x $(MAKE) --no-print-directory xcheck-top $(ROUTED_NETLISTS) XCHECK_DIR=build/xcheck_routed; \
 	step handoff $(MAKE) --no-print-directory handoff

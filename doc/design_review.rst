@@ -303,3 +303,91 @@ deliver. The finding and its fix follow.
      - own window check on flat timing, seen to fail on a pair at 0.10 ns
        at fast; the ECO's sign-off at both levels (run 021: at least 0.520,
        0.309 and 0.180 ns)
+
+Review of the clock gating revision (release 2.0)
+-------------------------------------------------
+
+The plan's revision for release 2.0 (clock gates on the ``clk_core``
+register groups, new layouts of both levels) was reviewed in the same way
+before its RTL was written. The findings and their fixes follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-20
+     - A gate's enable taken as the data load alone. The swap-pending and
+       active-set bits would fall into a group gated on host writes, so at
+       a sample boundary with no write pending stays set and the next
+       shadow write waits with ``apb_pready`` low for ever. A break
+       flushes the CIC while its sample enable is low, so stale integrator
+       state would spoil the first vectors, and the core read pointer would
+       keep its value over an ADC-side reset.
+     - high
+     - Each gate's enable is the whole hold-multiplexer select of release
+       1.1: every load, clear, set, flush, start, swap and synchronous
+       reset term. Host-written and hardware-changed bits never share a
+       group (the swap and active-set bits, the counters and the sticky
+       status stay on the free clock or in groups of their own). Every
+       gated register is compared with release 1.1's, cycle by cycle.
+     - the locked bench's ``swap``, ``valid_mismatch``, ``adc_reset`` and
+       ``resets`` runs on RTL and netlists; the lockstep runs of every
+       bench run against release 1.1 (``make lockstep``), seen to fail on
+       the CORDIC vector enable without its flush term
+       (``make test-lockstep-fault``)
+   * - DR-21
+     - The fit region is 476.6 + 4 x (height - width) um at 4:1, so
+       keeping the 791 um core width and taking rows off for 54% leaves at
+       most 12 rows (fit region 1,311 um). Gating frees 24,000 to 31,000
+       um2 a partition, which would narrow the fit region to 1,200 to
+       1,270 um, under the 1,300 um floor.
+     - medium
+     - Width and height are derived together (specification, Floorplan):
+       53.5% to 54.0% after routing, height at least 205.9 um over width,
+       25 um halos at the SRAMs' west ends, where the ADC bus and the read
+       data turn. The top's spine grows to 38 rows.
+     - floorplan check (utilization, 4:1, fit width, channels); the flow's
+       refusal to route after a global route with overflow, at both levels
+   * - DR-22
+     - Nothing in the locked bench sees a gate's test enable tied to 0 or
+       an operand-hold enable stuck at 1, and nothing compared release 2.0
+       with 1.1 register by register.
+     - low
+     - The sign-off's mutant check sets such mutants aside. Checks stand
+       in bench files of their own outside the locked ones (the lockstep
+       module, generated from the gate tables), and the duty is measured
+       there.
+     - mutant check at both levels on the new draw; the lockstep runs of
+       DR-20
+   * - DR-23
+     - ``sg13g2_slgcp_1`` has one strength. Loaded by 32 flops and 55 fF
+       it takes about 0.81 ns with a 0.92 ns slew, so two groups under one
+       tap differ by 0.45 ns and clock-to-output on the slow-slew flops
+       grows. The enable budget left out OCV.
+     - medium
+     - Each gate drives one clock tree cell, with its group's tree below
+       it. Gates are placed at their registers and balanced with the free
+       groups to one insertion per level. The enable budget takes the
+       gate's own below-gate insertion and 5% OCV on the unshared clock
+       path (specification, Timing budgets).
+     - the project's clock check of insertion and skew through the gates
+       at three corners; the sign-off's gating setup checks at slow and its
+       slew check
+   * - DR-24
+     - With ``scan_en`` tied off in the RTL every test enable gets a kept
+       tie cell, and in shift a gated group clocks only when its enable,
+       decoded from shifting bits, happens to be set, so all eight chains
+       fail.
+     - medium
+     - ``scan_en`` is a live port of the RTL at both levels and drives
+       every gate's test enable. Only ``scan_in`` and ``scan_out`` are tied
+       off until stitching.
+     - the floorplan check, which holds every test enable on the
+       ``scan_en`` net and is seen to fail on a tied one; the scan shift
+       simulation through every chain, seen to fail with one gate's test
+       enable tied low (``make test-scan-shift-gate``)

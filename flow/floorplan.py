@@ -19,7 +19,7 @@ SRAM_1P_SIZE = (784.48, 118.78)
 # Release 2.0 gates most of the partition's registers, which takes their
 # hold multiplexers away. The gated RTL, placed and routed globally in the
 # release 1.1 outline (800.64 x 1,054.62 um), gave 286,661 um2 of cells
-# (run 023), against 324,221 um2 before. The outline is derived from that
+# (run 024), against 324,221 um2 before. The outline is derived from that
 # area. Width and height are found together, because the top's fit region
 # is 476.6 + 4 x (height - width) um at 4:1 and must stay at least 1,300 um
 # wide: the height stays at least 205.9 um more than the width. Of the
@@ -44,7 +44,7 @@ PIN_HALO = 15.0
 # The nets from the ADC column and the read data turn round the SRAMs'
 # west ends. With the narrower outline of release 2.0 the gcell at the
 # lower SRAM's south-west corner overflowed Metal4 by a track with a 10 um
-# halo (run 024). The west ends get 25 um, as the fit SRAMs' ends do at the
+# halo (run 025). The west ends get 25 um, as the fit SRAMs' ends do at the
 # top, so that no cell's pins crowd them.
 PROBE_END_HALO = 25.0
 
@@ -84,7 +84,7 @@ ADC_PIN_SPAN = (8.16, 80.16)
 # In release 2.0 the partitions are 261 rows high and the fit region 1,318
 # um wide, and the gcells where the partition buses turn out of the spine
 # into the fit region and up to u_probe2's pins overflowed Metal3 by a
-# track or two (64 gcells, run 025). The spine has 38 rows, which gives
+# track or two (64 gcells, run 026). The spine has 38 rows, which gives
 # about 65 more tracks there and, at 4:1, 60 um more fit region.
 #
 # The strip is four times as wide as it is high, within 1%. The partitions,
@@ -324,7 +324,7 @@ def top_plan():
     # The partition buses turn out of the spine at the channels, into the
     # fit region and up to the partitions' south pins. Cells placed there,
     # such as phase bank flops drawn towards the ports, left single gcells a
-    # track or two over on Metal2 (run 027). The spine below each channel
+    # track or two over on Metal2 (run 028). The spine below each channel
     # and 40 um either side of it takes cells at 30% density at most.
     mouths = [rect(c[0] - MOUTH_MARGIN, spine[1], c[2] + MOUTH_MARGIN, spine[3]) for c in channels]
 

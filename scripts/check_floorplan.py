@@ -101,7 +101,9 @@ def read_def(path):
             words = entry.split()
             if len(words) < 2 or words[0] != "-":
                 continue
-            design["nets"][words[1]] = re.findall(r"\( (\S+) (\S+) \)", entry)
+            # the connections stand ahead of the first option, such as the routing
+            connections = re.split(r"\s\+\s", entry, maxsplit=1)[0]
+            design["nets"][words[1]] = re.findall(r"\( (\S+) (\S+) \)", connections)
     return design
 
 

@@ -8,7 +8,7 @@
 # Metal2 is 22% used and the others 14 to 20%, so the reserves are small,
 # and detailed routing still takes seconds. In the narrower outline of
 # release 2.0 one Metal4 gcell in the ADC column stayed a track over with a
-# reserve of 5% (run 024), so Metal4 keeps none, as at the top, where it is
+# reserve of 5% (run 025), so Metal4 keeps none, as at the top, where it is
 # 12% used.
 set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3 0.05

@@ -27,8 +27,9 @@ PINS 5 ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + LAYER Metal2 ( -130 0 ) ( 130 500 ) + PLACED ( 160000 0 ) N ;
 END PINS
-NETS 2 ;
+NETS 3 ;
     - scan_en ( PIN scan_en ) ( u_scan_flop SCE ) + USE SIGNAL ;
     - tied_low ( u_tie L_LO ) ( u_gate_tied SCE ) + USE SIGNAL ;
+    - gated_clock ( u_gate_tied GCLK ) ( u_scan_flop CLK ) ( u_plain_flop CLK ) + USE CLOCK ;
 END NETS
 END DESIGN
