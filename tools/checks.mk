@@ -193,7 +193,15 @@ check-ir:
 
 .PHONY: check-targets
 check-targets: flat-timing check-clocks check-window check-holdfix check-utilization check-ir port-reports check-holdfix-band \
-  check-power
+  check-power check-gate-drive
+
+# CLOCK GATE DRIVE
+# Each clock gate of the final layouts drives exactly one clock tree cell,
+# with its group's tree below it.
+.PHONY: check-gate-drive
+check-gate-drive:
+	$(call need,$(TARGET_DEF_probe) $(TARGET_DEF_top))
+	$(PYTHON) scripts/check_gate_drive.py $(TARGET_DEF_probe) $(TARGET_DEF_top) | tee $(TARGETS_DIR)/gate_drive.log
 
 # WORKLOAD POWER
 # The release's own targets on the sign-off's power check of both levels,
@@ -333,6 +341,9 @@ test-targets: test-port-reports
 	  --probe-max $(POWER_PROBE_MAX) --block-max $(POWER_BLOCK_MAX) > $(TEST_TARGETS_DIR)/power_cut.log; then \
 	  cat $(TEST_TARGETS_DIR)/power_cut.log; echo "check_power passed a report without its clock figure"; exit 1; fi
 	@$(call refused,$(TEST_TARGETS_DIR)/power_cut.log,"no figure clock_power_mw")
+	@if $(PYTHON) scripts/check_gate_drive.py tests/cases/floorplan/bad.def > $(TEST_TARGETS_DIR)/gate_drive.log; then \
+	  cat $(TEST_TARGETS_DIR)/gate_drive.log; echo "check_gate_drive passed a gate driving two flops"; exit 1; fi
+	@$(call refused,$(TEST_TARGETS_DIR)/gate_drive.log,"1 not driving exactly one clock tree cell")
 	@echo "test-targets: every check refused its bad input"
 
 # The port report summaries, the port report script on a top without

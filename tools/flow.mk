@@ -687,6 +687,35 @@ test-scan-shift-fault:
 	  *) echo "test-scan-shift-fault: no verdict (exit $$status)"; exit 1;; \
 	esac
 
+# The same run on a copy of the top's netlist in which the clock gate below
+# has its test enable tied low, so that in shift its registers take a clock
+# only when their functional enable happens to be set. Only a fail verdict
+# with a mismatching chain passes.
+SCAN_GATE := \u_fit.u_coefficient_bank_gate.u_cell
+SCAN_GATE_DIR := $(BUILD)/scan_shift_gate
+
+.PHONY: test-scan-shift-gate
+test-scan-shift-gate:
+	$(call need,$(SCAN_INPUTS))
+	rm -rf $(SCAN_GATE_DIR)
+	mkdir -p $(SCAN_GATE_DIR)
+	GATE='$(SCAN_GATE)' perl -0777 -pe \
+	  's{(sg13g2_slgcp_1\s+\Q$$ENV{GATE}\E\s*\([^;]*?)\.SCE\(\s*[^()]*\)}{$$1.SCE(1\x27b0)}s' \
+	  $(SCAN_TOP_NETLIST) > $(SCAN_GATE_DIR)/fcp_top.v
+	diff $(SCAN_TOP_NETLIST) $(SCAN_GATE_DIR)/fcp_top.v > $(SCAN_GATE_DIR)/fault.diff; \
+	test "$$(grep -c '^> ' $(SCAN_GATE_DIR)/fault.diff)" = 1 \
+	  || { echo "test-scan-shift-gate: no clock gate $(SCAN_GATE)"; exit 1; }
+	echo "test-scan-shift-gate: test enable tied low on $(SCAN_GATE)"
+	$(call scan_shift,$(SCAN_GATE_DIR)/fcp_top.v,$(SCAN_GATE_DIR)/run); \
+	status=$$?; \
+	case "$$status" in \
+	  1) grep -qE 'chain [0-9]+: [1-9][0-9]* mismatches' $(SCAN_GATE_DIR)/run/fast/sim.log \
+	       || { echo "test-scan-shift-gate: the run failed, but on no mismatching chain"; exit 1; }; \
+	     echo "test-scan-shift-gate: the gate without its test enable was refused";; \
+	  0) echo "test-scan-shift-gate: the chains passed with a gate closed in shift"; exit 1;; \
+	  *) echo "test-scan-shift-gate: no verdict (exit $$status)"; exit 1;; \
+	esac
+
 # The same run on a copy of the top's netlist in which the lockup latch
 # below, between u_probe0 and u_probe1 on chain 3, has its GATE_N tied low,
 # so it is always open. Only a fail verdict with chain 3 mismatching in the
