@@ -84,8 +84,11 @@ ADC_PIN_SPAN = (8.16, 80.16)
 # In release 2.0 the partitions are 261 rows high and the fit region 1,318
 # um wide, and the gcells where the partition buses turn out of the spine
 # into the fit region and up to u_probe2's pins overflowed Metal3 by a
-# track or two (64 gcells, run 026). The spine has 38 rows, which gives
-# about 65 more tracks there and, at 4:1, 60 um more fit region.
+# track or two (64 gcells, run 026). At 38 rows single Metal2 gcells along
+# the spine stayed a track over (runs 027 to 029): the smaller fit region
+# pushes its logic into the spine. The spine has 44 rows, which gives
+# about 100 more tracks than at 34 and, at 4:1, 151 um more fit region
+# (1,469 um), near release 1.0's 1,492 um.
 #
 # The strip is four times as wide as it is high, within 1%. The partitions,
 # channels and margins take a fixed width, and the fit region takes the
@@ -99,15 +102,17 @@ STRIP_RATIO = 4.0
 # the matrix SRAMs to the fit control turn round the SRAMs' ends. With 10 um
 # halos the gcells at those corners, part covered by the SRAMs, overflowed
 # by one or two tracks on Metal2, Metal4 and Metal5. The ends get 25 um, so
-# that no cell's pins crowd them.
-SRAM_END_HALO = 25.0
+# that no cell's pins crowd them. In release 2.0 the MAC products and a
+# gate's tree still left the gcell at matrix B's west end a Metal4 track
+# over through every reroute (run 031), so the ends get 35 um.
+SRAM_END_HALO = 35.0
 
 MOUTH_MARGIN = 40.0
 MOUTH_DENSITY = 0.3
 STRIP_TOLERANCE = 0.01
 FIT_MIN_WIDTH = 1300.0
 NORTH_BAND = 37.80
-SOUTH_SPINE = 143.64
+SOUTH_SPINE = 166.32
 TOP_MARGIN = (59.52, 3.78)
 
 
@@ -326,6 +331,8 @@ def top_plan():
     # such as phase bank flops drawn towards the ports, left single gcells a
     # track or two over on Metal2 (run 028). The spine below each channel
     # and 40 um either side of it takes cells at 30% density at most.
+    # Holding the whole spine to 35% instead pushed its cells into the band
+    # and round the partitions' corners (over 1,300 gcells over, run 030).
     mouths = [rect(c[0] - MOUTH_MARGIN, spine[1], c[2] + MOUTH_MARGIN, spine[3]) for c in channels]
 
     return {

@@ -5,10 +5,11 @@ source $::env(FCP_FLOW_DIR)/hooks/pre_global_route.tcl
 # with the partition's reserve. In release 2.0, with 38 spine rows, two
 # gcells at u_probe1's south-east corner stayed a track over on Metal2 and
 # Metal3 through every reroute (run 027), while Metal3 is 24% used, so it
-# keeps no reserve either. Then single Metal2 gcells below u_probe2 and at
-# the fit region's edges stayed a track over at reserves of 20% and 15%
-# (runs 028 and 029), with Metal2 12% used, so its reserve is 5%.
-set_global_routing_layer_adjustment Metal2 0.05
+# keeps no reserve either. Then single Metal2 gcells in the spine and at
+# the fit region's edges stayed a track over at reserves of 20%, 15% and 5%
+# (runs 028 to 031), each with free tracks left in it and Metal2 10% used,
+# so Metal2 keeps no reserve at the top either.
+set_global_routing_layer_adjustment Metal2 0.0
 set_global_routing_layer_adjustment Metal3 0.0
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.0
