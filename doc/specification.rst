@@ -326,58 +326,73 @@ Sizes are on the site grid (0.48 um) and the row grid (3.78 um).
 Partition
 ~~~~~~~~~
 
-The partition keeps the width of the first outline, 800.64 um, so that the
-fit region keeps its width in a 4:1 strip. Its height follows from the
-utilization target. The first outline routed to 324,221 um2 of standard
-cells (run 012). The SRAM pair and its halos take 225,963 um2 of the core,
-and the core takes the fewest rows that keep the routed cells at or below
-54% of the rest:
+Release 2.0 gates most of the partition's registers, which takes their
+hold multiplexers away: the gated RTL routed to 286,661 um2 of standard
+cells in the release 1.1 outline (run 024), against 324,221 um2 before, and the first
+outline derived from that ended at 288,872 um2 with the routed ECO's hold
+cells for the clock-pin window and the gates' reset term, 54.18% (run 031).
+The outline is derived from that final area.
+Keeping the width and taking rows off would narrow the top's fit region,
+which is 476.6 + 4 x (height - width) um wide at 4:1, under its 1,300 um
+floor after about 12 rows. Width and height are therefore derived
+together: the height stays at least 205.9 um more than the width. Of the
+outlines that keep this, the partition takes the fewest rows at which the
+widest width keeps the routed cells at or below 54% of the core less the
+SRAMs and their halos, and then the width in sites that brings them
+nearest 53.75%, the middle of the 53.5% to 54.0% band that the
+utilization check holds:
 
 .. list-table::
    :header-rows: 1
 
    * - rows
+     - die, um
      - core less SRAMs and halos, um2
-     - utilization of 324,221 um2
-   * - 276
-     - 599,313
-     - 54.10%
-   * - 277
-     - 602,303
-     - 53.83%
-   * - 278
-     - 605,293
-     - 53.56%
+     - utilization of 286,661 um2
+   * - 260
+     - 784.32 x 990.36
+     - 530,679
+     - 54.43%
+   * - 261
+     - 788.16 x 994.14
+     - 537,396
+     - 53.75%
 
-At 277 rows the core is 791.04 x 1,047.06 um and the die 800.64 x
-1,054.62 um (844,370 um2). A routed cell area within 0.5% of the first
-outline's lands between 53.5% and 54.0%, the window that the utilization
-check holds. The routed partition of run 015 holds 324,014 um2 of cells,
-53.80%.
+At 261 rows the widest width is 788.16 um, and no narrower one comes
+nearer 53.75%. The core is 778.56 x 986.58 um and the die 788.16 x 994.14
+um (783,546 um2), 205.98 um taller than wide. The routed partition holds
+@PROBE_AREA@ um2 of cells, @PROBE_UTIL@ (run @RUN@).
 
 The two SRAMs sit flush with the core's north-east corner and face each
-other across a FIFO channel of 13 rows (upper R0 with its pins south, lower
-MX with its pins north). Halos are 10 um where an SRAM backs onto logic and
-15 um on its pin edge. The ADC column west of the SRAMs takes the ring's
-write side, with ``adc_*`` and ``clk_adc`` on the north edge at x = 8.16 to
-80.16 um. The logic below follows the data flow south to the ``cfg_``,
-``prd_``, ``phs_``, ``sts_`` and scan pins on the south edge, with
-``clk_core`` at the south edge centre.
+other across a FIFO channel of 14 rows (upper R0 with its pins south, lower
+MX with its pins north). Halos are 10 um where an SRAM backs onto logic,
+15 um on its pin edge and 25 um at the west ends, where the ADC bus and
+the read data turn round the SRAMs. With 10 um the gcell at the lower
+SRAM's south-west corner overflowed Metal4 by a track in the narrower
+outline (run 025). The ADC column west of the SRAMs, 50.4 um of cells
+beside 25 um of halo, takes the ring's write side, with ``adc_*`` and
+``clk_adc`` on the north edge at x = 8.16 to 80.16 um. The logic below
+follows the data flow south to the ``cfg_``, ``prd_``, ``phs_``, ``sts_``
+and scan pins on the south edge, with ``clk_core`` at the south edge centre.
 
 Top
 ~~~
 
 From south to north the strip holds a margin of one row, the south spine
-(34 rows, 128.52 um), the partitions (1,054.62 um), the north band (10
-rows, 37.80 um) and a margin of one row: 1,228.50 um. The spine carries
+(44 rows, 166.32 um), the partitions (994.14 um), the north band (10 rows,
+37.80 um) and a margin of one row: 1,205.82 um. The spine carries the
+partition buses and the ``clk_core`` trunk. Release 1.0 gave it 34 rows,
 about 560 tracks on Metal3 and Metal5 after the router's reserve, against
-417 needed at ``u_probe2``'s west edge in the first global route. The band
+417 needed at ``u_probe2``'s west edge in the first global route. With the
+lower partitions of release 2.0 the fit region shrank, its logic spilled
+into the spine, and single gcells there stayed a track or two over (runs
+026 to 029), so the spine has 44 rows, about 100 tracks more. The band
 holds the ADC capture ranks and the ``clk_adc`` trunk.
 
 The width is four times the height within 1%. Four partitions, four
-channels of 24.96 um and two margins of 59.52 um take 3,421.44 um, and the
-fit region takes the rest, 1,492.32 um on the site grid. The die is
-4,913.76 x 1,228.50 um (3.9998:1, 6,036,555 um2). A fit region narrower than
+channels of 24.96 um and two margins of 59.52 um take 3,371.52 um, and the
+fit region takes the rest, 1,451.52 um on the site grid. The die is
+4,823.04 x 1,205.82 um (3.9998:1, 5,815,718 um2). A fit region narrower than
 1,300 um is refused: the region of the first outline was 1,300.32 um wide
 and overflowed in global routing beside its SRAMs.
 
@@ -388,51 +403,57 @@ and overflowed in global routing beside its SRAMs.
      - x
      - y
    * - ``u_probe0``
-     - 59.52 to 860.16
-     - 132.30 to 1,186.92
+     - 59.52 to 847.68
+     - 170.10 to 1,164.24
    * - ``u_probe1``
-     - 885.12 to 1,685.76
-     - 132.30 to 1,186.92
+     - 872.64 to 1,660.80
+     - 170.10 to 1,164.24
    * - fit region
-     - 1,710.72 to 3,203.04
-     - 132.30 to 1,186.92
+     - 1,685.76 to 3,137.28
+     - 170.10 to 1,164.24
    * - ``u_probe2``
-     - 3,228.00 to 4,028.64
-     - 132.30 to 1,186.92
+     - 3,162.24 to 3,950.40
+     - 170.10 to 1,164.24
    * - ``u_probe3``
-     - 4,053.60 to 4,854.24
-     - 132.30 to 1,186.92
+     - 3,975.36 to 4,763.52
+     - 170.10 to 1,164.24
    * - south spine
-     - 59.52 to 4,854.24
-     - 3.78 to 132.30
+     - 59.52 to 4,763.52
+     - 3.78 to 170.10
    * - north band
-     - 59.52 to 4,854.24
-     - 1,186.92 to 1,224.72
+     - 59.52 to 4,763.52
+     - 1,164.24 to 1,202.04
 
-The channels between the partitions hold no cells. In the fit region the
-four SRAMs stand in one column at its centre (x = 2,064.48 um), from north
-to south: matrix A (R0, pins south), the MAC array, matrix B (MX), the fit
-control, history C (R0), the history logic, history D (MX), then the stream
-logic and the south pins. The SRAMs' ends get 25 um halos, because the nets
-from the history and matrix SRAMs turn round their ends and the gcells at
-those corners overflowed with 10 um. The ``clk_core``, ``clk_link`` and
-``clk_apb`` pins are at the south centre, ``clk_adc`` at the north centre,
-the ``apb_`` and ``coef_`` pins either side of them, and each ADC group on
-the north edge above its partition.
+The channels between the partitions hold no cells, and the spine below
+each channel and 40 um either side of it takes cells at 30% density at
+most, because the buses turn out of the spine there. In the fit region the
+four SRAMs stand in one column at its centre, from north to south: matrix
+A (R0, pins south), the MAC array, matrix B (MX), the fit control, history
+C (R0), the history logic, history D (MX), then the stream logic and the
+south pins. The SRAMs' ends get 35 um halos, because the nets from the
+history and matrix SRAMs turn round their ends: the gcells at those
+corners overflowed with 10 um in release 1.0, and with 25 um in release
+2.0 (run 031). The ``clk_core``, ``clk_link`` and ``clk_apb`` pins are at
+the south centre, ``clk_adc`` at the north centre, the ``apb_`` and
+``coef_`` pins either side of them, and each ADC group on the north edge
+above its partition.
 
 Global route runs with no overflow at either level before detailed routing
 starts, and the flow refuses to route otherwise. What it took, from the
 congestion reports:
 
 * Partition: one Metal2 track over in two gcells of the ADC column, with
-  Metal4 at 15%. Metal2 keeps 45% of its tracks in reserve, not 55%.
+  Metal4 at 15%. Metal2 keeps 35% of its tracks in reserve, Metal3 and
+  Metal5 5% and Metal4 none (release 2.0: one Metal4 gcell of the ADC
+  column stayed over at 5%, run 025).
 * Top: Metal2 and Metal4 one track over at the via stacks of the TopMetal1
   straps, in the spine where it meets the channels and beside the fit
   SRAMs. The TopMetal1 straps stand 100.8 um apart, not 50.4 (the top's IR
-  drop share had read 0.04% against 2.0%), the placement density is 0.50,
-  which keeps the fit region's logic from packing the spine to 59%, and the
-  top routes with small reserves (Metal2 0.20, Metal3 0.05, Metal4 and
-  Metal5 none).
+  drop share had read 0.04% against 2.0%), and the placement density is
+  0.50, which keeps the fit region's logic from packing the spine. In
+  release 2.0 single gcells stayed a track over, each with free tracks
+  left, until the top kept no reserve on any layer (runs 027 to 031),
+  where Metal2 is 10% and Metal3 21% used.
 
 Size
 ----
@@ -548,6 +569,201 @@ any of them, so the floorplan keeps them and the planned size stands as
 measured: 4 x 17,400 + 38,890 = 108,490 routed cells, 82,796 without
 buffers and ties.
 
+Power
+-----
+
+Release 1.1 clocked every one of its 16,066 flops in every cycle, and
+every register enable was a hold multiplexer ahead of a scan flop. The
+sign-off's power check, on the routed netlists with the workload run's
+activity at typical in ``func``, split its 143.2 mW as below (run 023,
+release 1.1 rebuilt from its tag). The partition's split is per instance.
+
+.. list-table:: Workload power of release 1.1
+   :header-rows: 1
+
+   * - group
+     - ``fcp_probe``, mW
+     - share
+     - ``fcp_top``, mW
+     - share
+   * - clock network
+     - 4.96
+     - 21.2%
+     - 14.06
+     - 9.8%
+   * - registers
+     - 16.39
+     - 69.9%
+     - 25.48
+     - 17.8%
+   * - combinational logic
+     - 1.72
+     - 7.4%
+     - 4.31
+     - 3.0%
+   * - SRAMs
+     - 0.36
+     - 1.6%
+     - 5.62
+     - 3.9%
+   * - partitions
+     -
+     -
+     - 93.76
+     - 65.5%
+   * - all
+     - 23.44
+     -
+     - 143.22
+     -
+
+Nine tenths of it is clock: the clock network and the registers' internal
+power, which a flop draws on each clock edge whether it loads or not. The
+combinational logic and the SRAMs are under a tenth. We therefore gate
+clocks, and hold operands only where that costs no output.
+
+Gating rule
+~~~~~~~~~~~
+
+A group of registers is gated when all of these hold:
+
+* it is clocked by ``clk_core``, has at least 8 flops and shares one load
+  condition (the select of its release 1.1 hold multiplexer), and that
+  condition is set in well under all cycles of the workload;
+* it is no synchronizer, reset synchronizer, lockup latch, falling-edge
+  ADC rank, or ``clk_adc``, ``clk_link`` or ``clk_apb`` register;
+* its enable is the whole select: every load, clear, set, flush, start,
+  swap and synchronous reset term. Bits the host writes and bits the
+  hardware changes never share a group.
+
+Registers that release 1.1 loaded in every cycle stay on the free clock,
+apart from operands whose value is used only in the cycle after their
+valid: the mixer's table and product stages, the CORDIC's result, the
+ring's word, and in the top the MAC operands, matrix word, products and
+row sums. These hold their value between loads (kind ``operand`` below),
+so that the multipliers and adders behind them stop toggling. No port of
+either level changes in any cycle.
+
+Each gate is the ``fcp_clock_gate`` wrapper around the kit's
+``sg13g2_slgcp_1``. Its test enable is ``scan_en``, and it also opens while
+its registers are held in reset (see the wrapper). The gate tables
+``rtl/clock_gates_probe.csv`` and ``rtl/clock_gates_top.csv`` list every
+gate with its registers, flop count and kind. The lockstep runs compare
+each gated register with release 1.1's in every bench run (``make
+lockstep``), and the workload run counts each gate's enable, which gives
+the duty below: the cycles in which the group may load, over all 30,645
+cycles of the workload run, set-up included.
+
+.. list-table:: Gated groups
+   :header-rows: 1
+
+   * - unit
+     - group
+     - gates
+     - flops
+     - enable
+     - duty
+   * - partition: control and ports
+     - four frequency words, threshold, margin limit
+     - 6
+     - 160
+     - configuration write to the word's address
+     - 0.000
+   * - partition: ring read side
+     - word (operand)
+     - 1
+     - 64
+     - a read in the last cycle
+     - 0.067
+   * - partition: NCO and mixer
+     - phases; table, product and output stages (operand)
+     - 3
+     - 326
+     - probe slot active, then the stage valid
+     - 0.266
+   * - partition: CIC integrators
+     - one ring per stage and lane
+     - 6
+     - 768
+     - the stage's sample flag
+     - 0.266
+   * - partition: CIC combs
+     - one delay ring per stage and lane
+     - 6
+     - 768
+     - the comb stage's flag, once a decimated sample
+     - 0.013
+   * - partition: CORDIC
+     - input buffer; vector; phase result (operand)
+     - 3
+     - 276
+     - write or load; load or step outside a flush; finish
+     - 0.013 to 0.226
+   * - partition: unwrap
+     - raw phases, predictions and corrections, per entry
+     - 12
+     - 232
+     - the write of that entry; a correction outside a start
+     - 0.003
+   * - top: MAC columns
+     - matrix word, operands, products, sums (operand); accumulators
+     - 5
+     - 520
+     - next multiply valid (or a host read); product valid; row close
+     - 0.106 to 0.346
+   * - top: fit collection and operand banks
+     - 16 phase bank entries, extrapolation and coefficient banks, vector
+     - 19
+     - 1,602
+     - rotation, prediction row or that entry's phase write; fit row; vector done
+     - 0.003 to 0.230
+   * - top: schedule
+     - word first product
+     - 1
+     - 9
+     - abort or engine read
+     - 0.346
+   * - top: registers
+     - 16 frequency words, threshold, margin limit, sticky flags, counts, configuration data
+     - 23
+     - 656
+     - the register write at its address, a vector or a start where the hardware sets it
+     - 0.000 to 0.003
+   * - top: history access
+     - vector slot and tags; host word
+     - 2
+     - 143
+     - vector valid; host read landing
+     - 0.000 to 0.003
+   * - top: matrix access
+     - host request
+     - 1
+     - 14
+     - a request not refused
+     - 0.017
+   * - top: start marker
+     - start word
+     - 1
+     - 32
+     - armed marker event
+     - 0.000
+
+The partition gates 2,594 of its 2,878 flops with 37 gates, the top 2,976
+of its 4,558 with 52. On the free clock stay the partitions' port
+registers, which load every cycle, the ring's pointers and write side, the
+mixer's and CIC's stage flags and counters (under 8 flops a condition),
+the CIC's two comb adders, whose result the CORDIC buffer shifts in
+between samples, the unwrap stream and output stages, whose every cycle
+reaches the partition's ports, the loop monitor and the control; in the
+top the partition ports, the fit collection's counters, the schedule's
+step and flags, the swap and active-set bits, the ADC ranks, the stream
+and send buffer (``clk_link``), the host bridge (``clk_apb``), the
+synchronizers and the lockup latches.
+
+The SRAMs are enabled only on the cycles that read or write them: the
+rings on each write and read, the matrix memories on an engine read or a
+host access, the history memories on a write, a copy or a host access.
+
 Clocks and modes
 ----------------
 
@@ -638,6 +854,19 @@ works only below the trunks' taps, and no tree waits for another.
   measures it on the extracted wires at all three corners and adds a stage
   at any pin that falls short. The partition also holds these paths by
   itself, with a delay cell at each synchronizer input.
+* Clock gates. Each gate of the release 2.0 RTL is a node of the tree,
+  placed at the centroid of its registers, and drives one clock tree cell
+  with its group's tree below it. In the partition the tree builder builds
+  the trees below the gates and balances gated against free registers
+  itself. In the top each gate is lifted above its branch buffer onto the
+  branch's input net, its output net gets a tree of its own, and the
+  balance treats the registers below each gate as a group: a gate whose
+  registers come late is lifted further along the trunk, across buffers
+  only so that the clock keeps its sense, and a gate whose registers come
+  early gets stages of the trunk cell ahead of its clock pin. Gated and
+  free registers are thus balanced to one insertion at each level, and
+  insertion, skew, the ``clk_core`` to ``clk_link`` match and the lag are
+  measured as before, to flop and SRAM clock pins through the gates.
 * SRAM clock pins are sinks like the flops.
 
 Insertion, skew, the ``clk_core`` to ``clk_link`` match (on the latest
@@ -677,7 +906,9 @@ Timing budgets
    * - ``apb_`` bus
      - 9 ns each way; ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` from flops
    * - hold between two different clocks in ``shift`` and ``capture``
-     - 50 ps uncertainty plus the window between the clock pins, 0.30 ns (0.20 ns at typical, 0.15 ns at fast)
+     - 50 ps uncertainty plus the window between the clock pins, 0.30 ns (0.20 ns at typical, 0.15 ns at fast), in both levels' constraints
+   * - clock gate enable, from a flop or a few gates behind one
+     - 7.14 - 0.21 uncertainty - the gate's setup - the insertion below that gate (0.3 to 0.9 ns as built) - 5% of the clock path that the gate and the launching flop do not share, about 5.5 ns at worst; an enable later than that is registered a cycle earlier
 
 ``clk_adc`` is the ADC's forwarded clock, so its inputs are timed at the pin,
 where the tree delay (about 2.4 ns at slow as built, under half that at
@@ -690,7 +921,16 @@ Test
 * Mux-D scan flops, and a lockup latch at each instance's chain ends.
 * Eight chains, each stitched through all five instances in floorplan order
   (``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``). The scan
-  ports stand in the RTL, tied off until stitching.
+  ports stand in the RTL, ``scan_in`` and ``scan_out`` tied off until
+  stitching.
+* ``scan_en`` is a live port of the RTL at both levels and drives the test
+  enable of every clock gate, so that shift clocks every gated flop and the
+  chains are those of a design without gates. In ``capture`` the gates
+  follow their functional enables, and ``test_mode`` does not force them.
+  Only ``scan_in`` and ``scan_out`` stay tied off until stitching. The
+  floorplan check holds every gate's test enable on the ``scan_en`` net,
+  and the scan shift check is seen to fail with one gate's test enable
+  tied low (``make test-scan-shift-gate``).
 * No chain ends on a synchronizer's first stage. The falling-edge ADC ranks
   come ahead of rising-edge flops in their chains, so shift never takes one
   value twice.
@@ -704,14 +944,16 @@ Test
 RTL freeze
 ----------
 
-The RTL is frozen at commit 090e553, its last change. The layouts of run
-011 on are built from it. A later change to
-``rtl/`` needs a reason from a report, a review or a failing test, and an
-ECO patch once the layout is handed off.
+The RTL was frozen at commit 090e553 for releases 1.0 and 1.1, and the
+layouts of run 011 to 022 are built from it. Release 2.0 changes it after
+the freeze for the reason of the power split (Power): clock gates on the
+``clk_core`` register groups, ``scan_en`` live at both levels, and operands
+held between loads. The function at every port is unchanged, and the
+lockstep runs compare every gated register with release 1.1's. A later
+change to ``rtl/`` needs a reason from a report, a review or a failing
+test, and an ECO patch once the layout is handed off.
 
-The outline joined the frozen design with the first full pass (run 011)
-and was revised from its layouts (see Floorplan). The outlines now in force,
-from the routed layouts of run 015, unchanged in the release run 019:
+The outlines of release 2.0, derived from its routed layouts (Floorplan):
 
 .. list-table::
    :header-rows: 1
@@ -722,15 +964,16 @@ from the routed layouts of run 015, unchanged in the release run 019:
      - core, um
      - core area
    * - ``fcp_top``
-     - 4,913.76 x 1,228.50
-     - 6.037 mm2 (goal at most 6.1)
-     - 4,794.72 x 1,220.94, from (59.52, 3.78)
-     - 5.854 mm2
+     - 4,823.04 x 1,205.82
+     - 5.816 mm2 (goal at most 6.1)
+     - 4,704.00 x 1,198.26, from (59.52, 3.78)
+     - 5.637 mm2
    * - ``fcp_probe``
-     - 800.64 x 1,054.62
-     - 0.844 mm2 (goal at most 0.85)
-     - 791.04 x 1,047.06, from (4.80, 3.78)
-     - 0.828 mm2
+     - 788.16 x 994.14
+     - 0.784 mm2 (goal at most 0.85)
+     - 778.56 x 986.58, from (4.80, 3.78)
+     - 0.768 mm2
 
+Releases 1.0 and 1.1 had 4,913.76 x 1,228.50 um and 800.64 x 1,054.62 um.
 The first outlines were 4,721.76 x 1,254.96 um (3.76:1) and 800.64 x
 1,081.08 um (52.0% after routing).

@@ -19,15 +19,17 @@ SRAM_1P_SIZE = (784.48, 118.78)
 # Release 2.0 gates most of the partition's registers, which takes their
 # hold multiplexers away. The gated RTL, placed and routed globally in the
 # release 1.1 outline (800.64 x 1,054.62 um), gave 286,661 um2 of cells
-# (run 024), against 324,221 um2 before. The outline is derived from that
-# area. Width and height are found together, because the top's fit region
+# (run 024), against 324,221 um2 before. The final partition of the outline
+# derived from that, with the routed ECO's hold cells for the clock-pin
+# window and the gates' reset term, held 288,872 um2, 54.18% (run 031).
+# The outline is derived from that final area. Width and height are found together, because the top's fit region
 # is 476.6 + 4 x (height - width) um at 4:1 and must stay at least 1,300 um
 # wide: the height stays at least 205.9 um more than the width. Of the
 # outlines that keep this, we take the fewest rows at which the widest
 # width keeps utilization after routing at or below 54%, and then the width
 # in sites that brings it nearest 53.75%, the middle of the 53.5% to 54.0%
 # band, so that a routed area within 0.25% of the measured one lands in it.
-PROBE_ROUTED_CELL_AREA = 286661.0
+PROBE_ROUTED_CELL_AREA = 288872.0
 PROBE_UTILIZATION = 0.54
 PROBE_UTILIZATION_AIM = 0.5375
 PROBE_UTILIZATION_BOUNDS = (0.535, 0.540)
