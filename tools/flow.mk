@@ -580,6 +580,8 @@ bench-inject:
 	  for name in RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
 	      RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal; do \
 	    echo "$(SRAM_DIR)/verilog/$$name.v"; done; \
+	  echo "$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v"; \
+	  echo "$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v"; \
 	  echo tb/fcp_tb_pkg.sv; echo tb/fcp_top_tb.sv; } > $(INJECT_DIR)/files.f
 	for run in $(INJECT_RUNS); do \
 	  IFS=: read -r name seed adc apb <<< "$$run"; \
