@@ -1,19 +1,19 @@
 name,figure,value
 fcp_probe,bench_loop_cycles,118
 fcp_probe,bench_vector_cycles,140
-fcp_probe,cell_area_um2,324014
-fcp_probe,core_area_um2,828266
-fcp_probe,die_area_um2,844371
+fcp_probe,cell_area_um2,288827
+fcp_probe,core_area_um2,768112
+fcp_probe,die_area_um2,783541
 fcp_probe,excepted_endpoints,44
 fcp_probe,exceptions,10
-fcp_probe,hold_slack_ns,0.022999
+fcp_probe,hold_slack_ns,0.061732
 fcp_probe,max_delays_ns,7.142
 fcp_probe,period_ns,7.142
-fcp_probe,power_mw,23.4395
-fcp_probe,setup_slack_ns,0.396406
-fcp_probe,synth_cells,14336
-fcp_probe,timed_endpoints,26358
-fcp_probe,wire_length_um,717012
+fcp_probe,power_mw,10.0202
+fcp_probe,setup_slack_ns,0.270559
+fcp_probe,synth_cells,10470
+fcp_probe,timed_endpoints,26478
+fcp_probe,wire_length_um,602906
 fcp_probe_window,bench_loop_cycles,118
 fcp_probe_window,bench_vector_cycles,140
 fcp_probe_window,cell_area_um2,324117
