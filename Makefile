@@ -34,7 +34,7 @@ test-floorplan:
 	  cat build/test-floorplan.log; echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	@for miss in "macro orientation" "keep-outs free" "utilization" "scan flops" "pins adc_" \
 	  "every pin in a group" "setting MAX_ROUTING_LAYER" "signal pin layers" "channel width" \
-	  "outline ratio" "fit region width: 90.00 um" "clock gate test enables"; do \
+	  "outline ratio" "fit region width: 90.00 um" "clock gate test enables: 2 clock gates, 2 with SCE off"; do \
 	  grep -q "^FAIL $$miss" build/test-floorplan.log || { echo "missed: $$miss"; exit 1; }; done
 	@echo "check_floorplan refused the bad floorplan: $$(grep -c '^FAIL' build/test-floorplan.log) misses found"
 	@if $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan/first_outline.json tests/cases/floorplan/first_outline.def \

@@ -224,16 +224,27 @@ def check_clock_gates(checks, plan, design):
     for net, pins in design["nets"].items():
         for component, pin in pins:
             pins_of.setdefault((component, pin), []).append(net)
-    reached = {net for net, pins in design["nets"].items() if ("PIN", "scan_en") in pins}
-    pending = list(reached)
+    # through buffers, and through inverters in pairs, as repair builds them
+    start = {(net, 0) for net, pins in design["nets"].items() if ("PIN", "scan_en") in pins}
+    seen = set(start)
+    pending = list(start)
     while pending:
-        net = pending.pop()
+        net, inverted = pending.pop()
         for component, pin in design["nets"][net]:
-            if pin == "A" and re.match(r"sg13g2_buf_", masters.get(component, "")):
-                for out in pins_of.get((component, "X"), []):
-                    if out not in reached:
-                        reached.add(out)
-                        pending.append(out)
+            master = masters.get(component, "")
+            if pin != "A":
+                continue
+            if re.match(r"sg13g2_buf_", master):
+                step = [(out, inverted) for out in pins_of.get((component, "X"), [])]
+            elif re.match(r"sg13g2_inv_", master):
+                step = [(out, 1 - inverted) for out in pins_of.get((component, "Y"), [])]
+            else:
+                continue
+            for item in step:
+                if item not in seen:
+                    seen.add(item)
+                    pending.append(item)
+    reached = {net for net, inverted in seen if not inverted}
     loose = [gate for gate in gates if not set(pins_of.get((gate, "SCE"), [])) & reached]
     checks.check("clock gate test enables", bool(reached) and not loose,
                  "%d clock gates, %d with SCE off the scan_en net%s" % (

@@ -229,7 +229,8 @@ proc ::fcp_balance_clocks {label} {
 
   # Partitions against the latest free top group. A group of gated
   # registers later than that has its gate lifted along the trunk instead,
-  # across buffers only, so that the clock keeps its sense.
+  # across buffers only, so that the clock keeps its sense, and onto nets
+  # with room under the fanout limit.
   set flops [expr {[::fcp_mean [lmap name $partitions {::fcp_late $name/clk_core}]] + $core_internal}]
   set free_taps [::fcp_taps clock_branch_core_*]
   set gate_taps [::fcp_gate_taps]
@@ -260,6 +261,16 @@ proc ::fcp_balance_clocks {label} {
         break
       }
       set upper [[[$driver getInst] findITerm A] getNet]
+      # the kit's fanout limit of 8 holds on the trunk too
+      set loads 0
+      foreach iterm [$upper getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads >= 8} {
+        break
+      }
       $pin disconnect
       $pin connect $upper
       incr steps

@@ -118,6 +118,42 @@ proc ::fcp_lift_gates {sinks input} {
   return $lifted
 }
 
+# The trunk net above a branch takes at most 8 loads, the kit's fanout
+# limit. Where its branches and lifted gates come to more, the gates are
+# fed by buffers of the trunk cell, eight gates to a buffer by position,
+# and the buffers likewise, until the net has room.
+set ::fcp_feed_count 0
+proc ::fcp_feed_gates {net} {
+  set block [ord::get_db_block]
+  set gates {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+      lappend gates $iterm
+    } else {
+      incr others
+    }
+  }
+  set room [expr {8 - $others}]
+  set loads $gates
+  while {[llength $loads] > $room} {
+    set sorted [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [::fcp_xy $iterm] 0]}]]
+    set fed {}
+    for {set first 0} {$first < [llength $sorted]} {incr first 8} {
+      set chunk [lmap item [lrange $sorted $first [expr {$first + 7}]] {lindex $item 0}]
+      lassign [::fcp_centroid $chunk] x y
+      set output [::fcp_trunk_buffer clock_feed_gates_[incr ::fcp_feed_count] $x $y $net]
+      ::fcp_move_loads $chunk $output
+      lappend fed [[$block findInst clock_feed_gates_$::fcp_feed_count] findITerm A]
+    }
+    set loads $fed
+  }
+  return [expr {$::fcp_feed_count}]
+}
+
 # The buffer between a clock port and its trunk, just inside the core
 proc ::fcp_root {name} {
   lassign [::fcp_port_xy $name] x y
@@ -267,6 +303,7 @@ foreach side {west east} pair [list [lrange $partitions 0 1] [lrange $partitions
       }
     }
   }
+  ::fcp_feed_gates $side_branch
 }
 puts [format "clock trunks: clk_core root at %.1f, %d stages to each side tap, one branch stage" $root_x $side_stages]
 
@@ -291,6 +328,7 @@ dict for {quarter sinks} $quarters {
   puts [format "clock trunks: clk_core fit %s branch at %.1f %.1f for %d sinks, %d gates lifted above it" \
     $quarter $sink_x $sink_y [llength $sinks] $gates]
 }
+::fcp_feed_gates $fit_tap
 dict set ::fcp_trunk_stages clk_core [expr {$side_stages + 2}]
 
 # CLK_LINK AND CLK_APB
