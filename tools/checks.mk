@@ -343,7 +343,7 @@ test-targets: test-port-reports
 	@$(call refused,$(TEST_TARGETS_DIR)/power_cut.log,"no figure clock_power_mw")
 	@if $(PYTHON) scripts/check_gate_drive.py tests/cases/floorplan/bad.def > $(TEST_TARGETS_DIR)/gate_drive.log; then \
 	  cat $(TEST_TARGETS_DIR)/gate_drive.log; echo "check_gate_drive passed a gate driving two flops"; exit 1; fi
-	@$(call refused,$(TEST_TARGETS_DIR)/gate_drive.log,"1 not driving exactly one clock tree cell")
+	@$(call refused,$(TEST_TARGETS_DIR)/gate_drive.log,"2 not driving exactly one clock tree cell")
 	@echo "test-targets: every check refused its bad input"
 
 # The port report summaries, the port report script on a top without
