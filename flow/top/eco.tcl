@@ -201,11 +201,15 @@ extract_parasitics {*}$extract_args -for_timing
 # TIMING REPAIR
 # The test modes' hold, which the flow repairs only on placement estimates,
 # is repaired here on the extracted wires in all nine scenes at once. Setup
-# gets a margin too, because sign-off read the top's worst setup path 0.2
-# ns below the flow's final figure in its first runs.
+# gets a margin too, because sign-off, whose slow corner takes 1.12 times
+# the extracted capacitance, read the top's worst setup path 0.2 ns below
+# the flow's final figure in its first runs and 0.6 ns below it on the
+# bridge's response path in release 2.0 (run 032). For the same reason the
+# capacitance and slew limits keep 15% in hand: one repair buffer drove
+# 305 fF at sign-off against its limit of 300.
 set setup_margin $::env(ECO_SETUP_MARGIN)
-repair_routed_timing -skip_design -hold_margin $hold_margin -setup_margin $setup_margin \
-  -extract_args $extract_args -route_args $route_args
+repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
+  -design_args [list -cap_margin 15 -slew_margin 15] -extract_args $extract_args -route_args $route_args
 extract_parasitics {*}$extract_args -for_timing
 ::eco_report repaired
 puts "eco: $lag_buffers clock lag buffers, $port_buffers input buffers, $removal_cells removal delay cells"
