@@ -215,6 +215,9 @@ $(foreach level,probe top,$(eval $(call level_rules,$(level))))
 # the flow's variant eco at the fill step, with the route's constraints.
 ECO_HOLD_MARGIN := 0.04
 ECO_SETUP_MARGIN := 0.3
+# The top's setup margin is that of the flow's own repair: sign-off read
+# the bridge's response path 0.6 ns below the flow's figure (run 032).
+TOP_ECO_SETUP_MARGIN := 0.7
 ECO_RESULTS = $(call results,top,eco)
 
 # PARTITION ECO
@@ -243,7 +246,7 @@ run-eco-probe:
 .PHONY: eco-top run-eco-top
 eco-top: route-top
 	$(call stage,eco-top,$(BUILD)/fcp_top/stamps/eco,\
-	  $(BUILD)/fcp_top/stamps/route flow/top/eco.tcl flow/top/clock_balance.tcl flow/scenes.tcl $(top_SDC),$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(FLOW_THREADS),run-eco-top)
+	  $(BUILD)/fcp_top/stamps/route flow/top/eco.tcl flow/top/clock_balance.tcl flow/scenes.tcl $(top_SDC),$(ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(FLOW_THREADS),run-eco-top)
 
 run-eco-top:
 	rm -rf $(ECO_RESULTS) $(call logs,top,eco) $(call reports,top,eco)
@@ -252,7 +255,7 @@ run-eco-top:
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FCP_VIEWS=$(PROBE_VIEWS) FCP_SDC=$(abspath $(top_SDC)) \
 	FCP_LEVEL_DIR=$(CURDIR)/flow/top FCP_FLOW_DIR=$(CURDIR)/flow \
 	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REPORTS_DIR=$(call reports,top,eco) \
-	FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/platform.mk)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/platform.mk)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	FCP_DB=$(call results,top)/5_route.odb FCP_ECO_DB=$(ECO_RESULTS)/5_route.odb \
 	$(PLACER) -threads $(FLOW_THREADS) -exit flow/top/eco.tcl > $(call logs,top,eco)/5_4_eco.log 2>&1 \
 	  || { tail -20 $(call logs,top,eco)/5_4_eco.log; exit 1; }
