@@ -505,14 +505,15 @@ activity from that simulation and no glitch power.
 Hand-off views
 --------------
 
-``make handoff-window`` writes the views of release 1.1 from each level's
-ECO database into ``build/window/handoff/fcp_probe/`` and
-``build/window/handoff/fcp_top/`` (``make handoff`` writes release 1.0's
-into ``build/handoff/``), then checks them (``scripts/check_handoff.py``).
-The check fails when a view is missing, empty or unexpected, when a view
-names a clock, mode or pin that the routed netlist does not have, or when
-the LVS netlist does not hold each cell that the GDS places, as often as
-it is placed. ``make signoff`` ends with both targets.
+``make handoff`` writes the views of release 2.0 from each level's final
+database into ``build/handoff/fcp_probe/`` and ``build/handoff/fcp_top/``,
+then checks them (``scripts/check_handoff.py``). The check fails when a
+view is missing, empty or unexpected, when a view names a clock, mode or
+pin that the routed netlist does not have, when a test mode's file does
+not carry its corner's window between every two clocks, or when the LVS
+netlist does not hold each cell that the GDS places, as often as it is
+placed. ``make signoff`` ends with it. Releases 1.0 and 1.1 write theirs
+from a checkout of their tags.
 
 .. list-table::
    :header-rows: 1
@@ -546,10 +547,17 @@ it is placed. ``make signoff`` ends with both targets.
        minimum RC for fast (capacitance 1.12, 1.00 and 0.88 times the
        extracted figure, resistance as extracted)
      - ``scripts/spef_corners.py`` on the flow's final extraction
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``
-     - the constraints of each mode, with the port budgets resolved on the
+   * - ``LEVEL_func.sdc``
+     - the functional constraints, with the port budgets resolved on the
        routed tree at slow on maximum RC
      - ``flow/write_mode_sdc.tcl`` (``write_sdc``)
+   * - ``LEVEL_shift_slow.sdc``, ``_typ``, ``_fast``, and the same for
+       ``capture``
+     - the test modes' constraints once a corner, with the port budgets
+       resolved on that corner's libraries and parasitics and that
+       corner's clock-pin window as inter-clock hold uncertainty (0.35,
+       0.25 and 0.20 ns with the 50 ps)
+     - ``flow/write_mode_sdc.tcl`` (``write_sdc``), one session each
    * - ``LEVEL_pins.csv``
      - every pin with its side, order along the side, layer and position
      - ``scripts/pin_order.py`` on the final DEF
@@ -563,10 +571,12 @@ Notes on the views:
   outline from the LEF.
 * The three SPEF files hold the same resistors and capacitors and differ
   only in their ``*C_UNIT`` header line (1.12, 1 and 0.88 pF).
-* The mode SDCs of release 1.1 carry the clock-pin window as inter-clock
-  hold uncertainty in ``shift`` and ``capture``, resolved at slow. A chip
-  timing the block in its context with the real skew of its own tree can
-  drop those lines and hold the skew to the window instead.
+* The test modes' SDCs carry each corner's own clock-pin window as
+  inter-clock hold uncertainty, so a chip timing the block at fast uses
+  the fast file. A chip timing the block in its context with the real
+  skew of its own tree can drop those lines and hold the skew to the
+  window instead. Release 1.1's files carried the slow corner's 0.30 ns at
+  every corner.
 * The mode SDCs count the port budgets from the clock pin of a flop inside
   the level (``-reference_pin``), so they serve with the netlist, not with
   the timing views, which carry the budgets already.
