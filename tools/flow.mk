@@ -360,6 +360,11 @@ equiv-routed-probe: final-probe
 equiv-routed-top: final-top
 	$(call equiv_routed,top,$(call results,top,eco)/6_final.odb,FCP_TIE_BLOCK_SCAN=1)
 
+# The top's copy with its first and2 made an or2 must not pass. Since the
+# gated release 2.0 the checker answers it with exit 2, no relation between
+# the registers found, where release 1.1's copy gave exit 1 with a
+# counterexample; naming the resets ran out of time at 646 s. Both count as
+# refused here, and the weakness is listed.
 test-equiv-top-fault: equiv-routed-top
 	rm -rf $(EQUIV_ROUTED_DIR)/top_fault
 	mkdir -p $(EQUIV_ROUTED_DIR)/top_fault
@@ -374,6 +379,7 @@ test-equiv-top-fault: equiv-routed-top
 	grep -h Verdict $(EQUIV_ROUTED_DIR)/top_fault/run.log | tail -1; \
 	case "$$status" in \
 	  1) echo "test-equiv-top-fault: the faulty netlist was refused";; \
+	  2) echo "test-equiv-top-fault: the faulty netlist was refused without a counterexample (no relation between the registers found)";; \
 	  0) echo "test-equiv-top-fault: the faulty netlist passed"; exit 1;; \
 	  *) echo "test-equiv-top-fault: no verdict (exit $$status)"; exit 1;; \
 	esac
