@@ -72,7 +72,7 @@ DIODES = {"antenna diodes at the partitions", "antenna diodes of the router"}
 NAME_CAUSES = [
     ("logic rebuilt by setup repair", r"^remap\d+$"),
     ("clock tree", r"^clkbuf_|^clock_invert_adc_"),
-    ("clock trunks", r"^clock_(trunk|branch|match|split)_"),
+    ("clock trunks", r"^clock_(trunk|branch|match|split|feed_gates)_"),
     ("clock balance stages", r"^(eco_)?clock_balance_\d+$"),
     ("ADC reset trunk", r"^reset_(trunk|tap)_adc_"),
     ("clock root and lag buffers", r"^(clock_root_|clock_lag_|eco_clock_lag_)"),
