@@ -700,8 +700,9 @@ test-scan-shift-fault:
 
 # The same run on a copy of the top's netlist in which the clock gate below
 # has its test enable tied low, so that in shift its registers take a clock
-# only when their functional enable happens to be set. Only a fail verdict
-# with a mismatching chain passes.
+# only when their functional enable happens to be set, and its flops keep
+# the unknown state they start in. Only a fail verdict with a mismatching
+# or unknown chain passes.
 SCAN_GATE := \u_fit.u_coefficient_bank_gate.u_cell
 SCAN_GATE_DIR := $(BUILD)/scan_shift_gate
 
@@ -720,8 +721,8 @@ test-scan-shift-gate:
 	$(call scan_shift,$(SCAN_GATE_DIR)/fcp_top.v,$(SCAN_GATE_DIR)/run); \
 	status=$$?; \
 	case "$$status" in \
-	  1) grep -qE 'chain [0-9]+: [1-9][0-9]* mismatches' $(SCAN_GATE_DIR)/run/fast/sim.log \
-	       || { echo "test-scan-shift-gate: the run failed, but on no mismatching chain"; exit 1; }; \
+	  1) grep -qE 'chain [0-9]+: ([1-9][0-9]* mismatches|scan_out held x or z)' $(SCAN_GATE_DIR)/run/fast/sim.log \
+	       || { echo "test-scan-shift-gate: the run failed, but on no mismatching or unknown chain"; exit 1; }; \
 	     echo "test-scan-shift-gate: the gate without its test enable was refused";; \
 	  0) echo "test-scan-shift-gate: the chains passed with a gate closed in shift"; exit 1;; \
 	  *) echo "test-scan-shift-gate: no verdict (exit $$status)"; exit 1;; \

@@ -145,7 +145,19 @@ for run in $run_names; do
     fi
   done < <(grep '^\[sdf\] ' "$log" | cut -c1-400)
   sdf_files=$(grep -c '^\[sdf\] ' "$log")
-  violations=$(sed -nE 's/^\[tchk\] .*: ([0-9]+) violation\(s\).*/\1/p' "$log" | tail -1)
+  all_violations=$(sed -nE 's/^\[tchk\] .*: ([0-9]+) violation\(s\).*/\1/p' "$log" | tail -1)
+  # Checks that fire before the test clock's first rising edge (20 ns) see
+  # the constant nets settle from x at start-up, not a shift: they are
+  # listed and not counted. The report's times are in ps.
+  violations=$all_violations
+  if [ -n "$all_violations" ] && [ "$all_violations" != 0 ]; then
+    if [ -s "$out/$run/violations.txt" ]; then
+      violations=$(awk -F'\t' 'NR > 1 && $1 >= 20000 {count++} END {print count + 0}' "$out/$run/violations.txt")
+      early=$(( all_violations - violations ))
+      [ "$early" -gt 0 ] && echo "scan_shift: run $run, $early timing check violations before the first test clock edge, not counted" \
+        && awk -F'\t' 'NR > 1 && $1 < 20000' "$out/$run/violations.txt" | head -5 | sed 's/^/  /'
+    fi
+  fi
   found=$(grep -cE "^SCAN CHAIN [0-9]+ LENGTH [0-9]+$" "$log")
   distinct=$(grep -E "^SCAN CHAIN [0-9]+ LENGTH [0-9]+$" "$log" | awk '{print $3}' | sort -u | wc -l)
   total=$(grep -E "^SCAN CHAIN [0-9]+ LENGTH [0-9]+$" "$log" | awk '{sum += $5} END {print sum + 0}')
