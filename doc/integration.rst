@@ -19,14 +19,14 @@ Outline, pins and supplies
      - supply pins
      - IR-drop share
    * - ``fcp_top``
-     - 4,913.76 x 1,228.50
-     - 4,794.72 x 1,220.94 from (59.52, 3.78)
+     - 4,823.04 x 1,205.82
+     - 4,704.00 x 1,198.26 from (59.52, 3.78)
      - 261 north, 142 south, Metal2
      - ``VDD``, ``VSS``: TopMetal2 straps over the whole die
      - 2.0%
    * - ``fcp_probe``
-     - 800.64 x 1,054.62
-     - 791.04 x 1,047.06 from (4.80, 3.78)
+     - 788.16 x 994.14
+     - 778.56 x 986.58 from (4.80, 3.78)
      - 68 north, 131 south, Metal2
      - ``VDD``, ``VSS``: TopMetal1 straps over the whole die
      - 1.0%
@@ -36,20 +36,19 @@ Outline, pins and supplies
   ``clk_adc`` at the north centre.
 * ``clk_core``, ``clk_link``, ``clk_apb``, the ``coef_`` stream, the ``apb_``
   bus, the resets and the scan ports are at the south centre, between x =
-  1,897 and 3,017 um.
+  1,852 and 2,972 um.
 * Signals use Metal1 to Metal5. The top's supply pins are horizontal
-  TopMetal2 straps 5 um wide over the core (x = 59.52 to 4,854.24 um),
-  ``VDD`` and ``VSS`` interleaved, each net's straps 50.4 um apart. The
-  northmost ``VDD`` strap is split between x = 1,787.72 and 3,194.92 um
-  over the fit SRAMs. TopMetal2 is the kit's top metal, so the chip's
+  TopMetal2 straps 5 um wide over the core (x = 59.52 to 4,763.52 um),
+  ``VDD`` and ``VSS`` interleaved, each net's straps 50.4 um apart.
+  TopMetal2 is the kit's top metal, so the chip's
   supply reaches these straps by pads or bumps on them or by TopMetal2
   wires at the die's edge; the abstract blocks every layer over the whole
   die, and no chip wire may cross it. The top joins each partition's
   TopMetal1 straps from its own TopMetal2.
 * The static IR drop of each rail is shared between the levels, because
   their drops add: 1.0% of the supply in a partition and 2.0% in the top.
-  The release run measured 0.107% on ``VDD`` (0.023% in the partition,
-  0.084% in the top) and 0.113% on ``VSS`` (0.029% and 0.084%).
+  Release 2.0 measured 0.093% on ``VDD`` (0.017% in the partition, 0.076%
+  in the top) and 0.097% on ``VSS`` (0.014% and 0.083%) (run 032).
 
 Clocks
 ------
@@ -58,9 +57,9 @@ Clocks
   divided by two at chip level, with its rising edges on ``clk_core`` rising
   edges, because the block times paths between them both ways and has no
   synchronizer there. Inside the block the latest ``clk_link`` sink is
-  0.202 ns earlier than the latest ``clk_core`` sink at slow, 0.072 ns
-  earlier at typical and 0.019 ns later at fast, and the mean arrivals lie
-  within 0.051 ns, against the block's own target of 0.4 ns. That target
+  0.384 ns earlier than the latest ``clk_core`` sink at slow, 0.212 ns
+  earlier at typical and 0.089 ns earlier at fast, and the mean arrivals
+  lie within 0.100 ns, against the block's own target of 0.4 ns. That target
   is spent inside the block: the chip must bring the two pins' rising edges
   together within the window of the table below, which is the block's
   worst hold slack between the two clocks (flat, every mode).
@@ -74,12 +73,12 @@ Clocks
   chip's test-clock tree must bring any two pins within the block's
   window: 0.30 ns at slow, 0.20 ns at typical and 0.15 ns at fast, in
   either direction (specification, Clocks and modes). The table below
-  gives what the routed block allows, every pair at least that. The
-  mode SDCs of the hand-off carry the window as an inter-clock hold
-  uncertainty in ``shift`` and ``capture``, 50 ps plus the window of the
-  corner, written at slow (0.35 ns).
+  gives what the routed block allows, every pair at least that. Both
+  levels' constraints carry the window as an inter-clock hold uncertainty
+  in ``shift`` and ``capture``, 50 ps plus the window of the corner, and
+  the hand-off writes those modes' SDCs once a corner.
 
-.. list-table:: skew allowed between clock pins, rising edges, ns (run 021)
+.. list-table:: skew allowed between clock pins, rising edges, ns (run 032)
    :header-rows: 1
 
    * - modes
@@ -91,60 +90,64 @@ Clocks
    * - every mode
      - ``clk_link``
      - ``clk_core``
-     - 0.669
-     - 0.380
-     - 0.188
+     - 1.189
+     - 0.662
+     - 0.351
    * - every mode
      - ``clk_core``
      - ``clk_link``
-     - 0.423
-     - 0.302
-     - 0.187
+     - 1.117
+     - 0.746
+     - 0.526
    * - ``shift``, ``capture``
      - ``clk_core``
      - ``clk_adc``
-     - 0.520
-     - 0.309
-     - 0.180
+     - 0.706
+     - 0.448
+     - 0.321
    * - ``shift``, ``capture``
      - ``clk_adc``
      - ``clk_core``
-     - 0.624
-     - 0.341
-     - 0.184
+     - 0.799
+     - 0.484
+     - 0.286
    * - ``shift``, ``capture``
      - ``clk_core``
      - ``clk_apb``
-     - 0.670
-     - 0.387
-     - 0.241
+     - 0.790
+     - 0.460
+     - 0.293
    * - ``shift``, ``capture``
      - ``clk_apb``
      - ``clk_core``
-     - 0.670
-     - 0.401
-     - 0.213
+     - 1.011
+     - 0.594
+     - 0.306
 
 Other pairs allow more than 19 ns. The ``func`` hold check from
 ``clk_adc`` to ``clk_core`` is the scan hop from a partition's ``clk_adc``
 lockup latch and sets no window, because the two clocks are asynchronous in
-``func``. Setup between different clocks leaves at least 1.6 ns in every
-mode and corner, and setup between ``clk_core`` and ``clk_link`` at least
-3.3 ns.
+``func``. In ``shift`` and ``capture`` each figure is the window of the
+corner plus the slack left over it, since the constraints hold the window.
+Setup between different clocks leaves at least 2.4 ns in every mode and
+corner (run 032).
 
 The chip's tree sees each clock pin through the insertion below. In the
 first three columns each sink's arrival is the mean of its early and late
 arrival on the extracted wires, and the port budgets count from the mean
 column. The last column is the latest late arrival at any flop or SRAM
-clock pin, on which the insertion target is judged: 3.050 ns on
-``clk_core`` and 2.830 ns on ``clk_adc`` at slow, against 5.1 ns. The
-window ECO of release 1.1 left the trees as released, so these figures
-are release 1.0's too. ``clk_core`` skew over all five instances is 0.308, 0.171
-and 0.098 ns at slow, typical and fast. The timing views carry the same
+clock pin, on which the insertion target is judged: 3.501 ns on
+``clk_core`` and 2.780 ns on ``clk_adc`` at slow, against 5.1 ns, through
+the clock gates. ``clk_core`` skew over all five instances is 0.526, 0.375
+and 0.295 ns at slow, typical and fast. Each clock gate sits above part of
+its tree: a gate of the top drives one tree cell and its group's tree, and
+is placed at its registers' centroid, above its branch buffer or fed from
+the trunk by a buffer of its own; the gated groups are balanced with the
+free ones to one insertion. The timing views carry the same
 insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
 which also depend on the slew at the pin.
 
-.. list-table:: clock insertion from the top's pins, flat, ns (run 021)
+.. list-table:: clock insertion from the top's pins, flat, ns (run 032)
    :header-rows: 1
 
    * - pin
@@ -157,91 +160,91 @@ which also depend on the slew at the pin.
    * - ``clk_adc``
      - slow
      - 468
-     - 2.434
-     - 2.539
-     - 2.695
-     - 2.830
+     - 2.353
+     - 2.467
+     - 2.648
+     - 2.780
    * - ``clk_adc``
      - typ
      - 468
-     - 1.540
-     - 1.605
-     - 1.677
-     - 1.761
+     - 1.478
+     - 1.565
+     - 1.653
+     - 1.736
    * - ``clk_adc``
      - fast
      - 468
-     - 1.038
-     - 1.081
-     - 1.127
-     - 1.183
+     - 1.006
+     - 1.061
+     - 1.129
+     - 1.185
    * - ``clk_apb``
      - slow
      - 88
-     - 2.629
-     - 2.632
-     - 2.634
-     - 2.766
+     - 2.971
+     - 2.977
+     - 2.981
+     - 3.130
    * - ``clk_apb``
      - typ
      - 88
-     - 1.656
-     - 1.658
-     - 1.661
-     - 1.744
+     - 1.885
+     - 1.894
+     - 1.898
+     - 1.993
    * - ``clk_apb``
      - fast
      - 88
-     - 1.145
-     - 1.147
-     - 1.149
-     - 1.207
+     - 1.316
+     - 1.325
+     - 1.330
+     - 1.396
    * - ``clk_core``
      - slow
-     - 15489
-     - 2.597
-     - 2.724
-     - 2.905
-     - 3.050
+     - 15493
+     - 2.809
+     - 2.958
+     - 3.334
+     - 3.501
    * - ``clk_core``
      - typ
-     - 15489
-     - 1.626
-     - 1.714
-     - 1.797
-     - 1.887
+     - 15493
+     - 1.737
+     - 1.853
+     - 2.112
+     - 2.217
    * - ``clk_core``
      - fast
-     - 15489
-     - 1.090
-     - 1.155
-     - 1.188
-     - 1.248
+     - 15493
+     - 1.143
+     - 1.245
+     - 1.437
+     - 1.509
    * - ``clk_link``
      - slow
      - 41
-     - 2.710
-     - 2.712
-     - 2.713
-     - 2.849
+     - 2.953
+     - 2.959
+     - 2.968
+     - 3.117
    * - ``clk_link``
      - typ
      - 41
-     - 1.726
-     - 1.727
-     - 1.728
-     - 1.814
+     - 1.899
+     - 1.904
+     - 1.910
+     - 2.005
    * - ``clk_link``
      - fast
      - 41
-     - 1.205
-     - 1.206
-     - 1.207
-     - 1.267
+     - 1.340
+     - 1.345
+     - 1.353
+     - 1.420
 
 The partition's own tree, from its clock pins, alone:
 
-.. list-table:: clock insertion from the partition's pins, alone, ns (run 021)
+.. list-table:: clock insertion from the partition's pins, alone, ns (run 032)
    :header-rows: 1
 
    * - pin
@@ -254,45 +257,45 @@ The partition's own tree, from its clock pins, alone:
    * - ``clk_adc``
      - slow
      - 32
-     - 1.038
-     - 1.130
-     - 1.178
-     - 1.237
+     - 1.077
+     - 1.097
+     - 1.133
+     - 1.190
    * - ``clk_adc``
      - typ
      - 32
-     - 0.654
-     - 0.708
-     - 0.732
-     - 0.769
+     - 0.692
+     - 0.705
+     - 0.711
+     - 0.747
    * - ``clk_adc``
      - fast
      - 32
-     - 0.448
-     - 0.483
-     - 0.492
-     - 0.516
+     - 0.484
+     - 0.496
+     - 0.500
+     - 0.525
    * - ``clk_core``
      - slow
-     - 2849
-     - 1.357
-     - 1.392
-     - 1.573
-     - 1.652
+     - 2850
+     - 1.572
+     - 1.638
+     - 1.828
+     - 1.920
    * - ``clk_core``
      - typ
-     - 2849
-     - 0.858
-     - 0.885
-     - 0.968
-     - 1.016
+     - 2850
+     - 0.978
+     - 1.028
+     - 1.120
+     - 1.176
    * - ``clk_core``
      - fast
-     - 2849
-     - 0.583
-     - 0.605
-     - 0.640
-     - 0.672
+     - 2850
+     - 0.655
+     - 0.693
+     - 0.733
+     - 0.770
 
 Resets
 ------
@@ -378,9 +381,10 @@ Scan
 
 Eight mux-D scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``,
 each through all five instances in floorplan order, with a lockup latch at
-every instance's chain ends. They hold 16,066 scan flops in all.
+every instance's chain ends. They hold 16,070 scan flops in all. The clock
+gates' test enables are on ``scan_en``, so every gated flop shifts.
 
-.. list-table:: scan chains, in shift order from ``scan_in`` (run 019)
+.. list-table:: scan chains, in shift order from ``scan_in`` (run 032)
    :header-rows: 1
 
    * - chain
@@ -392,12 +396,12 @@ every instance's chain ends. They hold 16,066 scan flops in all.
      - ``u_probe3``
      - lockup latches
    * - 0
-     - 1,989
-     - 355
-     - 355
+     - 1,993
+     - 356
+     - 356
      - 569
-     - 355
-     - 355
+     - 356
+     - 356
      - 9
    * - 1
      - 1,994
@@ -416,21 +420,21 @@ every instance's chain ends. They hold 16,066 scan flops in all.
      - 356
      - 9
    * - 3
-     - 2,114
-     - 386
-     - 386
+     - 1,994
+     - 356
+     - 356
      - 570
-     - 386
-     - 386
-     - 17
-   * - 4
-     - 1,993
-     - 356
-     - 356
-     - 569
      - 356
      - 356
      - 9
+   * - 4
+     - 2,113
+     - 386
+     - 386
+     - 569
+     - 386
+     - 386
+     - 17
    * - 5
      - 1,994
      - 356
@@ -488,19 +492,28 @@ testbench (the stated 140-cycle vector interval, ``test=workload``) on the
 routed netlists at the typical corner in ``func``, with every pin's
 activity from that simulation and no glitch power.
 
-.. list-table:: workload power (run 019; run 021 reads the same for release 1.1)
+.. list-table:: workload power (release 2.0, run 032; release 1.1, run 023)
    :header-rows: 1
 
    * - level
-     - power
-     - of which
+     - release 2.0
+     - release 1.1
+     - of which, release 2.0
    * - ``fcp_probe``, each
-     - 23.4 mW
-     - its logic and two SRAMs
+     - 10.02 mW
+     - 23.44 mW
+     - clock network 2.43, registers 5.97, combinational 1.25, SRAMs 0.37 mW
    * - ``fcp_top``, whole
-     - 143.2 mW
-     - 93.8 mW in the four partitions, 5.6 mW in the top's four SRAMs,
-       43.8 mW in the top's own logic
+     - 74.82 mW
+     - 143.22 mW
+     - 40.08 mW in the four partitions, 5.62 mW in the top's four SRAMs,
+       29.12 mW in the top's own logic (clock network 12.75, registers
+       11.80, combinational 4.57 mW)
+
+The clock gates make the power depend on activity more than before: a
+register group below a closed gate draws no clock power, so idle phases
+(no acquisition, no host writes) draw less than the workload, and a
+workload with more probes substituted or more host traffic draws more.
 
 Hand-off views
 --------------
@@ -594,7 +607,7 @@ which carries no data with ``scan_en`` low. Modes with equal figures share
 a row. ``make signoff`` writes the setup and hold of every pair to
 ``build/targets/flat_timing.csv``.
 
-.. list-table:: worst hold slack by launch and capture clock, flat, ns (run 021)
+.. list-table:: worst hold slack by launch and capture clock, flat, ns (run 032)
    :header-rows: 1
 
    * - launch
@@ -606,113 +619,121 @@ a row. ``make signoff`` writes the setup and hold of every pair to
    * - ``clk_adc``
      - ``clk_adc``
      - func, shift, capture
-     - +0.429
-     - +0.246
-     - +0.126
+     - +0.445
+     - +0.251
+     - +0.143
    * - ``clk_adc``
      - ``clk_apb``
      - shift, capture
-     - +20.093
-     - +20.067
-     - +19.994
+     - +19.413
+     - +19.598
+     - +19.632
    * - ``clk_adc``
      - ``clk_core``
      - func
-     - +3.690
-     - +3.412
-     - +3.234
+     - +2.816
+     - +2.902
+     - +2.917
    * - ``clk_adc``
      - ``clk_core``
      - shift, capture
-     - +0.520
-     - +0.309
-     - +0.180
+     - +0.406
+     - +0.248
+     - +0.171
    * - ``clk_apb``
      - ``clk_apb``
      - func
-     - +0.425
-     - +0.239
-     - +0.128
+     - +0.473
+     - +0.263
+     - +0.146
    * - ``clk_apb``
      - ``clk_apb``
      - shift, capture
-     - +0.295
-     - +0.156
-     - +0.082
+     - +0.237
+     - +0.117
+     - +0.054
    * - ``clk_apb``
      - ``clk_core``
      - shift, capture
-     - +0.670
-     - +0.387
-     - +0.241
+     - +0.490
+     - +0.260
+     - +0.143
    * - ``clk_apb``
      - ``clk_link``
      - shift, capture
-     - +20.275
-     - +20.168
-     - +20.039
+     - +20.074
+     - +20.026
+     - +19.920
    * - ``clk_core``
      - ``clk_adc``
      - shift, capture
-     - +0.624
-     - +0.341
-     - +0.184
+     - +0.499
+     - +0.284
+     - +0.136
    * - ``clk_core``
      - ``clk_apb``
      - shift
-     - +0.677
-     - +0.404
-     - +0.213
+     - +0.712
+     - +0.395
+     - +0.158
    * - ``clk_core``
      - ``clk_apb``
      - capture
-     - +0.670
-     - +0.401
-     - +0.213
+     - +0.711
+     - +0.394
+     - +0.156
    * - ``clk_core``
      - ``clk_core``
      - func, shift, capture
-     - +0.379
-     - +0.202
-     - +0.105
+     - +0.332
+     - +0.194
+     - +0.077
    * - ``clk_core``
      - ``clk_link``
-     - func, shift, capture
-     - +0.669
-     - +0.380
-     - +0.188
+     - func
+     - +1.189
+     - +0.662
+     - +0.351
+   * - ``clk_core``
+     - ``clk_link``
+     - shift, capture
+     - +1.154
+     - +0.588
+     - +0.281
    * - ``clk_link``
      - ``clk_core``
      - func
-     - +0.423
-     - +0.302
-     - +0.187
+     - +1.117
+     - +0.746
+     - +0.526
    * - ``clk_link``
      - ``clk_core``
      - shift, capture
-     - +0.531
-     - +0.321
-     - +0.215
+     - +0.817
+     - +0.546
+     - +0.390
    * - ``clk_link``
      - ``clk_link``
      - func
-     - +0.445
-     - +0.265
-     - +0.148
+     - +0.494
+     - +0.280
+     - +0.141
    * - ``clk_link``
      - ``clk_link``
      - shift, capture
-     - +0.303
-     - +0.166
-     - +0.079
+     - +0.242
+     - +0.124
+     - +0.059
 
-The hold-fix cells, the window ECO's delay cells among them, take 0.77% of
-the partition's standard-cell area (238 cells) and 1.00% of the top's (528
-cells), against a limit of 8% at each level (run 021). The top's north
-band, which holds the ADC capture ranks, has 17 of them. Flat timing reads
-+0.079 ns as the worst hold of any path, on ``clk_link`` to itself in the
-scan modes at fast. Each level's own sign-off includes the window in its
-hold figure in the scan modes.
+The hold-fix cells take 1.44% of the partition's standard-cell area (443
+cells) and 4.25% of the top's (2,343 cells), against a limit of 8% at each
+level (run 032). Most of the top's are for the window between clocks in
+the scan modes, which both levels' constraints now hold and their routed
+ECOs repair. The top's north band, which holds the ADC capture ranks, has
+12 of them. Flat timing reads +0.054 ns as the worst hold of any path, on
+``clk_apb`` to itself in the scan modes at fast, and every test-mode
+figure between two clocks is taken over the window. Each level's own
+sign-off includes the window in its hold figure in the scan modes.
 
 The hold and insertion tables of this note are written by
 ``make integration-tables`` (``scripts/integration_tables.py``) from the

@@ -569,6 +569,14 @@ any of them, so the floorplan keeps them and the planned size stands as
 measured: 4 x 17,400 + 38,890 = 108,490 routed cells, 82,796 without
 buffers and ties.
 
+Release 2.0 takes the hold multiplexers of the gated registers away:
+synthesis gives 10,470 cells for the partition and 25,120 for the top, and
+the routed layouts of run 032 hold 13,892 and 39,158 cells, 4 x 13,892 +
+39,158 = 94,726 in all. The top's routed count barely falls, because its
+clock now takes 1,856 tree cells below the taps, 387 balance stages and 8
+gate feeders (1,351 and 250 before), and hold repair 2,288 cells (439),
+most of them for the window in the test modes.
+
 Power
 -----
 
@@ -764,6 +772,58 @@ The SRAMs are enabled only on the cycles that read or write them: the
 rings on each write and read, the matrix memories on an engine read or a
 host access, the history memories on a write, a copy or a host access.
 
+As built
+~~~~~~~~
+
+The release 2.0 layouts draw 74.82 mW in the same workload (run 032),
+48% under release 1.1, against the release's targets of at most 107 mW
+for the whole block and 17.5 mW a partition:
+
+.. list-table:: Workload power of release 2.0
+   :header-rows: 1
+
+   * - group
+     - ``fcp_probe``, mW
+     - share
+     - ``fcp_top``, mW
+     - share
+   * - clock network
+     - 2.43
+     - 24.3%
+     - 12.75
+     - 17.0%
+   * - registers
+     - 5.97
+     - 59.6%
+     - 11.80
+     - 15.8%
+   * - combinational logic
+     - 1.25
+     - 12.5%
+     - 4.57
+     - 6.1%
+   * - SRAMs
+     - 0.37
+     - 3.6%
+     - 5.62
+     - 7.5%
+   * - partitions
+     -
+     -
+     - 40.08
+     - 53.6%
+   * - all
+     - 10.02
+     -
+     - 74.82
+     -
+
+The partition's registers fell by 64% and its clock network by half. The
+top's registers fell by 54%, but its clock network only from 14.06 to
+12.75 mW: its trunks carry about 400 balance stages, many ahead of the
+gates, which toggle in every cycle, and the trees below the gates are up
+to 17 levels deep. That is where the next saving lies.
+
 Clocks and modes
 ----------------
 
@@ -874,16 +934,17 @@ arrival at a flop or SRAM clock pin and on the mean) and the lag are
 measured by the project's own clock check on flat timing at all three
 corners (``make check-clocks``).
 
-As built (run 019), the latest sinks arrive at 3.050 ns on ``clk_core`` and
-2.830 ns on ``clk_adc`` at slow. ``clk_core`` skew across the five instances
-is 0.308, 0.171 and 0.098 ns at slow, typical and fast. The latest
-``clk_link`` sink is 0.202, 0.072 and 0.019 ns from the latest ``clk_core``
-sink, just over the 0.2 ns aim at slow, and the mean arrivals lie 0.013,
-0.013 and 0.051 ns apart. The partitions' ``clk_adc`` pins lag by 0.142 to
-0.195 ns at slow, 0.088 to 0.123 ns at typical and 0.064 to 0.092 ns at
-fast.
-Release 1.1's ECO (run 021) left the trees as they were and these figures
-with them, apart from two lag figures at slow that moved by 1 ps.
+As built (run 032), the latest sinks arrive at 3.501 ns on ``clk_core`` (a
+gated phase bank register of the top) and 2.780 ns on ``clk_adc`` at slow.
+``clk_core`` skew across the five instances is 0.526, 0.375 and 0.295 ns at
+slow, typical and fast, within the 0.6 ns target and over the 0.45 ns aim.
+The latest ``clk_link`` sink is 0.384, 0.212 and 0.089 ns from the latest
+``clk_core`` sink, within the 0.4 ns target and over the 0.2 ns aim, and the
+mean arrivals lie 0.001, 0.051 and 0.100 ns apart. The partitions'
+``clk_adc`` pins lag by 0.113 to 0.224 ns at slow, 0.070 to 0.138 ns at
+typical and 0.053 to 0.095 ns at fast. Release 1.0 and 1.1 had 0.308 ns of
+skew and a latest-arrival match of 0.202 ns at slow: the gated groups'
+means are balanced, their latest sinks are not.
 
 Timing budgets
 --------------

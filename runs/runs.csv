@@ -56,3 +56,15 @@ run,level,stage,constraints,mac_columns,cells,registers_or_scan_flops,buffers,ce
 021,fcp_top,window ECO sign-off (recording run),constraints with the window,5,38919,4558,,616143,0.424,0.000,0.029,0,0,021-window-eco.rst
 022,fcp_probe,release 1.1 sign-off (clean clone),constraints with the window,,17407,2877,,324117,0.332,0.000,0.033,0,0,022-release-1.1.rst
 022,fcp_top,release 1.1 sign-off (clean clone),constraints with the window,5,38919,4558,,616143,0.424,0.000,0.029,0,0,022-release-1.1.rst
+023,fcp_probe,release 1.1 rebuilt from its tag (power split),constraints with the window,,17407,2877,,324117,0.332,0.000,0.033,0,0,023-release-1.1-power.rst
+023,fcp_top,release 1.1 rebuilt from its tag (power split),constraints with the window,5,38919,4558,,616143,0.424,0.000,0.029,0,0,023-release-1.1-power.rst
+024,fcp_probe,global route (gated RTL in the release 1.1 outline),constraints with the window,,13767,2878,3652,286661,0.313,0.000,0.344,0,not routed,024-031-gated-layouts.rst
+025,fcp_probe,global route (derived outline),constraints with the window,,not recorded,2878,,not recorded,,,,1,not routed,024-031-gated-layouts.rst
+026,fcp_top,global route (gated clock structure; spine 34 rows),constraints with the window,5,not recorded,4558,,not recorded,,,,64,not routed,024-031-gated-layouts.rst
+027,fcp_top,global route (spine 38 rows),constraints with the window,5,not recorded,4558,,not recorded,,,,2,not routed,024-031-gated-layouts.rst
+028,fcp_top,global route (Metal2 reserve 15%; channel mouths),constraints with the window,5,not recorded,4558,,not recorded,,,,1,not routed,024-031-gated-layouts.rst
+029,fcp_top,global route (gate reset term; Metal2 reserve 5%),constraints with the window,5,not recorded,4558,,not recorded,,,,9,not routed,024-031-gated-layouts.rst
+030,fcp_top,global route (whole spine at 35% density),constraints with the window,5,not recorded,4558,,not recorded,,,,1321,not routed,024-031-gated-layouts.rst
+031,fcp_top,final (spine 44 rows; no reserve at the top),constraints with the window,5,38466,4558,15373,631048,0.321,0.000,0.267,0,0,024-031-gated-layouts.rst
+032,fcp_probe,sign-off (recording run),constraints with the window,,13892,2878,3195,288827,0.271,0.000,0.062,0,0,032-033-release-2.0.rst
+032,fcp_top,sign-off (recording run),constraints with the window,5,39158,4558,,637381,0.259,0.000,0.059,0,0,032-033-release-2.0.rst

@@ -107,7 +107,7 @@ def insertion_rows(path):
 # slack over the modes that time it. In func only the related clocks count.
 # The others are asynchronous there, and their one hold check left in func
 # is a scan hop that carries no data.
-def skew_pairs(path, related):
+def skew_pairs(path, related, included=(), windows=None):
     pairs = {}
     skipped = []
     with open(path, newline="") as stream:
@@ -126,6 +126,9 @@ def skew_pairs(path, related):
             pair = pairs.setdefault((launch, capture), {"modes": [], "figures": None})
             pair["modes"].append(mode)
             values = [float(figure) for figure in figures]
+            # where the constraints hold the window, the pins may differ by it on top of the slack
+            if mode in included:
+                values = [value + windows[corner] for value, corner in zip(values, CORNERS)]
             pair["figures"] = values if pair["figures"] is None else list(map(min, pair["figures"], values))
     if not pairs:
         raise ValueError("%s: no hold path between different clocks" % path)
@@ -174,11 +177,20 @@ def main():
     parser.add_argument("--skew-limit", type=float, default=19.0,
                         help="pairs allowing this skew or more are summed up in one sentence, ns")
     parser.add_argument("--run", default="", help="run that gave the figures, for the captions")
+    parser.add_argument("--included", nargs="*", default=[], help="modes whose constraints hold the window")
+    parser.add_argument("--window", nargs="*", default=[], metavar="CORNER=NS",
+                        help="the window of each corner, for the included modes")
     args = parser.parse_args()
+    windows = {}
+    for item in args.window:
+        corner, _, value = item.partition("=")
+        windows[corner] = float(value)
+    if args.included and sorted(windows) != sorted(CORNERS):
+        parser.error("--included needs --window for each of %s" % ", ".join(CORNERS))
 
     try:
         hold = hold_rows(args.flat)
-        pairs, skipped = skew_pairs(args.flat, args.related)
+        pairs, skipped = skew_pairs(args.flat, args.related, args.included, windows)
         top = insertion_rows(args.clocks)
         probe = insertion_rows(args.probe_clocks)
     except (OSError, ValueError, KeyError) as error:
