@@ -225,7 +225,8 @@ integration-tables:
 	$(PYTHON) scripts/check_clocks.py $(call func_results,$(PROBE_RESULTS)) --blocks 0 --match \
 	  > $(TARGETS_DIR)/clocks_probe.log
 	$(PYTHON) scripts/integration_tables.py --flat $(TARGETS_DIR)/flat_timing.csv --clocks $(TARGETS_DIR)/clocks.log \
-	  --probe-clocks $(TARGETS_DIR)/clocks_probe.log > $(TARGETS_DIR)/integration_tables.rst
+	  --probe-clocks $(TARGETS_DIR)/clocks_probe.log --included shift capture --window $(WINDOW_NS) \
+	  > $(TARGETS_DIR)/integration_tables.rst
 	@echo "integration-tables: $(TARGETS_DIR)/integration_tables.rst"
 
 # BAD INPUTS
