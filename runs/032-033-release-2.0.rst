@@ -105,4 +105,30 @@ by the injection runs; in the partition mutants 5, 11 and 23 (all) and 97,
 033: make signoff in a clean clone
 ----------------------------------
 
-@RUN033@
+``make signoff`` ran in a clean clone of commit 13b64dc with an empty build
+folder, on 12 threads, in 44 minutes (2,645 s), beside a CI run of the same
+commit and the extra DRC rules below. It rebuilt both levels to final DEFs
+equal to run 032's (partition ``0faddcd008c6``, top ``4b2487a5286e``) and
+signed them off at the release bars, the record check comparing with run
+032's figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS fcp_probe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS fcp_top: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS equivalence, targets, lockstep, scan_shift, cell_counts, reset_x, handoff
+
+Every own figure equals run 032's (the flat timing table is the same file).
+The top's equivalence fault test ended with exit 2 (no relation between
+the registers found), which it counts as refused; the scan shift runs left
+out three recovery checks before the first test clock edge; the lockup
+latch and closed-gate tests refused their faulty copies.
+
+The kit's extra DRC rules (``make drc-extra-top DRC_EXTRA_JOBS=6``) ran on
+the work tree's top GDS, streamed from the same final DEF: extra decks 1,
+2, 3 and 5 ended with no marker within 40 minutes, and decks 0 and 4,
+which took most of three hours in earlier releases, had not ended when the
+release was made. Release 2.0 has no verdict of them yet.
+
+Not run: a CI run of the tagged commit itself (the CI dry run was of
+13b64dc, 878 s, exit 0).

@@ -68,3 +68,5 @@ run,level,stage,constraints,mac_columns,cells,registers_or_scan_flops,buffers,ce
 031,fcp_top,final (spine 44 rows; no reserve at the top),constraints with the window,5,38466,4558,15373,631048,0.321,0.000,0.267,0,0,024-031-gated-layouts.rst
 032,fcp_probe,sign-off (recording run),constraints with the window,,13892,2878,3195,288827,0.271,0.000,0.062,0,0,032-033-release-2.0.rst
 032,fcp_top,sign-off (recording run),constraints with the window,5,39158,4558,,637381,0.259,0.000,0.059,0,0,032-033-release-2.0.rst
+033,fcp_probe,release sign-off (clean clone),constraints with the window,,13892,2878,3195,288827,0.271,0.000,0.062,0,0,032-033-release-2.0.rst
+033,fcp_top,release sign-off (clean clone),constraints with the window,5,39158,4558,,637381,0.259,0.000,0.059,0,0,032-033-release-2.0.rst
