@@ -87,17 +87,24 @@ CELL_COUNTS_FINAL_fcp_probe ?= build/fcp_probe/final.def
 CELL_COUNTS_FINAL_fcp_top ?= build/fcp_top/final.def
 cell_count_inputs = build/$(1)/synth/$(1).v build/$(1)/floorplan.def build/$(1)/placed.def $(CELL_COUNTS_FINAL_$(1))
 
+# The release's own bound on the top's trunk cells, balance stages and root
+# and lag buffers
+CELL_COUNTS_TRUNK_MAX := fcp_top=300
+
 .PHONY: cell-counts test-cell-counts
 cell-counts:
 	$(call need,$(call cell_count_inputs,fcp_probe) $(call cell_count_inputs,fcp_top) \
 	  build/fcp_top/floorplan/floorplan.json $(PROBE_VIEWS)/fcp_probe.lef)
 	$(PYTHON) scripts/cell_counts.py $(CELL_COUNTS_DIR) --level fcp_probe $(call cell_count_inputs,fcp_probe) \
 	  --level fcp_top $(call cell_count_inputs,fcp_top) --units fcp_top --plan fcp_top build/fcp_top/floorplan/floorplan.json \
-	  --lef $(STDCELL_LEF) $(foreach m,$(probe_MACROS) $(top_MACROS),$(SRAM_DIR)/lef/$(m).lef) $(PROBE_VIEWS)/fcp_probe.lef
+	  --lef $(STDCELL_LEF) $(foreach m,$(probe_MACROS) $(top_MACROS),$(SRAM_DIR)/lef/$(m).lef) $(PROBE_VIEWS)/fcp_probe.lef \
+	  --trunk-max $(CELL_COUNTS_TRUNK_MAX)
 
 # A named cell and an unnamed one without a unit, a routed cell of no
 # cause, a placed DEF of another run and a plan of another outline must each
 # be refused, while the placement repair buffers are still counted by stage.
+# The trunk case holds five trunk and balance cells against a bound of four,
+# with the shared stages among the balance stages and two gate tree cells.
 CELL_COUNTS_RUNS := bad:placed:plan stale:stale_placed:plan other_die:placed:plan_other_die
 
 test-cell-counts:
@@ -115,6 +122,15 @@ test-cell-counts:
 	  || { cat $(CELL_COUNTS_DIR)/test/bad.log; echo "cell_counts miscounted the placement repair buffers"; exit 1; }
 	@$(call refused,$(CELL_COUNTS_DIR)/test/stale.log,"5 repair cells older than .* are not in it")
 	@$(call refused,$(CELL_COUNTS_DIR)/test/other_die.log,"die 0 0 120 60 is not the routed die 0 0 100 60")
+	@if $(PYTHON) scripts/cell_counts.py $(CELL_COUNTS_DIR)/test/trunks --level case_top $(CELL_COUNTS_CASES)/netlist.v \
+	  $(CELL_COUNTS_CASES)/floorplan.def $(CELL_COUNTS_CASES)/placed.def $(CELL_COUNTS_CASES)/routed_trunks.def \
+	  --units case_top --plan case_top $(CELL_COUNTS_CASES)/plan.json --lef $(CELL_COUNTS_CASES)/cells.lef \
+	  --trunk-max case_top=4 > $(CELL_COUNTS_DIR)/test/trunks.log; then \
+	  cat $(CELL_COUNTS_DIR)/test/trunks.log; echo "cell_counts passed five trunk cells against four"; exit 1; fi
+	@$(call refused,$(CELL_COUNTS_DIR)/test/trunks.log,"case_top trunk and balance cells: 5 .*balance stages 3.*at most 4")
+	@grep -qE "^  clock gate trees +2 " $(CELL_COUNTS_DIR)/test/trunks.log \
+	  && ! grep -q "fit no cause" $(CELL_COUNTS_DIR)/test/trunks.log \
+	  || { cat $(CELL_COUNTS_DIR)/test/trunks.log; echo "cell_counts missed the gate tree or shared stage names"; exit 1; }
 	@echo "test-cell-counts: cell_counts refused every bad case"
 
 # HAND-OFF VIEWS CHECK

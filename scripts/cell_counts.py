@@ -51,6 +51,7 @@ CAUSES = [
     ("logic from synthesis", False),
     ("logic rebuilt by setup repair", False),
     ("clock tree", True),
+    ("clock gate trees", True),
     ("clock trunks", True),
     ("clock balance stages", True),
     ("clock root and lag buffers", True),
@@ -68,12 +69,14 @@ CAUSES = [
     ("antenna diodes of the router", False),
 ]
 BUFFERING = {cause for cause, buffering in CAUSES if buffering}
+TRUNK_CAUSES = ["clock trunks", "clock balance stages", "clock root and lag buffers"]
 DIODES = {"antenna diodes at the partitions", "antenna diodes of the router"}
 NAME_CAUSES = [
     ("logic rebuilt by setup repair", r"^remap\d+$"),
-    ("clock tree", r"^clkbuf_|^clock_invert_adc_"),
+    ("clock tree", r"^clkbuf_|^clock_invert_adc_|^clock_group_tree_"),
     ("clock trunks", r"^clock_(trunk|branch|match|split|feed_gates)_"),
-    ("clock balance stages", r"^(eco_)?clock_balance_\d+$"),
+    ("clock gate trees", r"^clock_gate_tree_"),
+    ("clock balance stages", r"^(eco_)?clock_(balance|shared)_\d+$"),
     ("ADC reset trunk", r"^reset_(trunk|tap)_adc_"),
     ("clock root and lag buffers", r"^(clock_root_|clock_lag_|eco_clock_lag_)"),
     ("placement repair repeaters", r"^(fanout|load_slew|max_cap|wire)\d+$"),
@@ -652,7 +655,7 @@ def count_units(name, netlist, masters):
     return lines, csv_rows, misses, units
 
 
-def count_causes(name, paths, netlist, masters, plan, units):
+def count_causes(name, paths, netlist, masters, plan, units, trunk_max=None):
     """The cause table of a level, and the table of its repair buffers where the level has a plan."""
     netlist_path, floorplan_path, placed_path, routed_path = paths
     try:
@@ -769,6 +772,16 @@ def count_causes(name, paths, netlist, masters, plan, units):
         lines.append("")
         lines += format_table("%s: placement and setup repair buffers by the driver of their chain" % name,
                               ["driver", "buffers"] + REGIONS + ["loads of most"], table[:ENDS_SHOWN])
+
+    # TRUNK AND BALANCE CELLS
+    if trunk_max is not None:
+        trunk = sum(rows[cause]["cells"] for cause in TRUNK_CAUSES)
+        line = "%s trunk and balance cells: %d (%s), at most %d" % (
+            name, trunk, ", ".join("%s %d" % (cause, rows[cause]["cells"]) for cause in TRUNK_CAUSES), trunk_max)
+        if trunk <= trunk_max:
+            lines.append("PASS " + line)
+        else:
+            misses.append(line)
     lines.append("")
     return lines, csv_rows, misses
 
@@ -782,6 +795,8 @@ def main():
     parser.add_argument("--units", required=True, help="the level whose synthesized cells are counted by unit")
     parser.add_argument("--plan", nargs=2, metavar=("NAME", "PLAN"), help="floorplan.json with the level's regions")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF of the cells and of every macro")
+    parser.add_argument("--trunk-max", nargs="+", default=[], metavar="NAME=CELLS",
+                        help="most clock trunk, balance stage, root and lag cells that a level may hold")
     args = parser.parse_args()
 
     try:
@@ -803,6 +818,13 @@ def main():
     if args.units not in names or (args.plan and args.plan[0] not in names):
         print("FAIL cannot read the inputs: --units and --plan must name a --level")
         return 1
+    trunk_max = {}
+    for value in args.trunk_max:
+        level, _, count = value.partition("=")
+        if level not in names or not count.isdigit():
+            print("FAIL cannot read the inputs: --trunk-max takes NAME=CELLS of a --level, not %s" % value)
+            return 1
+        trunk_max[level] = int(count)
 
     lines = []
     csv_rows = []
@@ -824,7 +846,8 @@ def main():
             csv_rows += rows
             misses += level_misses
         found, rows, level_misses = count_causes(name, paths, netlist, masters,
-                                                 plan if args.plan and name == args.plan[0] else None, units)
+                                                 plan if args.plan and name == args.plan[0] else None, units,
+                                                 trunk_max.get(name))
         lines += found
         csv_rows += rows
         misses += level_misses

@@ -27,6 +27,22 @@ def middle(arrival):
     return (arrival["early"] + arrival["late"]) / 2
 
 
+def corner_limits(values, parser, option):
+    """CORNER=NS pairs, or a bare NS for every corner."""
+    limits = {}
+    for value in values:
+        corner, _, number = value.rpartition("=")
+        try:
+            bound = float(number)
+        except ValueError:
+            parser.error("%s takes CORNER=NS or NS, not %s" % (option, value))
+        for name in [corner] if corner else CORNERS:
+            if name not in CORNERS:
+                parser.error("%s: no corner %s" % (option, name))
+            limits[name] = bound
+    return limits
+
+
 # READER
 # The partitions' pin arrivals are split off before the rest of the session
 # goes to read_result, which refuses line kinds it does not know. They stand
@@ -73,7 +89,13 @@ def main():
     parser.add_argument("--blocks", type=int, default=4, help="partition instances that must carry parasitics")
     parser.add_argument("--lag-offset", nargs="*", type=Path, default=[],
                         help="the partition's own func sessions, whose port-to-first-cell difference is taken off the lag")
+    parser.add_argument("--skew-max", nargs="+", default=[], metavar="[CORNER=]NS",
+                        help="tighter skew aims, checked beside the specification's limit")
+    parser.add_argument("--match-max", nargs="+", default=[], metavar="[CORNER=]NS",
+                        help="tighter aims on the latest-arrival match, checked beside the specification's limit")
     args = parser.parse_args()
+    skew_aims = corner_limits(args.skew_max, parser, "--skew-max")
+    match_aims = corner_limits(args.match_max, parser, "--match-max")
 
     # The flat session times the lag at the first cells inside each
     # partition, which adds the partition's own wire from each clock pin to
@@ -95,6 +117,10 @@ def main():
         parser.error("--match takes two clocks")
     if args.lag and len(args.lag) != 2:
         parser.error("--lag takes two clocks")
+    if skew_aims and not args.skew:
+        parser.error("--skew-max needs a clock in --skew")
+    if match_aims and not args.match:
+        parser.error("--match-max needs the two clocks of --match")
 
     misses = []
 
@@ -105,6 +131,11 @@ def main():
 
     print("insertion is the late arrival at a flop or SRAM clock pin, and the match is taken on it and on the mean")
     print("skew and the mean use the mean of early and late, the lag the late arrival at the partitions' clock pins")
+    for name, aims in (("skew", skew_aims), ("latest-arrival match", match_aims)):
+        if aims:
+            others = [c for c in CORNERS if c not in aims]
+            print("%s aims: %s%s" % (name, ", ".join("%.2f ns at %s" % (aims[c], c) for c in CORNERS if c in aims),
+                                     "; %s held to the specification only" % " and ".join(others) if others else ""))
     corners = []
     for path in args.results:
         try:
@@ -174,6 +205,9 @@ def main():
                 check("%s %s skew" % (corner, clock), skew <= MAX_SKEW_NS,
                       "%.3f ns over %d sinks in %s, from %s to %s (at most %.1f)" % (
                           skew, len(sinks[clock]), " ".join(levels), earliest["pin"], latest["pin"], MAX_SKEW_NS))
+                if corner in skew_aims:
+                    check("%s %s skew aim" % (corner, clock), skew <= skew_aims[corner],
+                          "%.3f ns across %d levels (at most %.2f)" % (skew, len(levels), skew_aims[corner]))
 
         # MATCH
         if args.match and all(clock in sinks for clock in args.match):
@@ -182,6 +216,9 @@ def main():
             check("%s %s to %s insertion" % (corner, *args.match), gap <= MAX_MATCH_NS,
                   "latest arrival %.3f ns at %s against %.3f ns at %s, %.3f ns apart (at most %.1f)" % (
                       latest[0]["late"], latest[0]["pin"], latest[1]["late"], latest[1]["pin"], gap, MAX_MATCH_NS))
+            if corner in match_aims:
+                check("%s %s to %s insertion aim" % (corner, *args.match), gap <= match_aims[corner],
+                      "latest arrivals %.3f ns apart (at most %.2f)" % (gap, match_aims[corner]))
             means = [sum(map(middle, sinks[clock])) / len(sinks[clock]) for clock in args.match]
             check("%s %s to %s mean" % (corner, *args.match), abs(means[0] - means[1]) <= MAX_MATCH_NS,
                   "mean arrival %.3f against %.3f ns, %.3f ns apart (at most %.1f)" % (

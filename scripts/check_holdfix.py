@@ -21,6 +21,7 @@ def main():
     parser.add_argument("def_file", type=Path, help="the level's routed design")
     parser.add_argument("--lef", nargs="+", required=True, help="the standard-cell LEF")
     parser.add_argument("--band", type=Path, help="floorplan plan whose north band is also counted on its own")
+    parser.add_argument("--max-share", type=float, help="a tighter aim than the specification's limit, in percent")
     args = parser.parse_args()
 
     try:
@@ -63,6 +64,11 @@ def main():
     passed = share < MAX_SHARE
     print("%s hold-fix share: %d cells, %.1f um2, %.2f%% of the standard-cell area (under %.0f%%)" % (
         "PASS" if passed else "FAIL", len(fixes), fixed, 100 * share, 100 * MAX_SHARE))
+    if args.max_share is not None:
+        aimed = 100 * share <= args.max_share
+        print("%s hold-fix share aim: %.2f%% of the standard-cell area, at most %g%%" % (
+            "PASS" if aimed else "FAIL", 100 * share, args.max_share))
+        passed = aimed and passed
     if args.band:
         passed = count_band(args.band, cells, fixes, area, sizes) and passed
     return 0 if passed else 1

@@ -55,7 +55,9 @@ def main():
     parser.add_argument("--probe", type=Path, required=True, help="the partition's sign-off run folder")
     parser.add_argument("--top", type=Path, required=True, help="the top's sign-off run folder")
     parser.add_argument("--probe-max", type=float, required=True, help="mW")
-    parser.add_argument("--block-max", type=float, required=True, help="mW")
+    parser.add_argument("--block-max", type=float, nargs="+", required=True, help="mW, one or more limits")
+    parser.add_argument("--top-clock-max", type=float, help="the top's own clock network power, mW")
+    parser.add_argument("--top-area-max", type=float, help="the top's standard-cell area from the same report, um2")
     parser.add_argument("--partitions", type=int, default=4)
     parser.add_argument("--table", type=Path, help="CSV of the split by level")
     args = parser.parse_args()
@@ -80,8 +82,22 @@ def main():
     top_own = block_mw - args.partitions * probe_mw
     print("fcp_top own logic and SRAMs %.2f mW" % top_own)
 
-    for name, value, bound in (("partition", probe_mw, args.probe_max), ("whole block", block_mw, args.block_max)):
-        line = "%s workload power %.2f mW, at most %.1f" % (name, value, bound)
+    limits = [("partition workload power %.2f mW" % probe_mw, probe_mw, args.probe_max)]
+    limits += [("whole block workload power %.2f mW" % block_mw, block_mw, bound) for bound in args.block_max]
+    if args.top_clock_max is not None:
+        clock_mw = read_report(args.top)["clock_power_mw"]
+        limits.append(("fcp_top clock network power %.2f mW" % clock_mw, clock_mw, args.top_clock_max))
+    # The area is no power figure. It is checked here because the same
+    # sign-off report holds it.
+    if args.top_area_max is not None:
+        area = read_report(args.top).get("cell_area_um2")
+        if not isinstance(area, (int, float)):
+            misses.append("fcp_top cell area: %s has no figure cell_area_um2" % (args.top / "report.json"))
+        else:
+            limits.append(("fcp_top cell area %.0f um2, read from the same sign-off report as the power" % area,
+                           area, args.top_area_max))
+    for text, value, bound in limits:
+        line = "%s, at most %g" % (text, bound)
         if value <= bound:
             print("PASS " + line)
         else:
