@@ -103,7 +103,12 @@ check-window:
 # clk_adc pin lag on the func sessions of flat timing. The lag takes off the
 # partition's own wire from its pins to their first cells, from the
 # partition's own sessions. The partition's own tree alone in
-# check-clocks-probe.
+# check-clocks-probe. The release's own aims are checked beside the
+# specification's limits: skew at slow and the latest-arrival match at every
+# corner.
+CLOCK_SKEW_AIM := slow=0.45
+CLOCK_MATCH_AIM := 0.20
+
 .PHONY: check-clocks check-clocks-probe
 check-clocks:
 	$(call need,$(FLAT_INPUTS))
@@ -111,7 +116,8 @@ check-clocks:
 	$(MAKE) --no-print-directory -j $(TARGETS_JOBS) $(call func_results,$(FLAT_RESULTS))
 	$(MAKE) --no-print-directory -j $(TARGETS_JOBS) $(call func_results,$(PROBE_RESULTS))
 	$(PYTHON) scripts/check_clocks.py $(call func_results,$(FLAT_RESULTS)) \
-	  --lag-offset $(call func_results,$(PROBE_RESULTS)) | tee $(TARGETS_DIR)/clocks.log
+	  --lag-offset $(call func_results,$(PROBE_RESULTS)) --skew-max $(CLOCK_SKEW_AIM) --match-max $(CLOCK_MATCH_AIM) \
+	  | tee $(TARGETS_DIR)/clocks.log
 
 check-clocks-probe:
 	$(call need,$(PROBE_INPUTS))
@@ -149,7 +155,9 @@ port-reports:
 
 # HOLD-FIX CELLS
 # The top's north band, which holds the ADC capture ranks, is counted on
-# its own in check-holdfix-band.
+# its own in check-holdfix-band. The top is also held to the release's own
+# aim on its share, in percent.
+HOLDFIX_AIM_top := 1.5
 .PHONY: check-holdfix check-holdfix-probe check-holdfix-top check-holdfix-band
 check-holdfix: check-holdfix-probe check-holdfix-top
 
@@ -157,13 +165,42 @@ check-holdfix-probe check-holdfix-top: check-holdfix-%:
 	$(call need,$(TARGET_DEF_$*))
 	@mkdir -p $(TARGETS_DIR)
 	$(PYTHON) scripts/check_holdfix.py $(TARGET_DEF_$*) --lef $(TARGET_CELL_LEF) \
-	  | tee $(TARGETS_DIR)/holdfix_$*.log
+	  $(if $(HOLDFIX_AIM_$*),--max-share $(HOLDFIX_AIM_$*)) | tee $(TARGETS_DIR)/holdfix_$*.log
 
 check-holdfix-band:
 	$(call need,$(TARGET_DEF_top) $(BUILD)/$(top_DESIGN)/floorplan/floorplan.json)
 	@mkdir -p $(PORTS_DIR)
 	$(PYTHON) scripts/check_holdfix.py $(TARGET_DEF_top) --lef $(TARGET_CELL_LEF) \
 	  --band $(BUILD)/$(top_DESIGN)/floorplan/floorplan.json | tee $(PORTS_DIR)/holdfix_band.log
+
+# CLOCK REPORT
+# The top's clock network by part with its power, the group below each
+# gate and free tap, the partitions' clock pins, and the top's hold-fix
+# cells by the scene that binds them. It measures and does not judge, but
+# fails on any input it cannot read in full. The func flat sessions are made
+# again, and one hold-cell session a mode and corner.
+TARGET_VIEWS_probe ?= $(PROBE_VIEWS)
+HOLD_CELL_RESULTS := $(foreach m,$(TARGET_MODES),$(foreach c,$(TARGET_CORNERS),$(TARGETS_DIR)/hold_cells/$(m)_$(c).txt))
+CLOCK_REPORT_INPUTS = $(FLAT_INPUTS) $(TOP_SIGNOFF)/report.json $(TOP_SIGNOFF)/power/instances.tsv \
+  $(TOP_SIGNOFF)/power/clocks.log $(TARGET_DEF_top) $(foreach c,$(TARGET_CORNERS),$(TARGET_VIEWS_probe)/fcp_probe_$(c).lib)
+
+$(TARGETS_DIR)/hold_cells/%.txt: scripts/hold_cells.tcl scripts/flat_timing.tcl constraints/fcp_top.sdc
+	$(call flat_session,$(TOP_NETLIST) $(PROBE_NETLIST),fcp_top,fcp_probe,\
+	  $(TOP_SIGNOFF)/parasitics/$(call target_spef,$(word 2,$(subst _, ,$*))),\
+	  $(PROBE_SIGNOFF)/parasitics/$(call target_spef,$(word 2,$(subst _, ,$*))),constraints/fcp_top.sdc,\
+	  scripts/hold_cells.tcl)
+	@mv $(@:.txt=.rpt).part $(@:.txt=.rpt)
+
+.PHONY: clock-report
+clock-report:
+	$(call need,$(CLOCK_REPORT_INPUTS))
+	rm -f $(call func_results,$(FLAT_RESULTS)) $(HOLD_CELL_RESULTS) $(HOLD_CELL_RESULTS:.txt=.rpt)
+	$(MAKE) --no-print-directory -j $(TARGETS_JOBS) $(call func_results,$(FLAT_RESULTS)) $(HOLD_CELL_RESULTS)
+	$(PYTHON) scripts/clock_report.py --netlist $(TOP_NETLIST) --power $(TOP_SIGNOFF)/power \
+	  --report $(TOP_SIGNOFF)/report.json --liberty $(call target_libs,typ) --views $(TARGET_VIEWS_probe) \
+	  --arrivals $(call func_results,$(FLAT_RESULTS)) --hold $(HOLD_CELL_RESULTS) \
+	  --def $(TARGET_DEF_top) --lef $(TARGET_CELL_LEF) --csv $(TARGETS_DIR)/clock_report \
+	  | tee $(TARGETS_DIR)/clock_report.txt
 
 # UTILIZATION AND CHANNELS
 .PHONY: check-utilization check-utilization-probe check-channels-top
@@ -197,24 +234,39 @@ check-targets: flat-timing check-clocks check-window check-holdfix check-utiliza
 
 # CLOCK GATE DRIVE
 # Each clock gate of the final layouts drives exactly one clock tree cell,
-# with its group's tree below it.
+# with its group's tree below it, and every register below a gate sees the
+# clock through an even number of inverters. The top's tree levels are
+# listed against the plan of its gate table (one level up to 8 flops, two up
+# to 64, three up to 512). Release 2.0's layouts do not follow that plan, so
+# it is a check only with GATE_PLAN_HELD=1.
+GATE_PLAN := rtl/clock_gates_top.csv
+GATE_PLAN_HELD ?=
+
 .PHONY: check-gate-drive
 check-gate-drive:
-	$(call need,$(TARGET_DEF_probe) $(TARGET_DEF_top))
-	$(PYTHON) scripts/check_gate_drive.py $(TARGET_DEF_probe) $(TARGET_DEF_top) | tee $(TARGETS_DIR)/gate_drive.log
+	$(call need,$(TARGET_DEF_probe) $(TARGET_DEF_top) $(GATE_PLAN))
+	$(PYTHON) scripts/check_gate_drive.py $(TARGET_DEF_probe) $(TARGET_DEF_top) --plan $(GATE_PLAN) \
+	  $(if $(GATE_PLAN_HELD),--hold-plan) | tee $(TARGETS_DIR)/gate_drive.log
 
 # WORKLOAD POWER
 # The release's own targets on the sign-off's power check of both levels,
 # typical corner, func, the locked workload's activity: at most 17.5 mW a
 # partition and 107 mW for the whole block, with the split of each level.
+# Release 2.1 adds its own aims: the whole block no higher than release
+# 2.0's 74.82 mW, at most 11.0 mW in the top's clock network, and at most
+# 616,143 um2 of the top's cell area, which the same report holds.
 POWER_PROBE_MAX := 17.5
 POWER_BLOCK_MAX := 107
+POWER_BLOCK_AIM := 74.82
+POWER_TOP_CLOCK_MAX := 11.0
+TOP_CELL_AREA_MAX := 616143
 
 .PHONY: check-power
 check-power:
 	$(call need,$(PROBE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json)
 	$(PYTHON) scripts/check_power.py --probe $(PROBE_SIGNOFF) --top $(TOP_SIGNOFF) --probe-max $(POWER_PROBE_MAX) \
-	  --block-max $(POWER_BLOCK_MAX) --table $(TARGETS_DIR)/power.csv | tee $(TARGETS_DIR)/power.log
+	  --block-max $(POWER_BLOCK_MAX) $(POWER_BLOCK_AIM) --top-clock-max $(POWER_TOP_CLOCK_MAX) \
+	  --top-area-max $(TOP_CELL_AREA_MAX) --table $(TARGETS_DIR)/power.csv | tee $(TARGETS_DIR)/power.log
 
 # INTEGRATION TABLES
 # Hold by clock pair and the clock insertion of each pin, from the sessions
@@ -266,6 +318,15 @@ test-targets: test-port-reports
 	@if $(PYTHON) scripts/check_clocks.py $(CASES)/clocks_bad_pin.txt --blocks 2 > $(TEST_TARGETS_DIR)/clocks_bad_pin.log; then \
 	  cat $(TEST_TARGETS_DIR)/clocks_bad_pin.log; echo "check_clocks passed an unreadable pin line"; exit 1; fi
 	@$(call refused,$(TEST_TARGETS_DIR)/clocks_bad_pin.log,"clocks_bad_pin.txt:20: cannot read 'pin_arrival")
+	@if $(PYTHON) scripts/check_clocks.py $(CASES)/clocks_aim_slow.txt $(CASES)/clocks_aim_typ.txt $(CASES)/clocks_aim_fast.txt \
+	  --blocks 2 --skew-max $(CLOCK_SKEW_AIM) --match-max $(CLOCK_MATCH_AIM) > $(TEST_TARGETS_DIR)/clocks_aim.log; then \
+	  cat $(TEST_TARGETS_DIR)/clocks_aim.log; echo "check_clocks passed 0.50 ns of skew against its aim"; exit 1; fi
+	@$(call refused_only,$(TEST_TARGETS_DIR)/clocks_aim.log,"slow clk_core skew aim: 0.500 ns" \
+	  "fast clk_core to clk_link insertion aim: latest arrivals 0.250 ns apart",2)
+	@grep -q "^PASS slow clk_core skew: 0.500 ns" $(TEST_TARGETS_DIR)/clocks_aim.log \
+	  && grep -q "^PASS typ clk_core skew: 0.470 ns" $(TEST_TARGETS_DIR)/clocks_aim.log \
+	  && grep -q "^PASS fast clk_core to clk_link insertion: .* 0.250 ns apart" $(TEST_TARGETS_DIR)/clocks_aim.log \
+	  || { cat $(TEST_TARGETS_DIR)/clocks_aim.log; echo "check_clocks refused skew or match within the specification"; exit 1; }
 	@if $(PYTHON) scripts/check_flat_timing.py $(CASES)/flat_func_slow.txt $(CASES)/flat_shift_slow.txt --blocks 1 \
 	  > $(TEST_TARGETS_DIR)/flat_timing.log; then \
 	  cat $(TEST_TARGETS_DIR)/flat_timing.log; echo "check_flat_timing passed bad sessions"; exit 1; fi
@@ -284,6 +345,10 @@ test-targets: test-port-reports
 	@if $(PYTHON) scripts/check_holdfix.py $(CASES)/holdfix.def --lef $(CASES)/cells.lef > $(TEST_TARGETS_DIR)/holdfix.log; then \
 	  cat $(TEST_TARGETS_DIR)/holdfix.log; echo "check_holdfix passed a bad level"; exit 1; fi
 	@$(call refused,$(TEST_TARGETS_DIR)/holdfix.log,"hold-fix share: 3 cells")
+	@if $(PYTHON) scripts/check_holdfix.py $(CASES)/holdfix_aim.def --lef $(CASES)/cells.lef --max-share $(HOLDFIX_AIM_top) \
+	  > $(TEST_TARGETS_DIR)/holdfix_aim.log; then \
+	  cat $(TEST_TARGETS_DIR)/holdfix_aim.log; echo "check_holdfix passed a share of 2% against its aim"; exit 1; fi
+	@$(call refused_only,$(TEST_TARGETS_DIR)/holdfix_aim.log,"hold-fix share aim: 2.00%",1)
 	@if $(PYTHON) scripts/check_utilization.py $(CASES)/utilization.def --plan $(CASES)/plan.json \
 	  --lef $(CASES)/cells.lef $(CASES)/blocks.lef > $(TEST_TARGETS_DIR)/utilization.log; then \
 	  cat $(TEST_TARGETS_DIR)/utilization.log; echo "check_utilization passed a full partition"; exit 1; fi
@@ -342,9 +407,35 @@ test-targets: test-port-reports
 	  --probe-max $(POWER_PROBE_MAX) --block-max $(POWER_BLOCK_MAX) > $(TEST_TARGETS_DIR)/power_cut.log; then \
 	  cat $(TEST_TARGETS_DIR)/power_cut.log; echo "check_power passed a report without its clock figure"; exit 1; fi
 	@$(call refused,$(TEST_TARGETS_DIR)/power_cut.log,"no figure clock_power_mw")
+	@if $(PYTHON) scripts/check_power.py --probe $(CASES)/power/aim/probe --top $(CASES)/power/aim/top \
+	  --probe-max $(POWER_PROBE_MAX) --block-max $(POWER_BLOCK_MAX) $(POWER_BLOCK_AIM) \
+	  --top-clock-max $(POWER_TOP_CLOCK_MAX) --top-area-max $(TOP_CELL_AREA_MAX) > $(TEST_TARGETS_DIR)/power_aim.log; then \
+	  cat $(TEST_TARGETS_DIR)/power_aim.log; echo "check_power passed 11.5 mW of clock and 620,000 um2"; exit 1; fi
+	@$(call refused_only,$(TEST_TARGETS_DIR)/power_aim.log,"whole block workload power 96.50 mW. at most 74.82" \
+	  "fcp_top clock network power 11.50 mW" "fcp_top cell area 620000 um2",3)
 	@if $(PYTHON) scripts/check_gate_drive.py tests/cases/floorplan/bad.def > $(TEST_TARGETS_DIR)/gate_drive.log; then \
 	  cat $(TEST_TARGETS_DIR)/gate_drive.log; echo "check_gate_drive passed a gate driving two flops"; exit 1; fi
 	@$(call refused,$(TEST_TARGETS_DIR)/gate_drive.log,"2 not driving exactly one clock tree cell")
+	@if $(PYTHON) scripts/check_gate_drive.py $(CASES)/gate_trees.def --plan $(CASES)/gate_trees.csv \
+	  > $(TEST_TARGETS_DIR)/gate_trees.log; then \
+	  cat $(TEST_TARGETS_DIR)/gate_trees.log; echo "check_gate_drive passed a flop behind one inverter"; exit 1; fi
+	@$(call refused_only,$(TEST_TARGETS_DIR)/gate_trees.log,"1 of 3 clock gates reach a register through an odd",1)
+	@grep -q "^$(CASES)/gate_trees.def: 2 of 3 clock gates off the plan's tree levels.*(reported only)" $(TEST_TARGETS_DIR)/gate_trees.log \
+	  || { cat $(TEST_TARGETS_DIR)/gate_trees.log; echo "check_gate_drive missed the levels against the plan"; exit 1; }
+	@if $(PYTHON) scripts/check_gate_drive.py $(CASES)/gate_trees.def --plan $(CASES)/gate_trees.csv --hold-plan \
+	  > $(TEST_TARGETS_DIR)/gate_plan.log; then \
+	  cat $(TEST_TARGETS_DIR)/gate_plan.log; echo "check_gate_drive passed trees off their plan"; exit 1; fi
+	@$(call refused_only,$(TEST_TARGETS_DIR)/gate_plan.log,"reach a register through an odd" \
+	  "2 of 3 clock gates off the plan's tree levels",2)
+	@if $(PYTHON) scripts/clock_report.py --netlist $(CASES)/clock_report/fcp_top.v --power $(CASES)/clock_report/power \
+	  --report $(CASES)/clock_report/report.json --liberty $(call target_libs,typ) --views $(CASES)/clock_report/views \
+	  --arrivals $(foreach c,$(TARGET_CORNERS),$(CASES)/clock_report/func_$(c).txt) \
+	  --hold $(CASES)/clock_report/hold_func_slow.txt $(CASES)/clock_report/hold_shift_fast.txt \
+	  --def $(CASES)/clock_report/final.def --lef $(TARGET_CELL_LEF) --blocks 0 > $(TEST_TARGETS_DIR)/clock_report.log; then \
+	  cat $(TEST_TARGETS_DIR)/clock_report.log; echo "clock_report passed a doctored top"; exit 1; fi
+	@$(call refused,$(TEST_TARGETS_DIR)/clock_report.log,"clock cell hold7 (sg13g2_buf_1) fits no part" \
+	  "instances.tsv:3: cannot read" "cannot read the fast view" "hold_shift_fast.txt: cut off" \
+	  "fast clock_branch_core_fit_northeast: no arrival of clk_core at u_held/CLK")
 	@echo "test-targets: every check refused its bad input"
 
 # The port report summaries, the port report script on a top without

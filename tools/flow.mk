@@ -86,7 +86,8 @@ GPLACE_INPUTS = flow/hooks/derate.tcl flow/hooks/timing_report.tcl \
 PLACE_INPUTS = flow/hooks/derate.tcl flow/hooks/timing_report.tcl flow/hooks/post_detail_place.tcl \
   flow/checks.tcl
 CTS_INPUTS = flow/hooks/derate.tcl flow/hooks/post_cts.tcl flow/hooks/stage_report.tcl $($(1)_SDC) \
-  flow/$(1)/post_cts.tcl $(if $(filter top,$(1)),flow/top/pre_cts.tcl flow/top/reset_trunk.tcl flow/top/clock_trunk.tcl flow/top/clock_balance.tcl)
+  flow/$(1)/post_cts.tcl $(if $(filter top,$(1)),flow/top/pre_cts.tcl flow/top/reset_trunk.tcl flow/top/clock_trunk.tcl \
+  flow/top/gate_trees.tcl flow/top/clock_balance.tcl flow/scenes.tcl)
 GROUTE_INPUTS = flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl flow/hooks/stage_report.tcl \
   $(if $(filter top,$(1)),flow/top/pre_global_route.tcl)
 ROUTE_INPUTS = flow/hooks/pre_detail_route.tcl
@@ -328,8 +329,8 @@ test-equiv-fault: equiv-probe
 # synthesis: the partition's routed database, and the top's ECO database
 # with the four partitions as boxes compared at their pins. The top's copy
 # has the partitions' scan inputs tied low again (flow/write_netlist.tcl).
-# test-equiv-top-fault makes the first and2 of the top's copy an or2 and
-# passes only on a verdict of not equivalent.
+# test-equiv-top-fault makes the buffer that drives coef_data[0] in the
+# top's copy an inverter and passes only on a counterexample.
 EQUIV_ROUTED_DIR := $(BUILD)/equiv_routed
 
 # $(call equiv_routed,LEVEL,DB,SETTINGS)
@@ -360,26 +361,45 @@ equiv-routed-probe: final-probe
 equiv-routed-top: final-top
 	$(call equiv_routed,top,$(call results,top,eco)/6_final.odb,FCP_TIE_BLOCK_SCAN=1)
 
-# The top's copy with its first and2 made an or2 must not pass. Since the
-# gated release 2.0 the checker answers it with exit 2, no relation between
-# the registers found, where release 1.1's copy gave exit 1 with a
-# counterexample; naming the resets ran out of time at 646 s. Both count as
-# refused here, and the weakness is listed.
-test-equiv-top-fault: equiv-routed-top
+# The top's copy with the output buffer of coef_data[0] made an inverter
+# must be refused with a counterexample. The fault lies behind the output
+# register, so every register keeps its partner and the port differs in the
+# first frame. An and2 inside the logic, as in the partition's test, ends
+# here with exit 2 (no relation between the registers found), also with
+# rst_adc_n and rst_apb_n named as the reset. The buffer is found by the
+# port it drives, since the router renames its cells in every layout, and
+# the test stops if that finds anything but one buffer. Only exit 1 passes.
+EQUIV_FAULT_CASES := tests/cases/equiv_fault
+EQUIV_FAULT_CASES_DIR := $(EQUIV_ROUTED_DIR)/fault_cases
+
+# $(call insert_top_fault,NETLIST,FAULTY_NETLIST,DIFF)
+insert_top_fault = sed '/^ sg13g2_buf_[0-9]* [^ ]* (\.A([^)]*),$$/{N;s/^ sg13g2_buf_\([0-9]*\)\( [^ ]* (\.A([^)]*),\n *\)\.X(coef_data\[0\]));$$/ sg13g2_inv_\1\2.Y(coef_data[0]));/}' \
+  $(1) > $(2); diff $(1) $(2) > $(3); \
+  test "$$(grep -c '^> ' $(3))" = 2 && grep -q '^> *\.Y(coef_data\[0\]));$$' $(3)
+
+.PHONY: test-equiv-top-fault-target
+test-equiv-top-fault-target:
+	rm -rf $(EQUIV_FAULT_CASES_DIR)
+	mkdir -p $(EQUIV_FAULT_CASES_DIR)
+	$(call insert_top_fault,$(EQUIV_FAULT_CASES)/buffered.v,$(EQUIV_FAULT_CASES_DIR)/buffered.v,$(EQUIV_FAULT_CASES_DIR)/buffered.diff) \
+	  || { echo "test-equiv-top-fault-target: the buffer of coef_data[0] was not changed"; exit 1; }
+	grep -q '^> *sg13g2_inv_2 output1821 ' $(EQUIV_FAULT_CASES_DIR)/buffered.diff \
+	  || { echo "test-equiv-top-fault-target: the inverter does not keep the buffer's drive"; exit 1; }
+	@if $(call insert_top_fault,$(EQUIV_FAULT_CASES)/unbuffered.v,$(EQUIV_FAULT_CASES_DIR)/unbuffered.v,$(EQUIV_FAULT_CASES_DIR)/unbuffered.diff); then \
+	  echo "test-equiv-top-fault-target: a fault was placed where no buffer drives coef_data[0]"; exit 1; \
+	else echo "test-equiv-top-fault-target: a netlist without the buffer was refused"; fi
+
+test-equiv-top-fault: equiv-routed-top test-equiv-top-fault-target
 	rm -rf $(EQUIV_ROUTED_DIR)/top_fault
 	mkdir -p $(EQUIV_ROUTED_DIR)/top_fault
 	cp -r $(EQUIV_ROUTED_DIR)/top/inputs $(EQUIV_ROUTED_DIR)/top/job.yaml $(EQUIV_ROUTED_DIR)/top_fault/
-	sed -i '0,/^ sg13g2_and2_1 /s// sg13g2_or2_1 /' $(EQUIV_ROUTED_DIR)/top_fault/inputs/netlist.v
-	diff $(EQUIV_ROUTED_DIR)/top/inputs/netlist.v $(EQUIV_ROUTED_DIR)/top_fault/inputs/netlist.v \
-	  > $(EQUIV_ROUTED_DIR)/top_fault/fault.diff; \
-	test "$$(grep -c '^> ' $(EQUIV_ROUTED_DIR)/top_fault/fault.diff)" = 1 \
-	  || { echo "test-equiv-top-fault: the netlist has no and2 to change"; exit 1; }
+	$(call insert_top_fault,$(EQUIV_ROUTED_DIR)/top/inputs/netlist.v,$(EQUIV_ROUTED_DIR)/top_fault/inputs/netlist.v,$(EQUIV_ROUTED_DIR)/top_fault/fault.diff) \
+	  || { echo "test-equiv-top-fault: no buffer drives coef_data[0] to change"; exit 1; }
 	sed -n 's/^> */changed: /p' $(EQUIV_ROUTED_DIR)/top_fault/fault.diff
 	cd "$$(readlink -f $(EQUIV_ROUTED_DIR)/top_fault)" && { $(EQUIVALENCE_CHECKER) --config job.yaml > run.log 2>&1; status=$$?; }; \
-	grep -h Verdict $(EQUIV_ROUTED_DIR)/top_fault/run.log | tail -1; \
+	grep -h -e 'Found difference for PO' -e Verdict $(EQUIV_ROUTED_DIR)/top_fault/run.log; \
 	case "$$status" in \
-	  1) echo "test-equiv-top-fault: the faulty netlist was refused";; \
-	  2) echo "test-equiv-top-fault: the faulty netlist was refused without a counterexample (no relation between the registers found)";; \
+	  1) echo "test-equiv-top-fault: the faulty netlist was refused with a counterexample";; \
 	  0) echo "test-equiv-top-fault: the faulty netlist passed"; exit 1;; \
 	  *) echo "test-equiv-top-fault: no verdict (exit $$status)"; exit 1;; \
 	esac
