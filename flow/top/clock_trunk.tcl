@@ -96,11 +96,11 @@ proc ::fcp_port_xy {name} {
 }
 
 # CLOCK GATES
-# A gate's registers hang below the gate and the tree the tree builder puts
-# under it, so they would come about one tree later than the free registers
-# of the same branch. The gates of a branch are therefore lifted above the
-# branch buffer, onto its input net, and each gate's output net gets a tree
-# of its own. The balance after the tree evens out what is left.
+# A gate's registers hang below the gate and its tree, so they would come
+# about one tree later than the free registers of the same branch. The
+# gates of a branch are therefore lifted above the branch buffer, onto its
+# input net. Their trees are built by flow/top/gate_trees.tcl, not by the
+# tree builder, and the balance after the tree evens out what is left.
 set ::fcp_gate_nets {}
 proc ::fcp_lift_gates {sinks input} {
   set lifted 0
@@ -111,7 +111,6 @@ proc ::fcp_lift_gates {sinks input} {
     }
     $iterm disconnect
     $iterm connect $input
-    lappend ::fcp_tap_nets [[$output getNet] getName]
     lappend ::fcp_gate_nets [[$output getNet] getName]
     incr lifted
   }
@@ -194,6 +193,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr gates_placed
 }
 puts "clock trunks: $gates_placed clock gates moved to their registers"
+source $::env(FCP_LEVEL_DIR)/gate_trees.tcl
+::fcp_gate_trees
 
 # FLOORPLAN BY QUERY
 # Partitions west to east, the spine below them and the band above
@@ -323,10 +324,28 @@ dict for {quarter sinks} $quarters {
   lassign [::fcp_centroid $sinks] sink_x sink_y
   set branch [::fcp_trunk_buffer clock_branch_core_fit_$quarter $sink_x $sink_y $fit_tap]
   ::fcp_move_loads $sinks $branch
-  lappend ::fcp_tap_nets [$branch getName]
   set gates [::fcp_lift_gates $sinks $fit_tap]
   puts [format "clock trunks: clk_core fit %s branch at %.1f %.1f for %d sinks, %d gates lifted above it" \
     $quarter $sink_x $sink_y [llength $sinks] $gates]
+
+  # The free registers of the quarter get a tree of the same kind as the
+  # gates' groups, so that the fit region's groups come out at nearly equal
+  # depth and the delay they lack can go on the fit trunk once.
+  set free {}
+  foreach iterm [$branch getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend free $iterm
+    }
+  }
+  if {[::fcp_tree_sinks_plain $free]} {
+    set root [::fcp_tree_build clock_group_tree_fit_$quarter [::fcp_tree_points $free] \
+      [::fcp_tree_levels [llength $free]]]
+    $root connect $branch
+    puts [format "clock trunks: clk_core fit %s tree over %d sinks, %d levels" $quarter [llength $free] \
+      [::fcp_tree_levels [llength $free]]]
+  } else {
+    lappend ::fcp_tap_nets [$branch getName]
+  }
 }
 ::fcp_feed_gates $fit_tap
 dict set ::fcp_trunk_stages clk_core [expr {$side_stages + 2}]

@@ -57,12 +57,12 @@ remove_fillers
 global_route -start_incremental
 
 # CLOCK BALANCE
-# Routing moves the groups below the trunks' taps apart again, by up to
-# 0.3 ns where a tap's tree reaches far. The clock tree stage's balance is
-# run once more on the extracted wires, with stages named as ECO cells, so
-# that they are the ones legalization moves.
+# Routing moves the groups below the trunks' taps apart again. The clock
+# tree stage's balance is run once more on the extracted wires, with
+# stages named as ECO cells, so that they are the ones legalization moves.
 set ::fcp_parasitics ""
 set ::fcp_balance_prefix eco_clock_balance
+set ::fcp_shared_prefix eco_clock_shared
 source $::env(FCP_LEVEL_DIR)/clock_balance.tcl
 ::fcp_balance_clocks eco
 

@@ -36,44 +36,45 @@ foreach net [$block getNets] {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::fcp_parasitics -placement
+set ::fcp_balance_lead 0.12
 source $::env(FCP_LEVEL_DIR)/clock_balance.tcl
 ::fcp_balance_clocks tree
 global_connect
 detailed_placement
 
+source $::env(FCP_FLOW_DIR)/hooks/post_cts.tcl
+
 # TEST-MODE HOLD
-# In shift and capture the reset pins act directly, and the lockup latches
-# hand on to the falling-edge ranks at the same edge. Neither is timed in
-# functional mode, the only one that the flow's repair loads, so hold is
-# repaired in both test modes first, with the functional margin. Hold
-# repair leaves removal alone: a reset pin that misses it gets a delay cell
-# of its own. The reset pins' test budgets are then dropped, as functional
-# mode gives them none.
-set ::clock_tree_built 1
+# In shift and capture the reset pins act directly, the lockup latches hand
+# on to the falling-edge ranks at the same edge, and paths between two
+# clocks keep the window between clock pins. None of this is timed in
+# functional mode, the only one that the flow's own repair above loads.
+# Each test mode therefore gets a scene a corner, read under that corner's
+# role, so that each corner is held to its own window (0.30, 0.20 and 0.15
+# ns at slow, typical and fast) and not to the slow window at both. Hold is
+# repaired in all scenes at once with one margin over the window, for the
+# difference between placement estimates and extracted wires; the routed
+# ECO repairs again on extracted wires. Hold repair leaves removal alone: a
+# reset pin that misses it gets a delay cell of its own.
+set test_hold_margin 0.05
+source $::env(FCP_FLOW_DIR)/scenes.tcl
+set test_scenes [::fcp_define_scenes [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] \
+  $::env(FCP_SDC)]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $test_hold_margin -verbose
+
 set delay_master sg13g2_dlygate4sd1_1
 set delayed 0
-foreach mode {shift capture} {
-  set ::env(SIGNOFF_MODE) $mode
-  source $::env(FCP_SDC)
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-  foreach scene [sta::scenes] {
-    with_output_to_variable text [list report_checks -path_delay min -path_group asynchronous -format end \
-      -scenes [$scene name] -group_path_count 100 -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)]
-    foreach pin_name [lsort -unique [regexp -all -inline {\S+/RESET_B} $text]] {
-      insert_buffer -buffer_cell $delay_master -load_pins [get_pins $pin_name] \
-        -buffer_name removal_delay_[incr delayed] -net_name removal_delay_net_$delayed
-    }
-  }
-  estimate_parasitics -placement
+set removal_pins {}
+foreach scene $test_scenes {
+  with_output_to_variable text [list report_checks -path_delay min -path_group asynchronous -format end \
+    -scenes $scene -group_path_count 100 -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)]
+  lappend removal_pins {*}[regexp -all -inline {\S+/RESET_B} $text]
+}
+foreach pin_name [lsort -unique $removal_pins] {
+  insert_buffer -buffer_cell $delay_master -load_pins [get_pins $pin_name] \
+    -buffer_name removal_delay_[incr delayed] -net_name removal_delay_net_$delayed
 }
 puts "test-mode hold: $delayed reset pins behind a delay cell"
-unset ::env(SIGNOFF_MODE)
-foreach {port clock} {rst_core_n clk_core rst_link_n clk_link rst_adc_n clk_adc rst_apb_n clk_apb} {
-  unset_input_delay -clock [get_clocks $clock] [get_ports $port]
-}
 detailed_placement
-
-source $::env(FCP_FLOW_DIR)/hooks/post_cts.tcl
+check_placement -verbose
