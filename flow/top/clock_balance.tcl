@@ -277,13 +277,25 @@ proc ::fcp_reestimate {} {
 # Stages ahead of a pin until the latest of the given taps is within the
 # window below the target. The first count is short of the gap, since a
 # stage's delay depends on what it drives.
-proc ::fcp_fill {pin_name taps target label prefix counter} {
+# In the routed ECO the new stages' nets have no wire yet, so a stage
+# measures far less than it will be once routed, and the stages are added
+# in one step at 0.1 ns each.
+proc ::fcp_fill {pin_name taps target label prefix counter {window ""}} {
+  if {$window eq ""} {
+    set window $::fcp_balance_window
+  }
   set latest [::fcp_latest_of $taps]
   set start $latest
   set stage 0.1
   set added 0
-  if {$latest >= $target - $::fcp_balance_window} {
+  if {$latest >= $target - $window} {
     set target $latest
+  }
+  if {$::fcp_parasitics eq ""} {
+    set added [expr {max(0, int(round(($target - $latest - $::fcp_balance_aim / 2) / $stage)))}]
+    ::fcp_stages_ahead $pin_name $added $prefix $counter
+    set latest [::fcp_latest_of $taps]
+    set target [expr {-1e9}]
   }
   while {$latest < $target - $::fcp_balance_aim && $added < 40} {
     set count [expr {max(1, int(floor(0.8 * ($target - $latest) / $stage)))}]
@@ -364,6 +376,23 @@ proc ::fcp_line_nets {segment} {
     }
     lappend nets $next
   }
+}
+
+# The line with up to three trunk nets above the segment in front, so
+# that a group slower than the rest can join the trunk earlier; returns
+# the nets and the segment's index among them
+proc ::fcp_line_all {segment} {
+  set upper {}
+  set net [[ord::get_db_block] findNet $segment]
+  while {[llength $upper] < 3} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clock_trunk_core_* [[$driver getInst] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set upper [linsert $upper 0 $net]
+  }
+  return [list [concat $upper [::fcp_line_nets $segment]] [llength $upper]]
 }
 
 proc ::fcp_room {net} {
@@ -526,10 +555,10 @@ proc ::fcp_delay_line {segment taps gate_taps target label} {
       [$stage findITerm X] connect $output
       set net $output
     }
-    set nets [::fcp_line_nets $segment]
+    lassign [::fcp_line_all $segment] nets offset
     foreach tap $taps {
       set pin [::fcp_attach_pin $tap $gate_taps]
-      set index [expr {int(round(($target - $base - [dict get $own $tap]) / 0.1))}]
+      set index [expr {$offset + int(round(($target - $base - [dict get $own $tap]) / 0.1))}]
       $pin disconnect
       dict set first $tap [expr {min(max($index, 0), [llength $nets] - 1)}]
     }
@@ -539,7 +568,7 @@ proc ::fcp_delay_line {segment taps gate_taps target label} {
     }
     set dropped [::fcp_drop_idle_feeds]
     ::fcp_tidy_line $segment
-    set nets [::fcp_line_nets $segment]
+    lassign [::fcp_line_all $segment] nets offset
     ::fcp_reestimate
     puts [format "clock balance %s line: %d stages, %d groups, %d feed buffers taken out" $label \
       [expr {[llength $nets] - 1}] [llength $taps] $dropped]
@@ -547,7 +576,7 @@ proc ::fcp_delay_line {segment taps gate_taps target label} {
 
   # Each group moves along the line by what its latest flop misses
   foreach round {1 2 3} {
-    set nets [::fcp_line_nets $segment]
+    lassign [::fcp_line_all $segment] nets offset
     set arrivals [lmap net $nets {::fcp_net_late $net}]
     set times [::fcp_group_times $wanted]
     set moved 0
@@ -581,7 +610,7 @@ proc ::fcp_delay_line {segment taps gate_taps target label} {
     }
   }
   set times [::fcp_group_times $wanted]
-  set nets [::fcp_line_nets $segment]
+  lassign [::fcp_line_all $segment] nets offset
   foreach tap $taps {
     puts [format "clock balance %s line: %-50s stage %2d latest %.3f" $label $tap \
       [::fcp_line_index [::fcp_attach_pin $tap $gate_taps] $nets] [lindex [dict get $times $tap] 0]]
@@ -609,8 +638,9 @@ proc ::fcp_balance_clocks {label} {
 
   # TARGET
   # Where a free top group is already later than the partitions' latest
-  # flop, each partition's clk_core and clk_adc branches take the same
-  # stages, which keeps the lag between its pins.
+  # flop by more than the skew aim leaves room for, each partition's
+  # clk_core and clk_adc branches take the same stages, which keeps the lag
+  # between its pins.
   set target [::fcp_target $partitions $core_internal]
   set free_taps [::fcp_taps clock_branch_core_*]
   set gate_taps [::fcp_gate_taps]
@@ -623,7 +653,7 @@ proc ::fcp_balance_clocks {label} {
     }
   }
   set extra 0
-  if {$latest_free > $target + 0.05} {
+  if {$latest_free > $target + 0.15} {
     set extra [expr {int(round(($latest_free - $target) / 0.1))}]
     foreach name $partitions {
       ::fcp_stages_ahead clock_branch_core_$name/A $extra $::fcp_balance_prefix ::fcp_balance_count
@@ -724,10 +754,11 @@ proc ::fcp_balance_clocks {label} {
       $::fcp_balance_prefix ::fcp_balance_count
   }
 
-  # clk_link and clk_apb on their own runs
+  # clk_link and clk_apb on their own runs, held closer to the target,
+  # since the clk_core to clk_link match is taken on the latest flops
   foreach name {clk_link clk_apb} {
     ::fcp_fill clock_branch_$name/A [list clock_branch_${name}_net] $target "$label $name" \
-      $::fcp_balance_prefix ::fcp_balance_count
+      $::fcp_balance_prefix ::fcp_balance_count $::fcp_balance_aim
   }
 
   # Each ADC capture rank to its partition's latest clk_adc flop, and the

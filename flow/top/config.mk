@@ -34,12 +34,14 @@ export PRE_CTS_TCL = $(FCP_LEVEL_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FCP_LEVEL_DIR)/post_cts.tcl
 
 # REPAIR
-# Hold into the SRAMs' address pins loses about 0.1 ns from the global
-# route's estimate to the extracted routing, as in the partition. Setup at
+# Hold gets a small margin only: the routed ECO repairs hold again in every
+# mode and corner on extracted wires, and with 0.15 ns here the flow padded
+# 1,764 clk_core paths at fast that sign-off then found with at least
+# 0.09 ns to spare (hold-fix share 5.4%). Setup at
 # sign-off read 0.6 ns less than the flow's own final figure, on the
 # bridge's response path, whose long wires the router lengthened and whose
 # extraction at the slow corner takes the maximum RC.
-export HOLD_SLACK_MARGIN = 0.15
+export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.7
 
 # ROUTING

@@ -8,13 +8,17 @@
 # of what it drives.
 
 set ::fcp_tree_fanout 8
+set ::fcp_tree_outlier 300.0
+set ::fcp_tree_leaf_sinks 6
 
 # Cells by the wire they drive, the sum of the distances to their loads: a
 # group spread over the fit region (the vector and the banks, up to 1,400
 # um wide) has its upper levels on long wires, which a buffer of drive 8
 # took 1.1 ns longer to charge than the small groups' trees at slow.
-set ::fcp_tree_cells {{250 sg13g2_buf_4} {1200 sg13g2_buf_8} {1e9 sg13g2_buf_16}}
-set ::fcp_tree_upper_cells {{1200 sg13g2_buf_8} {1e9 sg13g2_buf_16}}
+# A leaf of drive 4 on 400 um of wire passed the sign-off's clock slew
+# limit of 150 ps at typical, and one of drive 8 on 250 um came to 154 ps.
+set ::fcp_tree_cells {{100 sg13g2_buf_4} {200 sg13g2_buf_8} {1e9 sg13g2_buf_16}}
+set ::fcp_tree_upper_cells {{400 sg13g2_buf_8} {1e9 sg13g2_buf_16}}
 
 # Sinks as {x y iterm}, in um
 proc ::fcp_tree_points {iterms} {
@@ -84,12 +88,45 @@ proc ::fcp_tree_build {prefix points levels} {
     set loads [lmap point $points {lindex $point 2}]
     return [::fcp_tree_buffer ${prefix} $::fcp_tree_cells $loads]
   }
+  # A sink far from every other, such as a scan lockup latch beside the
+  # next chain's first flop, gets a leaf of its own beside it, so that no
+  # leaf is pulled away from its flops onto a long wire.
+  set near {}
+  set far {}
+  foreach point $points {
+    lassign $point x y
+    set nearest 1e9
+    foreach other $points {
+      if {$other ne $point} {
+        set nearest [expr {min($nearest, abs([lindex $other 0] - $x) + abs([lindex $other 1] - $y))}]
+      }
+    }
+    if {$nearest > $::fcp_tree_outlier && [llength $far] < 2} {
+      lappend far $point
+    } else {
+      lappend near $point
+    }
+  }
+  # Leaves take six sinks where the level above has room for more of them:
+  # the operand register's flops lie up to 600 um apart, and a leaf over
+  # seven of them came to 154 ps of clock slew at typical.
   set cap [expr {int(pow($::fcp_tree_fanout, $levels - 1))}]
-  set parts [expr {([llength $points] + $cap - 1) / $cap}]
+  if {$levels == 2} {
+    set cap $::fcp_tree_leaf_sinks
+  }
+  set parts [expr {min($::fcp_tree_fanout, ([llength $near] + $cap - 1) / $cap)}]
+  if {$parts + [llength $far] > $::fcp_tree_fanout} {
+    set near $points
+    set far {}
+    set parts [expr {min($::fcp_tree_fanout, ([llength $near] + $cap - 1) / $cap)}]
+  }
   set inputs {}
   set index 0
-  foreach part [::fcp_tree_split $points $parts] {
+  foreach part [::fcp_tree_split $near $parts] {
     lappend inputs [::fcp_tree_build ${prefix}_[incr index] $part [expr {$levels - 1}]]
+  }
+  foreach point $far {
+    lappend inputs [::fcp_tree_build ${prefix}_[incr index] [list $point] 1]
   }
   if {[llength $inputs] == 1} {
     return [lindex $inputs 0]
