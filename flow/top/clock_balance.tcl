@@ -321,10 +321,14 @@ proc ::fcp_fill {pin_name taps target label prefix counter {window ""}} {
 # the target, so that a stage serves every group after it. A line net
 # takes at most 8 loads, the kit's fanout limit. The buffers that fed the
 # gates eight at a time are taken out first. The routed ECO keeps the
-# lines as they are: a group moved there would be judged on wires that
-# are not yet routed.
+# lines and their stages, and only moves a group that came out late onto
+# an earlier net (::fcp_line_advance).
 proc ::fcp_is_line_stage {inst} {
   return [regexp {^(eco_)?clock_shared_\d+$} [$inst getName]]
+}
+
+proc ::fcp_is_line_feed {inst} {
+  return [regexp {^(eco_)?clock_feed_gates_line_\d+$} [$inst getName]]
 }
 
 proc ::fcp_iterm_name {iterm} {
@@ -346,7 +350,7 @@ proc ::fcp_loads {net} {
 proc ::fcp_segment_net {net_name} {
   set net [[ord::get_db_block] findNet $net_name]
   while {[::fcp_is_line_stage [[$net getFirstOutput] getInst]]
-         || [string match clock_feed_gates_line_* [[[$net getFirstOutput] getInst] getName]]} {
+         || [::fcp_is_line_feed [[$net getFirstOutput] getInst]]} {
     set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
   }
   return [$net getName]
@@ -406,7 +410,7 @@ proc ::fcp_room {net} {
 # the one before.
 proc ::fcp_line_index {pin nets} {
   set driver [[$pin getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match clock_feed_gates_line_* [[$driver getInst] getName]]} {
+  if {$driver eq "NULL" || ![::fcp_is_line_feed [$driver getInst]]} {
     return -1
   }
   return [lsearch -exact $nets [[[$driver getInst] findITerm A] getNet]]
@@ -486,7 +490,7 @@ proc ::fcp_drop_idle_feeds {} {
   while {$removed} {
     set removed 0
     foreach inst [[ord::get_db_block] getInsts] {
-      if {![string match clock_feed_gates_* [$inst getName]]} {
+      if {![regexp {^(eco_)?clock_feed_gates_} [$inst getName]]} {
         continue
       }
       set output [[$inst findITerm X] getNet]
@@ -620,6 +624,137 @@ proc ::fcp_delay_line {segment taps gate_taps target label} {
     [tcl::mathfunc::min {*}$latests] [tcl::mathfunc::max {*}$latests] $target]
 }
 
+# In the routed ECO a group whose latest flop came out later than the
+# window above the target joins an earlier net of its line. Its own tap
+# wire stays as routed: a new tap buffer of the trunk cell, named as an ECO
+# cell, takes the old one's place and hangs from the earlier net, which
+# lies beside it. Only the short line nets are routed again. Arrivals along
+# the line are read from the line's own nets.
+set ::fcp_eco_feeds 0
+proc ::fcp_line_advance {segment taps gate_taps target label} {
+  set block [ord::get_db_block]
+  if {![llength $taps]} {
+    return 0
+  }
+  set wanted [dict create]
+  foreach tap $taps {
+    dict set wanted $tap 1
+  }
+  set times [::fcp_group_times $wanted]
+  lassign [::fcp_line_all $segment] nets offset
+  set arrivals [lmap net $nets {::fcp_net_late $net}]
+  set moved 0
+  foreach tap $taps {
+    if {![dict exists $times $tap]} {
+      continue
+    }
+    set latest [lindex [dict get $times $tap] 0]
+    if {$latest <= $target + $::fcp_balance_window} {
+      continue
+    }
+    set pin [::fcp_attach_pin $tap $gate_taps]
+    set index [::fcp_line_index $pin $nets]
+    if {$index <= 0} {
+      continue
+    }
+    # the earliest net that keeps the group within the aim below the target
+    set best $index
+    for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+      set estimate [expr {$latest + [lindex $arrivals $other] - [lindex $arrivals $index]}]
+      if {$estimate < $target - $::fcp_balance_aim} {
+        break
+      }
+      set best $other
+    }
+    while {$best < $index && ![::fcp_room [lindex $nets $best]]} {
+      incr best
+    }
+    if {$best == $index} {
+      puts [format "clock balance %s advance: %s latest %.3f, no earlier net with room" $label $tap $latest]
+      continue
+    }
+    set old [[$pin getNet] getFirstOutput]
+    set name eco_clock_feed_gates_line_[incr ::fcp_eco_feeds]
+    while {[$block findInst $name] ne "NULL"} {
+      set name eco_clock_feed_gates_line_[incr ::fcp_eco_feeds]
+    }
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster $::fcp_trunk_cell] $name]
+    $feed setLocation {*}[[$old getInst] getLocation]
+    $feed setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$feed findITerm A] connect [lindex $nets $best]
+    [$feed findITerm X] connect $output
+    $pin disconnect
+    $pin connect $output
+    incr moved
+    puts [format "clock balance %s advance: %s latest %.3f, line net %d to %d, about %.3f" $label $tap $latest \
+      $index $best [expr {$latest + [lindex $arrivals $best] - [lindex $arrivals $index]}]]
+  }
+  ::fcp_drop_idle_feeds
+  return $moved
+}
+
+# In the routed ECO the first level below a wide gate's tree root can come
+# out far apart: on layout o the vector group's eight subtrees spread over
+# 0.31 ns, and its early half set the skew across the five instances. Each
+# subtree whose latest flop is more than the window below the group's
+# latest gets stages ahead of its buffer, which leaves the group's latest,
+# and so its balance, as it was.
+proc ::fcp_subtree_balance {label gate_taps} {
+  set block [ord::get_db_block]
+  set subtaps [dict create]
+  set groups [dict create]
+  dict for {tap gate} $gate_taps {
+    set net [$block findNet $tap]
+    for {set step 0} {$step < 10} {incr step} {
+      set loads [::fcp_loads $net]
+      if {[llength $loads] != 1} {
+        break
+      }
+      set output [[[lindex $loads 0] getInst] findITerm X]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        break
+      }
+      set net [$output getNet]
+    }
+    set subtrees {}
+    foreach iterm [::fcp_loads $net] {
+      set output [[$iterm getInst] findITerm X]
+      if {[[$iterm getMTerm] getName] eq "A" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        dict set subtaps [[$output getNet] getName] [[$iterm getInst] getName]
+        lappend subtrees [[$output getNet] getName]
+      }
+    }
+    if {[llength $subtrees] > 1} {
+      dict set groups $gate $subtrees
+    }
+  }
+  set times [::fcp_group_times $subtaps]
+  set added 0
+  dict for {gate subtrees} $groups {
+    set latest {}
+    foreach subtree $subtrees {
+      if {[dict exists $times $subtree]} {
+        lappend latest [lindex [dict get $times $subtree] 0]
+      }
+    }
+    if {![llength $latest]} {
+      continue
+    }
+    set latest [tcl::mathfunc::max {*}$latest]
+    foreach subtree $subtrees {
+      if {![dict exists $times $subtree]
+          || [lindex [dict get $times $subtree] 0] >= $latest - $::fcp_balance_window} {
+        continue
+      }
+      incr added [::fcp_fill [dict get $subtaps $subtree]/A [list $subtree] $latest "$label subtree $subtree" \
+        $::fcp_balance_prefix ::fcp_balance_count]
+    }
+  }
+  puts "clock balance $label: $added stages ahead of early subtrees below the gates"
+}
+
 proc ::fcp_target {partitions internal} {
   return [tcl::mathfunc::max {*}[lmap name $partitions {expr {[::fcp_late $name/clk_core] + $internal}}]]
 }
@@ -673,10 +808,13 @@ proc ::fcp_balance_clocks {label} {
 
   # Gated groups later than the target have their gate lifted along the
   # trunk, across buffers only, so that the clock keeps its sense, and onto
-  # nets with room under the fanout limit.
+  # nets with room under the fanout limit. Only in the clock tree stage: in
+  # the routed ECO a gate lifted onto a routed trunk net has no wire yet,
+  # and the ECO's own timing of the 20 gates so lifted on layout m read
+  # them 0.1 to 0.7 ns later, not earlier.
   set lifted 0
   dict for {tap gate} $gate_taps {
-    if {![dict exists $times $tap]} {
+    if {![dict exists $times $tap] || $::fcp_parasitics eq ""} {
       continue
     }
     set latest [lindex [dict get $times $tap] 0]
@@ -741,10 +879,15 @@ proc ::fcp_balance_clocks {label} {
     }
     if {$::fcp_parasitics ne ""} {
       ::fcp_delay_line $net $below $gate_taps $target "$label clk_core $segment"
+    } else {
+      ::fcp_line_advance $net $below $gate_taps $target "$label clk_core $segment"
     }
   }
 
   # GROUPS
+  if {$::fcp_parasitics eq ""} {
+    ::fcp_subtree_balance $label $gate_taps
+  }
   ::fcp_reestimate
   foreach tap [dict keys $core_taps] {
     if {![dict exists $times $tap]} {

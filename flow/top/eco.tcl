@@ -28,8 +28,85 @@ source $::env(FCP_FLOW_DIR)/scenes.tcl
 ::fcp_define_scenes $corner_libs $::env(FCP_SDC)
 set scenes [lmap scene [sta::scenes] {$scene name}]
 
+# PARASITICS AS SIGN-OFF READS THEM
+# The platform's RC script gives every cut layer 2 ohms, where the kit's
+# technology LEF gives 20 to 22 ohms from Cont to Via4: each cut takes its
+# LEF resistance back before any extraction here. Sign-off also takes the
+# extracted capacitance 1.12 times at slow and 0.88 times at fast (the
+# extraction corners of the hand-off's SPEF). On layout l of the top's
+# rebuilt clock the ECO, which read neither, saw the groups on long tap
+# wires 0.1 to 0.28 ns earlier than sign-off and the partitions' pins only
+# 0.06 ns earlier, and balanced them late. The clock balance and the hold
+# recovery below time every scene on the corner's copy of the extraction;
+# the repair at the end extracts nominal wires with the LEF's cuts.
+proc ::eco_lef_cuts {lef} {
+  set stream [open $lef]
+  set cuts {}
+  set layer ""
+  set cut 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set cuts $layer $ohms
+    }
+  }
+  close $stream
+  if {![dict size $cuts]} {
+    error "eco: no cut layer with a resistance in $lef"
+  }
+  return $cuts
+}
+set tech_lef [glob $::env(PLATFORM_DIR)/lef/*_tech.lef]
+dict for {name ohms} [::eco_lef_cuts $tech_lef] {
+  set layer [[ord::get_db_tech] findLayer $name]
+  if {$layer eq "NULL"} {
+    error "eco: cut layer $name of the LEF is not in the design"
+  }
+  puts [format "eco: cut layer %s %.3f ohm to %s ohm" $name [$layer getResistance] $ohms]
+  $layer setResistance $ohms
+}
+
 set extract_args [list -ext_model_file $::env(RCX_RULES)]
-extract_parasitics {*}$extract_args -for_timing
+set ::eco_corner_scale {slow 1.12 typ 1.0 fast 0.88}
+proc ::eco_signoff_parasitics {extract_args} {
+  extract_parasitics {*}$extract_args -for_timing
+  set nominal $::env(REPORTS_DIR)/eco_nominal.spef
+  write_spef $nominal
+  set stream [open $nominal]
+  set lines {}
+  while {[gets $stream line] >= 0} {
+    lappend lines $line
+    if {[string match {\*C_UNIT *} $line] || [llength $lines] > 50} {
+      break
+    }
+  }
+  set rest [read $stream]
+  close $stream
+  if {![regexp {^\*C_UNIT\s+([0-9.]+)\s+(PF|FF)$} [lindex $lines end] -> unit scale]} {
+    error "eco: no *C_UNIT line in the header of $nominal"
+  }
+  dict for {corner factor} $::eco_corner_scale {
+    set file $::env(REPORTS_DIR)/eco_$corner.spef
+    set out [open $file w]
+    puts $out [join [lrange $lines 0 end-1] \n]
+    puts $out [format "*C_UNIT %g %s" [expr {$unit * $factor}] $scale]
+    puts -nonewline $out $rest
+    close $out
+    foreach scene [sta::scenes] {
+      set name [$scene name]
+      if {$name eq $corner || [string match *_$corner $name]} {
+        read_spef -corner $name $file
+      }
+    }
+  }
+}
+::eco_signoff_parasitics $extract_args
 
 # Worst setup and hold slack of each scene over all path groups
 proc ::eco_worst {scene delay} {
@@ -74,8 +151,12 @@ source $::env(FCP_LEVEL_DIR)/clock_balance.tcl
 # and fast, at most 0.30 ns at slow. A lag short at any corner gets a
 # buffer of the trunk cell at the clk_adc pin. The reason for the lag is
 # given in the clock trunk script.
-set lag_low {slow 0.10 typ 0.05 fast 0.05}
-set lag_high 0.30
+# The bounds are held 0.02 ns inside: the clock check takes the lag at
+# the partition's first clock cells, 0.016 ns at slow and 0.008 ns at fast
+# behind the pins, and on layout o it read u_probe1 at 0.091 ns at slow
+# where this step had read 0.107 at the pins.
+set lag_low {slow 0.12 typ 0.07 fast 0.07}
+set lag_high 0.28
 proc ::eco_pin_arrival {pin_name clock scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $pin_name]]
   if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
@@ -123,6 +204,99 @@ foreach inst [$block getInsts] {
     puts [format "eco: %s clk_adc lag %.3f ns at slow, over %.2f" $name [dict get $lags slow] $lag_high]
   }
 }
+
+# HOLD RECOVERY
+# The flow's repairs put hold cells in on placement and global-route
+# estimates, against a clock that the routed balance above then moves by up
+# to 0.4 ns. On layout l of the top's rebuilt clock, sign-off read the
+# worst hold path through 1,800 of the top's 2,086 hold cells at least
+# 0.1 ns above zero in every mode and corner, and through 650 of them at
+# over 0.35 ns. Each hold cell (named hold<N> by the repair) is tried here,
+# the ones with most slack first: its loads go onto its input net, and it
+# is taken out if every hold path through them keeps the recovery margin in
+# all nine scenes, each with its corner's window in the test modes. The
+# loads then have no wire yet, which times their data early, and the
+# margin is the repair's plus 0.06 ns for the new stages' wires. Setup only
+# gains. What the routed wires still lack, the repair below puts back.
+set recover_margin [expr {$::env(ECO_HOLD_MARGIN) + 0.06}]
+set scene_order [concat [lsearch -all -inline $scenes *fast] [lsearch -all -inline $scenes *typ] \
+  [lsearch -all -inline $scenes *slow]]
+proc ::eco_hold_slack {pins scene} {
+  set worst ""
+  foreach path [find_timing_paths -through $pins -path_delay min -scenes $scene \
+                  -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc ::eco_least_hold {pins scenes floor} {
+  set least ""
+  foreach scene $scenes {
+    set slack [::eco_hold_slack $pins $scene]
+    if {$slack ne "" && ($least eq "" || $slack < $least)} {
+      set least $slack
+      if {$least < $floor} {
+        break
+      }
+    }
+  }
+  return $least
+}
+proc ::eco_hold_recovery {margin label} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^hold\d+$} $name]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"
+        || [llength [[$output getNet] getBTerms]]} {
+      continue
+    }
+    set slack [::eco_least_hold [get_pins $name/X] [lsearch -all -inline $::eco_scenes *fast] -1e9]
+    if {$slack ne "" && $slack >= $margin} {
+      lappend candidates [list $name $slack]
+    }
+  }
+  set recovered 0
+  set kept 0
+  foreach entry [lsort -real -decreasing -index 1 $candidates] {
+    set inst [$block findInst [lindex $entry 0]]
+    set from [[$inst findITerm A] getNet]
+    set to [[$inst findITerm X] getNet]
+    set loads [::fcp_loads $to]
+    set pins [get_pins -quiet -of_objects [get_nets -quiet [$to getName]] -filter "direction == input"]
+    if {![llength $loads] || [llength $pins] != [llength $loads]} {
+      continue
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $from
+    }
+    set least [::eco_least_hold $pins $::eco_scene_order $margin]
+    if {$least ne "" && $least < $margin} {
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $to
+      }
+      incr kept
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $to
+    incr recovered
+  }
+  puts "eco: hold recovery $label took out $recovered of [llength $candidates] hold cells with slack in hand at fast, kept $kept"
+}
+set ::eco_scenes $scenes
+set ::eco_scene_order $scene_order
+::eco_hold_recovery $recover_margin edits
 
 # INPUT BUFFERS
 # Every data input drives one buffer or delay cell next to its pin, beside
@@ -206,13 +380,53 @@ extract_parasitics {*}$extract_args -for_timing
 # the flow's final figure in its first runs and 0.6 ns below it on the
 # bridge's response path in release 2.0 (run 032). For the same reason the
 # capacitance and slew limits keep 15% in hand: one repair buffer drove
-# 305 fF at sign-off against its limit of 300.
+# 305 fF at sign-off against its limit of 300. Hold is repaired only at
+# the ends under the margin (see flow/top/post_cts.tcl).
 set setup_margin $::env(ECO_SETUP_MARGIN)
 repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
-  -design_args [list -cap_margin 15 -slew_margin 15] -extract_args $extract_args -route_args $route_args
+  -design_args [list -cap_margin 15 -slew_margin 15] -hold_args [list -hold_missed_only] \
+  -extract_args $extract_args -route_args $route_args
 extract_parasitics {*}$extract_args -for_timing
 ::eco_report repaired
 puts "eco: $lag_buffers clock lag buffers, $port_buffers input buffers, $removal_cells removal delay cells"
+
+# HOLD ON SIGN-OFF'S VIEW
+# The repair above times nominal wires, and keeps its hold margin only
+# where that costs none of its setup margin. On layout n sign-off, with
+# 0.88 times the capacitance at fast, read an SRAM data input 0.056 ns
+# below the repair's figure and 0.032 ns short. Hold is repaired once more
+# on each corner's own capacitance, to the same margin, with setup held at
+# zero, and the new cells are routed. Ahead of it, the hold cells that the
+# routed balance and repair left with slack are taken out on the same
+# view, now with only 0.02 ns for the wire that each bypass leaves out.
+::eco_signoff_parasitics $extract_args
+global_route -start_incremental
+::eco_hold_recovery [expr {$hold_margin + 0.02}] routed
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -verbose
+set locked {}
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $existing [$inst getName]]} {
+    incr added
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental
+detailed_route {*}$route_args
+::eco_signoff_parasitics $extract_args
+::eco_report signoff_view
+puts "eco: hold on sign-off's view added $added cells"
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)

@@ -42,6 +42,19 @@ source $::env(FCP_LEVEL_DIR)/clock_balance.tcl
 global_connect
 detailed_placement
 
+# HOLD REPAIR TO ITS MARGIN
+# By default the repair also pads ends that already meet the hold margin,
+# if narrowly: on layout m the routed ECO found 18 ends under its margin
+# and put in 1,044 hold cells, and sign-off read the worst hold path
+# through 1,800 of the top's 2,086 hold cells of layout l at least 0.1 ns
+# above zero. Every hold repair at the top, the flow's own in this stage
+# and at global route included, repairs only the ends under its margin.
+if {[info commands ::fcp_stock_repair_timing_helper] eq ""} {
+  rename ::repair_timing_helper ::fcp_stock_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    ::fcp_stock_repair_timing_helper {*}$args -hold_missed_only
+  }
+}
 source $::env(FCP_FLOW_DIR)/hooks/post_cts.tcl
 
 # TEST-MODE HOLD
@@ -61,7 +74,7 @@ source $::env(FCP_FLOW_DIR)/scenes.tcl
 set test_scenes [::fcp_define_scenes [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] \
   $::env(FCP_SDC)]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $test_hold_margin -verbose
+repair_timing -hold -hold_margin $test_hold_margin -hold_missed_only -verbose
 
 set delay_master sg13g2_dlygate4sd1_1
 set delayed 0
