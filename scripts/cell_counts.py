@@ -74,7 +74,7 @@ DIODES = {"antenna diodes at the partitions", "antenna diodes of the router"}
 NAME_CAUSES = [
     ("logic rebuilt by setup repair", r"^remap\d+$"),
     ("clock tree", r"^clkbuf_|^clock_invert_adc_|^clock_group_tree_"),
-    ("clock trunks", r"^clock_(trunk|branch|match|split|feed_gates)_"),
+    ("clock trunks", r"^clock_(trunk|branch|match|split|feed_gates)_|^eco_clock_feed_gates_line_\d+$"),
     ("clock gate trees", r"^clock_gate_tree_"),
     ("clock balance stages", r"^(eco_)?clock_(balance|shared)_\d+$"),
     ("ADC reset trunk", r"^reset_(trunk|tap)_adc_"),

@@ -13,10 +13,10 @@ from check_holdfix import DELAY_CELL, FILL_CELL, HOLD_NAME
 
 # CELL NAMES
 # The names that the top's clock scripts and the routed ECO give their cells
-TRUNK = re.compile(r"^(clock_trunk_|clock_branch_|clock_match_|clock_split_|clock_feed_gates_|eco_clock_lag_)")
+TRUNK = re.compile(r"^(clock_trunk_|clock_branch_|clock_match_|clock_split_|(eco_)?clock_feed_gates_|eco_clock_lag_)")
 BRANCH = re.compile(r"^clock_branch_")
 BALANCE = re.compile(r"^(eco_)?clock_(balance|shared)_")
-TREE = re.compile(r"^(clkbuf_|clock_gate_tree_|clock_invert_)")
+TREE = re.compile(r"^(clkbuf_|clock_gate_tree_|clock_group_tree_|clock_invert_)")
 
 CORE_PARTS = ("trunk", "balance ahead of gates and taps", "clock gates", "trees below gates", "free trees")
 OTHER_PARTS = ("trunk", "tree")
