@@ -384,7 +384,7 @@ extract_parasitics {*}$extract_args -for_timing
 # the ends under the margin (see flow/top/post_cts.tcl).
 set setup_margin $::env(ECO_SETUP_MARGIN)
 repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
-  -design_args [list -cap_margin 15 -slew_margin 15] -hold_args [list -hold_missed_only] \
+  -design_args [list -cap_margin 15 -slew_margin 15] -hold_args $::env(FCP_HOLD_ARGS) \
   -extract_args $extract_args -route_args $route_args
 extract_parasitics {*}$extract_args -for_timing
 ::eco_report repaired
@@ -406,7 +406,7 @@ set existing [dict create]
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -verbose
+repair_timing -hold -hold_margin $hold_margin {*}$::env(FCP_HOLD_ARGS) -verbose
 set locked {}
 set added 0
 foreach inst [$block getInsts] {

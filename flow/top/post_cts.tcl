@@ -48,11 +48,12 @@ detailed_placement
 # and put in 1,044 hold cells, and sign-off read the worst hold path
 # through 1,800 of the top's 2,086 hold cells of layout l at least 0.1 ns
 # above zero. Every hold repair at the top, the flow's own in this stage
-# and at global route included, repairs only the ends under its margin.
+# and at global route included, repairs only the ends under its margin,
+# with the options that the make include gives in FCP_HOLD_ARGS.
 if {[info commands ::fcp_stock_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::fcp_stock_repair_timing_helper
   proc ::repair_timing_helper {args} {
-    ::fcp_stock_repair_timing_helper {*}$args -hold_missed_only
+    ::fcp_stock_repair_timing_helper {*}$args {*}$::env(FCP_HOLD_ARGS)
   }
 }
 source $::env(FCP_FLOW_DIR)/hooks/post_cts.tcl
@@ -74,7 +75,7 @@ source $::env(FCP_FLOW_DIR)/scenes.tcl
 set test_scenes [::fcp_define_scenes [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] \
   $::env(FCP_SDC)]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $test_hold_margin -hold_missed_only -verbose
+repair_timing -hold -hold_margin $test_hold_margin {*}$::env(FCP_HOLD_ARGS) -verbose
 
 set delay_master sg13g2_dlygate4sd1_1
 set delayed 0

@@ -5,7 +5,7 @@ source $::env(FCP_FLOW_DIR)/hooks/pre_global_route.tcl
 if {[info commands ::fcp_stock_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::fcp_stock_repair_timing_helper
   proc ::repair_timing_helper {args} {
-    ::fcp_stock_repair_timing_helper {*}$args -hold_missed_only
+    ::fcp_stock_repair_timing_helper {*}$args {*}$::env(FCP_HOLD_ARGS)
   }
 }
 
