@@ -237,10 +237,10 @@ check-targets: flat-timing check-clocks check-window check-holdfix check-utiliza
 # with its group's tree below it, and every register below a gate sees the
 # clock through an even number of inverters. The top's tree levels are
 # listed against the plan of its gate table (one level up to 8 flops, two up
-# to 64, three up to 512). Release 2.0's layouts do not follow that plan, so
-# it is a check only with GATE_PLAN_HELD=1.
+# to 64, three up to 512). Release 2.1 holds the plan; release 2.0's
+# layouts do not follow it, so GATE_PLAN_HELD= lists the levels only.
 GATE_PLAN := rtl/clock_gates_top.csv
-GATE_PLAN_HELD ?=
+GATE_PLAN_HELD ?= 1
 
 .PHONY: check-gate-drive
 check-gate-drive:

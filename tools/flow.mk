@@ -55,12 +55,17 @@ define stage
 	fi
 endef
 
+# The placer's hold repair also pads ends that already meet its margin
+# unless told otherwise; the top's hold repairs keep to the ends under it.
+TOP_HOLD_ARGS := -hold_missed_only
+
 # $(call orfs,LEVEL,STEPS): steps of the flow's own Makefile for one level
 orfs = unset MAKEFLAGS MFLAGS MAKEOVERRIDES MAKELEVEL; \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD)/$($(1)_DESIGN)/orfs \
   FCP_BUILD=$(BUILD)/$($(1)_DESIGN) FCP_SDC=$(abspath $($(1)_SDC)) \
+  $(if $(filter top,$(1)),FCP_HOLD_ARGS="$(TOP_HOLD_ARGS)") \
   OPENROAD_EXE=$(PLACER) NUM_CORES=$(FLOW_THREADS) OR_SEED=$(FLOW_SEED) $(2)
 
 results = $(BUILD)/$($(1)_DESIGN)/orfs/results/ihp-sg13g2/$($(1)_DESIGN)/$(or $(2),base)
@@ -160,7 +165,7 @@ run-place-$(1):
 .PHONY: cts-$(1) run-cts-$(1)
 cts-$(1): place-$(1)
 	$$(call stage,cts-$(1),$(BUILD)/$($(1)_DESIGN)/stamps/cts,\
-	  $(BUILD)/$($(1)_DESIGN)/stamps/place $(call CTS_INPUTS,$(1)),$(FLOW_SEED),run-cts-$(1))
+	  $(BUILD)/$($(1)_DESIGN)/stamps/place $(call CTS_INPUTS,$(1)),$(FLOW_SEED) $(if $(filter top,$(1)),$(TOP_HOLD_ARGS)),run-cts-$(1))
 
 run-cts-$(1):
 	$(call orfs,$(1),do-4_1_cts do-4_cts)
@@ -171,7 +176,7 @@ run-cts-$(1):
 .PHONY: groute-$(1) run-groute-$(1)
 groute-$(1): cts-$(1)
 	$$(call stage,groute-$(1),$(BUILD)/$($(1)_DESIGN)/stamps/groute,\
-	  $(BUILD)/$($(1)_DESIGN)/stamps/cts $(call GROUTE_INPUTS,$(1)),$(FLOW_SEED),run-groute-$(1))
+	  $(BUILD)/$($(1)_DESIGN)/stamps/cts $(call GROUTE_INPUTS,$(1)),$(FLOW_SEED) $(if $(filter top,$(1)),$(TOP_HOLD_ARGS)),run-groute-$(1))
 
 run-groute-$(1):
 	$(call orfs,$(1),do-5_1_grt)
@@ -247,7 +252,7 @@ run-eco-probe:
 .PHONY: eco-top run-eco-top
 eco-top: route-top
 	$(call stage,eco-top,$(BUILD)/fcp_top/stamps/eco,\
-	  $(BUILD)/fcp_top/stamps/route flow/top/eco.tcl flow/top/clock_balance.tcl flow/scenes.tcl $(top_SDC),$(ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(FLOW_THREADS),run-eco-top)
+	  $(BUILD)/fcp_top/stamps/route flow/top/eco.tcl flow/top/clock_balance.tcl flow/scenes.tcl $(top_SDC),$(ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_HOLD_ARGS) $(FLOW_THREADS),run-eco-top)
 
 run-eco-top:
 	rm -rf $(ECO_RESULTS) $(call logs,top,eco) $(call reports,top,eco)
@@ -257,7 +262,7 @@ run-eco-top:
 	FCP_LEVEL_DIR=$(CURDIR)/flow/top FCP_FLOW_DIR=$(CURDIR)/flow \
 	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REPORTS_DIR=$(call reports,top,eco) \
 	FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/platform.mk)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-	FCP_DB=$(call results,top)/5_route.odb FCP_ECO_DB=$(ECO_RESULTS)/5_route.odb \
+	FCP_HOLD_ARGS="$(TOP_HOLD_ARGS)" FCP_DB=$(call results,top)/5_route.odb FCP_ECO_DB=$(ECO_RESULTS)/5_route.odb \
 	$(PLACER) -threads $(FLOW_THREADS) -exit flow/top/eco.tcl > $(call logs,top,eco)/5_4_eco.log 2>&1 \
 	  || { tail -20 $(call logs,top,eco)/5_4_eco.log; exit 1; }
 	grep -h "^eco" $(call logs,top,eco)/5_4_eco.log
@@ -588,6 +593,36 @@ picture-trunks-top: final-top
 	  doc/img/fcp_top_clock_trunks.png --lef $(top_PICTURE_LEFS) --width $(top_PICTURE_WIDTH) --trunks \
 	  > $(BUILD)/fcp_top/picture_trunks.log 2>&1 || { cat $(BUILD)/fcp_top/picture_trunks.log; exit 1; }
 	cat $(BUILD)/fcp_top/picture_trunks.log
+
+# The routed top's clk_core network by part, with each delay line magnified
+# below. A clk_core clock cell that fits no part stops the picture.
+.PHONY: picture-clock-top
+picture-clock-top: final-top
+	mkdir -p doc/img
+	$(PYTHON_EXE) flow/picture.py $(TRUNKS_DEF) $(BUILD)/fcp_top/floorplan/floorplan.json \
+	  doc/img/fcp_top_clock_structure.png --lef $(top_PICTURE_LEFS) --width $(top_PICTURE_WIDTH) --clock-parts \
+	  > $(BUILD)/fcp_top/picture_clock.log 2>&1 || { cat $(BUILD)/fcp_top/picture_clock.log; exit 1; }
+	cat $(BUILD)/fcp_top/picture_clock.log
+
+# A line stage renamed to spare_stage_2 must be refused, and the same case
+# with the stage's own name drawn
+CLOCK_PARTS_CASES := tests/cases/clock_parts
+CLOCK_PARTS_TEST := $(BUILD)/test_picture_clock
+
+.PHONY: test-picture-clock
+test-picture-clock:
+	mkdir -p $(CLOCK_PARTS_TEST)
+	if $(PYTHON_EXE) flow/picture.py $(CLOCK_PARTS_CASES)/bad.def $(CLOCK_PARTS_CASES)/plan.json \
+	  $(CLOCK_PARTS_TEST)/bad.png --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --width 600 --clock-parts \
+	  > $(CLOCK_PARTS_TEST)/bad.log 2>&1; then \
+	  cat $(CLOCK_PARTS_TEST)/bad.log; echo "picture drew a clock cell that fits no part"; exit 1; fi
+	grep -q "1 clk_core clock cells fit no part: spare_stage_2$$" $(CLOCK_PARTS_TEST)/bad.log \
+	  || { cat $(CLOCK_PARTS_TEST)/bad.log; echo "missed: spare_stage_2"; exit 1; }
+	sed 's/spare_stage_2/clock_shared_2/g' $(CLOCK_PARTS_CASES)/bad.def > $(CLOCK_PARTS_TEST)/good.def
+	$(PYTHON_EXE) flow/picture.py $(CLOCK_PARTS_TEST)/good.def $(CLOCK_PARTS_CASES)/plan.json \
+	  $(CLOCK_PARTS_TEST)/good.png --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --width 600 --clock-parts \
+	  > $(CLOCK_PARTS_TEST)/good.log 2>&1 || { cat $(CLOCK_PARTS_TEST)/good.log; echo "picture refused the good case"; exit 1; }
+	@echo "picture refused spare_stage_2 and drew the case with clock_shared_2"
 
 # INJECTION RUNS
 # The bench built with FCP_INJECT forces partition 2's boundary signals and
