@@ -20,6 +20,43 @@ read_db $::env(FCP_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
+# PARTITION PIN ANTENNAS
+# The partition's LEF gives each input's gate area on one layer (LAYER
+# Metal4), so the router counts no wire below that layer towards the pin,
+# where sign-off counts every layer from the pin up. On layout q the net
+# into u_probe1's cfg_addr[0] reached the pin over 285 um of Metal3, joined
+# to its diode only on Metal4, and sign-off read a ratio of 322 against 200
+# on Metal3, which the router had passed since routing. Each such pin here
+# takes the same area on every layer.
+set antenna_pins 0
+foreach master [[ord::get_db] getLibs] {
+  foreach cell [$master getMasters] {
+    if {![$cell isBlock]} {
+      continue
+    }
+    foreach mterm [$cell getMTerms] {
+      if {![$mterm hasDefaultAntennaModel]} {
+        continue
+      }
+      set model [$mterm getDefaultAntennaModel]
+      set areas {}
+      set unlayered 0
+      foreach entry [$model getGateArea] {
+        lassign $entry area layer
+        lappend areas $area
+        if {$layer eq "NULL"} {
+          set unlayered 1
+        }
+      }
+      if {[llength $areas] && !$unlayered} {
+        $model addGateAreaEntry [tcl::mathfunc::max {*}$areas]
+        incr antenna_pins
+      }
+    }
+  }
+}
+puts "eco: $antenna_pins macro pins take their gate area on every layer"
+
 # MODES
 # func takes the corners' own scenes, and each test mode gets one scene a
 # corner, so that every repair below sees all nine with the window of each
@@ -424,6 +461,22 @@ foreach inst $locked {
 check_placement -verbose
 global_route -end_incremental
 detailed_route {*}$route_args
+
+# ANTENNAS
+# With the partitions' gate areas as sign-off counts them (PARTITION PIN
+# ANTENNAS above), every net into a partition is checked here, and a
+# diode goes where one is short.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+# A net that the repair cannot mend is left to sign-off's antenna check,
+# which judges the GDS: on layout r the router kept one ADC rank output
+# into u_probe2 over its ratio after three rounds, which sign-off passed.
+set antenna_left [check_antennas]
+puts "eco: $antenna_rounds rounds of antenna repair, $antenna_left nets over the router's ratio left"
 ::eco_signoff_parasitics $extract_args
 ::eco_report signoff_view
 puts "eco: hold on sign-off's view added $added cells"
