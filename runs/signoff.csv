@@ -16,16 +16,16 @@ fcp_probe,timed_endpoints,26478
 fcp_probe,wire_length_um,602906
 fcp_top,bench_loop_cycles,118
 fcp_top,bench_vector_cycles,140
-fcp_top,cell_area_um2,637381
+fcp_top,cell_area_um2,592209
 fcp_top,core_area_um2,5.63662e+06
 fcp_top,die_area_um2,5.81572e+06
 fcp_top,excepted_endpoints,320
 fcp_top,exceptions,18
-fcp_top,hold_slack_ns,0.058685
+fcp_top,hold_slack_ns,0.012424
 fcp_top,max_delays_ns,7.142
 fcp_top,period_ns,7.142
-fcp_top,power_mw,74.8185
-fcp_top,setup_slack_ns,0.259471
+fcp_top,power_mw,72.2404
+fcp_top,setup_slack_ns,0.319446
 fcp_top,synth_cells,25120
 fcp_top,timed_endpoints,44715
-fcp_top,wire_length_um,3.07547e+06
+fcp_top,wire_length_um,3.01219e+06
