@@ -258,13 +258,29 @@ foreach inst [$block getInsts] {
 set recover_margin [expr {$::env(ECO_HOLD_MARGIN) + 0.06}]
 set scene_order [concat [lsearch -all -inline $scenes *fast] [lsearch -all -inline $scenes *typ] \
   [lsearch -all -inline $scenes *slow]]
+# The chip may skew any two clock pins by the window of the corner in every
+# mode (specification, Clocks and modes). The test modes' constraints carry
+# it; in func a path between two clocks (clk_link and clk_core) is held
+# here to its slack less the window. On layout r the recovery without this
+# left clk_link to clk_core hold at 0.108 ns at fast, under the 0.15 ns
+# window, which the project's window check refused.
+set ::eco_windows {slow 0.30 typ 0.20 fast 0.15}
 proc ::eco_hold_slack {pins scene} {
   set worst ""
-  foreach path [find_timing_paths -through $pins -path_delay min -scenes $scene \
-                  -group_path_count 1 -endpoint_path_count 1] {
-    set slack [get_property $path slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
+  set window [expr {[dict exists $::eco_windows $scene] ? [dict get $::eco_windows $scene] : 0.0}]
+  set launches [expr {$window > 0 ? [all_clocks] : [list ""]}]
+  foreach launch $launches {
+    set from [expr {$launch eq "" ? {} : [list -from $launch]}]
+    foreach path [find_timing_paths {*}$from -through $pins -path_delay min -scenes $scene \
+                    -group_path_count 1 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      if {$window > 0 && [get_name [get_property $path startpoint_clock]] ne
+          [get_name [get_property $path endpoint_clock]]} {
+        set slack [expr {$slack - $window}]
+      }
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
     }
   }
   return $worst
