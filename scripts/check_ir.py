@@ -15,6 +15,7 @@ def read_drops(path):
         raise ValueError("%s: no figure ir_drop_pct" % path)
     items = report.get("checks", {}).get("ir", {}).get("items", [])
     drops = {}
+    printed = 1e-6
     for item in items:
         if not item.get("name", "").startswith("drop/"):
             continue
@@ -22,9 +23,12 @@ def read_drops(path):
         if not match:
             raise ValueError("%s: cannot read the drop of %s: %s" % (path, item["name"], item.get("text")))
         drops[item["name"][len("drop/"):]] = float(match.group(1))
+        digits = match.group(1).split(".")[1] if "." in match.group(1) else ""
+        printed = max(printed, 0.5 * 10 ** -len(digits)) if digits.isdigit() else max(printed, 1e-6)
     if not drops:
         raise ValueError("%s: no drop by rail in the ir check" % path)
-    if abs(max(drops.values()) - report["figures"]["ir_drop_pct"]) > 1e-6:
+    # The items print each rail's drop rounded; the figure is not
+    if abs(max(drops.values()) - report["figures"]["ir_drop_pct"]) > printed + 1e-9:
         raise ValueError("%s: ir_drop_pct %s is not the worst rail %s" % (
             path, report["figures"]["ir_drop_pct"], max(drops.values())))
     return report.get("name", str(path)), drops
