@@ -85,7 +85,7 @@ NAME_CAUSES = [
     ("port buffers", r"^(input|output)\d+$|^eco_input_\d+$"),
     ("scan port buffers", r"^scan_(in|out)_buffer_\d+$"),
     ("removal delay cells", r"^(removal_delay|eco_removal)_\d+$"),
-    ("window delay cells", r"^window_delay_\d+$"),
+    ("window delay cells", r"^(eco_)?window_delay_\d+$"),
     ("antenna diodes at the partitions", r"^partition_(gate_)?antenna_\d+$"),
     ("antenna diodes of the router", r"^ANTENNA_\d+$"),
 ]

@@ -460,6 +460,39 @@ foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
 repair_timing -hold -hold_margin $hold_margin {*}$::env(FCP_HOLD_ARGS) -verbose
+
+# WINDOW IN FUNC
+# The repair holds func paths between clk_link and clk_core only to zero,
+# the constraints having no window there. The scan hops from clk_link
+# lockup latches into clk_core flops' scan inputs came to 0.253 ns at slow
+# and 0.145 ns at fast on layout s, under the window. Each such end gets a
+# delay cell at its pin until it keeps the window plus the margin, three
+# rounds at most.
+set window_cells 0
+foreach round {1 2 3} {
+  set short {}
+  foreach scene {slow typ fast} {
+    set limit [expr {[dict get $::eco_windows $scene] + $hold_margin}]
+    foreach clock [all_clocks] {
+      foreach path [find_timing_paths -from $clock -path_delay min -scenes $scene -group_path_count 100 \
+                      -endpoint_path_count 1 -slack_max $limit] {
+        if {[get_name [get_property $path startpoint_clock]] ne [get_name [get_property $path endpoint_clock]]} {
+          lappend short [get_property $path endpoint]
+        }
+      }
+    }
+  }
+  set short [lsort -unique $short]
+  if {![llength $short]} {
+    break
+  }
+  foreach pin $short {
+    incr window_cells
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+      -buffer_name eco_window_delay_$window_cells -net_name eco_window_delay_net_$window_cells
+  }
+}
+puts "eco: $window_cells delay cells for the window between clocks in func"
 set locked {}
 set added 0
 foreach inst [$block getInsts] {
