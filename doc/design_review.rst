@@ -391,3 +391,64 @@ before its RTL was written. The findings and their fixes follow.
        ``scan_en`` net and is seen to fail on a tied one; the scan shift
        simulation through every chain, seen to fail with one gate's test
        enable tied low (``make test-scan-shift-gate``)
+
+Review of the clock revision (release 2.1)
+------------------------------------------
+
+The plan's revision for release 2.1 (the top's gated clock rebuilt below
+the trunks' taps, with the RTL, the partition and the trunks of release
+2.0) was reviewed in the same way before the flow was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-25
+     - The partitions keep their release 2.0 layout: their latest sink lies
+       1.92 ns below a pin that arrives at about 1.32 ns at slow, so the
+       balance target is about 3.31 ns. The pins cannot come earlier
+       without the ``clk_adc`` lag passing 0.30 ns. A target taken from
+       shallow top trees would break the lag or leave more than 0.45 ns of
+       skew, and stages placed once per group under that target would
+       leave at least 367 trunk and balance cells against 300.
+     - high
+     - The target is the partitions' latest flop, from their fixed views
+       and the trunks. Delay that every group under a trunk segment needs
+       goes once on a delay line on that segment, and only the differences
+       go below the group's branch buffer or gate.
+     - the ECO's log giving the target and every group's latest flop; the
+       clock check with each partition's latest sink and lag at three
+       corners; cell counts by cause, refused over 300 trunk and balance
+       cells on a bad case (runs 036 and 037: 292 cells, lag 0.10 ns or
+       more at slow)
+   * - DR-26
+     - The flow's hold repair in the test modes had no corner role and
+       took the slow window (0.30 ns) at every corner. At fast three
+       clock-pin pairs sat 0.136 to 0.156 ns over their 0.15 ns window,
+       which balance cannot remove.
+     - high
+     - Every hold repair that sees ``shift`` or ``capture``, in the clock
+       tree stage and in the routed ECO, holds each corner to its own
+       window plus one stated margin (0.05 ns before routing, 0.04 ns on
+       the routed wires). Hold cells are reported by clock pair and cause.
+     - the clock report's hold cells by pair, mode, corner and cause; the
+       window table of the integration notes; the hold-fix share check,
+       refused over 1.5% on a bad case (runs 036 and 037: 1.29%)
+   * - DR-27
+     - The plan sized the trees below the gates for 9 to 130 flops, and
+       the gate table has groups of up to 418. With fanout at most 8,
+       seven groups of 90 to 418 flops need three cells in series below
+       the gate, and three inverter levels from the tree builder would put
+       them on the falling edge.
+     - medium
+     - The trees below the top's gates are built by the flow's own script
+       from the gate table, of buffers only, one to three levels by the
+       group's size, each gate driving exactly one tree cell.
+     - the gate drive check, which counts inversions from each gate to its
+       registers and the levels against the gate table and is seen to fail
+       on an odd count; sign-off setup at slow (runs 036 and 037)

@@ -47,8 +47,8 @@ Outline, pins and supplies
   TopMetal1 straps from its own TopMetal2.
 * The static IR drop of each rail is shared between the levels, because
   their drops add: 1.0% of the supply in a partition and 2.0% in the top.
-  Release 2.0 measured 0.093% on ``VDD`` (0.017% in the partition, 0.076%
-  in the top) and 0.097% on ``VSS`` (0.014% and 0.083%) (run 032).
+  Release 2.1 measured 0.118% on ``VDD`` (0.017% in the partition, 0.101%
+  in the top) and 0.121% on ``VSS`` (0.014% and 0.106%) (run 037).
 
 Clocks
 ------
@@ -57,9 +57,9 @@ Clocks
   divided by two at chip level, with its rising edges on ``clk_core`` rising
   edges, because the block times paths between them both ways and has no
   synchronizer there. Inside the block the latest ``clk_link`` sink is
-  0.384 ns earlier than the latest ``clk_core`` sink at slow, 0.212 ns
-  earlier at typical and 0.089 ns earlier at fast, and the mean arrivals
-  lie within 0.100 ns, against the block's own target of 0.4 ns. That target
+  0.172 ns earlier than the latest ``clk_core`` sink at slow, 0.103 ns
+  earlier at typical and 0.041 ns earlier at fast, and the mean arrivals
+  lie within 0.140 ns, against the block's own target of 0.4 ns. That target
   is spent inside the block: the chip must bring the two pins' rising edges
   together within the window of the table below, which is the block's
   worst hold slack between the two clocks (flat, every mode).
@@ -78,7 +78,7 @@ Clocks
   in ``shift`` and ``capture``, 50 ps plus the window of the corner, and
   the hand-off writes those modes' SDCs once a corner.
 
-.. list-table:: skew allowed between clock pins, rising edges, ns (run 032)
+.. list-table:: skew allowed between clock pins, rising edges, ns (run 037)
    :header-rows: 1
 
    * - modes
@@ -90,64 +90,72 @@ Clocks
    * - every mode
      - ``clk_link``
      - ``clk_core``
-     - 1.189
-     - 0.662
-     - 0.351
+     - 0.888
+     - 0.438
+     - 0.192
    * - every mode
      - ``clk_core``
      - ``clk_link``
-     - 1.117
-     - 0.746
-     - 0.526
+     - 0.400
+     - 0.325
+     - 0.198
    * - ``shift``, ``capture``
      - ``clk_core``
      - ``clk_adc``
-     - 0.706
-     - 0.448
-     - 0.321
+     - 0.467
+     - 0.295
+     - 0.200
    * - ``shift``, ``capture``
      - ``clk_adc``
      - ``clk_core``
-     - 0.799
-     - 0.484
-     - 0.286
+     - 0.715
+     - 0.410
+     - 0.237
    * - ``shift``, ``capture``
      - ``clk_core``
      - ``clk_apb``
-     - 0.790
-     - 0.460
-     - 0.293
+     - 0.491
+     - 0.300
+     - 0.200
    * - ``shift``, ``capture``
      - ``clk_apb``
      - ``clk_core``
-     - 1.011
-     - 0.594
-     - 0.306
+     - 0.698
+     - 0.382
+     - 0.192
 
 Other pairs allow more than 19 ns. The ``func`` hold check from
 ``clk_adc`` to ``clk_core`` is the scan hop from a partition's ``clk_adc``
 lockup latch and sets no window, because the two clocks are asynchronous in
 ``func``. In ``shift`` and ``capture`` each figure is the window of the
 corner plus the slack left over it, since the constraints hold the window.
-Setup between different clocks leaves at least 2.4 ns in every mode and
-corner (run 032).
+Setup between different clocks leaves at least 2.2 ns in every mode and
+corner (run 037).
 
 The chip's tree sees each clock pin through the insertion below. In the
 first three columns each sink's arrival is the mean of its early and late
 arrival on the extracted wires, and the port budgets count from the mean
 column. The last column is the latest late arrival at any flop or SRAM
-clock pin, on which the insertion target is judged: 3.501 ns on
-``clk_core`` and 2.780 ns on ``clk_adc`` at slow, against 5.1 ns, through
-the clock gates. ``clk_core`` skew over all five instances is 0.526, 0.375
-and 0.295 ns at slow, typical and fast. Each clock gate sits above part of
-its tree: a gate of the top drives one tree cell and its group's tree, and
-is placed at its registers' centroid, above its branch buffer or fed from
-the trunk by a buffer of its own; the gated groups are balanced with the
-free ones to one insertion. The timing views carry the same
+clock pin, on which the insertion target is judged: 3.292 ns on
+``clk_core`` and 2.659 ns on ``clk_adc`` at slow, against 5.1 ns, through
+the clock gates. ``clk_core`` skew over all five instances is 0.388, 0.285
+and 0.246 ns at slow, typical and fast.
+
+Release 2.1 rebuilt the top's ``clk_core`` network below the trunks' taps
+(specification, Clock plan). Each of the top's 52 clock gates drives one
+buffer, with a tree of buffers only below it (one to three levels by the
+group's size, 553 cells in all), and the fit region's four free quarters
+have trees of the same kind. The fit region's trunk and each side's
+branch end in a delay line of trunk-cell stages, and every group joins
+its line through a tap buffer at the stage that brings its latest flop to
+the partitions' latest flop; only what differs between groups is added
+below a gate or ahead of a free branch. The top has 292 trunk and balance
+cells (release 2.0: 487). The chip sees the same pins, trunks and
+``clk_adc`` lag steps as in release 2.0. The timing views carry the
 insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs,
 which also depend on the slew at the pin.
 
-.. list-table:: clock insertion from the top's pins, flat, ns (run 032)
+.. list-table:: clock insertion from the top's pins, flat, ns (run 037)
    :header-rows: 1
 
    * - pin
@@ -160,91 +168,91 @@ which also depend on the slew at the pin.
    * - ``clk_adc``
      - slow
      - 468
-     - 2.353
-     - 2.467
-     - 2.648
-     - 2.780
+     - 2.282
+     - 2.406
+     - 2.533
+     - 2.659
    * - ``clk_adc``
      - typ
      - 468
-     - 1.478
-     - 1.565
-     - 1.653
-     - 1.736
+     - 1.436
+     - 1.528
+     - 1.584
+     - 1.663
    * - ``clk_adc``
      - fast
      - 468
-     - 1.006
-     - 1.061
-     - 1.129
-     - 1.185
+     - 0.980
+     - 1.035
+     - 1.086
+     - 1.140
    * - ``clk_apb``
      - slow
      - 88
-     - 2.971
-     - 2.977
+     - 2.976
      - 2.981
-     - 3.130
+     - 2.986
+     - 3.135
    * - ``clk_apb``
      - typ
      - 88
-     - 1.885
-     - 1.894
-     - 1.898
-     - 1.993
+     - 1.889
+     - 1.896
+     - 1.902
+     - 1.997
    * - ``clk_apb``
      - fast
      - 88
-     - 1.316
-     - 1.325
-     - 1.330
-     - 1.396
+     - 1.319
+     - 1.327
+     - 1.333
+     - 1.399
    * - ``clk_core``
      - slow
      - 15493
-     - 2.809
-     - 2.958
-     - 3.334
-     - 3.501
+     - 2.748
+     - 2.877
+     - 3.135
+     - 3.292
    * - ``clk_core``
      - typ
      - 15493
-     - 1.737
-     - 1.853
-     - 2.112
-     - 2.217
+     - 1.724
+     - 1.801
+     - 2.009
+     - 2.109
    * - ``clk_core``
      - fast
      - 15493
-     - 1.143
-     - 1.245
-     - 1.437
-     - 1.509
+     - 1.146
+     - 1.207
+     - 1.392
+     - 1.462
    * - ``clk_link``
      - slow
      - 41
-     - 2.953
-     - 2.959
-     - 2.968
-     - 3.117
+     - 2.957
+     - 2.962
+     - 2.971
+     - 3.120
    * - ``clk_link``
      - typ
      - 41
-     - 1.899
-     - 1.904
+     - 1.902
+     - 1.907
      - 1.910
-     - 2.005
+     - 2.006
    * - ``clk_link``
      - fast
      - 41
-     - 1.340
-     - 1.345
+     - 1.343
+     - 1.348
      - 1.353
-     - 1.420
+     - 1.421
 
 The partition's own tree, from its clock pins, alone:
 
-.. list-table:: clock insertion from the partition's pins, alone, ns (run 032)
+.. list-table:: clock insertion from the partition's pins, alone, ns (run 037)
    :header-rows: 1
 
    * - pin
@@ -384,7 +392,7 @@ each through all five instances in floorplan order, with a lockup latch at
 every instance's chain ends. They hold 16,070 scan flops in all. The clock
 gates' test enables are on ``scan_en``, so every gated flop shifts.
 
-.. list-table:: scan chains, in shift order from ``scan_in`` (run 032)
+.. list-table:: scan chains, in shift order from ``scan_in`` (run 032; the same in run 037)
    :header-rows: 1
 
    * - chain
@@ -492,23 +500,27 @@ testbench (the stated 140-cycle vector interval, ``test=workload``) on the
 routed netlists at the typical corner in ``func``, with every pin's
 activity from that simulation and no glitch power.
 
-.. list-table:: workload power (release 2.0, run 032; release 1.1, run 023)
+.. list-table:: workload power (release 2.1, run 037; release 2.0, run 032; release 1.1, run 023)
    :header-rows: 1
 
    * - level
+     - release 2.1
      - release 2.0
      - release 1.1
-     - of which, release 2.0
+     - of which, release 2.1
    * - ``fcp_probe``, each
+     - 10.02 mW
      - 10.02 mW
      - 23.44 mW
      - clock network 2.43, registers 5.97, combinational 1.25, SRAMs 0.37 mW
    * - ``fcp_top``, whole
+     - 72.24 mW
      - 74.82 mW
      - 143.22 mW
-     - 40.08 mW in the four partitions, 5.62 mW in the top's four SRAMs,
-       29.12 mW in the top's own logic (clock network 12.75, registers
-       11.80, combinational 4.57 mW)
+     - 40.08 mW in the four partitions, 5.61 mW in the top's four SRAMs,
+       26.55 mW in the top's own logic (clock network 10.42, registers
+       11.82, combinational 4.31 mW; release 2.0: 12.75, 11.80 and
+       4.57 mW)
 
 The clock gates make the power depend on activity more than before: a
 register group below a closed gate draws no clock power, so idle phases
@@ -518,7 +530,7 @@ workload with more probes substituted or more host traffic draws more.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 2.0 from each level's final
+``make handoff`` writes the views of release 2.1 from each level's final
 database into ``build/handoff/fcp_probe/`` and ``build/handoff/fcp_top/``,
 then checks them (``scripts/check_handoff.py``). The check fails when a
 view is missing, empty or unexpected, when a view names a clock, mode or
@@ -607,7 +619,7 @@ which carries no data with ``scan_en`` low. Modes with equal figures share
 a row. ``make signoff`` writes the setup and hold of every pair to
 ``build/targets/flat_timing.csv``.
 
-.. list-table:: worst hold slack by launch and capture clock, flat, ns (run 032)
+.. list-table:: worst hold slack by launch and capture clock, flat, ns (run 037)
    :header-rows: 1
 
    * - launch
@@ -619,121 +631,121 @@ a row. ``make signoff`` writes the setup and hold of every pair to
    * - ``clk_adc``
      - ``clk_adc``
      - func, shift, capture
-     - +0.445
-     - +0.251
-     - +0.143
+     - +0.380
+     - +0.207
+     - +0.109
    * - ``clk_adc``
      - ``clk_apb``
      - shift, capture
-     - +19.413
-     - +19.598
-     - +19.632
+     - +19.302
+     - +19.529
+     - +19.589
    * - ``clk_adc``
      - ``clk_core``
      - func
-     - +2.816
-     - +2.902
-     - +2.917
+     - +2.842
+     - +2.920
+     - +2.932
    * - ``clk_adc``
      - ``clk_core``
      - shift, capture
-     - +0.406
-     - +0.248
-     - +0.171
+     - +0.167
+     - +0.095
+     - +0.050
    * - ``clk_apb``
      - ``clk_apb``
-     - func
-     - +0.473
-     - +0.263
-     - +0.146
-   * - ``clk_apb``
-     - ``clk_apb``
-     - shift, capture
-     - +0.237
-     - +0.117
-     - +0.054
+     - func, shift, capture
+     - +0.220
+     - +0.103
+     - +0.040
    * - ``clk_apb``
      - ``clk_core``
      - shift, capture
-     - +0.490
-     - +0.260
-     - +0.143
+     - +0.191
+     - +0.100
+     - +0.050
    * - ``clk_apb``
      - ``clk_link``
      - shift, capture
-     - +20.074
-     - +20.026
-     - +19.920
+     - +20.077
+     - +20.030
+     - +19.923
    * - ``clk_core``
      - ``clk_adc``
      - shift, capture
-     - +0.499
-     - +0.284
-     - +0.136
+     - +0.415
+     - +0.210
+     - +0.087
    * - ``clk_core``
      - ``clk_apb``
      - shift
-     - +0.712
-     - +0.395
-     - +0.158
+     - +0.398
+     - +0.183
+     - +0.043
    * - ``clk_core``
      - ``clk_apb``
      - capture
-     - +0.711
-     - +0.394
-     - +0.156
+     - +0.399
+     - +0.182
+     - +0.042
    * - ``clk_core``
      - ``clk_core``
      - func, shift, capture
-     - +0.332
-     - +0.194
-     - +0.077
+     - +0.093
+     - +0.083
+     - +0.008
    * - ``clk_core``
      - ``clk_link``
      - func
-     - +1.189
-     - +0.662
-     - +0.351
+     - +0.888
+     - +0.438
+     - +0.192
    * - ``clk_core``
      - ``clk_link``
      - shift, capture
-     - +1.154
      - +0.588
-     - +0.281
+     - +0.238
+     - +0.042
    * - ``clk_link``
      - ``clk_core``
      - func
-     - +1.117
-     - +0.746
-     - +0.526
+     - +0.400
+     - +0.325
+     - +0.198
    * - ``clk_link``
      - ``clk_core``
      - shift, capture
-     - +0.817
-     - +0.546
-     - +0.390
+     - +0.297
+     - +0.177
+     - +0.112
    * - ``clk_link``
      - ``clk_link``
      - func
      - +0.494
-     - +0.280
-     - +0.141
+     - +0.271
+     - +0.135
    * - ``clk_link``
      - ``clk_link``
      - shift, capture
-     - +0.242
-     - +0.124
+     - +0.239
+     - +0.122
      - +0.059
 
 The hold-fix cells take 1.44% of the partition's standard-cell area (443
-cells) and 4.25% of the top's (2,343 cells), against a limit of 8% at each
-level (run 032). Most of the top's are for the window between clocks in
-the scan modes, which both levels' constraints now hold and their routed
-ECOs repair. The top's north band, which holds the ADC capture ranks, has
-12 of them. Flat timing reads +0.054 ns as the worst hold of any path, on
-``clk_apb`` to itself in the scan modes at fast, and every test-mode
-figure between two clocks is taken over the window. Each level's own
-sign-off includes the window in its hold figure in the scan modes.
+cells, release 2.0's layout) and 1.29% of the top's (563 cells), against a
+limit of 8% at each level (run 037). Release 2.0's top had 4.25% (2,343
+cells): most were padding on paths that already met their margin, which
+the release 2.1 flow no longer adds and its routed ECO takes out. Of the
+top's, 387 cells serve ordinary hold in ``func`` (359 within
+``clk_core``, 7 from ``clk_link`` to ``clk_core``, among them the 5 delay
+cells that hold the window on the scan hops between those clocks), 53
+same-clock hold in ``shift`` and 123 the window between clock pins in the
+test modes (``clk_adc`` to ``clk_core`` 62, ``clk_core``
+to ``clk_apb`` 39, ``clk_core`` to ``clk_link`` 16), each counted at the
+scene of the least slack through it (``make clock-report``). Every
+test-mode figure between two clocks is taken over the window, and each
+level's own sign-off includes the window in its hold figure in the scan
+modes.
 
 The hold and insertion tables of this note are written by
 ``make integration-tables`` (``scripts/integration_tables.py``) from the

@@ -577,6 +577,13 @@ clock now takes 1,856 tree cells below the taps, 387 balance stages and 8
 gate feeders (1,351 and 250 before), and hold repair 2,288 cells (439),
 most of them for the window in the test modes.
 
+Release 2.1 keeps the partition and rebuilds the top's clock below the
+taps. The routed top holds 34,819 cells (run 037): 553 in the trees below
+the gates and 740 in the other trees, 118 trunk cells and 171 balance
+stages, 537 hold cells and 5 delay cells for the window between
+``clk_link`` and ``clk_core``, on 592,307 um2 of cell area (release 2.0:
+637,381). The whole block holds 4 x 13,892 + 34,819 = 90,387 cells.
+
 Power
 -----
 
@@ -822,7 +829,18 @@ The partition's registers fell by 64% and its clock network by half. The
 top's registers fell by 54%, but its clock network only from 14.06 to
 12.75 mW: its trunks carry about 400 balance stages, many ahead of the
 gates, which toggle in every cycle, and the trees below the gates are up
-to 17 levels deep. That is where the next saving lies.
+to 17 levels deep.
+
+Release 2.1 rebuilt the top's clock below the taps (Clock plan) and draws
+72.24 mW in the same workload (run 037). The partitions are unchanged. The
+top's own clock network fell from 12.75 to 10.42 mW: its trunks and
+delay lines carry 292 cells, and the trees below the gates 553 cells in
+one to three levels. By part (``make clock-report``), the ``clk_core``
+trunk draws 1.78 mW, the balance stages and lines ahead of the gates and
+taps 0.82 mW, the gates 0.16 mW, the trees below them 1.83 mW and the free
+trees 4.46 mW; ``clk_adc``, ``clk_link`` and ``clk_apb`` draw 1.37 mW
+together. The top's registers draw 11.82 mW, its logic 4.31 mW and its
+SRAMs 5.61 mW (release 2.0: 11.80, 4.57 and 5.62 mW).
 
 Clocks and modes
 ----------------
@@ -896,14 +914,29 @@ works only below the trunks' taps, and no tree waits for another.
 * ``clk_link`` and ``clk_apb``: a root buffer and four trunk stages of the
   same cell towards their sinks, then a branch buffer, as for the fit
   region's ``clk_core`` sinks.
-* Balance: after the tree, ``flow/top/clock_balance.tcl`` delays every
-  group below a tap to the latest of the partitions' flops (the
-  ``clk_core`` pins' arrival plus the partition's internal insertion, from
-  its timing view) and the top's own groups, by stages of the trunk cell
-  ahead of the group's branch buffer, never at a root. ``clk_link`` and
-  ``clk_apb`` are delayed to the top's ``clk_core`` flops, and each ADC
-  rank to its partition's ``clk_adc`` flops. The routed ECO runs the same
-  balance again on the extracted wires.
+* Balance: the target is the partitions' latest ``clk_core`` flop, the
+  latest pin arrival plus the partition's own latest clock path from its
+  slow view, derated by 1.05. Every group below a tap, the registers below
+  each clock gate being a group of their own, is judged on its latest
+  flop, which ``flow/top/clock_balance.tcl`` brings to within 0.12 ns
+  below the target, by stages of the trunk cell, never at a root. Delay
+  that every group under a trunk segment needs goes once on a delay line
+  hanging from that segment: the fit region's trunk and each side's
+  branch have a line of trunk-cell stages, and each group's input (a
+  gate's clock pin or a free branch buffer) joins the line through a tap
+  buffer of at most eight loads, at the stage that brings its latest flop
+  nearest the target. Only what differs between groups goes ahead of a
+  gate's tree or a free branch buffer, where a gate's stages toggle only
+  while it is open. ``clk_link`` and ``clk_apb`` take the same target,
+  and each ADC rank its partition's ``clk_adc`` flops. The clock tree
+  stage aims 0.12 ns below the target on placement estimates.
+* Routed balance: the ECO times the routed top as sign-off does (the
+  kit's cut resistances, 1.12 and 0.88 times the extracted capacitance at
+  slow and fast) and balances again on that view. It leaves the lines'
+  stages in place, moves a group that came out late to an earlier line
+  net by a new tap buffer beside the old one, evens out the first level
+  of wide gate trees, and fills early groups in one step at 0.1 ns a
+  stage. Gates are never moved along the trunk on routed wires.
 * Lag: each partition's ``clk_adc`` pin lags its ``clk_core`` pin. In
   ``shift`` and ``capture`` the ring's write pointer crosses into its
   ``clk_core`` synchronizer inside the partition as an ordinary path, out
@@ -915,18 +948,23 @@ works only below the trunks' taps, and no tree waits for another.
   at any pin that falls short. The partition also holds these paths by
   itself, with a delay cell at each synchronizer input.
 * Clock gates. Each gate of the release 2.0 RTL is a node of the tree,
-  placed at the centroid of its registers, and drives one clock tree cell
-  with its group's tree below it. In the partition the tree builder builds
-  the trees below the gates and balances gated against free registers
-  itself. In the top each gate is lifted above its branch buffer onto the
-  branch's input net, its output net gets a tree of its own, and the
-  balance treats the registers below each gate as a group: a gate whose
-  registers come late is lifted further along the trunk, across buffers
-  only so that the clock keeps its sense, and a gate whose registers come
-  early gets stages of the trunk cell ahead of its clock pin. Gated and
-  free registers are thus balanced to one insertion at each level, and
-  insertion, skew, the ``clk_core`` to ``clk_link`` match and the lag are
-  measured as before, to flop and SRAM clock pins through the gates.
+  placed at the centroid of its registers, and drives exactly one clock
+  tree cell with its group's tree below it. In the partition the tree
+  builder builds the trees below the gates and balances gated against
+  free registers itself. In the top the trees below the gates are built
+  by ``flow/top/gate_trees.tcl`` from the gate table and the fanout limit
+  of 8, of buffers only so that every register keeps the clock's sense:
+  one level up to 8 flops, two up to 64 and three up to 512. Each level
+  halves its sinks along their wider side, every buffer stands at the
+  centroid of what it drives and is sized by the wire it drives (drive 4
+  up to 100 um, 8 up to 200 um, 16 beyond; 8 or 16 above the leaves),
+  and a sink more than 300 um from every other gets a leaf of its own.
+  The fit region's four free quarters get trees of the same kind. The
+  tree builder works only below the sides' branches, ``clk_link``,
+  ``clk_apb`` and the ADC ranks, with a sink cluster of 8, 160 um between
+  buffers, 0.2 ns of skew and 0.1 ns of slew, the settings of release 2.0.
+  Insertion, skew, the ``clk_core`` to ``clk_link`` match and the lag are
+  measured to flop and SRAM clock pins through the gates.
 * SRAM clock pins are sinks like the flops.
 
 Insertion, skew, the ``clk_core`` to ``clk_link`` match (on the latest
@@ -934,17 +972,16 @@ arrival at a flop or SRAM clock pin and on the mean) and the lag are
 measured by the project's own clock check on flat timing at all three
 corners (``make check-clocks``).
 
-As built (run 032), the latest sinks arrive at 3.501 ns on ``clk_core`` (a
-gated phase bank register of the top) and 2.780 ns on ``clk_adc`` at slow.
-``clk_core`` skew across the five instances is 0.526, 0.375 and 0.295 ns at
-slow, typical and fast, within the 0.6 ns target and over the 0.45 ns aim.
-The latest ``clk_link`` sink is 0.384, 0.212 and 0.089 ns from the latest
-``clk_core`` sink, within the 0.4 ns target and over the 0.2 ns aim, and the
-mean arrivals lie 0.001, 0.051 and 0.100 ns apart. The partitions'
-``clk_adc`` pins lag by 0.113 to 0.224 ns at slow, 0.070 to 0.138 ns at
-typical and 0.053 to 0.095 ns at fast. Release 1.0 and 1.1 had 0.308 ns of
-skew and a latest-arrival match of 0.202 ns at slow: the gated groups'
-means are balanced, their latest sinks are not.
+As built (release 2.1, run 037), the latest sinks arrive at 3.292 ns on
+``clk_core`` (an SRAM of the fit region) and 2.659 ns on ``clk_adc`` at
+slow (latest late arrival). ``clk_core`` skew across the five instances
+is 0.388, 0.285 and 0.246 ns at slow, typical and fast, within the
+0.45 ns aim. The latest ``clk_link``
+sink is 0.172, 0.103 and 0.041 ns from the latest ``clk_core`` sink,
+within the 0.2 ns aim at every corner. The top has 292 trunk and balance
+cells. Release 2.0 (run 032) had 0.526 ns of skew, a latest-arrival match
+of 0.384 ns at slow and 487 trunk and balance cells: its groups were
+balanced on their mean arrival, below trees of up to 17 levels.
 
 Timing budgets
 --------------

@@ -72,3 +72,6 @@ run,level,stage,constraints,mac_columns,cells,registers_or_scan_flops,buffers,ce
 033,fcp_top,release sign-off (clean clone),constraints with the window,5,39158,4558,,637381,0.259,0.000,0.059,0,0,032-033-release-2.0.rst
 034,fcp_top,rebuilt from tag release-2.0 (measure and extra DRC),constraints with the window,5,39158,4558,,637381,0.259,0.000,0.059,0,0,034-release-2.0-clock-measure.rst
 035,fcp_top,sign-off without --release (layout l of the release 2.1 clock),constraints with the window,5,36281,4558,,605505,0.419,0.000,0.060,0,0,035-release-2.1-clock.rst
+036,fcp_top,sign-off checks without --release (layouts m to t of the release 2.1 clock),constraints with the window,5,34819,4558,,592307,0.319,0.000,0.008,0,not run,036-release-2.1-closure.rst
+037,fcp_probe,release sign-off (clean clone),constraints with the window,,13892,2878,3195,288827,0.271,0.000,0.062,0,0,037-release-2.1.rst
+037,fcp_top,release sign-off (clean clone),constraints with the window,5,34819,4558,9310,592307,0.319,0.000,0.008,0,0,037-release-2.1.rst
