@@ -124,4 +124,8 @@ them. The extra rules were not run on layout t's GDS, since a run takes
 about 2.6 hours. An earlier run on layout r's GDS was stopped when layout
 s replaced it.
 
-Verdict on layout s: not finished when this record was written.
+No verdict: at 20:57, 2 hours 36 minutes in, the sign-off command was
+still running the deck ``extra0``, so the release has no extra-DRC verdict
+on either GDS. The report databases of the decks that had ended (the main
+deck's front and back halves, wells, ``extra1`` to ``extra5``) held no
+item when read by hand; that reading is not a verdict.
