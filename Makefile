@@ -226,6 +226,58 @@ drc-extra-top:
 	signoff run $(DRC_EXTRA_DIR)/signoff/$(DRC_EXTRA_NAME).toml -j $(DRC_EXTRA_JOBS) --only drc \
 	  --out build/signoff/$(DRC_EXTRA_NAME)_drc_extra
 
+# STRICT ANTENNA CHECK
+# The kit's antenna deck lets any diffusion on a net protect its gates at
+# every layer, even a driver that only a higher metal joins. A copy of the
+# deck that counts a diffusion only from the layer that joins it (written
+# into the build folder by scripts/strict_antenna_deck.py) runs on a level's
+# final GDS; scripts/check_antenna_report.py passes only if every rule ran
+# and none fired. test-antenna-strict runs it on three small layouts from
+# scripts/antenna_cases.py: a gate under a plate, and the same plate with
+# its driver joined on Metal3 only, must fail; with the driver on Metal2 it
+# must pass. The deck runs on one core; the top takes about 22 minutes.
+# Neither target is in make ci or make signoff: both need the klayout
+# program, which CI does not install.
+KLAYOUT ?= klayout
+KIT_DRC_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+KIT_CELLS_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+ANTENNA_DIR := $(CURDIR)/build/antenna_strict
+ANTENNA_THREADS ?= 4
+# $(call strict_antenna,GDS,TOPCELL,NAME): the strict deck on one layout, leaving NAME.lyrdb and NAME.log
+strict_antenna = $(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
+  -rd report=$(ANTENNA_DIR)/$(3).lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/$(3).log 2>&1
+
+.PHONY: antenna-strict-deck antenna-strict-probe antenna-strict-top test-antenna-strict
+antenna-strict-deck:
+	$(call need,$(KIT_DRC_DECKS)/antenna.drc)
+	@mkdir -p $(ANTENNA_DIR)
+	$(PYTHON_EXE) scripts/strict_antenna_deck.py $(KIT_DRC_DECKS)/antenna.drc $(ANTENNA_DIR)/strict.drc
+
+antenna-strict-probe antenna-strict-top: antenna-strict-%: antenna-strict-deck
+	$(call need,build/fcp_$*/final.gds)
+	rm -f $(ANTENNA_DIR)/fcp_$*.lyrdb
+	$(call strict_antenna,build/fcp_$*/final.gds,fcp_$*,fcp_$*) || { tail -5 $(ANTENNA_DIR)/fcp_$*.log; exit 1; }
+	$(PYTHON_EXE) scripts/check_antenna_report.py $(ANTENNA_DIR)/fcp_$*.lyrdb $(ANTENNA_DIR)/fcp_$*.log
+
+test-antenna-strict: antenna-strict-deck
+	$(call need,$(KIT_CELLS_GDS))
+	rm -rf $(ANTENNA_DIR)/cases && mkdir -p $(ANTENNA_DIR)/cases
+	$(PYTHON_EXE) scripts/antenna_cases.py $(KIT_CELLS_GDS) $(ANTENNA_DIR)/cases
+	@for case in plate late good; do \
+	  $(call strict_antenna,$(ANTENNA_DIR)/cases/$$case.gds,antenna_$$case,cases/$$case) || exit 1; done
+	@for case in plate late; do \
+	  if $(PYTHON_EXE) scripts/check_antenna_report.py $(ANTENNA_DIR)/cases/$$case.lyrdb $(ANTENNA_DIR)/cases/$$case.log \
+	    > $(ANTENNA_DIR)/cases/$$case.check; then cat $(ANTENNA_DIR)/cases/$$case.check; \
+	    echo "test-antenna-strict: the $$case case passed"; exit 1; fi; \
+	  $(PYTHON_EXE) scripts/check_antenna_report.py $(ANTENNA_DIR)/cases/$$case.lyrdb $(ANTENNA_DIR)/cases/$$case.log \
+	    --expect Ant.b_Metal2 || exit 1; done
+	@head -n -3 $(ANTENNA_DIR)/cases/good.log > $(ANTENNA_DIR)/cases/cut.log
+	@if $(PYTHON_EXE) scripts/check_antenna_report.py $(ANTENNA_DIR)/cases/good.lyrdb $(ANTENNA_DIR)/cases/cut.log \
+	  > $(ANTENNA_DIR)/cases/cut.check 2>&1; then echo "test-antenna-strict: a log without the deck's last rule passed"; exit 1; fi
+	@grep -q "does not show the deck's last rule" $(ANTENNA_DIR)/cases/cut.check || { cat $(ANTENNA_DIR)/cases/cut.check; exit 1; }
+	$(PYTHON_EXE) scripts/check_antenna_report.py $(ANTENNA_DIR)/cases/good.lyrdb $(ANTENNA_DIR)/cases/good.log
+	@echo "test-antenna-strict: the strict deck refused the plate, the late driver and a cut log, and passed the driver on Metal2"
+
 # SIGN-OFF CHECKS
 # Function checks need only the sources. The early check holds each level's
 # constraints to the limits: the partition on its placed DEF, the top on its
