@@ -129,3 +129,6 @@ still running the deck ``extra0``, so the release has no extra-DRC verdict
 on either GDS. The report databases of the decks that had ended (the main
 deck's front and back halves, wells, ``extra1`` to ``extra5``) held no
 item when read by hand; that reading is not a verdict.
+
+Run 038 later ran the same target on layout t's GDS, the release GDS of
+this run: PASS, 0 violations, 10,352 s.
