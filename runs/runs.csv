@@ -75,4 +75,4 @@ run,level,stage,constraints,mac_columns,cells,registers_or_scan_flops,buffers,ce
 036,fcp_top,sign-off checks without --release (layouts m to t of the release 2.1 clock),constraints with the window,5,34819,4558,,592307,0.319,0.000,0.008,0,not run,036-release-2.1-closure.rst
 037,fcp_probe,release sign-off (clean clone),constraints with the window,,13892,2878,3195,288827,0.271,0.000,0.062,0,0,037-release-2.1.rst
 037,fcp_top,release sign-off (clean clone),constraints with the window,5,34819,4558,9310,592307,0.319,0.000,0.008,0,0,037-release-2.1.rst
-038,fcp_top,extra DRC rules and strict antenna check on the release 2.1 GDS (no layout change),constraints with the window,5,34819,4558,9310,592307,,,,,0,038-release-2.1-drc-antenna.rst
+038,fcp_top,extra DRC rules and strict antenna check on the release 2.1 GDS (no layout change),constraints with the window,5,34819,4558,9310,592307,not run,not run,not run,not run,0,038-release-2.1-drc-antenna.rst
