@@ -37,33 +37,37 @@ if {$mode eq "func"} {
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # WINDOW BETWEEN CLOCK PINS
-# In the test modes one tester clock reaches every clock pin through the
-# chip's own tree, so a path between two different clocks keeps the
-# specification's window between the pins on top of its 50 ps of hold
-# uncertainty: 0.30 ns at slow, 0.20 ns at typical and 0.15 ns at fast, in
-# each direction. The sign-off command names the corner's role. A session
-# without one, such as the flow's, takes the widest window. The flow may
-# add a margin of its own for the difference between its extraction and
-# sign-off's (FCP_WINDOW_MARGIN).
-if {$mode ne "func"} {
-  set window_role slow
-  if {[info exists ::env(SIGNOFF_ROLE)]} {
-    set window_role $::env(SIGNOFF_ROLE)
-  }
-  set windows {slow 0.30 typical 0.20 fast 0.15}
-  if {![dict exists $windows $window_role]} {
-    error "unknown corner role $window_role"
-  }
-  set window_margin 0.0
-  if {[info exists ::env(FCP_WINDOW_MARGIN)]} {
-    set window_margin $::env(FCP_WINDOW_MARGIN)
-  }
-  set window_hold [expr {0.05 + [dict get $windows $window_role] + $window_margin}]
-  foreach launch [all_clocks] {
-    foreach capture [all_clocks] {
-      if {[get_name $launch] ne [get_name $capture]} {
-        set_clock_uncertainty -hold $window_hold -from $launch -to $capture
-      }
+# The chip may skew any two clock pins by the specification's window, 0.30
+# ns at slow, 0.20 ns at typical and 0.15 ns at fast, in each direction. A
+# path between two clocks keeps that window on top of its 50 ps of hold
+# uncertainty: in func between clk_core and clk_link, the one synchronous
+# pair, and in the test modes, where one tester clock reaches every pin
+# through the chip's own tree, between any two clocks. The sign-off command
+# names the corner's role. A session without one, such as the flow's,
+# takes the widest window. The flow may add a margin of its own for the
+# difference between its extraction and sign-off's (FCP_WINDOW_MARGIN).
+set window_role slow
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+  set window_role $::env(SIGNOFF_ROLE)
+}
+set windows {slow 0.30 typical 0.20 fast 0.15}
+if {![dict exists $windows $window_role]} {
+  error "unknown corner role $window_role"
+}
+set window_margin 0.0
+if {[info exists ::env(FCP_WINDOW_MARGIN)]} {
+  set window_margin $::env(FCP_WINDOW_MARGIN)
+}
+set window_hold [expr {0.05 + [dict get $windows $window_role] + $window_margin}]
+if {$mode eq "func"} {
+  set window_clocks [get_clocks {clk_core clk_link}]
+} else {
+  set window_clocks [all_clocks]
+}
+foreach launch $window_clocks {
+  foreach capture $window_clocks {
+    if {[get_name $launch] ne [get_name $capture]} {
+      set_clock_uncertainty -hold $window_hold -from $launch -to $capture
     }
   }
 }

@@ -1,5 +1,7 @@
 # LIBRARIES BY CORNER
-define_corners slow typ fast
+# The libraries are read without corners, and every scene names its own
+# (flow/scenes.tcl), so that func, too, gets a mode a corner with its own
+# window between clock pins.
 set sram_dir $::env(SRAM_DIR)
 set corner_libs {}
 foreach {corner cells sram} {
@@ -10,7 +12,7 @@ foreach {corner cells sram} {
   set files [list $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$cells.lib \
     $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram.lib]
   foreach file $files {
-    read_liberty -corner $corner $file
+    read_liberty $file
   }
   dict set corner_libs $corner $files
 }
@@ -22,7 +24,7 @@ set block [ord::get_db_block]
 
 # MODES
 source $::env(FCP_FLOW_DIR)/scenes.tcl
-::fcp_define_scenes $corner_libs $::env(FCP_SDC)
+::fcp_define_scenes $corner_libs $::env(FCP_SDC) 1
 
 set extract_args [list -ext_model_file $::env(RCX_RULES)]
 extract_parasitics {*}$extract_args -for_timing
@@ -54,7 +56,7 @@ proc ::eco_report {title} {
 remove_fillers
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 repair_routed_timing -skip_design -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -extract_args $extract_args -route_args $route_args
+  -hold_args $::env(FCP_HOLD_ARGS) -extract_args $extract_args -route_args $route_args
 extract_parasitics {*}$extract_args -for_timing
 ::eco_report repaired
 

@@ -1,5 +1,7 @@
 # LIBRARIES BY CORNER
-define_corners slow typ fast
+# The libraries are read without corners, and every scene names its own
+# (flow/scenes.tcl), so that func, too, gets a mode a corner with its own
+# window between clock pins.
 set sram_dir $::env(SRAM_DIR)
 set corner_libs {}
 foreach {corner cells sram} {
@@ -10,7 +12,7 @@ foreach {corner cells sram} {
   set files [list $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$cells.lib \
     $sram_dir/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$sram.lib $::env(FCP_VIEWS)/fcp_probe_$corner.lib]
   foreach file $files {
-    read_liberty -corner $corner $file
+    read_liberty $file
   }
   dict set corner_libs $corner $files
 }
@@ -58,11 +60,10 @@ foreach master [[ord::get_db] getLibs] {
 puts "eco: $antenna_pins macro pins take their gate area on every layer"
 
 # MODES
-# func takes the corners' own scenes, and each test mode gets one scene a
-# corner, so that every repair below sees all nine with the window of each
-# corner.
+# func and each test mode get one scene a corner, so that every repair
+# below sees all nine with the window of each corner.
 source $::env(FCP_FLOW_DIR)/scenes.tcl
-::fcp_define_scenes $corner_libs $::env(FCP_SDC)
+::fcp_define_scenes $corner_libs $::env(FCP_SDC) 1
 set scenes [lmap scene [sta::scenes] {$scene name}]
 
 # PARASITICS AS SIGN-OFF READS THEM
@@ -251,36 +252,20 @@ foreach inst [$block getInsts] {
 # over 0.35 ns. Each hold cell (named hold<N> by the repair) is tried here,
 # the ones with most slack first: its loads go onto its input net, and it
 # is taken out if every hold path through them keeps the recovery margin in
-# all nine scenes, each with its corner's window in the test modes. The
+# all nine scenes, each with its corner's window between clock pins. The
 # loads then have no wire yet, which times their data early, and the
 # margin is the repair's plus 0.06 ns for the new stages' wires. Setup only
 # gains. What the routed wires still lack, the repair below puts back.
 set recover_margin [expr {$::env(ECO_HOLD_MARGIN) + 0.06}]
 set scene_order [concat [lsearch -all -inline $scenes *fast] [lsearch -all -inline $scenes *typ] \
   [lsearch -all -inline $scenes *slow]]
-# The chip may skew any two clock pins by the window of the corner in every
-# mode (specification, Clocks and modes). The test modes' constraints carry
-# it; in func a path between two clocks (clk_link and clk_core) is held
-# here to its slack less the window. On layout r the recovery without this
-# left clk_link to clk_core hold at 0.108 ns at fast, under the 0.15 ns
-# window, which the project's window check refused.
-set ::eco_windows {slow 0.30 typ 0.20 fast 0.15}
 proc ::eco_hold_slack {pins scene} {
   set worst ""
-  set window [expr {[dict exists $::eco_windows $scene] ? [dict get $::eco_windows $scene] : 0.0}]
-  set launches [expr {$window > 0 ? [all_clocks] : [list ""]}]
-  foreach launch $launches {
-    set from [expr {$launch eq "" ? {} : [list -from $launch]}]
-    foreach path [find_timing_paths {*}$from -through $pins -path_delay min -scenes $scene \
-                    -group_path_count 1 -endpoint_path_count 1] {
-      set slack [get_property $path slack]
-      if {$window > 0 && [get_name [get_property $path startpoint_clock]] ne
-          [get_name [get_property $path endpoint_clock]]} {
-        set slack [expr {$slack - $window}]
-      }
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
+  foreach path [find_timing_paths -through $pins -path_delay min -scenes $scene \
+                  -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
     }
   }
   return $worst
@@ -459,40 +444,13 @@ set existing [dict create]
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
-repair_timing -hold -hold_margin $hold_margin {*}$::env(FCP_HOLD_ARGS) -verbose
+# This is the last hold repair, and sign-off must keep 0.02 ns of hold
+# slack. Release 2.1 had the repair's 0.04 ns here and sign-off read an
+# SRAM data input at fast 0.032 ns below it (+0.008 ns, run 037), so the
+# repair keeps 0.03 ns more.
+set final_hold_margin [expr {$hold_margin + 0.03}]
+repair_timing -hold -hold_margin $final_hold_margin {*}$::env(FCP_HOLD_ARGS) -verbose
 
-# WINDOW IN FUNC
-# The repair holds func paths between clk_link and clk_core only to zero,
-# the constraints having no window there. The scan hops from clk_link
-# lockup latches into clk_core flops' scan inputs came to 0.253 ns at slow
-# and 0.145 ns at fast on layout s, under the window. Each such end gets a
-# delay cell at its pin until it keeps the window plus the margin, three
-# rounds at most.
-set window_cells 0
-foreach round {1 2 3} {
-  set short {}
-  foreach scene {slow typ fast} {
-    set limit [expr {[dict get $::eco_windows $scene] + $hold_margin}]
-    foreach clock [all_clocks] {
-      foreach path [find_timing_paths -from $clock -path_delay min -scenes $scene -group_path_count 100 \
-                      -endpoint_path_count 1 -slack_max $limit] {
-        if {[get_name [get_property $path startpoint_clock]] ne [get_name [get_property $path endpoint_clock]]} {
-          lappend short [get_property $path endpoint]
-        }
-      }
-    }
-  }
-  set short [lsort -unique $short]
-  if {![llength $short]} {
-    break
-  }
-  foreach pin $short {
-    incr window_cells
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
-      -buffer_name eco_window_delay_$window_cells -net_name eco_window_delay_net_$window_cells
-  }
-}
-puts "eco: $window_cells delay cells for the window between clocks in func"
 set locked {}
 set added 0
 foreach inst [$block getInsts] {
