@@ -3,6 +3,7 @@
   "files": [
     "rtl/lib/fcp_clock_gate.sv",
     "rtl/lib/fcp_sync2.sv",
+    "rtl/lib/fcp_revision.sv",
     "rtl/lib/fcp_reset_sync.sv",
     "rtl/lib/fcp_sram_2p_256x32.sv",
     "rtl/probe/fcp_probe_sine_table.sv",

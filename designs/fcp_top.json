@@ -3,6 +3,7 @@
   "files": [
     "rtl/lib/fcp_clock_gate.sv",
     "rtl/lib/fcp_sync2.sv",
+    "rtl/lib/fcp_revision.sv",
     "rtl/lib/fcp_reset_sync.sv",
     "rtl/lib/fcp_reset_sync_both.sv",
     "rtl/lib/fcp_reset_pipe.sv",

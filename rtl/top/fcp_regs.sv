@@ -75,7 +75,7 @@ module fcp_regs #(
   localparam logic [4:0] LOOP_MAX     = 5'd12;
 
   localparam logic [23:0] ID_CODE  = 24'h464350;
-  localparam logic [3:0]  REVISION = 4'd1;
+  localparam logic [3:0]  REVISION = 4'd1;   // kept ties in u_revision
 
   typedef enum logic [1:0] {
     ACCESS_IDLE,
@@ -215,6 +215,15 @@ module fcp_regs #(
     endcase
   end
 
+  // REVISION
+  logic [3:0]       revision;
+
+  fcp_revision #(
+    .REVISION (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // READ VALUES
 
   always_comb begin
@@ -223,7 +232,7 @@ module fcp_regs #(
       register_value = frequency[offset[3:0]];
     end else begin
       case (offset)
-        ID:           register_value = {ID_CODE, 4'(MAC_COLUMNS), REVISION};
+        ID:           register_value = {ID_CODE, 4'(MAC_COLUMNS), revision};
         STATUS:       register_value = {26'd0, drops != 16'd0, break_flags != 6'd0,
                                         swap_pending, active_set, armed, running};
         BREAK:        register_value = {26'd0, break_flags};
