@@ -146,4 +146,19 @@ if {$mode eq "func"} {
   set_max_delay -ignore_clock_latency 7.142 -from $start_address -to [get_clocks clk_core]
   # It is held while it is read.
   set_false_path -hold -from $start_address -to [get_clocks clk_core]
+
+  # Where a scan chain changes clock, it passes a lockup latch of the
+  # launching clock: clk_core into the ADC side's flops and clk_adc back.
+  # With scan_en at 0 the hop carries no data, but the timer still checks
+  # it at whatever pair of edges comes nearest (3.2 ns apart for clk_core
+  # into clk_adc). It gets one clk_core period like the other crossings.
+  # The latches exist only once the chains are stitched.
+  foreach {launch capture} {clk_core clk_adc clk_adc clk_core} {
+    set lockups [all_registers -level_sensitive -clock $launch]
+    if {[llength $lockups]} {
+      set_max_delay -ignore_clock_latency 7.142 -from $lockups -to [get_clocks $capture]
+      # A hop that carries no data has no hold relation.
+      set_false_path -hold -from $lockups -to [get_clocks $capture]
+    }
+  }
 }

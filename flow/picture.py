@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import sys
 import re
 
 import klayout.db as db
@@ -16,6 +17,8 @@ STYLES = {
     "regions": (4, "#808080", 1),
     "pins": (5, "#10a010", 0),
     "wires": (6, "#d8d8d8", 0),
+    "spares": (7, "#e00000", 0),
+    "reach": (8, "#e08080", 1),
 }
 
 # CLOCK TRUNKS
@@ -116,6 +119,8 @@ def main():
                         help="draw only the clock trunk cells and their nets, coloured by clock, over the macro outlines")
     parser.add_argument("--clock-parts", action="store_true",
                         help="draw the clk_core network by part over the macro outlines and count its cells and nets")
+    parser.add_argument("--spares", type=float, metavar="REACH",
+                        help="mark the spare clusters, each with the outline of its reach (um, Manhattan)")
     args = parser.parse_args()
     plan = json.loads(open(args.plan).read())
     if args.trunks:
@@ -135,6 +140,7 @@ def main():
     lefdef.produce_routing = args.wires
     lefdef.produce_special_routing = False
     lefdef.macro_resolution_mode = 1
+    lefdef.instance_property_name = "name"
     source = db.Layout()
     source.read(args.def_file, options)
     top = source.top_cell()
@@ -145,8 +151,13 @@ def main():
     layout.dbu = source.dbu
     cell = layout.create_cell("picture")
     layers = {kind: layout.layer(number, 0) for kind, (number, _, _) in STYLES.items()}
+    clusters = {}
     for instance in top.each_inst():
         name = instance.cell.name
+        spare = re.match(r"spare_(\d+)_", str(instance.property("name") or "")) if args.spares else None
+        if spare:
+            clusters[spare.group(1)] = clusters.get(spare.group(1), db.DBox()) + instance.dbbox()
+            continue
         if name in macro_masters:
             cell.shapes(layers["macros"]).insert(instance.bbox())
         elif name.startswith("sg13g2_fill"):
@@ -169,6 +180,18 @@ def main():
         for shape in top.shapes(index).each():
             box = shape.bbox().enlarged(2000, 2000)
             cell.shapes(layers["pins"]).insert(box)
+
+    if args.spares is not None:
+        if not clusters:
+            sys.exit("picture: no spare cell in %s" % args.def_file)
+        reach = args.spares
+        for box in clusters.values():
+            cell.shapes(layers["spares"]).insert(box.enlarged(6, 6))
+            middle = box.center()
+            outline = [db.DPoint(middle.x + reach, middle.y), db.DPoint(middle.x, middle.y + reach),
+                       db.DPoint(middle.x - reach, middle.y), db.DPoint(middle.x, middle.y - reach)]
+            cell.shapes(layers["reach"]).insert(db.DPolygon(outline))
+        print("picture: %d spare clusters" % len(clusters))
 
     render(layout, STYLES, db.DBox(*plan["die"]), args.picture, args.width)
 

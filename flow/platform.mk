@@ -27,6 +27,14 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+
+# TIES AND SPARES
+# Constant pins share a tie within this reach of the group's first pin, so
+# a tie net spans at most twice it (flow/ties.tcl). Every register lies
+# within the spare reach of a spare cluster; the level's config gives the
+# spare area as a share of its standard cells (flow/spares.tcl).
+export FCP_TIE_REACH = 30
+export FCP_SPARE_REACH = 250
 export PRE_GLOBAL_PLACE_TCL = $(FCP_FLOW_DIR)/hooks/derate.tcl
 export POST_GLOBAL_PLACE_TCL = $(FCP_FLOW_DIR)/hooks/post_global_place.tcl
 export PRE_RESIZE_TCL = $(FCP_FLOW_DIR)/hooks/derate.tcl

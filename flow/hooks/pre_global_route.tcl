@@ -1,3 +1,5 @@
+source $::env(FCP_FLOW_DIR)/hooks/hold_args.tcl
+
 # GLOBAL ROUTING LAYERS
 # Metal2 carries most pin access, so it keeps about a third of its tracks
 # in reserve, which lets detailed routing finish in less time. The

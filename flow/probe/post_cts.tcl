@@ -12,6 +12,14 @@ set pointer_pins [get_pins -quiet {u_ring.g_pointer_sync*stage1*/D}]
 if {![llength $pointer_pins]} {
   error "pointer hold: no pointer synchronizer input found"
 }
+# The ADC reset's synchronizer into clk_core is the same kind of crossing
+# from the rst_adc_n pin: with less hold padding before routing (release
+# 2.2) the routed ECO left it 0.005 ns over its window at fast in shift.
+set reset_pins [get_pins -quiet {u_ring.u_adc_reset_sync.stage1*/D}]
+if {[llength $reset_pins] != 1} {
+  error "pointer hold: [llength $reset_pins] ADC reset synchronizer inputs found, not 1"
+}
+lappend pointer_pins {*}$reset_pins
 set delayed 0
 foreach pin $pointer_pins {
   insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins [get_full_name $pin]] \
@@ -27,4 +35,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "pointer hold: $delayed synchronizer inputs behind a delay cell"
 detailed_placement
 
+source $::env(FCP_FLOW_DIR)/hooks/hold_args.tcl
 source $::env(FCP_FLOW_DIR)/hooks/post_cts.tcl

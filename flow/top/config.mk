@@ -27,6 +27,11 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # logic and routes with no overflow.
 export PLACE_DENSITY = 0.50
 
+# SPARES
+# About 2.3% of the top's final standard-cell area, which placement holds
+# before the tree and repairs come in.
+export FCP_SPARE_SHARE = 0.025
+
 # CLOCK TREE
 # The trunks are built ahead of the tree builder, which then works below
 # their taps, and the groups are balanced after it.

@@ -42,20 +42,7 @@ source $::env(FCP_LEVEL_DIR)/clock_balance.tcl
 global_connect
 detailed_placement
 
-# HOLD REPAIR TO ITS MARGIN
-# By default the repair also pads ends that already meet the hold margin,
-# if narrowly: on layout m the routed ECO found 18 ends under its margin
-# and put in 1,044 hold cells, and sign-off read the worst hold path
-# through 1,800 of the top's 2,086 hold cells of layout l at least 0.1 ns
-# above zero. Every hold repair at the top, the flow's own in this stage
-# and at global route included, repairs only the ends under its margin,
-# with the options that the make include gives in FCP_HOLD_ARGS.
-if {[info commands ::fcp_stock_repair_timing_helper] eq ""} {
-  rename ::repair_timing_helper ::fcp_stock_repair_timing_helper
-  proc ::repair_timing_helper {args} {
-    ::fcp_stock_repair_timing_helper {*}$args {*}$::env(FCP_HOLD_ARGS)
-  }
-}
+source $::env(FCP_FLOW_DIR)/hooks/hold_args.tcl
 source $::env(FCP_FLOW_DIR)/hooks/post_cts.tcl
 
 # TEST-MODE HOLD

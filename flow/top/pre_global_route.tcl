@@ -1,14 +1,5 @@
 source $::env(FCP_FLOW_DIR)/hooks/pre_global_route.tcl
 
-# The stage's hold repair after global routing repairs only the ends under
-# its margin (see the clock tree stage's script, flow/top/post_cts.tcl).
-if {[info commands ::fcp_stock_repair_timing_helper] eq ""} {
-  rename ::repair_timing_helper ::fcp_stock_repair_timing_helper
-  proc ::repair_timing_helper {args} {
-    ::fcp_stock_repair_timing_helper {*}$args {*}$::env(FCP_HOLD_ARGS)
-  }
-}
-
 # The columns beside the SRAMs carry the fit region's north-south traffic,
 # and the south spine every bus to u_probe2 and u_probe3. Both overflowed
 # with the partition's reserve. In release 2.0, with 38 spine rows, two
