@@ -20,12 +20,26 @@ STDCELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 check-floorplan-probe: place-probe
 	$(PYTHON) scripts/check_floorplan.py build/fcp_probe/floorplan/floorplan.json build/fcp_probe/placed.def \
 	  --lef $(STDCELL_LEF) $(foreach m,$(probe_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
-	  --settings flow/platform.mk flow/probe/config.mk
+	  --settings flow/platform.mk flow/probe/config.mk --spares
 
 check-floorplan-top: place-top
 	$(PYTHON) scripts/check_floorplan.py build/fcp_top/floorplan/floorplan.json build/fcp_top/placed.def \
 	  --lef $(STDCELL_LEF) $(foreach m,$(top_MACROS),$(SRAM_DIR)/lef/$(m).lef) build/fcp_probe/views/fcp_probe.lef \
-	  --settings flow/platform.mk flow/top/config.mk
+	  --settings flow/platform.mk flow/top/config.mk --spares
+
+# Ties and spare clusters of the final layouts: no tie net over 8 pins, each
+# cluster whole and fixed, spare area 1 to 2.5% of the standard cells, and
+# every register within the spare reach of a cluster.
+.PHONY: check-spares
+check-spares:
+	$(call need,build/fcp_probe/final.def build/fcp_top/final.def)
+	@mkdir -p build/targets
+	$(PYTHON) scripts/check_floorplan.py build/fcp_probe/floorplan/floorplan.json build/fcp_probe/final.def \
+	  --lef $(STDCELL_LEF) $(foreach m,$(probe_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
+	  --settings flow/platform.mk flow/probe/config.mk --spares-only | tee build/targets/spares_probe.log
+	$(PYTHON) scripts/check_floorplan.py build/fcp_top/floorplan/floorplan.json build/fcp_top/final.def \
+	  --lef $(STDCELL_LEF) $(foreach m,$(top_MACROS),$(SRAM_DIR)/lef/$(m).lef) build/fcp_probe/views/fcp_probe.lef \
+	  --settings flow/platform.mk flow/top/config.mk --spares-only | tee build/targets/spares_top.log
 
 test-floorplan:
 	@mkdir -p build
@@ -54,6 +68,13 @@ test-floorplan:
 	  --lef tests/cases/floorplan/cells.lef tests/cases/floorplan/outline.lef --settings tests/cases/floorplan/outline.mk \
 	  > build/test-floorplan-new.log || { cat build/test-floorplan-new.log; echo "check_floorplan refused the 4:1 top"; exit 1; }
 	@echo "check_floorplan refused the 3.76:1 top and passed the 4:1 one"
+	@if $(PYTHON) scripts/check_floorplan.py tests/cases/floorplan/spares.json tests/cases/floorplan/spares.def \
+	  --lef $(STDCELL_LEF) --settings tests/cases/floorplan/spares.mk --spares-only > build/test-floorplan-spares.log; then \
+	  cat build/test-floorplan-spares.log; echo "check_floorplan passed a tie of nine pins"; exit 1; fi
+	@for miss in "tie nets: .* 1 over 8, such as u_tie_nine with 9" "spare clusters: .* such as spare_1" \
+	  "spare area" "spare reach: .* such as u_far_flop"; do \
+	  grep -q "^FAIL $$miss" build/test-floorplan-spares.log || { cat build/test-floorplan-spares.log; echo "missed: $$miss"; exit 1; }; done
+	@echo "check_floorplan refused a tie of nine pins, a spare cluster short of a cell and a register out of reach"
 
 test-flow-checks:
 	@mkdir -p build
@@ -340,3 +361,22 @@ signoff:
 	@grep -h "^SIGNOFF" build/signoff/step_fcp_*.log || true
 	@cat build/signoff/steps.txt
 	@! grep -q '^FAIL' build/signoff/steps.txt
+
+# SPARE SURVEY
+# Ties by fanout and distance, registers on a grid with the spare clusters
+# that would cover them, and the partition's room, read from a built
+# release (run 039). SURVEY_BUILD names its build folder.
+SURVEY_BUILD ?= build
+SURVEY_DIR ?= build/survey
+
+.PHONY: spare-survey
+spare-survey:
+	$(call need,$(SURVEY_BUILD)/fcp_probe/final.def $(SURVEY_BUILD)/fcp_top/final.def)
+	@mkdir -p $(SURVEY_DIR)
+	$(PYTHON) scripts/spare_survey.py \
+	  --level fcp_probe $(SURVEY_BUILD)/fcp_probe/final.def $(SURVEY_BUILD)/fcp_probe/floorplan/floorplan.json \
+	  --level fcp_top $(SURVEY_BUILD)/fcp_top/final.def $(SURVEY_BUILD)/fcp_top/floorplan/floorplan.json \
+	  --lef $(STDCELL_LEF) $(foreach m,$(probe_MACROS) $(top_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
+	    $(SURVEY_BUILD)/fcp_probe/views/fcp_probe.lef \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --partition fcp_probe \
+	  | tee $(SURVEY_DIR)/spare_survey.txt

@@ -64,6 +64,7 @@ CAUSES = [
     ("removal delay cells", True),
     ("window delay cells", True),
     ("scan lockup latches", False),
+    ("spare cells", False),
     ("ties", False),
     ("antenna diodes at the partitions", False),
     ("antenna diodes of the router", False),
@@ -91,6 +92,8 @@ NAME_CAUSES = [
 ]
 REBUFFER = re.compile(r"^rebuffer\d+$")
 LOCKUP = re.compile(r"^scan_lockup_")
+# Spare clusters, their ties included (flow/spares.tcl)
+SPARE = re.compile(r"^spare_\d+_[a-z]+_\d+$")
 # The clock inverters of the falling-edge ranks are copied per sink cluster
 # under the name of the synthesized inverter with a suffix.
 INVERTER_COPY = re.compile(r"^(_\d+_)_\d+$")
@@ -503,6 +506,8 @@ def classify(level, masters, synthesized, floorplanned, placed):
         name, master = cell["name"], cell["master"]
         if LOCKUP.match(name):
             cause = "scan lockup latches"
+        elif SPARE.match(name):
+            cause = "spare cells"
         elif TIE.match(master):
             cause = "ties"
         elif name in synthesized:

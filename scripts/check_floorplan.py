@@ -4,7 +4,9 @@
 Checks utilization, keep-outs, pin sides, macro places and orientations, the
 routing layers, the scan flops and, at the top, that the north band, the
 partitions, the south spine and the margins fit the die with channels of at
-most 25 um. Prints each check and exits 1 on any miss.
+most 25 um. On every level it counts the pins on each tie net, and holds the
+spare cell clusters to their mix, their share of the standard-cell area and
+their reach over the registers. Prints each check and exits 1 on any miss.
 """
 
 import argparse
@@ -24,6 +26,17 @@ OUTLINE_RATIO = 4.0
 OUTLINE_RATIO_TOLERANCE = 0.01
 MIN_FIT_WIDTH_UM = 1300.0
 REGIONS = ("north_band", "south_spine", "fit", "partitions", "channels", "max_channel")
+
+# TIES AND SPARES
+TIE_PINS_MAX = 8
+TIE_OUTPUTS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\w+?)_\d+$")
+SPARE_MIX = {"sg13g2_sdfrbpq_1": 2, "sg13g2_mux2_1": 2, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2,
+             "sg13g2_inv_1": 2, "sg13g2_xor2_1": 1, "sg13g2_a21oi_1": 1, "sg13g2_o21ai_1": 1,
+             "sg13g2_buf_4": 1, "sg13g2_dlygate4sd3_1": 1, "sg13g2_tielo": 4, "sg13g2_tiehi": 1}
+SPARE_SHARE = (0.01, 0.025)
+REGISTER = re.compile(r"^sg13g2_(s?dfrbp|s?dfrbpq|dllrq|dlhq|dlhrq)_")
+FILL = re.compile(r"^sg13g2_(fill|decap)")
 
 
 class Checks:
@@ -338,12 +351,92 @@ def check_regions(checks, plan, design):
             component["x"] if component else "-", component["y"] if component else "-", box[0], box[1]))
 
 
+def check_ties(checks, design):
+    """Pins on every tie net, the tie's own output left out."""
+    ties = [c for c in design["components"] if c["master"] in TIE_OUTPUTS]
+    if design["nets"] is None:
+        checks.check("tie nets", False, "cannot read the nets of %d tie cells" % len(ties))
+        return
+    pins = {}
+    for net, connections in design["nets"].items():
+        for component, pin in connections:
+            pins.setdefault((component, pin), net)
+    counts = {}
+    for tie in ties:
+        net = pins.get((tie["name"], TIE_OUTPUTS[tie["master"]]))
+        counts[tie["name"]] = 0 if net is None else len(design["nets"][net]) - 1
+    over = sorted((n, name) for name, n in counts.items() if n > TIE_PINS_MAX)
+    checks.check("tie nets", bool(ties) and not over,
+                 "%d tie cells, at most %d pins a tie, %d over %d%s" % (
+                     len(ties), max(counts.values(), default=0), len(over), TIE_PINS_MAX,
+                     ", such as %s with %d" % (over[-1][1], over[-1][0]) if over else ""))
+
+
+def check_spares(checks, design, sizes, settings, blocks):
+    """Spare clusters complete, fixed, within their area share, and near every register."""
+    block_names = {c["name"] for c in blocks}
+    cells = [c for c in design["components"] if c["name"] not in block_names and c["x"] is not None]
+    clusters = {}
+    for cell in cells:
+        match = SPARE_NAME.match(cell["name"])
+        if match:
+            clusters.setdefault(int(match.group(1)), []).append(cell)
+    if not clusters:
+        checks.check("spare clusters", False, "no cell named spare_<cluster>_<role>_<n>")
+        return
+    broken = []
+    for index, members in sorted(clusters.items()):
+        mix = {}
+        for cell in members:
+            mix[cell["master"]] = mix.get(cell["master"], 0) + 1
+        if mix != SPARE_MIX or any(cell["status"] not in ("FIRM", "FIXED") for cell in members):
+            broken.append(index)
+    checks.check("spare clusters", not broken,
+                 "%d clusters of %d cells, %d not of the mix or not fixed%s" % (
+                     len(clusters), sum(SPARE_MIX.values()), len(broken),
+                     ", such as spare_%d" % broken[0] if broken else ""))
+
+    spare_area = sum(area(footprint(c, sizes)) for members in clusters.values() for c in members)
+    cell_area = sum(area(footprint(c, sizes)) for c in cells if c["master"] in sizes and not FILL.match(c["master"]))
+    share = spare_area / cell_area if cell_area else 0.0
+    checks.check("spare area", SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+                 "%.1f um2, %.2f%% of %.1f um2 of standard cells, within %.1f%% to %.1f%%" % (
+                     spare_area, 100 * share, cell_area, 100 * SPARE_SHARE[0], 100 * SPARE_SHARE[1]))
+
+    if "FCP_SPARE_REACH" not in settings:
+        checks.check("spare reach", False, "no FCP_SPARE_REACH in the settings")
+        return
+    reach = float(settings["FCP_SPARE_REACH"])
+    middles = []
+    for members in clusters.values():
+        boxes = [footprint(c, sizes) for c in members]
+        middles.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                        (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+    registers = [c for c in cells if REGISTER.match(c["master"]) and not SPARE_NAME.match(c["name"])
+                 and c["master"] in sizes]
+    far = []
+    worst = 0.0
+    for cell in registers:
+        box = footprint(cell, sizes)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        distance = min(abs(x - mx) + abs(y - my) for mx, my in middles)
+        worst = max(worst, distance)
+        if distance > reach:
+            far.append(cell["name"])
+    checks.check("spare reach", bool(registers) and not far,
+                 "%d registers, farthest %.1f um from a cluster, %d beyond %.0f um%s" % (
+                     len(registers), worst, len(far), reach, ", such as %s" % far[0] if far else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("plan", type=Path, help="floorplan.json from flow/floorplan.py")
     parser.add_argument("def_file", type=Path, help="the placed design")
     parser.add_argument("--lef", nargs="+", default=[], help="LEF files with the cells' and macros' sizes")
     parser.add_argument("--settings", nargs="+", default=[], help="the flow's config.mk files")
+    parser.add_argument("--spares", action="store_true", help="also the tie nets and the spare clusters")
+    parser.add_argument("--spares-only", action="store_true",
+                        help="only the tie nets and spare clusters, as on a routed design")
     args = parser.parse_args()
 
     try:
@@ -358,6 +451,12 @@ def main():
     checks = Checks()
     print("plan %s, design %s" % (args.plan, args.def_file))
     blocks = check_macros(checks, plan, design, sizes)
+    if args.spares or args.spares_only:
+        check_ties(checks, design)
+        check_spares(checks, design, sizes, settings, blocks)
+    if args.spares_only:
+        print("%d checks, %d missed" % (checks.count, checks.misses))
+        return 1 if checks.misses else 0
     check_cells(checks, plan, design, sizes, blocks)
     check_clock_gates(checks, plan, design)
     check_pins(checks, plan, design)

@@ -79,3 +79,46 @@ write("first_outline", plan, design)
 del plan["regions"]["fit"]
 write("no_fit", plan)
 write("new_outline", *outline("probe_new", 1054.62, 1492.32))
+
+
+# TIES AND SPARES
+SPARE_MIX = [("flop_0", "sg13g2_sdfrbpq_1"), ("flop_1", "sg13g2_sdfrbpq_1"), ("mux_0", "sg13g2_mux2_1"),
+             ("mux_1", "sg13g2_mux2_1"), ("nand_0", "sg13g2_nand2_1"), ("nand_1", "sg13g2_nand2_1"),
+             ("nor_0", "sg13g2_nor2_1"), ("nor_1", "sg13g2_nor2_1"), ("inv_0", "sg13g2_inv_1"),
+             ("inv_1", "sg13g2_inv_1"), ("xor_0", "sg13g2_xor2_1"), ("aoi_0", "sg13g2_a21oi_1"),
+             ("oai_0", "sg13g2_o21ai_1"), ("buf_0", "sg13g2_buf_4"), ("delay_0", "sg13g2_dlygate4sd3_1"),
+             ("tielo_0", "sg13g2_tielo"), ("tielo_1", "sg13g2_tielo"), ("tielo_2", "sg13g2_tielo"),
+             ("tielo_3", "sg13g2_tielo"), ("tiehi_0", "sg13g2_tiehi")]
+
+
+def spares_case():
+    """A tie with nine pins beside one with eight, a whole spare cluster and
+    one short of its buffer, and a register 400 um from both clusters."""
+    plan = {"design": "spares_case", "die": [0, 0, 800, 200], "core": [10, 10, 790, 190], "macros": [],
+            "halos": [], "keepouts": [], "pins": [], "fixed_pins": [], "macro_orients": ["R0"],
+            "utilization_target": None, "utilization_min": None, "top_signal_layer": "Metal5", "regions": {}}
+    rows = []
+    nets = []
+    for tie, loads, x in (("u_tie_nine", 9, 20), ("u_tie_eight", 8, 60)):
+        rows.append("    - %s sg13g2_tielo + PLACED ( %d 20000 ) N ;" % (tie, 1000 * x))
+        pins = ["( %s L_LO )" % tie]
+        for index in range(loads):
+            name = "%s_load_%d" % (tie, index)
+            rows.append("    - %s sg13g2_inv_1 + PLACED ( %d 30000 ) N ;" % (name, 1000 * x + 2400 * index))
+            pins.append("( %s A )" % name)
+        nets.append("    - %s_net %s ;" % (tie, " ".join(pins)))
+    for cluster, x in ((0, 100), (1, 140)):
+        for index, (role, master) in enumerate(SPARE_MIX):
+            if cluster == 1 and role == "buf_0":
+                continue
+            rows.append("    - spare_%d_%s %s + FIRM ( %d %d ) N ;" % (
+                cluster, role, master, 1000 * x + 2000 * (index % 5), 50000 + 3780 * (index // 5)))
+    rows.append("    - u_near_flop sg13g2_sdfrbpq_1 + PLACED ( 130000 100000 ) N ;")
+    rows.append("    - u_far_flop sg13g2_sdfrbpq_1 + PLACED ( 560000 100000 ) N ;")
+    text = ["# Written by make_cases.py", "VERSION 5.8 ;", "DESIGN spares_case ;", "UNITS DISTANCE MICRONS 1000 ;",
+            "DIEAREA ( 0 0 ) ( 800000 200000 ) ;", "COMPONENTS %d ;" % len(rows)] + rows + [
+            "END COMPONENTS", "NETS %d ;" % len(nets)] + nets + ["END NETS", "END DESIGN"]
+    return plan, "\n".join(text) + "\n"
+
+
+write("spares", *spares_case())

@@ -1,0 +1,1 @@
+export FCP_SPARE_REACH = 250
