@@ -517,3 +517,18 @@ test-lockstep-fault:
 	grep -q "LOCKSTEP MISMATCH .*u_cordic\.[xyz]" $(LOCKSTEP_FAULT_DIR)/runs/*.log \
 	  || { cat $(LOCKSTEP_FAULT_DIR)/check.log; echo "test-lockstep-fault: no mismatch on the vector registers"; exit 1; }
 	@echo "test-lockstep-fault: the enable without its flush term was refused"
+
+# HOLD SURVEY
+# The partition's hold cells and the slack their ends had before repair
+# (flow/hold_survey.tcl, run 039), on a database of a built release:
+# SURVEY_DB=<.../4_1_cts.odb or 6_final.odb>, HOLD_SURVEY_ESTIMATE=placement
+# or global_routing.
+HOLD_SURVEY_ESTIMATE ?= placement
+
+.PHONY: hold-survey
+hold-survey:
+	$(call need,$(SURVEY_DB))
+	@mkdir -p $(SURVEY_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FCP_SDC=$(abspath $(probe_SDC)) FCP_FLOW_DIR=$(CURDIR)/flow \
+	FCP_DB=$(SURVEY_DB) FCP_ESTIMATE=$(HOLD_SURVEY_ESTIMATE) \
+	$(PLACER) -threads 4 -exit flow/hold_survey.tcl | tee $(SURVEY_DIR)/hold_survey_$(notdir $(basename $(SURVEY_DB))).txt

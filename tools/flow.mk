@@ -56,8 +56,9 @@ define stage
 endef
 
 # The placer's hold repair also pads ends that already meet its margin
-# unless told otherwise; the top's hold repairs keep to the ends under it.
-TOP_HOLD_ARGS := -hold_missed_only
+# unless told otherwise; every hold repair of both levels keeps to the ends
+# under it.
+HOLD_ARGS := -hold_missed_only
 
 # $(call orfs,LEVEL,STEPS): steps of the flow's own Makefile for one level
 orfs = unset MAKEFLAGS MFLAGS MAKEOVERRIDES MAKELEVEL; \
@@ -65,7 +66,7 @@ orfs = unset MAKEFLAGS MFLAGS MAKEOVERRIDES MAKELEVEL; \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD)/$($(1)_DESIGN)/orfs \
   FCP_BUILD=$(BUILD)/$($(1)_DESIGN) FCP_SDC=$(abspath $($(1)_SDC)) \
-  $(if $(filter top,$(1)),FCP_HOLD_ARGS="$(TOP_HOLD_ARGS)") \
+  FCP_HOLD_ARGS="$(HOLD_ARGS)" \
   OPENROAD_EXE=$(PLACER) NUM_CORES=$(FLOW_THREADS) OR_SEED=$(FLOW_SEED) $(2)
 
 results = $(BUILD)/$($(1)_DESIGN)/orfs/results/ihp-sg13g2/$($(1)_DESIGN)/$(or $(2),base)
@@ -87,13 +88,15 @@ FLOORPLAN_INPUTS = $(if $(filter top,$(1)),$(BUILD)/fcp_probe/stamps/abstract $(
   flow/floorplan.py flow/platform.mk flow/$(1)/config.mk flow/outline.tcl flow/pins.tcl \
   flow/macros.tcl flow/scan_swap.tcl flow/$(1)/pdn.tcl $($(1)_SDC)
 GPLACE_INPUTS = flow/hooks/derate.tcl flow/hooks/timing_report.tcl \
-  flow/hooks/post_global_place.tcl flow/scan_stitch.tcl flow/checks.tcl
+  flow/hooks/post_global_place.tcl flow/scan_stitch.tcl flow/checks.tcl \
+  flow/ties.tcl flow/spares.tcl flow/spare_places.py
 PLACE_INPUTS = flow/hooks/derate.tcl flow/hooks/timing_report.tcl flow/hooks/post_detail_place.tcl \
   flow/checks.tcl
-CTS_INPUTS = flow/hooks/derate.tcl flow/hooks/post_cts.tcl flow/hooks/stage_report.tcl $($(1)_SDC) \
+CTS_INPUTS = flow/hooks/derate.tcl flow/hooks/post_cts.tcl flow/hooks/stage_report.tcl flow/hooks/hold_args.tcl $($(1)_SDC) \
   flow/$(1)/post_cts.tcl $(if $(filter top,$(1)),flow/top/pre_cts.tcl flow/top/reset_trunk.tcl flow/top/clock_trunk.tcl \
   flow/top/gate_trees.tcl flow/top/clock_balance.tcl flow/scenes.tcl)
 GROUTE_INPUTS = flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl flow/hooks/stage_report.tcl \
+  flow/hooks/hold_args.tcl \
   $(if $(filter top,$(1)),flow/top/pre_global_route.tcl)
 ROUTE_INPUTS = flow/hooks/pre_detail_route.tcl
 FINAL_INPUTS = flow/hooks/post_final_report.tcl flow/hooks/stage_report.tcl flow/write_def.tcl \
@@ -165,7 +168,7 @@ run-place-$(1):
 .PHONY: cts-$(1) run-cts-$(1)
 cts-$(1): place-$(1)
 	$$(call stage,cts-$(1),$(BUILD)/$($(1)_DESIGN)/stamps/cts,\
-	  $(BUILD)/$($(1)_DESIGN)/stamps/place $(call CTS_INPUTS,$(1)),$(FLOW_SEED) $(if $(filter top,$(1)),$(TOP_HOLD_ARGS)),run-cts-$(1))
+	  $(BUILD)/$($(1)_DESIGN)/stamps/place $(call CTS_INPUTS,$(1)),$(FLOW_SEED) $(HOLD_ARGS),run-cts-$(1))
 
 run-cts-$(1):
 	$(call orfs,$(1),do-4_1_cts do-4_cts)
@@ -176,7 +179,7 @@ run-cts-$(1):
 .PHONY: groute-$(1) run-groute-$(1)
 groute-$(1): cts-$(1)
 	$$(call stage,groute-$(1),$(BUILD)/$($(1)_DESIGN)/stamps/groute,\
-	  $(BUILD)/$($(1)_DESIGN)/stamps/cts $(call GROUTE_INPUTS,$(1)),$(FLOW_SEED) $(if $(filter top,$(1)),$(TOP_HOLD_ARGS)),run-groute-$(1))
+	  $(BUILD)/$($(1)_DESIGN)/stamps/cts $(call GROUTE_INPUTS,$(1)),$(FLOW_SEED) $(HOLD_ARGS),run-groute-$(1))
 
 run-groute-$(1):
 	$(call orfs,$(1),do-5_1_grt)
@@ -235,7 +238,7 @@ PROBE_ECO_RESULTS = $(call results,probe,eco)
 .PHONY: eco-probe run-eco-probe
 eco-probe: route-probe
 	$(call stage,eco-probe,$(BUILD)/fcp_probe/stamps/eco,\
-	  $(BUILD)/fcp_probe/stamps/route flow/probe/eco.tcl flow/scenes.tcl $(probe_SDC),$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(FLOW_THREADS),run-eco-probe)
+	  $(BUILD)/fcp_probe/stamps/route flow/probe/eco.tcl flow/scenes.tcl $(probe_SDC),$(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(HOLD_ARGS) $(FLOW_THREADS),run-eco-probe)
 
 run-eco-probe:
 	rm -rf $(PROBE_ECO_RESULTS) $(call logs,probe,eco) $(call reports,probe,eco)
@@ -244,7 +247,7 @@ run-eco-probe:
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) FCP_SDC=$(abspath $(probe_SDC)) FCP_FLOW_DIR=$(CURDIR)/flow \
 	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REPORTS_DIR=$(call reports,probe,eco) \
 	FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/platform.mk)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	FCP_DB=$(call results,probe)/5_route.odb FCP_ECO_DB=$(PROBE_ECO_RESULTS)/5_route.odb \
+	FCP_HOLD_ARGS="$(HOLD_ARGS)" FCP_DB=$(call results,probe)/5_route.odb FCP_ECO_DB=$(PROBE_ECO_RESULTS)/5_route.odb \
 	$(PLACER) -threads $(FLOW_THREADS) -exit flow/probe/eco.tcl > $(call logs,probe,eco)/5_4_eco.log 2>&1 \
 	  || { tail -20 $(call logs,probe,eco)/5_4_eco.log; exit 1; }
 	grep -h "^eco" $(call logs,probe,eco)/5_4_eco.log
@@ -252,7 +255,7 @@ run-eco-probe:
 .PHONY: eco-top run-eco-top
 eco-top: route-top
 	$(call stage,eco-top,$(BUILD)/fcp_top/stamps/eco,\
-	  $(BUILD)/fcp_top/stamps/route flow/top/eco.tcl flow/top/clock_balance.tcl flow/scenes.tcl $(top_SDC),$(ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_HOLD_ARGS) $(FLOW_THREADS),run-eco-top)
+	  $(BUILD)/fcp_top/stamps/route flow/top/eco.tcl flow/top/clock_balance.tcl flow/scenes.tcl $(top_SDC),$(ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(HOLD_ARGS) $(FLOW_THREADS),run-eco-top)
 
 run-eco-top:
 	rm -rf $(ECO_RESULTS) $(call logs,top,eco) $(call reports,top,eco)
@@ -262,7 +265,7 @@ run-eco-top:
 	FCP_LEVEL_DIR=$(CURDIR)/flow/top FCP_FLOW_DIR=$(CURDIR)/flow \
 	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REPORTS_DIR=$(call reports,top,eco) \
 	FILL_CELLS="$$(sed -n 's/^export FILL_CELLS = //p' flow/platform.mk)" ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-	FCP_HOLD_ARGS="$(TOP_HOLD_ARGS)" FCP_DB=$(call results,top)/5_route.odb FCP_ECO_DB=$(ECO_RESULTS)/5_route.odb \
+	FCP_HOLD_ARGS="$(HOLD_ARGS)" FCP_DB=$(call results,top)/5_route.odb FCP_ECO_DB=$(ECO_RESULTS)/5_route.odb \
 	$(PLACER) -threads $(FLOW_THREADS) -exit flow/top/eco.tcl > $(call logs,top,eco)/5_4_eco.log 2>&1 \
 	  || { tail -20 $(call logs,top,eco)/5_4_eco.log; exit 1; }
 	grep -h "^eco" $(call logs,top,eco)/5_4_eco.log
