@@ -229,7 +229,7 @@ check-ir:
 	  | tee $(TARGETS_DIR)/ir.log
 
 .PHONY: check-targets
-check-targets: flat-timing check-clocks check-window check-holdfix check-utilization check-ir port-reports check-holdfix-band \
+check-targets: flat-timing check-clocks check-window check-holdfix check-utilization check-ir port-reports check-holdfix-band check-spares \
   check-power check-gate-drive
 
 # CLOCK GATE DRIVE
