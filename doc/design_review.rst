@@ -452,3 +452,69 @@ the trunks' taps, with the RTL, the partition and the trunks of release
      - the gate drive check, which counts inversions from each gate to its
        registers and the levels against the gate table and is seen to fail
        on an odd count; sign-off setup at slow (runs 036 and 037)
+
+Review of the spare cell and metal-only ECO revision (releases 2.2 and 2.3)
+---------------------------------------------------------------------------
+
+The plan's revision for releases 2.2 and 2.3 (spare cells, shared ties,
+the window in ``func`` and a hold margin in the base layers, then a
+functional change in metal only) was reviewed in the same way before the
+flow was changed. Rows DR-28 and DR-29 concern release 2.3, whose change
+is designed only once release 2.2 is tagged; their tests are not written
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-28
+     - The CIC has 1,540 and 6,860 of its 8,000 gain in samples 0 and 1,
+       so with ``THRESHOLD`` at 1000 three probes of the substitution case
+       read 534 in sample 0 and are substituted by magnitude. A hold that
+       starts there keeps six probes on a zero prediction in samples 1 to
+       3, where revision 1 lost only vector 0. A count of samples above the
+       threshold that a start clears to 0 also reads as held, and the
+       kit's flops reset only to 0.
+     - medium
+     - A substitution in samples 0 and 1 starts no hold. The hold is a
+       count of samples still to hold, set to 3 below the threshold,
+       counted down above it, released at 0, and set to 0 by ``START``, a
+       break and a reset.
+     - release 2.3 (not yet run): each probe's substitution flag and tag
+       over samples 0 to 5; a hovering probe; the swap-return case
+       re-timed, with the mutant that drops the restart term killed
+   * - DR-29
+     - The model's tests regenerate every committed case; five expect
+       revision 1's substitution. A model changed for revision 2 fails
+       ``make ci``, and regenerated cases fail the release 2.2 bench.
+     - medium
+     - The model takes the revision as an option, revision 1's cases stay,
+       revision 2's cases live in the ECO's patch, and the model's tests
+       regenerate both.
+     - release 2.3 (not yet run): ``make ci`` on the commit that changes
+       the model; one ``make signoff`` that runs both revisions' benches
+   * - DR-30
+     - ``ID`` was a constant inside the host read multiplexer, folded in
+       by synthesis, on the path from the bridge's access address to its
+       response data, the top's least setup slack. Revision 2 in metal
+       only would need a spare gate on about 250 um of wire, 0.9 to 1.3 ns
+       at slow.
+     - medium
+     - ``ID`` bits 3:0 come from ``fcp_revision``, a tiehi and a tielo a
+       bit, kept through synthesis and layout; a revision moves only metal.
+     - the bench's ``ID`` reads; the routed equivalence with the ties
+       kept; sign-off setup at the response data bits (run 040)
+   * - DR-31
+     - A cluster's 30 held inputs on two ties would put at least 15 pins
+       on a tie, against the fanout limit of 8 that the sign-off's
+       electrical check holds on every net.
+     - low
+     - Four tielo and one tiehi a cluster, at most 8 pins a tie, 20 cells
+       and 303 um2.
+     - the floorplan check's tie net count, refused on a tie with nine
+       (``make test-floorplan``); the sign-off's electrical check (run 040)

@@ -572,16 +572,14 @@ from a checkout of their tags.
        minimum RC for fast (capacitance 1.12, 1.00 and 0.88 times the
        extracted figure, resistance as extracted)
      - ``scripts/spef_corners.py`` on the flow's final extraction
-   * - ``LEVEL_func.sdc``
-     - the functional constraints, with the port budgets resolved on the
-       routed tree at slow on maximum RC
-     - ``flow/write_mode_sdc.tcl`` (``write_sdc``)
-   * - ``LEVEL_shift_slow.sdc``, ``_typ``, ``_fast``, and the same for
-       ``capture``
-     - the test modes' constraints once a corner, with the port budgets
+   * - ``LEVEL_func_slow.sdc``, ``_typ``, ``_fast``, and the same for
+       ``shift`` and ``capture``
+     - each mode's constraints once a corner, with the port budgets
        resolved on that corner's libraries and parasitics and that
        corner's clock-pin window as inter-clock hold uncertainty (0.35,
-       0.25 and 0.20 ns with the 50 ps)
+       0.25 and 0.20 ns with the 50 ps): in ``func`` between ``clk_core``
+       and ``clk_link`` only (the partition has no ``clk_link`` and no
+       window in ``func``), in the test modes between every two clocks
      - ``flow/write_mode_sdc.tcl`` (``write_sdc``), one session each
    * - ``LEVEL_pins.csv``
      - every pin with its side, order along the side, layer and position
@@ -596,9 +594,9 @@ Notes on the views:
   outline from the LEF.
 * The three SPEF files hold the same resistors and capacitors and differ
   only in their ``*C_UNIT`` header line (1.12, 1 and 0.88 pF).
-* The test modes' SDCs carry each corner's own clock-pin window as
+* Every mode's SDCs carry each corner's own clock-pin window as
   inter-clock hold uncertainty, so a chip timing the block at fast uses
-  the fast file. A chip timing the block in its context with the real
+  the fast file. Up to release 2.1 ``func`` had one file with no window. A chip timing the block in its context with the real
   skew of its own tree can drop those lines and hold the skew to the
   window instead. Release 1.1's files carried the slow corner's 0.30 ns at
   every corner.

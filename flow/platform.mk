@@ -20,6 +20,7 @@ include $(FCP_BUILD)/floorplan/floorplan.mk
 export FOOTPRINT_TCL = $(FCP_FLOW_DIR)/outline.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export MACRO_PLACE_HALO = 0 0
+export PRE_FLOORPLAN_TCL = $(FCP_FLOW_DIR)/hooks/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FCP_FLOW_DIR)/scan_swap.tcl
 export PDN_TCL = $(FCP_LEVEL_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2

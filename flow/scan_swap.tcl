@@ -81,6 +81,14 @@ foreach inst $flops {
 }
 
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
+
+# The revision field's tie cells leave dont_touch until they are placed
+# (flow/hooks/pre_floorplan.tcl); their nets stay kept.
+foreach inst [$block getInsts] {
+  if {[regexp {u_revision\.g_bit\\?\[\d+\\?\]\.u_(high|low)$} [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
 puts "scan swap: end, constraints read again"
 
 dict for {pair count} $counts {

@@ -103,6 +103,30 @@ foreach blockage [$block getBlockages] {
   lappend blocked [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
+# The stitch puts its lockup latches beside the scan ports and the
+# partitions' scan pins after this step, so those places count as
+# registers too.
+foreach bterm [$block getBTerms] {
+  if {[string match scan_* [$bterm getName]]} {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} {
+      lappend registers [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[string match scan_* [[$iterm getMTerm] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend registers [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      }
+    }
+  }
+}
 if {![llength $registers]} {
   error "spares: the level has no registers"
 }

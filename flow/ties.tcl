@@ -116,7 +116,7 @@ puts "ties: $ties_before tie cells before sharing, $ties_after after"
 # puts such a cell anywhere.
 set revision_pairs 0
 foreach inst [$block getInsts] {
-  if {![regexp {^(.*u_revision\.g_bit\[\d+\]\.)u_high$} [$inst getName] -> prefix]} {
+  if {![regexp {^(.*u_revision\.g_bit\\?\[\d+\\?\]\.)u_high$} [$inst getName] -> prefix]} {
     continue
   }
   set low [$block findInst ${prefix}u_low]

@@ -1,7 +1,6 @@
 # Constraints of one mode for the hand-off, with the port budgets resolved
-# on the routed tree at the corner of the libraries given: the slow one for
-# func, each corner for the test modes, whose clock-pin window follows the
-# corner's role. Each is written in a session of its own, since the
+# on the routed tree at the corner of the libraries given, whose clock-pin
+# window follows the corner's role. Each is written in a session of its own, since the
 # constraints branch on the mode and the role when they are read.
 foreach library $::env(FCP_LIBS) {
   read_liberty $library

@@ -222,6 +222,8 @@ CASE_VALUES = {"0": "0", "zero": "0", "1": "1", "one": "1"}
 # The clock-pin window of the test modes, on top of the 50 ps of hold
 # uncertainty, by corner
 WINDOW_HOLD = {"slow": 0.35, "typ": 0.25, "fast": 0.20}
+# In func the window holds between the one synchronous pair
+FUNC_WINDOW_PAIR = ("clk_core", "clk_link")
 INTER_CLOCK = re.compile(r"-(?:rise_|fall_)?from \[get_clocks \{?(\S+?)\}?\].*?-(?:rise_|fall_)?to \[get_clocks \{?(\S+?)\}?\]")
 
 
@@ -275,14 +277,22 @@ def check_sdc(path, mode, modes, clocks, ports, instances):
         problems.append("creates no clock %s" % listing(set(clocks) - set(created)))
     base, _, corner = mode.partition("_")
     inter_clock = objects.pop("inter_clock")
-    if corner and base != "func":
-        # each corner's file carries that corner's window between every two clocks
+    if corner:
+        # each corner's file carries that corner's window between every two
+        # clocks, and in func between the synchronous pair only
         if corner not in WINDOW_HOLD:
             problems.append("mode %s names no corner of %s" % (mode, " ".join(WINDOW_HOLD)))
         else:
             wanted = WINDOW_HOLD[corner]
             pairs = {(launch, capture) for launch, capture, _ in inter_clock}
-            missing = {(a, b) for a in created for b in created if a != b} - pairs
+            windowed = set(created) if base != "func" else set(created) & set(FUNC_WINDOW_PAIR)
+            if base == "func" and len(windowed) < 2:
+                windowed = set()
+            missing = {(a, b) for a in windowed for b in windowed if a != b} - pairs
+            extra = {(a, b) for a, b in pairs if a not in windowed or b not in windowed}
+            if extra:
+                problems.append("hold window from %s, which mode %s has not" % (
+                    ", ".join("%s to %s" % pair for pair in sorted(extra)), base))
             if missing:
                 problems.append("no hold window from %s" % ", ".join("%s to %s" % pair for pair in sorted(missing)))
             for launch, capture, value in inter_clock:

@@ -6,7 +6,7 @@ source $::env(FCP_FLOW_DIR)/hooks/timing_report.tcl
 # the spare cells are from the start.
 set fixed 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {u_revision\.g_bit\[\d+\]\.u_(high|low)$} [$inst getName]]} {
+  if {[regexp {u_revision\.g_bit\\?\[\d+\\?\]\.u_(high|low)$} [$inst getName]]} {
     $inst setPlacementStatus FIRM
     incr fixed
   }
