@@ -86,7 +86,7 @@ write_def = FCP_DB=$(call results,$(1),$(4))/$(2) FCP_DEF=$(BUILD)/$($(1)_DESIGN
 
 FLOORPLAN_INPUTS = $(if $(filter top,$(1)),$(BUILD)/fcp_probe/stamps/abstract $(BUILD)/fcp_probe/stamps/views) \
   flow/floorplan.py flow/platform.mk flow/$(1)/config.mk flow/outline.tcl flow/pins.tcl \
-  flow/macros.tcl flow/scan_swap.tcl flow/$(1)/pdn.tcl $($(1)_SDC)
+  flow/macros.tcl flow/scan_swap.tcl flow/hooks/pre_floorplan.tcl flow/$(1)/pdn.tcl $($(1)_SDC)
 GPLACE_INPUTS = flow/hooks/derate.tcl flow/hooks/timing_report.tcl \
   flow/hooks/post_global_place.tcl flow/scan_stitch.tcl flow/checks.tcl \
   flow/ties.tcl flow/spares.tcl flow/spare_places.py
@@ -474,9 +474,9 @@ endef
 # top's timing views and LEF are written like the partition's, one session
 # a corner on that corner's parasitics.
 HANDOFF := $(BUILD)/handoff
-# The test modes' constraints are written once a corner, each with that
+# Every mode's constraints are written once a corner, each with that
 # corner's clock-pin window, on that corner's libraries and parasitics.
-HANDOFF_MODES := func shift_slow shift_typ shift_fast capture_slow capture_typ capture_fast
+HANDOFF_MODES := func_slow func_typ func_fast shift_slow shift_typ shift_fast capture_slow capture_typ capture_fast
 top_VIEW_LIBS = $(call corner_libs,$(1)) $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(word 2,$(subst :, ,$(CORNER_LIBS_$(1)))).lib \
   $(or $(2),$(PROBE_VIEWS))/fcp_probe_$(1).lib
 probe_CLOCKS := clk_core clk_adc
