@@ -577,6 +577,17 @@ picture-probe picture-top: picture-%: place-%
 	  doc/img/$($*_DESIGN)_placed.png --lef $($*_PICTURE_LEFS) --width $($*_PICTURE_WIDTH) \
 	  > $(BUILD)/$($*_DESIGN)/picture.log 2>&1
 
+# The placed level with its spare clusters, each with the outline of the
+# reach within which every register must lie
+.PHONY: picture-spares-probe picture-spares-top
+picture-spares-probe picture-spares-top: picture-spares-%: place-%
+	mkdir -p doc/img
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/$($*_DESIGN)/placed.def $(BUILD)/$($*_DESIGN)/floorplan/floorplan.json \
+	  doc/img/$($*_DESIGN)_spares.png --lef $($*_PICTURE_LEFS) --width $($*_PICTURE_WIDTH) \
+	  --spares $$(sed -n 's/^export FCP_SPARE_REACH = //p' flow/platform.mk) \
+	  > $(BUILD)/$($*_DESIGN)/picture_spares.log 2>&1 || { cat $(BUILD)/$($*_DESIGN)/picture_spares.log; exit 1; }
+	grep "^picture" $(BUILD)/$($*_DESIGN)/picture_spares.log
+
 # The routed level, with its signal wires
 .PHONY: picture-routed-probe picture-routed-top
 picture-routed-probe picture-routed-top: picture-routed-%: final-%
