@@ -131,6 +131,19 @@ foreach inst [$block getInsts] {
 # rising edge. Its reset is tied off.
 set latch_master [::scan_master sg13g2_dllrq_1]
 set tie_master [::scan_master sg13g2_tiehi]
+# A latch takes the launching flop's clock ahead of its clock gate. The
+# latch stands beside the cell that it feeds, often far from the gate's
+# group, where a leaf of the gated tree came to 161 ps of slew at typical
+# (layout v). In shift the gates are open, so both edges are the same.
+proc ::scan_ungated {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^sg13g2_slgcp_} [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm CLK] getNet]
+    }
+  }
+  return $net
+}
+
 proc ::scan_lockup {block name clock x y latch_master tie_master} {
   set latch [odb::dbInst_create $block $latch_master $name]
   $latch setLocation $x $y
@@ -311,7 +324,7 @@ if {![llength $partitions]} {
 
       set launch_kind $kind
       set launch_domain $domain
-      set launch_net [expr {$kind eq "partition" ? $core_net : [[[lindex $cells end] findITerm CLK] getNet]}]
+      set launch_net [expr {$kind eq "partition" ? $core_net : [::scan_ungated [[[lindex $cells end] findITerm CLK] getNet]]}]
     }
 
     # The last partition's scan_out reaches the port through a latch beside

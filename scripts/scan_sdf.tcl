@@ -38,7 +38,9 @@ foreach name [lrange [split $section \n] 1 end-1] {
     set driver [get_ports -quiet $name]
   }
   set net [expr {[llength $driver] ? [get_nets -quiet -of_objects $driver] : ""}]
-  if {[llength $net] && ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+  # A spare cell's output has no net at all.
+  if {[llength $driver] && (![llength $net]
+      || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
     incr unloaded
   } else {
     lappend missing $name
