@@ -4,8 +4,8 @@ fcp_probe,bench_vector_cycles,140
 fcp_probe,cell_area_um2,288827
 fcp_probe,core_area_um2,768112
 fcp_probe,die_area_um2,783541
-fcp_probe,excepted_endpoints,44
-fcp_probe,exceptions,10
+fcp_probe,excepted_endpoints,48
+fcp_probe,exceptions,12
 fcp_probe,hold_slack_ns,0.061732
 fcp_probe,max_delays_ns,7.142
 fcp_probe,period_ns,7.142
