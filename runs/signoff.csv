@@ -24,7 +24,7 @@ fcp_top,exceptions,18
 fcp_top,hold_slack_ns,0.012424
 fcp_top,max_delays_ns,7.142
 fcp_top,period_ns,7.142
-fcp_top,power_mw,72.2404
+fcp_top,power_mw,73.7815
 fcp_top,setup_slack_ns,0.319446
 fcp_top,synth_cells,25120
 fcp_top,timed_endpoints,44715

@@ -75,15 +75,17 @@ def main():
     parser.add_argument("--window", nargs="+", type=window_bound, required=True, metavar="CORNER=NS",
                         help="least hold slack between two clocks, each of slow, typ and fast once")
     parser.add_argument("--pairs-min", type=int, default=1, help="pairs of two clocks that must have a hold path")
-    parser.add_argument("--included", nargs="*", default=[], metavar="MODE",
-                        help="modes whose constraints already hold the window as hold uncertainty")
+    parser.add_argument("--included", nargs="*", default=[], metavar="MODE[:LAUNCH:CAPTURE]",
+                        help="modes, or pairs of clocks in a mode, whose constraints already hold the window "
+                             "as hold uncertainty")
     args = parser.parse_args()
 
     given = [corner for corner, _ in args.window]
     if sorted(given) != sorted(CORNERS):
         parser.error("--window takes each of %s exactly once, not %s" % (", ".join(CORNERS), " ".join(given)))
     windows = dict(args.window)
-    unknown = [mode for mode in args.included if mode not in MODES]
+    unknown = [item for item in args.included if item.split(":")[0] not in MODES
+               or len(item.split(":")) not in (1, 3)]
     if unknown:
         parser.error("--included names %s, not modes of %s" % (" ".join(unknown), ", ".join(MODES)))
     if args.pairs_min < 1:
@@ -114,7 +116,7 @@ def main():
                 misses.append("window %s -> %s %s: no row in %s" % (launch, capture, mode, args.table))
                 continue
             # where the constraints hold the window, the slack is the margin
-            applied = 0 if mode in args.included else 1
+            applied = 0 if mode in args.included or "%s:%s:%s" % (mode, launch, capture) in args.included else 1
             margins = {corner: hold[corner] - applied * windows[corner] for corner in CORNERS
                        if hold[corner] is not None}
             worst = min(margins, key=margins.get) if margins else None
