@@ -96,7 +96,7 @@ WINDOW_NS := slow=0.30 typ=0.20 fast=0.15
 check-window:
 	$(call need,$(TARGETS_DIR)/flat_timing.csv)
 	$(PYTHON) scripts/check_window.py $(TARGETS_DIR)/flat_timing.csv --window $(WINDOW_NS) --included shift capture \
-	  | tee $(TARGETS_DIR)/window.log
+	  func:clk_core:clk_link func:clk_link:clk_core | tee $(TARGETS_DIR)/window.log
 
 # CLOCKS
 # Insertion, skew, the clk_core to clk_link match and the partitions'
@@ -395,6 +395,10 @@ test-targets: test-port-reports
 	  > $(TEST_TARGETS_DIR)/window_included.log; then \
 	  cat $(TEST_TARGETS_DIR)/window_included.log; echo "check_window passed a test-mode hold under the window it holds"; exit 1; fi
 	@$(call refused_only,$(TEST_TARGETS_DIR)/window_included.log,"window clk_adc -> clk_core capture fast: -0.010 ns.*with the window in the constraints",1)
+	@if $(PYTHON) scripts/check_window.py $(CASES)/window_included_bad.csv --window $(WINDOW_NS) --included shift \
+	  capture:clk_adc:clk_core > $(TEST_TARGETS_DIR)/window_included_pair.log; then \
+	  cat $(TEST_TARGETS_DIR)/window_included_pair.log; echo "check_window passed a pair's hold under the window it holds"; exit 1; fi
+	@$(call refused,$(TEST_TARGETS_DIR)/window_included_pair.log,"window clk_adc -> clk_core capture fast: -0.010 ns.*with the window in the constraints")
 	@$(PYTHON) scripts/check_power.py --probe $(CASES)/power/good/probe --top $(CASES)/power/good/top \
 	  --probe-max $(POWER_PROBE_MAX) --block-max $(POWER_BLOCK_MAX) > $(TEST_TARGETS_DIR)/power_good.log \
 	  || { cat $(TEST_TARGETS_DIR)/power_good.log; echo "check_power refused power under its targets"; exit 1; }
