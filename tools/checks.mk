@@ -228,8 +228,21 @@ check-ir:
 	$(PYTHON) scripts/check_ir.py $(PROBE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json \
 	  | tee $(TARGETS_DIR)/ir.log
 
+# HOLD MARGIN
+# From release 2.2 the last hold repair of each level leaves at least
+# 0.02 ns of sign-off hold slack over the uncertainty in every mode and
+# corner.
+HOLD_MARGIN_NS := 0.020
+
+.PHONY: check-hold-margin
+check-hold-margin:
+	$(call need,$(PROBE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json)
+	@mkdir -p $(TARGETS_DIR)
+	$(PYTHON) scripts/check_hold_margin.py $(PROBE_SIGNOFF)/report.json $(TOP_SIGNOFF)/report.json \
+	  --margin $(HOLD_MARGIN_NS) | tee $(TARGETS_DIR)/hold_margin.log
+
 .PHONY: check-targets
-check-targets: flat-timing check-clocks check-window check-holdfix check-utilization check-ir port-reports check-holdfix-band check-spares \
+check-targets: flat-timing check-clocks check-window check-holdfix check-utilization check-ir port-reports check-holdfix-band check-spares check-hold-margin \
   check-power check-gate-drive
 
 # CLOCK GATE DRIVE
@@ -379,6 +392,10 @@ test-targets: test-port-reports
 	@if $(PYTHON) scripts/check_ir.py $(CASES)/ir_probe.json $(CASES)/ir_no_figure.json > $(TEST_TARGETS_DIR)/ir_figure.log; then \
 	  cat $(TEST_TARGETS_DIR)/ir_figure.log; echo "check_ir passed a report without its figure"; exit 1; fi
 	@$(call refused,$(TEST_TARGETS_DIR)/ir_figure.log,"no figure ir_drop_pct")
+	@if $(PYTHON) scripts/check_hold_margin.py $(CASES)/hold_margin_low.json --margin $(HOLD_MARGIN_NS) \
+	  > $(TEST_TARGETS_DIR)/hold_margin.log; then \
+	  cat $(TEST_TARGETS_DIR)/hold_margin.log; echo "check_hold_margin passed a hold of 0.015 ns"; exit 1; fi
+	@$(call refused,$(TEST_TARGETS_DIR)/hold_margin.log,"case_top hold shift fast_1p32V_m40C: +0.015 ns.*under 0.020")
 	@$(PYTHON) scripts/check_window.py $(CASES)/window_good.csv --window $(WINDOW_NS) \
 	  > $(TEST_TARGETS_DIR)/window_good.log \
 	  && grep -q "^PASS window clk_link -> clk_core: least margin +0.000 ns" $(TEST_TARGETS_DIR)/window_good.log \
