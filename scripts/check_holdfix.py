@@ -13,6 +13,8 @@ MAX_SHARE = 0.08
 # kept from synthesis, so any left in the layout came from a repair too.
 HOLD_NAME = re.compile(r"^hold\d+$")
 DELAY_CELL = re.compile(r"^sg13g2_dlygate")
+# The spare clusters' delay cells wait for a later fix and are no hold fix.
+SPARE_NAME = re.compile(r"^spare_\d+_")
 FILL_CELL = re.compile(r"^sg13g2_(fill|decap)")
 
 
@@ -47,7 +49,8 @@ def main():
         return width * height
 
     total = sum(area(c) for c in cells)
-    fixes = [c for c in cells if HOLD_NAME.match(c["name"]) or DELAY_CELL.match(c["master"])]
+    fixes = [c for c in cells if (HOLD_NAME.match(c["name"]) or DELAY_CELL.match(c["master"]))
+             and not SPARE_NAME.match(c["name"])]
     fixed = sum(area(c) for c in fixes)
     share = fixed / total
 

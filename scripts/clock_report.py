@@ -9,7 +9,7 @@ from pathlib import Path
 from check_clocks import read_session
 from check_flat_timing import CORNERS, MODES, missing_parasitics, read_result
 from check_floorplan import read_def, read_lef_sizes
-from check_holdfix import DELAY_CELL, FILL_CELL, HOLD_NAME
+from check_holdfix import DELAY_CELL, FILL_CELL, HOLD_NAME, SPARE_NAME
 
 # CELL NAMES
 # The names that the top's clock scripts and the routed ECO give their cells
@@ -569,7 +569,7 @@ def hold_fix_cells(def_file, lef):
         raise ValueError("no cell sizes in %s" % " ".join(lef))
     cells = [c for c in design["components"] if c["master"] in sizes and not FILL_CELL.match(c["master"])]
     return {c["name"].replace("\\", ""): c["master"] for c in cells
-            if HOLD_NAME.match(c["name"]) or DELAY_CELL.match(c["master"])}
+            if (HOLD_NAME.match(c["name"]) or DELAY_CELL.match(c["master"])) and not SPARE_NAME.match(c["name"])}
 
 
 def print_hold(fixes, sessions, summaries, blocks, report, cell_rows, count_rows):

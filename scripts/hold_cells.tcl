@@ -21,6 +21,10 @@ foreach cell [get_cells *] {
   if {![regexp {^hold\d+$} $name] && ![string match sg13g2_dlygate* $master]} {
     continue
   }
+  # a spare cluster's delay cell is no hold fix
+  if {[regexp {^spare_\d+_} $name]} {
+    continue
+  }
   set outputs [get_pins -of_objects $cell -filter "direction == output"]
   if {[llength $outputs] != 1} {
     error "$name: [llength $outputs] output pins"
