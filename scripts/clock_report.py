@@ -14,7 +14,9 @@ from check_holdfix import DELAY_CELL, FILL_CELL, HOLD_NAME, SPARE_NAME
 # CELL NAMES
 # The names that the top's clock scripts and the routed ECO give their cells
 TRUNK = re.compile(r"^(clock_trunk_|clock_branch_|clock_match_|clock_split_|(eco_)?clock_feed_gates_|eco_clock_lag_)")
-BRANCH = re.compile(r"^clock_branch_")
+# A tap is the last trunk cell above a tree: a branch buffer, or one of the
+# two buffers into which the flow splits a branch of over 8 loads.
+BRANCH = re.compile(r"^clock_(branch|split)_")
 BALANCE = re.compile(r"^(eco_)?clock_(balance|shared)_")
 TREE = re.compile(r"^(clkbuf_|clock_gate_tree_|clock_group_tree_|clock_invert_)")
 
