@@ -389,10 +389,12 @@ Scan
 
 Eight mux-D scan chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``,
 each through all five instances in floorplan order, with a lockup latch at
-every instance's chain ends. They hold 16,070 scan flops in all. The clock
-gates' test enables are on ``scan_en``, so every gated flop shifts.
+every instance's chain ends. They hold 16,276 scan flops in all, the 206
+spare flops of release 2.2 among them (28 in each partition, 94 in the
+top). The clock gates' test enables are on ``scan_en``, so every gated
+flop shifts.
 
-.. list-table:: scan chains, in shift order from ``scan_in`` (run 032; the same in run 037)
+.. list-table:: scan chains, in shift order from ``scan_in`` (release 2.2, runs 040 and 041)
    :header-rows: 1
 
    * - chain
@@ -404,68 +406,68 @@ gates' test enables are on ``scan_en``, so every gated flop shifts.
      - ``u_probe3``
      - lockup latches
    * - 0
-     - 1,993
-     - 356
-     - 356
-     - 569
-     - 356
-     - 356
+     - 2,016
+     - 359
+     - 359
+     - 580
+     - 359
+     - 359
      - 9
    * - 1
-     - 1,994
-     - 356
-     - 356
-     - 570
-     - 356
-     - 356
+     - 2,022
+     - 360
+     - 360
+     - 582
+     - 360
+     - 360
      - 9
    * - 2
-     - 1,993
-     - 356
-     - 356
-     - 569
-     - 356
-     - 356
+     - 2,017
+     - 359
+     - 359
+     - 581
+     - 359
+     - 359
      - 9
    * - 3
-     - 1,994
-     - 356
-     - 356
-     - 570
-     - 356
-     - 356
+     - 2,022
+     - 360
+     - 360
+     - 582
+     - 360
+     - 360
      - 9
    * - 4
-     - 2,113
-     - 386
-     - 386
-     - 569
-     - 386
-     - 386
+     - 2,137
+     - 389
+     - 389
+     - 581
+     - 389
+     - 389
      - 17
    * - 5
-     - 1,994
-     - 356
-     - 356
-     - 570
-     - 356
-     - 356
+     - 2,022
+     - 360
+     - 360
+     - 582
+     - 360
+     - 360
      - 9
    * - 6
-     - 1,993
-     - 356
-     - 356
-     - 569
-     - 356
-     - 356
+     - 2,017
+     - 359
+     - 359
+     - 581
+     - 359
+     - 359
      - 9
    * - 7
-     - 1,996
-     - 356
-     - 356
-     - 572
-     - 356
-     - 356
+     - 2,023
+     - 360
+     - 360
+     - 583
+     - 360
+     - 360
      - 9
 
 .. list-table:: settings by mode
@@ -526,6 +528,20 @@ The clock gates make the power depend on activity more than before: a
 register group below a closed gate draws no clock power, so idle phases
 (no acquisition, no host writes) draw less than the workload, and a
 workload with more probes substituted or more host traffic draws more.
+
+Spare cells
+-----------
+
+From release 2.2 both levels hold clusters of spare cells in their base
+layers for a later fix in metal only (specification, Spare cells and
+ties): 14 clusters in each partition and 47 in the top, 20 cells each. For
+the chip they change no port, pin, pin order, outline or power grid. The
+spare flops sit in the scan chains, which are longer by 206 flops, and on
+the ungated ``clk_core`` trees; their data inputs are held low and their
+resets high, so they load 0 in capture. A fix in metal changes the
+partition's Liberty views where it changes its timing, and the metal and
+via masks; the base layers stay. ``ID`` bits 3:0 come from tie cells,
+revision 1 in release 2.2.
 
 Hand-off views
 --------------

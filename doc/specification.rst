@@ -873,12 +873,17 @@ between any two of its clock pins that it times against each other, in
 either direction, of at least 0.30 ns at slow, 0.20 ns at typical and
 0.15 ns at fast. This is the block's window. It is the worst flat hold
 slack between the two clocks with the 50 ps hold uncertainty kept, and it
-holds in every mode. In ``shift`` and ``capture`` the constraints carry it
-as an inter-clock hold uncertainty of 50 ps plus the window of the corner
-(``eco/window/window.sdc``), so that the layout's repair and sign-off both
-see it. Release 1.0 left 0.026 ns at fast on the ring pointer crossing
-inside each partition. Release 1.1 meets the window by delay cells on the
-crossing paths, as an ECO on the release 1.0 layouts.
+holds in every mode. The constraints of both levels carry it as an
+inter-clock hold uncertainty of 50 ps plus the window of the corner, read
+under each corner's role: in ``shift`` and ``capture`` between any two
+clocks, and in ``func`` between ``clk_core`` and ``clk_link``, the one
+synchronous pair (the partition has no ``clk_link``, so its ``func``
+constraints carry no window). The layout's hold repair and sign-off both
+see it, each corner with its own window, and the hand-off writes each
+mode's constraints once a corner. Release 1.0 left 0.026 ns at fast on the
+ring pointer crossing inside each partition, which release 1.1 mended by
+an ECO. Up to release 2.1 the ``func`` constraints had no window, and the
+routed ECO of the top held the pair to it by a script of its own.
 
 Clock plan
 ----------
@@ -1003,8 +1008,10 @@ Timing budgets
      - 6.4 ns in and out against ``clk_link``; registered outputs, ``coef_ready`` used directly
    * - ``apb_`` bus
      - 9 ns each way; ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` from flops
-   * - hold between two different clocks in ``shift`` and ``capture``
+   * - hold between two different clocks in ``shift`` and ``capture``, and between ``clk_core`` and ``clk_link`` in ``func``
      - 50 ps uncertainty plus the window between the clock pins, 0.30 ns (0.20 ns at typical, 0.15 ns at fast), in both levels' constraints
+   * - hold at sign-off after the last repair, every mode and corner
+     - at least 0.02 ns over the 50 ps uncertainty; the last repair of the top keeps 0.07 ns on its own extraction, the partition's 0.04 ns
    * - clock gate enable, from a flop or a few gates behind one
      - 7.14 - 0.21 uncertainty - the gate's setup - the insertion below that gate (0.3 to 0.9 ns as built) - 5% of the clock path that the gate and the launching flop do not share, about 5.5 ns at worst; an enable later than that is registered a cycle earlier
 
@@ -1038,6 +1045,78 @@ Test
   held back a quarter period, so that a latch held open loses a bit. Every
   chain must return its pattern after exactly as many test-clock cycles as
   it holds flops.
+
+Spare cells and ties
+--------------------
+
+From release 2.2 both levels carry spare cells in their base layers, so
+that a fix after tape-out can be made in metal and via layers only. They
+come in clusters of 20 cells and 303 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use in a fix
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a state bit, of the design's own scan flop type
+   * - ``sg13g2_mux2_1``
+     - 2
+     - load enables of the state bits
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - compares and terms
+   * - ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - compares and selects
+   * - ``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1``
+     - 1 each
+     - a long wire, a hold delay
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4, 1
+     - hold the 30 spare inputs, at most 8 pins a tie
+
+The spare flops are clocked from the level's ungated ``clk_core``, take
+``scan_en`` on their test enable and sit in the scan chains, with their
+data input held low and their reset held high by the cluster's ties. A
+fix that uses one then changes neither the clock tree nor the chains. The
+other spare cells and the ties' nets are kept from every repair, and all
+spare cells are fixed in place.
+
+A flow stage after global placement (``flow/spares.tcl``,
+``flow/spare_places.py``) finds the registers and the free rows by query
+and places the clusters so that every register of the level lies within
+250 um (Manhattan) of a cluster's middle. Their count is the larger of
+what that cover needs and a share of the level's standard-cell area, and
+the extra clusters go where registers are densest. The places where the
+scan stitch will put its lockup latches count as registers. Each cluster
+then takes the emptiest rows within 40 um of its place. Nothing of the
+spread follows a known change. The spare area must stay within 1 to 2.5%
+of the level's standard-cell area, and the partition within 53.5 to 54.0%
+utilization with the spares counted as cells. Release 2.2 has 14 clusters
+in the partition (4,242 um2, 1.47%, every register within 219 um) and 47
+at the top (14,241 um2, 2.39%, within 237 um), and the partition stands at
+53.73%. The room came from the shared ties (about 3,000 um2 at the
+partition) and from hold repairs that keep to the ends under their margin
+at both levels (0.13 ns in the partition's flow before routing).
+
+Constant pins share tie cells. The floorplan gives each pin its own tie,
+and after global placement pins of one polarity share a tie when they lie
+within 30 um of the group's first pin, at most 8 to a tie, so that a tie
+net spans at most 60 um and meets the fanout limit of 8. Nearly all
+constant pins are SRAM pins: 510 ties in the partition became 93, and 664
+at the top became 128. A tie on a partition's scan input, which the stitch
+takes off, keeps its own cell.
+
+The revision field (bits 3:0 of ``ID``) comes from ``fcp_revision``, a
+wrapper of kept tie cells beside the host read multiplexer: a ``tiehi``
+and a ``tielo`` for each bit, of which one is connected. Synthesis would
+otherwise fold the constant into the read multiplexer, on the path from
+the bridge's access address to its response data, where a change in metal
+only would have to add a spare gate on a long wire. A new revision moves
+the connection between the two cells of a bit.
 
 RTL freeze
 ----------

@@ -76,3 +76,9 @@ run,level,stage,constraints,mac_columns,cells,registers_or_scan_flops,buffers,ce
 037,fcp_probe,release sign-off (clean clone),constraints with the window,,13892,2878,3195,288827,0.271,0.000,0.062,0,0,037-release-2.1.rst
 037,fcp_top,release sign-off (clean clone),constraints with the window,5,34819,4558,9310,592307,0.319,0.000,0.008,0,0,037-release-2.1.rst
 038,fcp_top,extra DRC rules and strict antenna check on the release 2.1 GDS (no layout change),constraints with the window,5,34819,4558,9310,592307,not run,not run,not run,not run,0,038-release-2.1-drc-antenna.rst
+039,fcp_probe,survey of release 2.1 (no layout change),constraints with the window,,13892,2878,3195,288827,not run,not run,not run,not run,not run,039-spare-survey.rst
+039,fcp_top,survey of release 2.1 (no layout change),constraints with the window,5,34819,4558,9310,592307,not run,not run,not run,not run,not run,039-spare-survey.rst
+040,fcp_probe,work-tree sign-off of layout w (the record's exceptions failed),window in func,,13716,2906,3199,288740,0.191,0.000,0.047,0,0,040-release-2.2-layouts.rst
+040,fcp_top,work-tree sign-off of layout w (the record's power and the window check failed),window in func,5,34896,4652,8874,595880,0.344,0.000,0.063,0,0,040-release-2.2-layouts.rst
+041,fcp_probe,release sign-off (clean clone),window in func,,13716,2906,3199,288740,0.191,0.000,0.047,0,0,041-release-2.2.rst
+041,fcp_top,release sign-off (clean clone),window in func,5,34896,4652,8874,595880,0.344,0.000,0.063,0,0,041-release-2.2.rst
