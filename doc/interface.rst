@@ -8,6 +8,21 @@ is seen at the ports and registers of the top ``fcp_top`` and of the
 partition ``fcp_probe``. The arithmetic behind the numbers is in the
 specification (``doc/specification.rst``, section Arithmetic).
 
+Revisions
+---------
+
+Release 2.2 is revision 1 of the function. Release 2.3 is revision 2, made
+by an ECO on release 2.2's layouts. In revision 2 a probe that falls below
+``THRESHOLD`` from sample 2 on is held on its prediction for some samples
+after its magnitude has come back (specification, section Revision 2).
+Every hold ends with its acquisition, whether by ``STOP`` or a break, and
+a core reset ends it as well.
+
+Ports, registers and fields are the same in both revisions, and so is
+``STATUS``. The hold count cannot be read. Wherever this note says that a
+probe took its prediction, a held probe counts as well in revision 2, and
+the rows below mark where that is seen. ``ID`` bits 3:0 give the revision.
+
 Clocks and resets
 -----------------
 
@@ -215,7 +230,7 @@ sent whole and in order. The stream never holds up the fit.
      - one or more vectors were dropped between the previous vector sent and this one
    * - 29
      - ``SUBST``
-     - at least one probe took its prediction in this sample
+     - at least one probe took its prediction in this sample, a held probe included (revision 2)
    * - 28
      - ``SET``
      - the matrix set that fitted this vector (0 or 1)
@@ -292,7 +307,7 @@ not listed read 0 and ignore writes. RW1C bits clear where a 1 is written.
    * - 0x000
      - ``ID``
      - RO
-     - 31:8 0x464350, 7:4 ``MAC_COLUMNS``, 3:0 revision 1
+     - 31:8 0x464350, 7:4 ``MAC_COLUMNS``, 3:0 revision: 1 in release 2.2, 2 in release 2.3
    * - 0x004
      - ``CTRL``
      - WO, reads 0
@@ -312,11 +327,11 @@ not listed read 0 and ignore writes. RW1C bits clear where a 1 is written.
    * - 0x014
      - ``SUBST_NOW``
      - RO
-     - 15:0 probes that took their prediction in the latest sample
+     - 15:0 probes that took their prediction in the latest sample, held probes included (revision 2)
    * - 0x018
      - ``SUBST_SEEN``
      - RW1C
-     - 15:0 probes that took their prediction in any sample
+     - 15:0 probes that took their prediction in any sample, held probes included (revision 2)
    * - 0x01C
      - ``MARGIN_SEEN``
      - RW1C
@@ -324,7 +339,7 @@ not listed read 0 and ignore writes. RW1C bits clear where a 1 is written.
    * - 0x020
      - ``THRESHOLD``
      - RW
-     - 15:0 magnitude below which a probe takes its prediction
+     - 15:0 magnitude below which a probe takes its prediction, and after which it is held from sample 2 on (revision 2)
    * - 0x024
      - ``MARGIN_LIMIT``
      - RW
@@ -512,7 +527,7 @@ flops.
      - out
      - 1
      - ``clk_core``
-     - the probe took its prediction
+     - the probe took its prediction, also while held (revision 2)
    * - ``phs_margin``
      - out
      - 1

@@ -157,7 +157,8 @@ prediction e (from ``prd_``; zero for n = 0):
    extrapolation. Before sample 0 every probe counts as not substituted.
 #. d = (r - e) mod 2^16, read as a signed 16-bit correction.
 #. If M < ``THRESHOLD`` the probe is substituted: u = e and d = 0. Otherwise
-   u = e + d mod 2^24.
+   u = e + d mod 2^24. In revision 2 a held probe is substituted as well
+   (Revision 2, below).
 #. The margin flag is set when the probe is not substituted, n > 0 and
    abs(d) > ``MARGIN_LIMIT``. Sample 0 has no real prediction, so its
    correction raises no alarm. Samples after a swap restart are checked.
@@ -165,6 +166,116 @@ prediction e (from ``prd_``; zero for n = 0):
 Note that the CIC has reached only 1540/8000 of its gain in sample 0, so a
 ``THRESHOLD`` above a fifth of a probe's steady magnitude substitutes it in
 sample 0.
+
+Revision 2
+~~~~~~~~~~
+
+The unwrap above is revision 1, the released behaviour of release 2.2,
+whose ``ID`` reads revision 1. Release 2.3 makes revision 2 by an ECO on
+release 2.2's layouts, in the metal and via layers only, with the spare
+cells of both levels (Spare cells and ties). ``ID`` bits 3:0 then read 2.
+Revision 2 changes only the samples in which a probe takes its prediction.
+
+A probe whose magnitude falls below ``THRESHOLD`` from sample 2 on keeps
+taking its prediction until its magnitude has been at or above
+``THRESHOLD`` in four consecutive samples, and takes its own phase again in
+the fourth of them. Each probe has a hold count h of samples still to hold,
+0 to 3, where 0 means released. With M the probe's magnitude in sample n
+and h the count that sample n-1 left:
+
+.. list-table:: Hold count in sample n (revision 2)
+   :header-rows: 1
+
+   * - magnitude
+     - h
+     - the probe in sample n
+     - h after sample n
+   * - M < ``THRESHOLD``, n >= 2
+     - any
+     - substituted
+     - 3
+   * - M < ``THRESHOLD``, n = 0 or 1
+     - 0
+     - substituted
+     - 0
+   * - M >= ``THRESHOLD``
+     - 1 to 3
+     - substituted (held)
+     - h - 1
+   * - M >= ``THRESHOLD``
+     - 0
+     - takes its own phase
+     - 0
+
+"Substituted" in steps 1 to 4 of the unwrap then means below
+``THRESHOLD`` or held. A held probe has u = e and d = 0, raises no margin
+alarm and counts as substituted for the return step. It leaves the
+partition with ``phs_subst`` high, so the top takes it as any substituted
+probe. It sets the probe's bits in ``SUBST_NOW`` and ``SUBST_SEEN`` and the
+``SUBST`` tag of the vector. A probe held after the host has cleared its
+``SUBST_SEEN`` bit sets it again. The count is kept in the partition's
+unwrap, and the top changes only in ``ID``.
+
+A sample below ``THRESHOLD`` during a hold sets the count to 3 again. A
+probe that reads below, three times above, below and four times above from
+sample 2 on therefore takes its prediction in samples 2 to 9 and its own
+phase from sample 10. Revision 1 gives it its own phase in samples 3 to 5
+and from sample 7 on.
+
+Sample numbers
+^^^^^^^^^^^^^^
+
+n counts the samples of the acquisition from sample word 0, as the CIC
+does, whose state starts from zero in each acquisition. Samples 0 and 1
+have 1,540 and 6,860 of the CIC's gain of 8,000, so a probe below
+``THRESHOLD`` there takes its prediction in that sample only and starts
+no hold, as in revision 1. A swap restarts the extrapolation but not n,
+so a sample below ``THRESHOLD`` starts a hold from sample 2 on whether or
+not its prediction was restarted. Only the start of the next acquisition
+takes n back to 0. Note that n is the whole count. Samples 16 and 17 start
+holds, although the partition's 4-bit sample number reads 0 and 1 there,
+so the condition n >= 2 needs a state bit of its own.
+
+Starts, breaks and resets
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every hold ends with its acquisition.
+
+* The start of an acquisition in the partition sets every count to 0. Its
+  sample 0 finds every probe released and, as in revision 1, not
+  substituted before it. This holds for ``START`` after a break and for
+  ``STOP`` and ``START`` in one write alike.
+* ``STOP`` and every break, of any cause and from the top or the
+  partition, set every count to 0 with the flush. The block then waits
+  for the next ``START``, which clears the counts again.
+* ``rst_core_n`` clears the counts with the partition's other flops. The
+  kit's flops reset to 0, which is why 0 means released.
+* When one of these falls in the cycle of a count change, the count is 0
+  afterwards.
+* A write to ``THRESHOLD`` leaves the counts as they are. Later samples
+  count down, or set the count to 3, against the new value.
+
+Return from a hold
+^^^^^^^^^^^^^^^^^^
+
+The probe returns in the sample r in which it takes its own phase again,
+the fourth at or above ``THRESHOLD``. It was substituted in sample r-1 and
+not in r, so step 1 takes the return step in sample r+1 with d(r), as
+after a substitution by magnitude in revision 1. Sample r itself never
+takes a step.
+
+* If the prediction for sample r+1 is restarted, because a swap fitted
+  sample r, the step is left out, as in revision 1.
+* If the probe is below ``THRESHOLD`` again in sample r+1, the step is
+  still taken on e, the probe takes u = e and a new hold starts.
+* If the acquisition ends before sample r+1, no step is taken, because
+  the next acquisition counts every probe as not substituted before its
+  sample 0.
+
+An acquisition in which no probe is held gives the same results in both
+revisions. Every case of release 2.2's bench is such an acquisition, so
+revision 2 must still pass them, and the model writes the cases of either
+revision.
 
 Fit, extrapolation and prediction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1116,7 +1227,8 @@ and a ``tielo`` for each bit, of which one is connected. Synthesis would
 otherwise fold the constant into the read multiplexer, on the path from
 the bridge's access address to its response data, where a change in metal
 only would have to add a spare gate on a long wire. A new revision moves
-the connection between the two cells of a bit.
+the connection between the two cells of a bit. Revision 2 moves bits 0 and
+1, from 0001 to 0010.
 
 RTL freeze
 ----------
@@ -1129,6 +1241,8 @@ held between loads. The function at every port is unchanged, and the
 lockstep runs compare every gated register with release 1.1's. A later
 change to ``rtl/`` needs a reason from a report, a review or a failing
 test, and an ECO patch once the layout is handed off.
+Release 2.3 is such a change: revision 2 of the unwrap (Revision 2, under
+Arithmetic), made by an ECO patch on release 2.2's layouts.
 
 The outlines of release 2.0, derived from its routed layouts (Floorplan):
 

@@ -15,6 +15,9 @@ DROP = 0x40
 SUBST = 0x20
 SET = 0x10
 
+REVISIONS = (1, 2)
+HOLD = 3    # samples a probe keeps its prediction after a sample below THRESHOLD (revision 2)
+
 
 # WORD HELPERS
 
@@ -118,10 +121,12 @@ def cordic(x_in, y_in):
 @dataclass
 class ProbeHistory:
     """What the unwrap keeps of a probe's last two samples."""
-    subst_1: bool = False   # substituted in sample n-1
-    subst_2: bool = False   # substituted in sample n-2
-    correction_1: int = 0   # d(n-1)
-    started: bool = False   # sample 0 has been unwrapped
+    subst_1: bool = False     # substituted in sample n-1
+    subst_2: bool = False     # substituted in sample n-2
+    correction_1: int = 0     # d(n-1)
+    started: bool = False     # sample 0 has been unwrapped
+    full_gain: bool = False   # sample 2 or later is next
+    hold: int = 0             # samples still to hold (revision 2)
 
 
 @dataclass
@@ -131,20 +136,33 @@ class UnwrapResult:
     prediction: int   # prediction after the return step
     subst: bool
     margin: bool
+    hold: int = 0     # hold count after the sample
 
 
-def unwrap(raw, magnitude, prediction, restart, history, threshold, margin_limit, correct_return=True):
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"revision {revision} is not one of {REVISIONS}")
+
+
+def unwrap(raw, magnitude, prediction, restart, history, threshold, margin_limit, correct_return=True,
+           revision=1):
     """Unwrap one probe's raw phase and advance its history.
 
     correct_return=False leaves out the step taken in the sample after a probe
     returns from substitution. It is only there to show what the step prevents.
+
+    revision=2 keeps a probe on its prediction after a sample below THRESHOLD
+    until it has been at or above THRESHOLD in four consecutive samples. A
+    sample below THRESHOLD in samples 0 and 1 starts no hold.
     """
+    check_revision(revision)
     estimate = wrap(prediction, 24)
     if correct_return and history.subst_2 and not history.subst_1 and not restart:
         estimate = wrap(estimate - history.correction_1, 24)
 
     correction = wrap(raw - estimate, 16)
-    subst = magnitude < threshold
+    below = magnitude < threshold
+    subst = below or (revision >= 2 and history.hold > 0)
     if subst:
         phase, correction = estimate, 0
     else:
@@ -152,10 +170,18 @@ def unwrap(raw, magnitude, prediction, restart, history, threshold, margin_limit
     # Sample 0 has no real prediction, so its correction raises no alarm
     margin = not subst and history.started and abs(correction) > margin_limit
 
+    # Hold count
+    if revision >= 2:
+        if below and history.full_gain:
+            history.hold = HOLD
+        elif not below:
+            history.hold = max(history.hold - 1, 0)
+
     history.subst_2, history.subst_1 = history.subst_1, subst
+    history.full_gain = history.started
     history.started = True
     history.correction_1 = correction
-    return UnwrapResult(phase, correction, estimate, subst, margin)
+    return UnwrapResult(phase, correction, estimate, subst, margin, history.hold)
 
 
 # FIT, EXTRAPOLATION AND PREDICTION
@@ -234,15 +260,33 @@ def adc_word(samples):
 class Partition:
     """Four probes: NCO, mixer, CIC, CORDIC and unwrap."""
 
-    def __init__(self, freq, threshold, margin_limit, correct_return=True):
+    def __init__(self, freq, threshold, margin_limit, correct_return=True, revision=1):
+        check_revision(revision)
+        self.configure(freq, threshold, margin_limit)
+        self.correct_return = correct_return
+        self.revision = revision
+        self.start()
+
+    def configure(self, freq, threshold, margin_limit):
         self.freq = [int(value) & 0xFFFFFFFF for value in freq]
         self.threshold = threshold
         self.margin_limit = margin_limit
-        self.correct_return = correct_return
-        self.start()
 
     def start(self):
         self.history = [ProbeHistory() for _ in range(GROUP_PROBES)]
+
+    def stop(self):
+        """A break or STOP: every hold is released, the rest waits for the next start."""
+        for history in self.history:
+            history.hold = 0
+
+    def reset(self):
+        """A core reset: registers and history at their flops' reset value, 0."""
+        self.configure([0] * GROUP_PROBES, 0, 0)
+        self.start()
+
+    def holds(self):
+        return [history.hold for history in self.history]
 
     def front_end(self, samples):
         """Raw phases and magnitudes [sample, probe] from 16-bit samples [word, probe]."""
@@ -259,7 +303,7 @@ class Partition:
 
     def unwrap(self, raw, magnitude, prediction, restart):
         return [unwrap(int(raw[p]), int(magnitude[p]), int(prediction[p]), restart, self.history[p],
-                       self.threshold, self.margin_limit, self.correct_return)
+                       self.threshold, self.margin_limit, self.correct_return, self.revision)
                 for p in range(GROUP_PROBES)]
 
 
@@ -282,6 +326,7 @@ class BlockResult:
     correction: np.ndarray     # [n, probe] correction d
     subst: np.ndarray          # [n, probe]
     margin: np.ndarray         # [n, probe]
+    hold: np.ndarray           # [n, probe] hold count after sample n (0 in revision 1)
     coefficients: np.ndarray   # [n, 16] c
     set_number: np.ndarray     # [n] physical set that fitted vector n
     restart: np.ndarray        # [n] vector n restarted the extrapolation
@@ -307,15 +352,36 @@ class Block:
     """
 
     def __init__(self, registers, set_a, set_b, swap_sample=None, correct_return=True,
-                 restart_on_swap=True):
+                 restart_on_swap=True, revision=1):
         self.registers = registers
         self.sets = {1: tuple(np.asarray(m, dtype=np.int64) for m in set_a),
                      0: tuple(np.asarray(m, dtype=np.int64) for m in set_b)}
         self.swap_sample = swap_sample
         self.restart_on_swap = restart_on_swap
+        self.revision = revision
         self.partitions = [Partition(registers.freq[GROUP_PROBES * g:GROUP_PROBES * (g + 1)],
-                                     registers.threshold, registers.margin_limit, correct_return)
+                                     registers.threshold, registers.margin_limit, correct_return, revision)
                            for g in range(GROUPS)]
+
+    def configure(self, registers):
+        """The host writes FREQ, THRESHOLD and MARGIN_LIMIT."""
+        self.registers = registers
+        for g, part in enumerate(self.partitions):
+            part.configure(registers.freq[GROUP_PROBES * g:GROUP_PROBES * (g + 1)], registers.threshold,
+                           registers.margin_limit)
+
+    def stop(self):
+        for part in self.partitions:
+            part.stop()
+
+    def reset(self):
+        """A core reset. The matrix sets stay, as the SRAMs keep them."""
+        self.registers = Registers([0] * PROBES, 0, 0)
+        for part in self.partitions:
+            part.reset()
+
+    def holds(self):
+        return [hold for part in self.partitions for hold in part.holds()]
 
     def run(self, samples, margin_limits=None):
         """Run from ADC samples [word, probe], word 0 being the marked word."""
@@ -338,7 +404,7 @@ class Block:
             raw=np.asarray(raw, dtype=np.int64), magnitude=np.asarray(magnitude, dtype=np.int64),
             prediction=np.zeros(shape, np.int64), used=np.zeros(shape, np.int64),
             phase=np.zeros(shape, np.int64), correction=np.zeros(shape, np.int64),
-            subst=np.zeros(shape, bool), margin=np.zeros(shape, bool),
+            subst=np.zeros(shape, bool), margin=np.zeros(shape, bool), hold=np.zeros(shape, np.int64),
             coefficients=np.zeros(shape, np.int64), set_number=np.zeros(count, np.int64),
             restart=np.zeros(count, bool), stream=np.zeros(shape, np.int64))
 
@@ -363,6 +429,7 @@ class Block:
                     result.correction[n, j] = probe.correction
                     result.subst[n, j] = probe.subst
                     result.margin[n, j] = probe.margin
+                    result.hold[n, j] = probe.hold
 
             # Swap before the fit, then fit, extrapolate and predict
             restart = n == 0

@@ -12,17 +12,18 @@ import make_cases  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 FILES = ("adc.hex", "setup.hex", "matrix.hex", "expect.hex", "margin.hex", "debug_phase.hex", "debug_pred.hex")
+REVISION_CASES = [(revision, name) for revision in fcp.REVISIONS for name in make_cases.CASE_BUILDERS[revision]]
 
 
 @functools.lru_cache(maxsize=None)
-def case_run(name, **options):
-    case = make_cases.BUILDERS[name]()
-    return case, make_cases.run(case, **options)
+def case_run(name, revision=1, **options):
+    case = make_cases.CASE_BUILDERS[revision][name]()
+    return case, make_cases.run(case, revision=revision, **options)
 
 
-def data_lines(path):
+def data_lines(path, revision=1):
     lines = path.read_text().splitlines()
-    assert lines[0] == make_cases.HEADER
+    assert lines[0] == make_cases.HEADERS[revision]
     return [int(line, 16) for line in lines[1:]]
 
 
@@ -151,16 +152,17 @@ def test_cleared_differs_from_the_configured_workload():
 
 # PER-SAMPLE MARGIN LIMITS
 
-@pytest.mark.parametrize("name", list(make_cases.BUILDERS))
-def test_boundary_limits_put_one_probe_on_the_limit(name):
-    case, result = case_run(name)
+@pytest.mark.parametrize("revision, name", REVISION_CASES)
+def test_boundary_limits_put_one_probe_on_the_limit(revision, name):
+    case, result = case_run(name, revision)
     limits = make_cases.boundary_limits(result)
     assert limits[0] == 0
     for n in range(1, len(limits)):
         size = abs(int(result.correction[n, n % 16]))
         assert limits[n] == max(size - n % 2, 0)
 
-    stepped = fcp.Block(case.registers, case.set_a, case.set_b, case.swap_sample).run(case.samples, limits)
+    stepped = fcp.Block(case.registers, case.set_a, case.set_b, case.swap_sample, revision=revision).run(
+        case.samples, limits)
     assert np.array_equal(stepped.phase, result.phase)
     assert not stepped.margin[0].any()
     for n in range(1, len(limits)):
@@ -179,43 +181,50 @@ def test_subst_margin_masks_vary():
 
 # CASE FILES
 
-def test_case_files_follow_the_format():
-    for name in make_cases.BUILDERS:
-        folder = CASES / name
-        setup = data_lines(folder / "setup.hex")
+@pytest.mark.parametrize("revision", fcp.REVISIONS)
+def test_case_files_follow_the_format(revision):
+    for name in make_cases.CASE_BUILDERS[revision]:
+        folder = make_cases.CASE_FOLDERS[revision] / name
+        setup = data_lines(folder / "setup.hex", revision)
         assert len(setup) == 23
         words, vectors = setup[19], setup[20]
-        assert len(data_lines(folder / "adc.hex")) == words
+        assert len(data_lines(folder / "adc.hex", revision)) == words
         assert words >= 20 * vectors + 20
-        assert len(data_lines(folder / "matrix.hex")) == 1024
-        expect = data_lines(folder / "expect.hex")
+        assert len(data_lines(folder / "matrix.hex", revision)) == 1024
+        expect = data_lines(folder / "expect.hex", revision)
         assert len(expect) == 16 * vectors
         assert expect[0] >> 31 == 1 and all(word >> 31 == 0 for word in expect[16:])
         assert all((word >> 30) & 1 == 0 for word in expect)
         assert [(word >> 24) & 0xF for word in expect[:16]] == list(range(16))
-        assert len(data_lines(folder / "debug_phase.hex")) == 16 * vectors
-        margin = data_lines(folder / "margin.hex")
+        assert len(data_lines(folder / "debug_phase.hex", revision)) == 16 * vectors
+        margin = data_lines(folder / "margin.hex", revision)
         assert len(margin) == vectors and all(line < 1 << 48 for line in margin)
         assert all(line & 0xFFFF & ~setup[21] == 0 for line in margin)
         assert margin[0] >> 16 == 0
-        assert data_lines(folder / "debug_pred.hex")[:16] == [0] * 16
+        assert data_lines(folder / "debug_pred.hex", revision)[:16] == [0] * 16
 
 
 def differing_files(first, second):
     return [name for name in FILES if (first / name).read_text() != (second / name).read_text()]
 
 
-def test_committed_cases_are_current(tmp_path):
-    make_cases.main(["--out", str(tmp_path)])
-    for name in make_cases.BUILDERS:
-        assert differing_files(CASES / name, tmp_path / name) == [], name
+# Revision 1's cases are the committed bench cases of release 2.2. Revision
+# 2's are generated into the ECO's folder, which holds nothing else.
+@pytest.mark.parametrize("revision, spoiled_case", [(1, "short"), (2, "hover")], ids=["revision1", "revision2"])
+def test_committed_cases_are_current(tmp_path, revision, spoiled_case):
+    committed = make_cases.CASE_FOLDERS[revision]
+    make_cases.main(["--revision", str(revision), "--out", str(tmp_path)])
+    for name in make_cases.CASE_BUILDERS[revision]:
+        assert differing_files(committed / name, tmp_path / name) == [], name
+    if revision > 1:
+        assert sorted(path.name for path in committed.iterdir()) == sorted(make_cases.CASE_BUILDERS[revision])
 
     # The comparison sees a single changed word
-    spoiled = tmp_path / "short"
+    spoiled = tmp_path / spoiled_case
     lines = (spoiled / "expect.hex").read_text().splitlines()
     lines[5] = f"{int(lines[5], 16) ^ 1:08x}"
     (spoiled / "expect.hex").write_text("\n".join(lines) + "\n")
-    assert differing_files(CASES / "short", spoiled) == ["expect.hex"]
+    assert differing_files(committed / spoiled_case, spoiled) == ["expect.hex"]
 
 
 def test_model_reads_back_the_stream():
