@@ -460,8 +460,8 @@ The plan's revision for releases 2.2 and 2.3 (spare cells, shared ties,
 the window in ``func`` and a hold margin in the base layers, then a
 functional change in metal only) was reviewed in the same way before the
 flow was changed. Rows DR-28 and DR-29 concern release 2.3, whose change
-is designed only once release 2.2 is tagged; their tests are not written
-yet.
+was designed only once release 2.2 was tagged; its specification, model
+and cases stand, its bench and layout are still to come.
 
 .. list-table::
    :header-rows: 1
@@ -485,9 +485,12 @@ yet.
        count of samples still to hold, set to 3 below the threshold,
        counted down above it, released at 0, and set to 0 by ``START``, a
        break and a reset.
-     - release 2.3 (not yet run): each probe's substitution flag and tag
-       over samples 0 to 5; a hovering probe; the swap-return case
-       re-timed, with the mutant that drops the restart term killed
+     - the model's tests of the hold count (a start in samples 0 and 1,
+       hover, start, break and reset in mid-hold, the return step after a
+       hold, the restart term dropped as a model mutant, all caught);
+       revision 2's cases ``subst``, ``hover``, ``hold_start``,
+       ``hold_break``, ``hold_reset`` and ``swap_return``; the bench on the
+       patched RTL is still to come
    * - DR-29
      - The model's tests regenerate every committed case; five expect
        revision 1's substitution. A model changed for revision 2 fails
@@ -496,8 +499,9 @@ yet.
      - The model takes the revision as an option, revision 1's cases stay,
        revision 2's cases live in the ECO's patch, and the model's tests
        regenerate both.
-     - release 2.3 (not yet run): ``make ci`` on the commit that changes
-       the model; one ``make signoff`` that runs both revisions' benches
+     - ``make ci`` on the commit that changes the model (the model's tests
+       compare both revisions' cases with the committed ones); one ``make
+       signoff`` that runs both revisions' benches is still to come
    * - DR-30
      - ``ID`` was a constant inside the host read multiplexer, folded in
        by synthesis, on the path from the bridge's access address to its
