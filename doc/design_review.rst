@@ -461,7 +461,8 @@ the window in ``func`` and a hold margin in the base layers, then a
 functional change in metal only) was reviewed in the same way before the
 flow was changed. Rows DR-28 and DR-29 concern release 2.3, whose change
 was designed only once release 2.2 was tagged; its specification, model
-and cases stand, its bench and layout are still to come.
+cases, RTL and bench patches stand (run 042); its layout is still to
+come.
 
 .. list-table::
    :header-rows: 1
@@ -489,8 +490,9 @@ and cases stand, its bench and layout are still to come.
        hover, start, break and reset in mid-hold, the return step after a
        hold, the restart term dropped as a model mutant, all caught);
        revision 2's cases ``subst``, ``hover``, ``hold_start``,
-       ``hold_break``, ``hold_reset`` and ``swap_return``; the bench on the
-       patched RTL is still to come
+       ``hold_break``, ``hold_reset`` and ``swap_return``, passed by the
+       patched bench on the patched RTL, the restart-term mutant caught
+       (run 042)
    * - DR-29
      - The model's tests regenerate every committed case; five expect
        revision 1's substitution. A model changed for revision 2 fails
