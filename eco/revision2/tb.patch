@@ -197,15 +197,17 @@ diff -ruN a/tb/fcp_top_tb.sv b/tb/fcp_top_tb.sv
      expect_core_cleared("after the four resets");
      drain_stream();
      configure();
-@@ -1605,6 +1727,7 @@
+@@ -1605,6 +1727,9 @@
    initial begin : main
      if ($value$plusargs("test=%s", test_name)) ;
      if ($value$plusargs("case=%s", case_override)) ;
 +    if ($value$plusargs("case_folder=%s", case_folder)) ;
++    // revision 2 cases by a flag, since a run takes its name from its plusargs
++    if ($test$plusargs("revision2_cases")) case_folder = "eco/revision2/cases";
      if ($value$plusargs("seed=%d", seed)) ;
      if ($value$plusargs("period_ns=%f", period_ns)) ;
      if ($value$plusargs("adc_offset_ns=%f", adc_offset_ns)) ;
-@@ -1639,6 +1762,10 @@
+@@ -1639,6 +1764,10 @@
        "backpressure":   test_backpressure();
        "swap":           test_swap();
        "subst":          test_subst();
