@@ -671,52 +671,6 @@ bench-inject:
 	  else tail -n 20 $$log; echo "FAIL $$name, exit $$status ($$log)"; exit 1; fi; \
 	done
 
-# REVISION 2 RTL
-# Release 2.2's sources stay as tagged. A copy of rtl/, tb/ and designs/
-# takes the revision 2 patches of the RTL and the bench, and the bench runs
-# there: every run of the design on revision 1's cases, which hold no
-# probe, then the revision 2 tests on eco/revision2/cases, copied to a
-# folder of one name, since the run's log takes its plusargs as its name. REVISION2_RUNS
-# gives test, seed and the clk_adc and clk_apb offsets of each; the subst
-# test also runs the swap_return case. REVISION2_CASE_TESTS names the test
-# that reads each case. A patch that does not apply exactly, a case that no
-# test reads or a failing run fails the target.
-REVISION2_DIR := $(BUILD)/revision2
-REVISION2_CASES := eco/revision2/cases
-REVISION2_RUNS := subst:12:19.7:4.3 hover:13:37.9:12.7 hold_start:14:5.3:18.1 hold_break:15:27.1:8.9 \
-  hold_reset:16:43.7:14.9
-REVISION2_CASE_TESTS := subst:subst hover:hover hold_start:hold_start hold_break:hold_break \
-  hold_reset:hold_reset swap_return:subst
-# $(call revision2_patch,PATCH): applied to the copy without fuzz, or the target stops
-revision2_patch = patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(REVISION2_DIR) \
-  -i $(abspath $(1)) > $(REVISION2_DIR)/$(notdir $(1)).log 2>&1 \
-  || { cat $(REVISION2_DIR)/$(notdir $(1)).log; echo "revision2-rtl: $(1) does not apply"; exit 1; }
-
-.PHONY: revision2-rtl
-revision2-rtl:
-	rm -rf $(REVISION2_DIR)
-	mkdir -p $(REVISION2_DIR)/tools $(REVISION2_DIR)/eco/revision2
-	cp -r rtl tb designs $(REVISION2_DIR)/
-	cp -r $(REVISION2_CASES) $(REVISION2_DIR)/eco/revision2/
-	cp -r $(REVISION2_CASES) $(REVISION2_DIR)/revision2_cases
-	cp tools/run_bench.sh $(REVISION2_DIR)/tools/
-	$(call revision2_patch,eco/revision2/rtl.patch)
-	$(call revision2_patch,eco/revision2/tb.patch)
-	for folder in $$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(REVISION2_DIR)/designs/fcp_top.json'))['bench']['data']))"); do \
-	  mkdir -p $(REVISION2_DIR)/$$(dirname $$folder) && cp -r $$folder $(REVISION2_DIR)/$$folder || exit 1; done
-	for folder in $(REVISION2_CASES)/*/; do \
-	  case=$$(basename $$folder); \
-	  echo " $(REVISION2_CASE_TESTS) " | grep -q " $$case:" || { echo "revision2-rtl: no test reads the case $$case"; exit 1; }; \
-	done
-	$(PYTHON) -c "import json, sys; d = json.load(open('$(REVISION2_DIR)/designs/fcp_top.json')); \
-	  runs = [word.split(':') for word in sys.argv[1:]]; \
-	  d['bench']['plusargs'] += [f'+test={t} +case_folder=revision2_cases +seed={s} +adc_offset_ns={a} +apb_offset_ns={b}' \
-	    for t, s, a, b in runs]; \
-	  json.dump(d, open('$(REVISION2_DIR)/revision2.json', 'w'), indent=2)" $(REVISION2_RUNS)
-	BENCH_LOGS=$(REVISION2_DIR)/runs $(REVISION2_DIR)/tools/run_bench.sh $(REVISION2_DIR)/revision2.json \
-	  | tee $(REVISION2_DIR)/bench.log
-	@! grep -q "FAIL" $(REVISION2_DIR)/bench.log
-
 # RESET X CHECK
 # The top's netlist with the partition's netlist in its four instances, run
 # by Poppy in four states from x through every reset at its minimum length
