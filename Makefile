@@ -5,6 +5,7 @@ all: place-probe
 
 include tools/flow.mk
 include tools/checks.mk
+include tools/revision2.mk
 
 # PARTITION AND TOP
 .PHONY: probe top
@@ -319,10 +320,108 @@ early-probe: place-probe
 early-top: synth-top
 	signoff run signoff/fcp_top.toml -j $(SIGNOFF_JOBS) --early build/fcp_top/synth/fcp_top.v --out build/signoff/early_top
 
+# SPARE USE
+# The spare cells a metal-only ECO takes on a level: what each one used now
+# does, how far it lies from the logic it serves, and what is left in each
+# cluster, read from the level's DEF before and after the ECO. The ECO must
+# keep every cell where it was. SPARE_BASE_DEF and SPARE_ECO_DEF name the
+# two DEFs and both default to the level's final DEF, which uses no spare;
+# SPARE_USE_FLAGS may add --expect-used N or --reach UM.
+# test-spare-use runs the script on a small level with a good ECO that takes
+# two spare gates and a spare flop, on a bad one that moves a spare, adds a
+# cell and leaves a used spare's input open, on the good one with too short
+# a reach, and on inputs it cannot read.
+SPARE_USE_DIR ?= build/spare_use
+SPARE_USE_CASES := tests/cases/spare_use
+# $* is the level, so the defaults follow the target
+SPARE_BASE_DEF ?= build/fcp_$*/final.def
+SPARE_ECO_DEF ?= build/fcp_$*/final.def
+SPARE_USE_FLAGS ?=
+SPARE_USE_LEF_probe = $(STDCELL_LEF) $(foreach m,$(probe_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+SPARE_USE_LEF_top = $(STDCELL_LEF) $(foreach m,$(top_MACROS),$(SRAM_DIR)/lef/$(m).lef) $(PROBE_VIEWS)/fcp_probe.lef
+SPARE_USE_CASE = $(PYTHON) scripts/spare_use.py $(SPARE_USE_CASES)/base.def $(1) --level case_top \
+  --lef $(SPARE_USE_CASES)/cells.lef
+
+.PHONY: spare-use-probe spare-use-top test-spare-use
+spare-use-probe spare-use-top: spare-use-%:
+	$(call need,$(SPARE_BASE_DEF) $(SPARE_ECO_DEF))
+	@mkdir -p $(SPARE_USE_DIR)
+	$(PYTHON) scripts/spare_use.py $(SPARE_BASE_DEF) $(SPARE_ECO_DEF) --level fcp_$* --lef $(SPARE_USE_LEF_$*) \
+	  $(SPARE_USE_FLAGS) --out $(SPARE_USE_DIR)/fcp_$*.txt
+
+test-spare-use:
+	@mkdir -p $(SPARE_USE_DIR)/test
+	@$(call SPARE_USE_CASE,$(SPARE_USE_CASES)/good.def) --expect-used 3 > $(SPARE_USE_DIR)/test/good.log \
+	  || { cat $(SPARE_USE_DIR)/test/good.log; echo "spare_use refused the good ECO"; exit 1; }
+	@grep -q "^2 clusters, 40 spares, 3 used, 37 left" $(SPARE_USE_DIR)/test/good.log \
+	  && grep -q "^clusters touched: 0$$" $(SPARE_USE_DIR)/test/good.log \
+	  && grep -qE "^spare_0_nand_0 +sg13g2_nand2_1 .* 81.00 +28.50 +u_core.flag" $(SPARE_USE_DIR)/test/good.log \
+	  || { cat $(SPARE_USE_DIR)/test/good.log; echo "spare_use miscounted the good ECO"; exit 1; }
+	@$(call SPARE_USE_CASE,$(SPARE_USE_CASES)/bad.def) --expect-used 3 > $(SPARE_USE_DIR)/test/bad.log; \
+	  [ $$? -eq 1 ] || { cat $(SPARE_USE_DIR)/test/bad.log; echo "spare_use did not fail the bad ECO"; exit 1; }
+	@$(call refused_only,$(SPARE_USE_DIR)/test/bad.log,"component added: eco_buf_0 " \
+	  "component changed: spare_1_nor_0 .* at (84.500. 52.000) FS. in the base .* at (84.000. 52.000) FS" \
+	  "used spare input floating: spare_0_nand_0 B$$",3)
+	@$(call SPARE_USE_CASE,$(SPARE_USE_CASES)/good.def) --reach 50 > $(SPARE_USE_DIR)/test/reach.log; \
+	  [ $$? -eq 1 ] || { cat $(SPARE_USE_DIR)/test/reach.log; echo "spare_use passed a reach of 50 um"; exit 1; }
+	@$(call refused_only,$(SPARE_USE_DIR)/test/reach.log,"reach: spare_0_flop_0 is 51.50 um" \
+	  "reach: spare_0_nand_0 is 81.00 um",2)
+	@sed 's/^    - spare_0_nand_1 /    spare_0_nand_1 /' $(SPARE_USE_CASES)/base.def > $(SPARE_USE_DIR)/test/unparsed.def
+	@sed 's/spare_/kept_/g' $(SPARE_USE_CASES)/base.def > $(SPARE_USE_DIR)/test/no_spares.def
+	@for eco in $(SPARE_USE_DIR)/test/unparsed.def $(SPARE_USE_DIR)/test/no_spares.def $(SPARE_USE_DIR)/test/none.def; do \
+	  $(call SPARE_USE_CASE,$$eco) > $(SPARE_USE_DIR)/test/input.log 2>&1; \
+	  [ $$? -eq 2 ] || { cat $(SPARE_USE_DIR)/test/input.log; echo "spare_use read $$eco without an error"; exit 1; }; done
+	@echo "test-spare-use: spare_use passed the good ECO with 3 spares used and refused the moved spare, the added cell, the open input, the short reach and the unreadable inputs"
+
+# GDS COMPARISON
+# Two GDS files of one level, each flattened from the top cell and compared
+# layer by layer, for the releases of a metal-only ECO. No layer that is not
+# a metal or via may differ, and no top instance of a cell holding such a
+# layer may be added, removed or moved. The router's via cells hold metal and
+# vias only, so their instances may change. test-gds-compare runs on small
+# layouts from tests/cases/gds_compare/make_cases.py: a moved Metal2 rectangle
+# with an added cut must pass with Metal2 and Via1 differing, and a changed
+# Activ rectangle with a moved cell must fail on both. A missing top cell,
+# file or layer map must each end in an error, not a verdict.
+GDS_COMPARE_DIR ?= $(BUILD)/gds_compare
+GDS_COMPARE_TEST = $(GDS_COMPARE_DIR)/test
+GDS_REPORT ?= $(GDS_COMPARE_DIR)/report.txt
+GDS_COMPARE_THREADS ?= 4
+# $(call gds_compare,OLD,NEW,TOP,REPORT,OPTIONS)
+gds_compare = $(PYTHON_EXE) scripts/gds_compare.py $(1) $(2) --top $(3) --out $(4) --threads $(GDS_COMPARE_THREADS) $(5)
+
+.PHONY: gds-compare test-gds-compare
+gds-compare:
+	@test -n "$(GDS_OLD)" -a -n "$(GDS_NEW)" -a -n "$(GDS_TOP)" \
+	  || { echo "gds-compare: set GDS_OLD, GDS_NEW and GDS_TOP"; exit 2; }
+	$(call gds_compare,$(GDS_OLD),$(GDS_NEW),$(GDS_TOP),$(GDS_REPORT),--expect-only-metal)
+
+test-gds-compare:
+	rm -rf $(GDS_COMPARE_TEST) && mkdir -p $(GDS_COMPARE_TEST)
+	$(PYTHON_EXE) tests/cases/gds_compare/make_cases.py $(GDS_COMPARE_TEST)
+	$(call gds_compare,$(GDS_COMPARE_TEST)/base.gds,$(GDS_COMPARE_TEST)/metal.gds,tiny,$(GDS_COMPARE_TEST)/metal.txt,--expect-only-metal)
+	@differing=$$(sed -n 's/^layers differing: //p' $(GDS_COMPARE_TEST)/metal.txt | sed 's| ([0-9]*/[0-9]*)||g'); \
+	  test "$$differing" = "Metal2.drawing, Via1.drawing" \
+	  || { echo "test-gds-compare: the metal case differs on '$$differing', not Metal2 and Via1 alone"; exit 1; }
+	@status=0; $(call gds_compare,$(GDS_COMPARE_TEST)/base.gds,$(GDS_COMPARE_TEST)/front.gds,tiny,$(GDS_COMPARE_TEST)/front.txt,--expect-only-metal) \
+	  || status=$$?; test $$status = 1 || { echo "test-gds-compare: the front-end case ended with status $$status, not 1"; exit 1; }
+	@grep -q '^FAIL base layer Activ.drawing ' $(GDS_COMPARE_TEST)/front.txt \
+	  || { echo "test-gds-compare: no FAIL line for Activ in the front-end case"; exit 1; }
+	@grep -q '^FAIL instance u_gate (tiny_gate) moved ' $(GDS_COMPARE_TEST)/front.txt \
+	  || { echo "test-gds-compare: no FAIL line for the moved instance in the front-end case"; exit 1; }
+	@for case in top file map; do \
+	  old=$(GDS_COMPARE_TEST)/base.gds; new=$(GDS_COMPARE_TEST)/metal.gds; top=tiny; kit="$(PDK_ROOT)"; \
+	  case $$case in top) top=missing;; file) new=$(GDS_COMPARE_TEST)/missing.gds;; map) kit=$(GDS_COMPARE_TEST);; esac; \
+	  status=0; PDK_ROOT=$$kit $(call gds_compare,$$old,$$new,$$top,$(GDS_COMPARE_TEST)/$$case.txt) \
+	    > $(GDS_COMPARE_TEST)/$$case.log 2>&1 || status=$$?; \
+	  test $$status = 2 && grep -q 'ERROR' $(GDS_COMPARE_TEST)/$$case.log \
+	  || { cat $(GDS_COMPARE_TEST)/$$case.log; echo "test-gds-compare: a missing $$case ended with status $$status, not 2"; exit 1; }; done
+	@echo "test-gds-compare: the metal-only change passed on Metal2 and Via1, the Activ change and moved cell failed, and a missing top cell, file and layer map were errors"
+
 # CI
 .PHONY: ci
 ci: test-model function-probe function-top bench-inject lockstep test-lockstep-fault test-floorplan test-flow-checks test-targets \
-  test-cell-counts test-handoff-check ci-flow \
+  test-cell-counts test-handoff-check test-spare-use ci-flow \
   check-floorplan-probe equiv-probe test-equiv-fault xcheck-top test-xcheck-fault early-probe early-top
 
 # WHOLE SIGN-OFF
