@@ -33,14 +33,14 @@ check-floorplan-top: place-top
 # every register within the spare reach of a cluster.
 .PHONY: check-spares
 check-spares:
-	$(call need,build/fcp_probe/final.def build/fcp_top/final.def)
-	@mkdir -p build/targets
-	$(PYTHON) scripts/check_floorplan.py build/fcp_probe/floorplan/floorplan.json build/fcp_probe/final.def \
+	$(call need,$(TARGET_DEF_probe) $(TARGET_DEF_top))
+	@mkdir -p $(TARGETS_DIR)
+	$(PYTHON) scripts/check_floorplan.py build/fcp_probe/floorplan/floorplan.json $(TARGET_DEF_probe) \
 	  --lef $(STDCELL_LEF) $(foreach m,$(probe_MACROS),$(SRAM_DIR)/lef/$(m).lef) \
-	  --settings flow/platform.mk flow/probe/config.mk --spares-only | tee build/targets/spares_probe.log
-	$(PYTHON) scripts/check_floorplan.py build/fcp_top/floorplan/floorplan.json build/fcp_top/final.def \
+	  --settings flow/platform.mk flow/probe/config.mk --spares-only | tee $(TARGETS_DIR)/spares_probe.log
+	$(PYTHON) scripts/check_floorplan.py build/fcp_top/floorplan/floorplan.json $(TARGET_DEF_top) \
 	  --lef $(STDCELL_LEF) $(foreach m,$(top_MACROS),$(SRAM_DIR)/lef/$(m).lef) build/fcp_probe/views/fcp_probe.lef \
-	  --settings flow/platform.mk flow/top/config.mk --spares-only | tee build/targets/spares_top.log
+	  --settings flow/platform.mk flow/top/config.mk --spares-only | tee $(TARGETS_DIR)/spares_top.log
 
 test-floorplan:
 	@mkdir -p build
@@ -431,7 +431,9 @@ ci: test-model function-probe function-top bench-inject lockstep test-lockstep-f
 # the target checks with power and the clock-pin window, the lockstep runs
 # with release 1.1 and their fault test, scan shift with its open-latch
 # and closed-gate tests, cell counts, four-state reset on the routed netlists) and the
-# hand-off views. Once the build stands, every step runs even when an
+# hand-off views; then revision 2: its bench on the patched copy, the
+# sign-off command on both levels of the metal-only ECO, the spares it uses,
+# the masks it changes and its hand-off views. Once the build stands, every step runs even when an
 # earlier one fails. The summary in build/signoff/steps.txt gives each
 # step's verdict and log, and the target fails if any step did.
 SIGNOFF_RUN_JOBS ?= 12
@@ -442,7 +444,7 @@ ROUTED_NETLISTS = XCHECK_TOP_NETLIST=build/signoff/fcp_top/layout/final.v \
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory views-probe final-top
+	$(MAKE) --no-print-directory views-probe final-top revision2
 	@mkdir -p build/signoff
 	@rm -f build/signoff/steps.txt
 	@step() { name=$$1; shift; log=build/signoff/step_$$name.log; echo "running $$name: $$*"; \
@@ -456,7 +458,14 @@ signoff:
 	step scan_shift $(MAKE) --no-print-directory scan-shift-top test-scan-shift-lockup test-scan-shift-gate; \
 	step cell_counts $(MAKE) --no-print-directory cell-counts; \
 	step reset_x $(MAKE) --no-print-directory xcheck-top $(ROUTED_NETLISTS) XCHECK_DIR=build/xcheck_routed; \
-	step handoff $(MAKE) --no-print-directory handoff
+	step handoff $(MAKE) --no-print-directory handoff; \
+	step revision2_bench $(MAKE) --no-print-directory revision2-rtl; \
+	step fcp_probe_revision2 signoff run signoff/fcp_probe_revision2.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_BARS) \
+	  --out build/signoff/fcp_probe_revision2; \
+	step fcp_top_revision2 signoff run signoff/fcp_top_revision2.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_BARS) \
+	  --out build/signoff/fcp_top_revision2; \
+	step revision2_layout $(MAKE) --no-print-directory revision2-spares test-gds-compare revision2-masks handoff-revision2; \
+	step revision2_checks $(MAKE) --no-print-directory revision2-targets revision2-scan-shift revision2-reset-x
 	@grep -h "^SIGNOFF" build/signoff/step_fcp_*.log || true
 	@cat build/signoff/steps.txt
 	@! grep -q '^FAIL' build/signoff/steps.txt

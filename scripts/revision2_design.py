@@ -16,12 +16,15 @@ REVISION2_RUNS = [
     ("hold_reset", 16, 43.7, 14.9),
 ]
 
-# Revision 1 runs that the sign-off's twelve keep. The second start and
-# resets seeds, the substitution run on revision 1's case (revision 2's
-# subst run reads both substitution cases), backpressure and the bridge
-# resets stay in the copy's bench.
-SIGNOFF_KEEP = ["+test=workload ", "+test=start +seed=1 ", "+test=valid_mismatch ", "+test=adc_reset ",
-                "+test=swap ", "+test=resets +seed=9 ", "+test=regs "]
+# Revision 1 runs that the sign-off's twelve keep at each level. The second
+# start and resets seeds, backpressure, and the substitution run on revision
+# 1's case (revision 2's subst run reads both substitution cases) stay in the
+# copy's bench. The top keeps the bridge resets, whose run alone caught the
+# bridge's access request mutant in release 2.2, in place of the ADC reset.
+COMMON_KEEP = ["+test=workload ", "+test=start +seed=1 ", "+test=valid_mismatch ", "+test=swap ",
+               "+test=resets +seed=9 ", "+test=regs "]
+SIGNOFF_KEEP = {"fcp_probe": COMMON_KEEP + ["+test=adc_reset "],
+                "fcp_top": COMMON_KEEP + ["+test=apb_reset "]}
 
 
 def revision2_args(test, seed, adc, apb):
@@ -51,7 +54,7 @@ def main():
         bench = design["bench"]
         bench["files"] = [os.path.join(source, name) for name in bench["files"]]
         kept = []
-        for prefix in SIGNOFF_KEEP:
+        for prefix in SIGNOFF_KEEP[level]:
             matches = [line for line in bench["plusargs"] if (line + " ").startswith(prefix)]
             if len(matches) != 1:
                 sys.exit(f"revision2_design: {level} has {len(matches)} runs starting {prefix.strip()}")
