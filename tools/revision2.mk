@@ -157,3 +157,28 @@ revision2-masks: revision2-top
 	  GDS_NEW=build/revision2/fcp_probe/final.gds GDS_TOP=fcp_probe GDS_REPORT=build/revision2/masks/fcp_probe.txt
 	$(MAKE) --no-print-directory gds-compare GDS_OLD=build/fcp_top/final.gds \
 	  GDS_NEW=build/revision2/fcp_top/final.gds GDS_TOP=fcp_top GDS_REPORT=build/revision2/masks/fcp_top.txt
+
+# RELEASE 2.2'S CHECKS ON REVISION 2
+# The target checks, scan shift and the four-state reset check of release
+# 2.2, on the two sign-off runs of revision 2 and its final DEFs. The
+# lockstep comparison with release 1.1 does not apply: revision 2 changes
+# the function.
+REVISION2_SIGNOFF_probe := $(BUILD)/signoff/fcp_probe_revision2
+REVISION2_SIGNOFF_top := $(BUILD)/signoff/fcp_top_revision2
+
+.PHONY: revision2-targets revision2-scan-shift revision2-reset-x
+revision2-targets:
+	$(MAKE) --no-print-directory check-targets TARGETS_DIR=$(REVISION2_DIR)/targets \
+	  PROBE_SIGNOFF=$(REVISION2_SIGNOFF_probe) TOP_SIGNOFF=$(REVISION2_SIGNOFF_top) \
+	  TARGET_DEF_probe=$(REVISION2_DIR)/fcp_probe/final.def TARGET_DEF_top=$(REVISION2_DIR)/fcp_top/final.def \
+	  TARGET_VIEWS_probe=$(REVISION2_PROBE_VIEWS)
+
+revision2-scan-shift:
+	$(MAKE) --no-print-directory scan-shift-top SCAN_DIR=$(REVISION2_DIR)/scan_shift \
+	  SCAN_TOP_NETLIST=$(REVISION2_SIGNOFF_top)/layout/final.v SCAN_PROBE_NETLIST=$(REVISION2_SIGNOFF_probe)/layout/final.v \
+	  SCAN_TOP_SPEF=$(REVISION2_SIGNOFF_top)/parasitics/$(SCAN_CORNER).spef \
+	  SCAN_PROBE_SPEF=$(REVISION2_SIGNOFF_probe)/parasitics/$(SCAN_CORNER).spef
+
+revision2-reset-x:
+	$(MAKE) --no-print-directory xcheck-top XCHECK_DIR=$(REVISION2_DIR)/xcheck XCHECK_NETLIST_TARGETS= \
+	  XCHECK_TOP_NETLIST=$(REVISION2_SIGNOFF_top)/layout/final.v XCHECK_PROBE_NETLIST=$(REVISION2_SIGNOFF_probe)/layout/final.v
