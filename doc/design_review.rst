@@ -460,9 +460,7 @@ The plan's revision for releases 2.2 and 2.3 (spare cells, shared ties,
 the window in ``func`` and a hold margin in the base layers, then a
 functional change in metal only) was reviewed in the same way before the
 flow was changed. Rows DR-28 and DR-29 concern release 2.3, whose change
-was designed only once release 2.2 was tagged; its specification, model
-cases, RTL and bench patches stand (run 042); its layout is still to
-come.
+was designed only once release 2.2 was tagged (runs 042 to 044).
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +490,10 @@ come.
        revision 2's cases ``subst``, ``hover``, ``hold_start``,
        ``hold_break``, ``hold_reset`` and ``swap_return``, passed by the
        patched bench on the patched RTL, the restart-term mutant caught
-       (run 042)
+       (run 042); the same tests on the patched RTL's synthesis and on
+       both levels' ECO netlists in the sign-off's gatesim, and the
+       sign-off's equivalence of the ECO netlists with the patched RTL's
+       synthesis (runs 043 and 044)
    * - DR-29
      - The model's tests regenerate every committed case; five expect
        revision 1's substitution. A model changed for revision 2 fails
@@ -503,7 +504,8 @@ come.
        regenerate both.
      - ``make ci`` on the commit that changes the model (the model's tests
        compare both revisions' cases with the committed ones); one ``make
-       signoff`` that runs both revisions' benches is still to come
+       signoff`` that runs release 2.2's bench on release 2.2 and the
+       patched bench on revision 2 (run 044)
    * - DR-30
      - ``ID`` was a constant inside the host read multiplexer, folded in
        by synthesis, on the path from the bridge's access address to its
@@ -514,7 +516,11 @@ come.
      - ``ID`` bits 3:0 come from ``fcp_revision``, a tiehi and a tielo a
        bit, kept through synthesis and layout; a revision moves only metal.
      - the bench's ``ID`` reads; the routed equivalence with the ties
-       kept; sign-off setup at the response data bits (run 040)
+       kept; sign-off setup at the response data bits (run 040); revision
+       2 moved two pins between the ties, with no change in any scene's
+       slack, the patched bench read ``ID`` revision 2 on the top's ECO
+       netlist, and sign-off setup at slow stayed +0.344 ns (runs 043 and
+       044)
    * - DR-31
      - A cluster's 30 held inputs on two ties would put at least 15 pins
        on a tie, against the fanout limit of 8 that the sign-off's

@@ -543,18 +543,36 @@ partition's Liberty views where it changes its timing, and the metal and
 via masks; the base layers stay. ``ID`` bits 3:0 come from tie cells,
 revision 1 in release 2.2.
 
+Release 2.3 is revision 2 (specification, Unwrap, Revision 2) on release
+2.2's base layers. For the chip it changes:
+
+* the partition's metal and via masks, Metal2 to Metal5 and Via1 to Via4,
+  and with them the top's; every front-end layer, Cont, Metal1, TopVia1
+  and TopMetal1 of the partition are as in release 2.2, and the top's
+  own change is two pins of the revision field moved in its lower metals;
+* the partition's Liberty views: the same 402 arcs on the same pins,
+  whose table values move by at most 0.010 ns at slow (the rerouted nets
+  near the ports), and its GDS, netlists and parasitics;
+* ``ID``, which reads revision 2.
+
+Pins, pin order, outline, LEF, power grid, scan chains and clock trees are
+release 2.2's. The partition uses 62 of its 280 spare cells, in 6 of its
+14 clusters, and 218 are left for a later fix, 19 spare flops among them;
+the top uses none of its 940.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 2.1 from each level's final
+``make handoff`` writes the views of release 2.2 from each level's final
 database into ``build/handoff/fcp_probe/`` and ``build/handoff/fcp_top/``,
 then checks them (``scripts/check_handoff.py``). The check fails when a
 view is missing, empty or unexpected, when a view names a clock, mode or
 pin that the routed netlist does not have, when a test mode's file does
 not carry its corner's window between every two clocks, or when the LVS
 netlist does not hold each cell that the GDS places, as often as it is
-placed. ``make signoff`` ends with it. Releases 1.0 and 1.1 write theirs
-from a checkout of their tags.
+placed. ``make signoff`` runs it. ``make handoff-revision2`` writes and
+checks release 2.3's in ``build/revision2/handoff/``. Releases 1.0 to 2.1
+write theirs from a checkout of their tags.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,153 @@
+Run 043: revision 2 in metal only on release 2.2
+================================================
+
+Revision 2 (specification, Unwrap, Revision 2) is made on release 2.2's
+final databases by moving pins only. Each level has a table in
+``eco/revision2/`` that names, for every cell that changes, the pins that
+move and the net each goes to; ``flow/revision2.tcl`` applies it, reroutes
+the touched nets and checks that every cell is where it was
+(``make revision2-probe``, ``revision2-top``). The patched RTL is
+synthesized as release 2.2's was, for the equivalence check
+(``revision2-synth-probe``, ``revision2-synth-top``).
+
+Mapping
+-------
+
+The change was mapped onto the spare mix by hand and checked by a script
+of the run's own that evaluated the table's gates against the patch's
+next-state equations on 100,000 random states (0 mismatches; a swapped
+probe bit and a wrong clear each gave thousands). The sign-off's
+equivalence with the patched RTL's synthesis is the proof of record.
+
+Each probe's 2-bit count lives in one cluster's two spare flops, with the
+cluster's two multiplexers as load enables (an a21oi gives the enable from
+the stream, the probe's decode and the clear), two nand2 that gate the
+count onto a select bus, and an o21ai wired as a nand2 that joins the bus
+of two probes. The hub, cluster 10 beside the unwrap, takes every existing
+net, joins the buses into the selected count, computes ``stage_subst``'s
+new input (substitution or a count not zero) and holds the full-gain flop.
+Cluster 5 computes the next count (3 or 0 on a substitution by the
+full-gain flag, otherwise the count less one), since the hub has no cells
+left. ``stage_subst``'s D pin moves from the substitution multiplexer to
+the hub; nothing is left dead.
+
+.. list-table:: Spares used (``make revision2-spares``)
+   :header-rows: 1
+
+   * - level
+     - used
+     - left
+     - clusters
+     - farthest served pin
+   * - partition
+     - 62: 9 flops, 10 mux2, 11 nand2, 8 nor2, 8 inv, 2 xor2, 6 a21oi,
+       6 o21ai, 2 buf_4
+     - 218 (19 flops, 18 mux2, every delay cell and tie)
+     - 4, 5, 8, 10, 12, 13
+     - 380.6 um (cluster 12's a21oi to ``stage_valid``'s D, on the
+       shared valid net)
+   * - top
+     - none; two pins of the revision field move between its kept ties
+     - 940
+     - none
+     - none
+
+The plan's estimate was 8 flops and about 30 gates in four to six
+clusters. The mix has one o21ai and one a21oi a cluster, so the
+four-input select and the shared next-count logic took one and a half
+clusters more than the per-probe logic, and two o21ai serve as nand2 and
+one a21oi as a nor2.
+
+Routing
+-------
+
+The first attempt loaded the database without libraries or constraints.
+Detailed routing of the 91 touched nets started at 1,538 violations
+(mostly Metal2 shorts round the clusters and the unwrap) and stopped at
+1,154 after every further call, with the level's own global routing
+reserves or larger ones; a full reroute in the same session left 164,567.
+With the three corners' libraries and the constraints loaded, the same
+edit routed in one call to 0 violations. The stage now loads them, times
+the nine scenes before and after with the 5% late derate, and bridges
+antennas in metal only (``-bridge_antennas``, ``repair_antennas
+-jumper_only``); none was needed.
+
+Timing
+------
+
+The first routed table took the probe bits and the decode from the
+existing nets in four clusters up to 430 um away. The flow's worst slow
+setup fell from +0.258 to -0.011 ns, at ``stage_correction[15]``, since
+the probe bits also select the unwrap's data. The hub now buffers the
+probe bits (an xor2 with a tie and an inverter) and each probe cluster
+decodes its own probe from them. The next run had +0.131 ns at a spare
+flop: the clear went through the hub's delay cell (1.40 ns into 146 fF)
+and the next count's bit 0 left an o21ai_1 for four clusters (1.42 ns).
+The clear now takes the hub's buf_4 and the next count's bit 0 cluster
+5's, and the full-gain clear moved into the hub. The paths through new
+nets then had at least +0.972 ns at slow with the derate, and the flow's
+worst path stayed the ADC reset input (+0.258 ns).
+
+.. code-block:: text
+
+   revision2 before  slow   setup   0.258 hold   0.266
+   revision2 after   slow   setup   0.258 hold   0.277
+   revision2 after   fast   setup   1.722 hold   0.093
+   revision2: 180 pins moved, 53 new nets, 94 nets rerouted
+   revision2: 0 routing violations left after 1 calls
+   revision2: 0 rounds of antenna repair, 0 nets over the router's ratio left
+
+The top's edit moved two pins and rerouted four nets, with no change in
+any scene's slack.
+
+Masks
+-----
+
+``make revision2-masks`` flattens each level's GDS of release 2.2 and of
+revision 2 and compares them layer by layer. The partition differs in
+Metal2 to Metal5 and Via1 to Via4 and nowhere else: every front-end layer,
+Cont, Metal1, TopVia1 and TopMetal1 are equal, and no instance of a cell
+with base layers moved (549 router via cells did).
+
+Sign-off
+--------
+
+Both configurations carry a ``[frozen]`` table (base layers, clock tree,
+pins, pin order, outline against release 2.2's final DEF) and read the
+patched copy's design files: the patched RTL, and the patched bench with
+twelve runs, the revision 2 tests and seven of release 2.2's. The first
+top run caught 25 of 30 mutants: the bridge's access-request mutant,
+caught in release 2.2 only by the bridge resets run, survived without it.
+The top's twelve now keep the bridge resets in place of the ADC reset
+(the partition keeps the ADC reset), and it caught 26. The first top run
+also failed levels and LVS, because the partition's run had not finished,
+and its power record took the top alone; the power was recorded again
+with the partition's run in place.
+
+.. list-table:: Partition, release 2.2 against revision 2 (sign-off)
+   :header-rows: 1
+
+   * - figure
+     - release 2.2
+     - revision 2
+   * - cells, cell area
+     - 82,991 (280 spares), 288,740 um2
+     - the same cells; 62 spares in use
+   * - utilization, spares counted
+     - 53.73%
+     - 53.73%
+   * - hold cells
+     - as release 2.2
+     - none added
+   * - setup at slow, hold
+     - +0.191, +0.047 ns
+     - +0.191, +0.047 ns
+   * - wire length
+     - 602,704 um
+     - 612,259 um
+   * - workload power
+     - 10.180 mW
+     - 10.182 mW
+   * - timed endpoints
+     - 26,562
+     - 26,589
