@@ -19,6 +19,7 @@ STYLES = {
     "wires": (6, "#d8d8d8", 0),
     "spares": (7, "#e00000", 0),
     "reach": (8, "#e08080", 1),
+    "changed": (9, "#f07000", 0),
 }
 
 # CLOCK TRUNKS
@@ -121,6 +122,8 @@ def main():
                         help="draw the clk_core network by part over the macro outlines and count its cells and nets")
     parser.add_argument("--spares", type=float, metavar="REACH",
                         help="mark the spare clusters, each with the outline of its reach (um, Manhattan)")
+    parser.add_argument("--nets", metavar="REGEX",
+                        help="draw the wires of the nets whose names match, over the cells")
     args = parser.parse_args()
     plan = json.loads(open(args.plan).read())
     if args.trunks:
@@ -137,7 +140,8 @@ def main():
     lefdef.produce_cell_outlines = True
     lefdef.cell_outline_layer = "OUTLINE (250/0)"
     lefdef.produce_via_geometry = False
-    lefdef.produce_routing = args.wires
+    lefdef.produce_routing = args.wires or bool(args.nets)
+    lefdef.net_property_name = "net"
     lefdef.produce_special_routing = False
     lefdef.macro_resolution_mode = 1
     lefdef.instance_property_name = "name"
@@ -175,6 +179,19 @@ def main():
         wire_layers = [i for i in source.layer_indexes() if source.get_info(i).name in ("Metal2", "Metal3", "Metal4", "Metal5")]
         for index in wire_layers:
             cell.shapes(layers["wires"]).insert(top.shapes(index))
+    if args.nets:
+        pattern = re.compile(args.nets)
+        wire_layers = [i for i in source.layer_indexes() if source.get_info(i).name in ("Metal2", "Metal3", "Metal4", "Metal5")]
+        names = set()
+        for index in wire_layers:
+            for shape in top.shapes(index).each():
+                net = str(shape.property("net") or "")
+                if pattern.fullmatch(net):
+                    cell.shapes(layers["changed"]).insert(shape.bbox().enlarged(600, 600))
+                    names.add(net)
+        if not names:
+            sys.exit("picture: no wire of a net matching %s in %s" % (args.nets, args.def_file))
+        print("picture: %d nets matching %s" % (len(names), args.nets))
     pin_layers = [i for i in source.layer_indexes() if source.get_info(i).name in ("Metal2.PIN", "Metal3.PIN")]
     for index in pin_layers:
         for shape in top.shapes(index).each():
