@@ -182,3 +182,15 @@ revision2-scan-shift:
 revision2-reset-x:
 	$(MAKE) --no-print-directory xcheck-top XCHECK_DIR=$(REVISION2_DIR)/xcheck XCHECK_NETLIST_TARGETS= \
 	  XCHECK_TOP_NETLIST=$(REVISION2_SIGNOFF_top)/layout/final.v XCHECK_PROBE_NETLIST=$(REVISION2_SIGNOFF_probe)/layout/final.v
+
+# PICTURE
+# The partition's placement with its spare clusters and the wires of the
+# nets that revision 2 adds.
+.PHONY: picture-revision2-probe
+picture-revision2-probe: revision2-probe
+	mkdir -p doc/img
+	$(PYTHON_EXE) flow/picture.py $(REVISION2_DIR)/fcp_probe/final.def $(BUILD)/fcp_probe/floorplan/floorplan.json \
+	  doc/img/fcp_probe_revision2.png --lef $(probe_PICTURE_LEFS) --width 900 \
+	  --spares $$(sed -n 's/^export FCP_SPARE_REACH = //p' flow/platform.mk) --nets 'rev2_.*' \
+	  > $(REVISION2_DIR)/picture.log 2>&1 || { cat $(REVISION2_DIR)/picture.log; exit 1; }
+	grep "^picture" $(REVISION2_DIR)/picture.log
