@@ -130,8 +130,8 @@ with the partition's run in place.
    * - figure
      - release 2.2
      - revision 2
-   * - cells, cell area
-     - 82,991 (280 spares), 288,740 um2
+   * - standard cells, cell area
+     - 13,716 (280 spares), 288,740 um2
      - the same cells; 62 spares in use
    * - utilization, spares counted
      - 53.73%
@@ -151,3 +151,43 @@ with the partition's run in place.
    * - timed endpoints
      - 26,562
      - 26,589
+
+The top's sign-off figures are release 2.2's: setup +0.344 ns, hold
++0.063 ns, cell area 595,880 um2, workload power 73.79 mW (73.78).
+
+Release 2.2's checks on revision 2
+----------------------------------
+
+``make revision2-targets``, ``revision2-scan-shift`` and
+``revision2-reset-x`` ran release 2.2's target checks, scan shift and
+four-state reset check on the two revision 2 sign-off runs and DEFs. All
+passed, with release 2.2's figures within a few picoseconds:
+
+.. code-block:: text
+
+   PASS slow clk_core skew aim: 0.363 ns across 5 levels (at most 0.45)
+   PASS slow clk_core to clk_link insertion aim: latest arrivals 0.158 ns apart (at most 0.20)
+   PASS typ clk_core skew: 0.260 ns over 15699 sinks in top u_probe0 u_probe1 u_probe2 u_probe3, ...
+   PASS fast clk_core skew: 0.239 ns over 15699 sinks in top u_probe0 u_probe1 u_probe2 u_probe3, ...
+   PASS window clk_core -> clk_apb: least margin +0.064 ns, shift fast
+   PASS utilization: 53.73% ... within 53.5% to 54.0%
+   PASS fcp_probe_revision2 hold margin: least +0.047 ns (shift fast_1p32V_m40C), at least 0.020
+   PASS fcp_top_revision2 hold margin: least +0.063 ns (shift fast_1p32V_m40C), at least 0.020
+   PASS whole block workload power 73.79 mW, at most 74.82
+   PASS fcp_top clock network power 10.96 mW, at most 11
+   SCAN SHIFT PASS: both runs, 8 chains, 16276 flops
+   RESET X CHECK PASS: coef_valid, apb_pready, apb_pslverr and scan_out known in 6166 samples ...
+
+The spare check still passes on the revision 2 DEFs (every cluster whole
+and fixed, ties at most 8 pins), since the used spares stay where they
+were. The lockstep comparison with release 1.1 does not apply, as
+revision 2 changes the function.
+
+Not checked here
+----------------
+
+* The gate-level runs of the five release 2.2 bench runs that the
+  sign-off's twelve leave out (second start and resets seeds,
+  backpressure, revision 1's substitution case, and the ADC or bridge
+  resets at one level each); they pass on the patched RTL only.
+* The mapping script of this run is not kept in the project.
