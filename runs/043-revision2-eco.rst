@@ -52,6 +52,28 @@ the hub; nothing is left dead.
      - none
      - none
 
+.. code-block:: text
+
+   kind   cell                  spares  used  left
+   flop   sg13g2_sdfrbpq_1          28     9    19
+   mux    sg13g2_mux2_1             28    10    18
+   nand   sg13g2_nand2_1            28    11    17
+   nor    sg13g2_nor2_1             28     8    20
+   inv    sg13g2_inv_1              28     8    20
+   xor    sg13g2_xor2_1             14     2    12
+   aoi    sg13g2_a21oi_1            14     6     8
+   oai    sg13g2_o21ai_1            14     6     8
+   buf    sg13g2_buf_4              14     2    12
+   delay  sg13g2_dlygate4sd3_1      14     0    14
+   total (ties included)           280    62   218
+
+Distance from each used spare to the farthest existing cell pin on its
+nets (``build/revision2/spares/fcp_probe.txt`` lists every spare): cluster
+10, the hub, at most 155 um; cluster 5 at most 215 um; the probe clusters
+8, 13, 4 and 12 at most 235, 365, 368 and 381 um, each from its a21oi to
+``stage_valid``'s D or the clear's other loads, the nets the hub shares
+with the unwrap. Links inside a cluster are under 20 um.
+
 The plan's estimate was 8 flops and about 30 gates in four to six
 clusters. The mix has one o21ai and one a21oi a cluster, so the
 four-input select and the shared next-count logic took one and a half
