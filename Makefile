@@ -228,10 +228,13 @@ test-handoff-check:
 	@echo "test-handoff-check: check_handoff passed the good level and refused every bad case"
 
 # DRC WITH THE EXTRA RULES
-# The top's sign-off leaves the kit's extra rules out, as the decks allow
-# above 10,000 cells, because they run on one core for over an hour. This
+# A release sign-off leaves the kit's extra rules out above 10,000 cells,
+# the partition's too, because they run on one core for over an hour. This
 # target runs the sign-off command's drc check once with them, from a copy
-# of the top's configuration in the build folder. Each deck takes one job.
+# of a level's configuration (DRC_EXTRA_CONFIG, the top's by default) in
+# the build folder. Each deck takes one job. The top's run takes the
+# partitions as black boxes judged by their own runs, so each partition
+# GDS needs a run of its own.
 DRC_EXTRA_DIR := build/drc_extra
 DRC_EXTRA_CONFIG ?= signoff/fcp_top.toml
 DRC_EXTRA_JOBS ?= 4
@@ -242,9 +245,10 @@ drc-extra-top:
 	$(call need,$(shell sed -n 's/^\(def\|gds\) = "\(.*\)"$$/\2/p' $(DRC_EXTRA_CONFIG)))
 	@mkdir -p $(DRC_EXTRA_DIR)/signoff
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(DRC_EXTRA_CONFIG) > $(DRC_EXTRA_DIR)/signoff/$(DRC_EXTRA_NAME).toml
+	@grep -q '^\[decks\]' $(DRC_EXTRA_CONFIG) || printf '\n[decks]\nextra_rules = true\n' >> $(DRC_EXTRA_DIR)/signoff/$(DRC_EXTRA_NAME).toml
 	@grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/signoff/$(DRC_EXTRA_NAME).toml \
 	  || { echo "drc-extra-top: no extra_rules setting to turn on"; exit 1; }
-	cp signoff/fcp_top.limits.toml $(DRC_EXTRA_DIR)/signoff/
+	cp $$(sed -n 's/^include = "\(.*\)"$$/\1/p' $(DRC_EXTRA_CONFIG)) $(DRC_EXTRA_DIR)/signoff/
 	signoff run $(DRC_EXTRA_DIR)/signoff/$(DRC_EXTRA_NAME).toml -j $(DRC_EXTRA_JOBS) --only drc \
 	  --out build/signoff/$(DRC_EXTRA_NAME)_drc_extra
 
