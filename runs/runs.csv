@@ -85,3 +85,5 @@ run,level,stage,constraints,mac_columns,cells,registers_or_scan_flops,buffers,ce
 042,fcp_top,revision 2 RTL and bench patches on a copy (no layout),window in func,5,,,,,not run,not run,not run,not run,not run,042-revision2-rtl-bench.rst
 043,fcp_probe,revision 2 metal-only ECO on release 2.2 (work tree),window in func,,13716,2906,3199,288740,0.191,0.000,0.047,0,0,043-revision2-eco.rst
 043,fcp_top,revision 2 metal-only ECO on release 2.2 (work tree),window in func,5,34896,4652,8874,595880,0.344,0.000,0.063,0,0,043-revision2-eco.rst
+044,fcp_probe,release 2.3 sign-off of revision 2 (clean clone),window in func,,13716,2906,3199,288740,0.191,0.000,0.047,0,0,044-release-2.3.rst
+044,fcp_top,release 2.3 sign-off of revision 2 (clean clone),window in func,5,34896,4652,8874,595880,0.344,0.000,0.063,0,0,044-release-2.3.rst
