@@ -269,6 +269,8 @@ KIT_DRC_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 KIT_CELLS_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 ANTENNA_DIR := $(CURDIR)/build/antenna_strict
 ANTENNA_THREADS ?= 4
+# the folder of the levels' final GDS; build/revision2 for release 2.3
+ANTENNA_GDS_DIR ?= build
 # $(call strict_antenna,GDS,TOPCELL,NAME): the strict deck on one layout, leaving NAME.lyrdb and NAME.log
 strict_antenna = $(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) \
   -rd report=$(ANTENNA_DIR)/$(3).lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_DIR)/$(3).log 2>&1
@@ -280,9 +282,9 @@ antenna-strict-deck:
 	$(PYTHON_EXE) scripts/strict_antenna_deck.py $(KIT_DRC_DECKS)/antenna.drc $(ANTENNA_DIR)/strict.drc
 
 antenna-strict-probe antenna-strict-top: antenna-strict-%: antenna-strict-deck
-	$(call need,build/fcp_$*/final.gds)
+	$(call need,$(ANTENNA_GDS_DIR)/fcp_$*/final.gds)
 	rm -f $(ANTENNA_DIR)/fcp_$*.lyrdb
-	$(call strict_antenna,build/fcp_$*/final.gds,fcp_$*,fcp_$*) || { tail -5 $(ANTENNA_DIR)/fcp_$*.log; exit 1; }
+	$(call strict_antenna,$(ANTENNA_GDS_DIR)/fcp_$*/final.gds,fcp_$*,fcp_$*) || { tail -5 $(ANTENNA_DIR)/fcp_$*.log; exit 1; }
 	$(PYTHON_EXE) scripts/check_antenna_report.py $(ANTENNA_DIR)/fcp_$*.lyrdb $(ANTENNA_DIR)/fcp_$*.log
 
 test-antenna-strict: antenna-strict-deck
