@@ -98,10 +98,13 @@ partition GDS had a run of its own. The target now takes any level's
 configuration. Density was not checked, and the kit's SRAMs are black
 boxes, as in every DRC run of the project.
 
+The strict antenna check (``make antenna-strict-probe``,
+``antenna-strict-top``, with ``ANTENNA_GDS_DIR=build/revision2`` for
+release 2.3) passed on all four GDS, every one of the 31 rules run and no
+marker; the tops took about 20 minutes each on 4 threads.
+
 Not run
 -------
 
-* The strict antenna check (``make antenna-strict-top``) on the GDS of
-  either release.
 * Gate-level runs of the five release 2.2 bench runs that the revision 2
   configurations leave out (run 043).
