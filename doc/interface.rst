@@ -85,11 +85,15 @@ What a reset of one domain alone does:
   side of each raw-sample ring clears too, through a synchronizer, so that no
   stale pointer survives. The link side drops ``coef_valid`` in the first
   ``clk_link`` cycle in which it sees the synchronized core reset, which
-  abandons a vector that was being sent. APB accesses during the reset
-  complete with ``apb_pslverr`` high.
+  abandons a vector that was being sent. Vectors queued in the history and
+  not yet sent are lost, uncounted, though the history SRAM still holds
+  them, and the next vector sent, the first of a new acquisition, carries no
+  ``DROP`` for them or for drops before the reset. APB accesses during the
+  reset complete with ``apb_pslverr`` high.
 * ``rst_link_n``: the output register and the link side of the send buffer
-  clear, and ``coef_valid`` is low. A vector that was being sent is
-  abandoned, and the next vector sent carries the drop tag. The core side
+  clear, and ``coef_valid`` is low. A whole vector in the send buffer is
+  abandoned, and the next vector sent carries the drop tag. A copy in
+  progress is made again, with no drop tag. The core side
   keeps fitting and counts any vector that cannot be copied as dropped.
 * ``rst_adc_n``: the ADC capture ranks, the start marker and the write side
   of each raw-sample ring clear. Samples presented during the reset are
@@ -199,7 +203,8 @@ cycle in which they differ raises an acquisition break (cause
 sample for the rest of the acquisition.
 
 The ADC side keeps a 32-bit word index, cleared by ``rst_adc_n``, which counts
-the cycles in which all four valids are high. The index of the word that
+the cycles in which all four valids are high. The first such word after
+``rst_adc_n`` has index 0. The index of the word that
 starts an acquisition is readable in ``START_WORD``.
 
 Coefficient stream
@@ -241,8 +246,10 @@ sent whole and in order. The stream never holds up the fit.
 Bits 23:0 hold the coefficient in two's complement, 8 integer and 16
 fractional bits of a turn.
 
-A ``rst_link_n`` abandons the vector in the send buffer. The next vector
-sent carries ``DROP``, but ``DROPS`` does not count the abandoned one. If
+A ``rst_link_n`` abandons the vector in the send buffer. When the reset finds
+a whole vector there, the next vector sent carries ``DROP``, but ``DROPS``
+does not count the abandoned one. When the stream is idle, or a copy is in
+progress, no ``DROP`` is set, and the copy is made again. If
 the last word is taken on the very edge where the link reset acts, the
 ``DROP`` tag is set although nothing was lost.
 
@@ -264,13 +271,15 @@ high. Every access crosses into ``clk_core`` by a four-phase request and
 acknowledge, so the shortest access takes about 8 ``clk_apb`` cycles.
 ``apb_pslverr`` is high with ``apb_pready`` for an undefined address, a write
 to the active matrix set, and any access during a core reset. A read with
-``apb_pslverr`` returns 0. A write with ``apb_pslverr`` has no effect.
+``apb_pslverr`` returns 0. A write with ``apb_pslverr`` has no effect, except
+that a write cut by a core reset may have been carried out. Only a matrix
+write can show it, since the reset clears the registers.
 
 Accesses are carried out one at a time and in order. Each register access
 happens in one ``clk_core`` cycle. An SRAM access waits for a cycle in which
 the fit engine does not use that SRAM (see Shared resources).
 
-.. list-table:: Access time, from the setup phase to ``apb_pready``
+.. list-table:: Longest access, from the setup phase to ``apb_pready``
    :header-rows: 1
 
    * - access
@@ -280,9 +289,13 @@ the fit engine does not use that SRAM (see Shared resources).
    * - history read
      - 8
    * - matrix read, fit engine idle
-     - 9
+     - 8
    * - matrix access during a pass
-     - up to about 4 more, for the engine's next free cycle
+     - up to W+2 ``clk_core`` cycles more, for the engine's next free cycle (about 20 ``clk_apb`` cycles at C = 5)
+
+The figures are maxima, since the crossing's length depends on the phase of
+``clk_apb``. An access comes right after another when its setup phase is in
+the ``clk_apb`` cycle after the other's last cycle.
 
 A write to the history region completes without error and changes nothing.
 The APB side watches the ``rst_core_n`` pin itself through two ``clk_apb``
@@ -391,7 +404,8 @@ Control
 * ``SWAP`` sets ``SWAP_PENDING``. The swap happens between two samples, never
   inside a pass: before the fit of the next sample, or at once when no
   acquisition runs. The first vector fitted with the new set restarts the
-  extrapolation (c[n-1] is taken equal to c[n]).
+  extrapolation (c[n-1] is taken equal to c[n]). ``SWAP`` while
+  ``SWAP_PENDING`` is set has no further effect.
 
 Matrix access
 ~~~~~~~~~~~~~
@@ -408,7 +422,8 @@ History access
 ~~~~~~~~~~~~~~
 
 Slot s holds the latest vector n with n mod 64 = s, as the 16 stream words
-that were or will be sent, tags included. A slot that no vector has reached
+that were or will be sent, tags included. ``DROP`` is written clear and is
+set in the slot when the vector is copied to the send buffer with ``DROP``. A slot that no vector has reached
 since the core reset reads as the SRAM holds it. ``VECTORS`` gives the count.
 
 Shared resources
@@ -434,7 +449,7 @@ Where requests meet on one address or resource, the outcome is as follows.
    * - ``SWAP`` with ``START`` or ``STOP`` in one write
      - ``SWAP`` acts first; with no acquisition running it completes at once
    * - host write to ``FREQ``, ``THRESHOLD`` or ``MARGIN_LIMIT`` during an acquisition
-     - takes effect in the partitions within 4 ``clk_core`` cycles; which sample first uses it is free
+     - takes effect in the partitions within 4 ``clk_core`` cycles; which sample, and which probe of that sample, first uses it is free
    * - RW1C write and a new event on the same bit in one cycle
      - the bit stays set
    * - write to ``DROPS`` and a drop in one cycle
@@ -458,7 +473,7 @@ and leaves the block idle until the next ``START``. Causes:
    * - ``OVERFLOW``
      - a raw-sample ring holds more than 192 unread words
    * - ``ADC_RESET``
-     - ``rst_adc_n`` acted while armed or running
+     - ``rst_adc_n`` was asserted while armed or running (a ``START`` written during the reset arms the block without a break)
    * - ``SAMPLE_MISMATCH``
      - the four partitions deliver different sample numbers, or a prediction arrives for another sample than the waiting one
    * - ``VALID_MISMATCH``

@@ -367,7 +367,10 @@ W-1, P word 0 at step W+3 (the step that finalizes c(15)), ``vec_valid``
 comes at step W+4, and ``prd_valid`` covers steps 2W+7 to 2W+10. The
 operand banks rotate by C a word, so column s always reads entry s. A swap
 requested during a pass waits until e(15) is final; the host waits at most
-W+2 cycles for a free matrix cycle.
+W+2 cycles for a free matrix cycle. A swap that reaches the engine in the
+cycle in which a fit would start is done in that cycle and delays that fit
+by one cycle (114 cycles to the first ``prd_valid`` at C = 5, so the loop
+monitors read 119).
 
 .. list-table:: Fit latency from the last phase in
    :header-rows: 1
