@@ -11,6 +11,9 @@ foreach corner {slow typ fast} {
 }
 
 # DESIGN
+# The ECO's name heads each message; new nets carry its prefix.
+set ::eco $::env(FCP_ECO_NAME)
+set ::eco_prefix $::env(FCP_ECO_NET_PREFIX)
 read_db $::env(FCP_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -23,23 +26,23 @@ source $::env(FCP_FLOW_DIR)/hooks/derate.tcl
 set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 extract_parasitics {*}$extract_args -for_timing
 
-proc ::rev2_worst {scene delay} {
+proc ::eco_worst {scene delay} {
   with_output_to_variable text [list report_checks -path_delay $delay -scenes $scene -format end \
     -group_path_count 1 -endpoint_path_count 1 -digits 3]
   set slacks [regexp -all -inline {\-?[0-9]+\.[0-9]+(?= \((?:MET|VIOLATED)\))} $text]
   if {![llength $slacks]} {
-    error "revision2: no $delay paths in scene $scene"
+    error "$::eco: no $delay paths in scene $scene"
   }
   return [tcl::mathfunc::min {*}$slacks]
 }
-proc ::rev2_report {title} {
+proc ::eco_report {title} {
   foreach scene [sta::scenes] {
     set name [$scene name]
-    puts [format "revision2 %-7s %-15s setup %7.3f hold %7.3f" $title $name \
-      [::rev2_worst $name max] [::rev2_worst $name min]]
+    puts [format "$::eco %-7s %-15s setup %7.3f hold %7.3f" $title $name \
+      [::eco_worst $name max] [::eco_worst $name min]]
   }
 }
-::rev2_report before
+::eco_report before
 
 set cells_before {}
 foreach inst [$block getInsts] {
@@ -48,7 +51,7 @@ foreach inst [$block getInsts] {
 
 # Names in the table are written as in the netlist; the database keeps the
 # bus brackets escaped.
-proc ::rev2_find {kind name} {
+proc ::eco_find {kind name} {
   set block [ord::get_db_block]
   foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
     set object [$block find$kind $candidate]
@@ -81,9 +84,9 @@ while {[gets $table line] >= 0} {
     continue
   }
   set words [regexp -all -inline {\S+} $line]
-  set inst [::rev2_find Inst [lindex $words 0]]
+  set inst [::eco_find Inst [lindex $words 0]]
   if {$inst eq "NULL"} {
-    error "revision2: no instance [lindex $words 0]"
+    error "$::eco: no instance [lindex $words 0]"
   }
   if {[$inst isDoNotTouch]} {
     $inst setDoNotTouch 0
@@ -91,16 +94,16 @@ while {[gets $table line] >= 0} {
   }
   foreach pair [lrange $words 1 end] {
     if {![regexp {^([^=]+)=(.+)$} $pair -> pin net_name]} {
-      error "revision2: cannot read $pair on [$inst getName]"
+      error "$::eco: cannot read $pair on [$inst getName]"
     }
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
-      error "revision2: [$inst getName] has no pin $pin"
+      error "$::eco: [$inst getName] has no pin $pin"
     }
-    set net [::rev2_find Net $net_name]
+    set net [::eco_find Net $net_name]
     if {$net eq "NULL"} {
-      if {![string match rev2_* $net_name]} {
-        error "revision2: no net $net_name"
+      if {![string match ${::eco_prefix}* $net_name]} {
+        error "$::eco: no net $net_name"
       }
       set net [odb::dbNet_create $block $net_name]
       $net setSigType SIGNAL
@@ -133,20 +136,20 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "revision2: $moved_pins pins moved, $new_nets new nets, [dict size $touched] nets rerouted"
+puts "$::eco: $moved_pins pins moved, $new_nets new nets, [dict size $touched] nets rerouted"
 
 global_route -end_incremental
 
 # Antennas are bridged in metal, never cured by a diode or a repeater, and
 # each further call goes on from the wires that the last one left.
-set route_args [list -output_drc $::env(REPORTS_DIR)/revision2_route_drc.rpt -verbose 1 -bridge_antennas]
+set route_args [list -output_drc $::env(REPORTS_DIR)/${::eco}_route_drc.rpt -verbose 1 -bridge_antennas]
 detailed_route {*}$route_args
 set route_calls 1
 while {[detailed_route_num_drvs] && $route_calls < $::env(FCP_ROUTE_CALLS)} {
   detailed_route {*}$route_args
   incr route_calls
 }
-puts "revision2: [detailed_route_num_drvs] routing violations left after $route_calls calls"
+puts "$::eco: [detailed_route_num_drvs] routing violations left after $route_calls calls"
 
 # ANTENNAS
 # Metal bridges only: a diode would be a new cell in the base layers.
@@ -156,13 +159,13 @@ while {[check_antennas] && $antenna_rounds < 3} {
   detailed_route {*}$route_args
   incr antenna_rounds
 }
-set antenna_left [check_antennas -report_file $::env(REPORTS_DIR)/revision2_antennas.rpt]
-puts "revision2: $antenna_rounds rounds of antenna repair, $antenna_left nets over the router's ratio left"
+set antenna_left [check_antennas -report_file $::env(REPORTS_DIR)/${::eco}_antennas.rpt]
+puts "$::eco: $antenna_rounds rounds of antenna repair, $antenna_left nets over the router's ratio left"
 
 # TIMING
 extract_parasitics {*}$extract_args -for_timing
-::rev2_report after
-set new_nets [get_nets -quiet rev2_*]
+::eco_report after
+set new_nets [get_nets -quiet ${::eco_prefix}*]
 if {[llength $new_nets]} {
   report_checks -path_delay max -through $new_nets -group_path_count 5 -format end -digits 3
   report_checks -path_delay min -through $new_nets -group_path_count 5 -format end -digits 3
@@ -175,24 +178,24 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if {![dict exists $cells_before $name]} {
-    puts "revision2: new cell $name"
+    puts "$::eco: new cell $name"
     incr changes
   } elseif {[dict get $cells_before $name] ne $now} {
-    puts "revision2: cell $name changed from [dict get $cells_before $name] to $now"
+    puts "$::eco: cell $name changed from [dict get $cells_before $name] to $now"
     incr changes
   }
   dict unset cells_before $name
 }
 dict for {name was} $cells_before {
-  puts "revision2: cell $name removed"
+  puts "$::eco: cell $name removed"
   incr changes
 }
 if {$changes} {
-  error "revision2: $changes cells differ from the base layers"
+  error "$::eco: $changes cells differ from the base layers"
 }
 
 set faults [check_wiring]
 if {$faults} {
-  error "revision2: $faults wiring faults after routing"
+  error "$::eco: $faults wiring faults after routing"
 }
 write_db $::env(FCP_OUT_DB)
