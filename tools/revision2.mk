@@ -1,6 +1,6 @@
 # Revision 2: the RTL and bench patches on a copy of the sources, the
 # patched RTL's synthesis, and the metal-only ECO of each level on release
-# 2.2's routed database (flow/revision2.tcl with the level's table in
+# 2.2's routed database (flow/metal_eco.tcl with the level's table in
 # eco/revision2/).
 
 REVISION2_DIR := $(BUILD)/revision2
@@ -89,9 +89,9 @@ define revision2_layout
 	FCP_FLOW_DIR=$(CURDIR)/flow FCP_SDC=$(abspath $($(1)_SDC)) \
 	FCP_LIBS_SLOW="$(call revision2_libs,$(1),slow)" FCP_LIBS_TYP="$(call revision2_libs,$(1),typ)" \
 	FCP_LIBS_FAST="$(call revision2_libs,$(1),fast)" \
-	REPORTS_DIR=$(call reports,$(1),$(REVISION2_VARIANT)) FCP_ECO_TABLE=$(abspath eco/revision2/$(1)_spares.txt) \
+	REPORTS_DIR=$(call reports,$(1),$(REVISION2_VARIANT)) FCP_ECO_NAME=revision2 FCP_ECO_NET_PREFIX=rev2_ FCP_ECO_TABLE=$(abspath eco/revision2/$(1)_spares.txt) \
 	FCP_ROUTE_CALLS=$(REVISION2_ROUTE_CALLS) FCP_LAYER_RESERVE="$(REVISION2_LAYER_RESERVE_$(1))" FCP_DB=$(call results,$(1),eco)/6_final.odb FCP_OUT_DB=$(call results,$(1),$(REVISION2_VARIANT))/6_1_fill.odb \
-	$(PLACER) -threads $(FLOW_THREADS) -exit flow/revision2.tcl > $(call logs,$(1),$(REVISION2_VARIANT))/6_0_revision2.log 2>&1 \
+	$(PLACER) -threads $(FLOW_THREADS) -exit flow/metal_eco.tcl > $(call logs,$(1),$(REVISION2_VARIANT))/6_0_revision2.log 2>&1 \
 	  || { tail -20 $(call logs,$(1),$(REVISION2_VARIANT))/6_0_revision2.log; exit 1; }
 	grep -h "^revision2\|violations\|DRT-0199" $(call logs,$(1),$(REVISION2_VARIANT))/6_0_revision2.log | tail -8
 	$(call orfs,$(1),FCP_BUILD=$(REVISION2_DIR)/$($(1)_DESIGN) FLOW_VARIANT=$(REVISION2_VARIANT) do-6_report do-gds)
@@ -103,7 +103,7 @@ endef
 .PHONY: revision2-probe run-revision2-probe revision2-views-probe run-revision2-views-probe
 revision2-probe: final-probe
 	$(call stage,revision2-probe,$(BUILD)/fcp_probe/stamps/revision2,\
-	  $(BUILD)/fcp_probe/stamps/final flow/revision2.tcl eco/revision2/probe_spares.txt,$(FLOW_SEED) $(REVISION2_ROUTE_CALLS) $(REVISION2_LAYER_RESERVE_probe),run-revision2-probe)
+	  $(BUILD)/fcp_probe/stamps/final flow/metal_eco.tcl eco/revision2/probe_spares.txt,$(FLOW_SEED) $(REVISION2_ROUTE_CALLS) $(REVISION2_LAYER_RESERVE_probe),run-revision2-probe)
 
 run-revision2-probe:
 	$(call revision2_layout,probe)
@@ -118,7 +118,7 @@ run-revision2-views-probe:
 .PHONY: revision2-top run-revision2-top
 revision2-top: final-top revision2-views-probe
 	$(call stage,revision2-top,$(BUILD)/fcp_top/stamps/revision2,\
-	  $(BUILD)/fcp_top/stamps/final $(BUILD)/fcp_probe/stamps/revision2_views flow/revision2.tcl \
+	  $(BUILD)/fcp_top/stamps/final $(BUILD)/fcp_probe/stamps/revision2_views flow/metal_eco.tcl \
 	  eco/revision2/top_spares.txt,$(FLOW_SEED) $(REVISION2_ROUTE_CALLS) $(REVISION2_LAYER_RESERVE_top),run-revision2-top)
 
 run-revision2-top:
