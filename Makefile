@@ -6,6 +6,7 @@ all: place-probe
 include tools/flow.mk
 include tools/checks.mk
 include tools/revision2.mk
+include tools/crossings.mk
 
 # PARTITION AND TOP
 .PHONY: probe top
@@ -427,7 +428,7 @@ test-gds-compare:
 # CI
 .PHONY: ci
 ci: test-model function-probe function-top bench-inject lockstep test-lockstep-fault test-floorplan test-flow-checks test-targets \
-  test-cell-counts test-handoff-check test-spare-use ci-flow \
+  test-cell-counts test-handoff-check test-spare-use test-held-resets ci-flow \
   check-floorplan-probe equiv-probe test-equiv-fault xcheck-top test-xcheck-fault early-probe early-top
 
 # WHOLE SIGN-OFF
@@ -439,7 +440,9 @@ ci: test-model function-probe function-top bench-inject lockstep test-lockstep-f
 # and closed-gate tests, cell counts, four-state reset on the routed netlists) and the
 # hand-off views; then revision 2: its bench on the patched copy, the
 # sign-off command on both levels of the metal-only ECO, the spares it uses,
-# the masks it changes and its hand-off views. Once the build stands, every step runs even when an
+# the masks it changes and its hand-off views; then the crossing mend on
+# revision 2 in the same way, with its new tests shown to fail on revision
+# 2's RTL and the held data of its crossings checked for a live reset. Once the build stands, every step runs even when an
 # earlier one fails. The summary in build/signoff/steps.txt gives each
 # step's verdict and log, and the target fails if any step did.
 SIGNOFF_RUN_JOBS ?= 12
@@ -450,7 +453,7 @@ ROUTED_NETLISTS = XCHECK_TOP_NETLIST=build/signoff/fcp_top/layout/final.v \
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory views-probe final-top revision2
+	$(MAKE) --no-print-directory views-probe final-top revision2 crossings
 	@mkdir -p build/signoff
 	@rm -f build/signoff/steps.txt
 	@step() { name=$$1; shift; log=build/signoff/step_$$name.log; echo "running $$name: $$*"; \
@@ -471,7 +474,15 @@ signoff:
 	step fcp_top_revision2 signoff run signoff/fcp_top_revision2.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_BARS) \
 	  --out build/signoff/fcp_top_revision2; \
 	step revision2_layout $(MAKE) --no-print-directory revision2-spares test-gds-compare revision2-masks handoff-revision2; \
-	step revision2_checks $(MAKE) --no-print-directory revision2-targets revision2-scan-shift revision2-reset-x
+	step revision2_checks $(MAKE) --no-print-directory revision2-targets revision2-scan-shift revision2-reset-x; \
+	step crossings_bench $(MAKE) --no-print-directory crossings-rtl crossings-rtl-before; \
+	step fcp_probe_crossings signoff run signoff/fcp_probe_crossings.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_BARS) \
+	  --out build/signoff/fcp_probe_crossings; \
+	step fcp_top_crossings signoff run signoff/fcp_top_crossings.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_BARS) \
+	  --out build/signoff/fcp_top_crossings; \
+	step crossings_layout $(MAKE) --no-print-directory crossings-ties crossings-spares crossings-masks handoff-crossings \
+	  test-held-resets crossings-held-resets; \
+	step crossings_checks $(MAKE) --no-print-directory crossings-targets crossings-scan-shift crossings-reset-x
 	@grep -h "^SIGNOFF" build/signoff/step_fcp_*.log || true
 	@cat build/signoff/steps.txt
 	@! grep -q '^FAIL' build/signoff/steps.txt
@@ -494,3 +505,25 @@ spare-survey:
 	    $(SURVEY_BUILD)/fcp_probe/views/fcp_probe.lef \
 	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --partition fcp_probe \
 	  | tee $(SURVEY_DIR)/spare_survey.txt
+
+# HELD DATA OF THE CROSSINGS
+# test-held-resets runs the check on a small netlist whose held flops reset
+# pins are tied through a buffer, an inverter and a constant, and on one with
+# a live reset and a source that has no flop, and on a file that is missing.
+HELD_RESETS_CASES := tests/cases/held_resets
+HELD_RESETS_CASE = $(PYTHON) scripts/check_held_resets.py $(HELD_RESETS_CASES)/config.toml $(1) --module case_top
+
+.PHONY: test-held-resets
+test-held-resets:
+	@mkdir -p build/held_resets
+	@$(call HELD_RESETS_CASE,$(HELD_RESETS_CASES)/good.v) > build/held_resets/good.log \
+	  || { cat build/held_resets/good.log; echo "check_held_resets refused the good netlist"; exit 1; }
+	@$(call HELD_RESETS_CASE,$(HELD_RESETS_CASES)/bad.v) > build/held_resets/bad.log; \
+	  [ $$? -eq 1 ] || { cat build/held_resets/bad.log; echo "check_held_resets did not fail the bad netlist"; exit 1; }
+	@grep -q '^FAIL u_side.held: 1 of 2 flops have a live reset, such as u_side.held\[1\]$$_DFFE_PP0P_ RESET_B on rst_n$$' build/held_resets/bad.log \
+	  && grep -q "^FAIL u_side.flag: no flop of this name in case_top$$" build/held_resets/bad.log \
+	  || { cat build/held_resets/bad.log; echo "check_held_resets missed the live reset or the missing flop"; exit 1; }
+	@$(call HELD_RESETS_CASE,$(HELD_RESETS_CASES)/missing.v) > build/held_resets/missing.log; \
+	  [ $$? -eq 1 ] && grep -q "^FAIL input: .*missing.v: No such file" build/held_resets/missing.log \
+	  || { cat build/held_resets/missing.log; echo "check_held_resets did not fail on a missing netlist"; exit 1; }
+	@echo "test-held-resets: check_held_resets passed the tied flops and refused the live reset, the missing flop and the missing file"
