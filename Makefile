@@ -507,9 +507,10 @@ spare-survey:
 	  | tee $(SURVEY_DIR)/spare_survey.txt
 
 # HELD DATA OF THE CROSSINGS
-# test-held-resets runs the check on a small netlist whose held flops reset
-# pins are tied through a buffer, an inverter and a constant, and on one with
-# a live reset and a source that has no flop, and on a file that is missing.
+# test-held-resets runs the check on a small netlist whose held flops' reset
+# pins are tied through a buffer, an inverter, a nand2 and a constant, on one
+# with a pin on the reset, a nand2 of the reset and a source that has no
+# flop, and on a file that is missing.
 HELD_RESETS_CASES := tests/cases/held_resets
 HELD_RESETS_CASE = $(PYTHON) scripts/check_held_resets.py $(HELD_RESETS_CASES)/config.toml $(1) --module case_top
 
@@ -520,7 +521,7 @@ test-held-resets:
 	  || { cat build/held_resets/good.log; echo "check_held_resets refused the good netlist"; exit 1; }
 	@$(call HELD_RESETS_CASE,$(HELD_RESETS_CASES)/bad.v) > build/held_resets/bad.log; \
 	  [ $$? -eq 1 ] || { cat build/held_resets/bad.log; echo "check_held_resets did not fail the bad netlist"; exit 1; }
-	@grep -q '^FAIL u_side.held: 1 of 2 flops have a live reset, such as u_side.held\[1\]$$_DFFE_PP0P_ RESET_B on rst_n$$' build/held_resets/bad.log \
+	@grep -q '^FAIL u_side.held: 2 of 3 flops have a live reset, such as u_side.held\[1\]$$_DFFE_PP0P_ RESET_B on rst_n$$' build/held_resets/bad.log \
 	  && grep -q "^FAIL u_side.flag: no flop of this name in case_top$$" build/held_resets/bad.log \
 	  || { cat build/held_resets/bad.log; echo "check_held_resets missed the live reset or the missing flop"; exit 1; }
 	@$(call HELD_RESETS_CASE,$(HELD_RESETS_CASES)/missing.v) > build/held_resets/missing.log; \

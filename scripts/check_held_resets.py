@@ -13,9 +13,34 @@ PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)\s*;", re.M)
 RESET_PINS = ("RESET_B", "SET_B")
 CONSTANT = {"1'b1": 1, "1'h1": 1, "1'b0": 0, "1'h0": 0}
-# cells that pass a constant on: output pin, input pin, inverting
-PASSING = {"buf": ("X", "A", False), "inv": ("Y", "A", True)}
 TIES = {"sg13g2_tiehi": ("L_HI", 1), "sg13g2_tielo": ("L_LO", 0)}
+
+
+# GATES
+# Three-valued: a value is 0, 1 or None (not constant).
+def all_of(values):
+    return 0 if 0 in values else (1 if all(v == 1 for v in values) else None)
+
+
+def any_of(values):
+    return 1 if 1 in values else (0 if all(v == 0 for v in values) else None)
+
+
+def invert(value):
+    return None if value is None else 1 - value
+
+
+# kind of cell, output pin, function of the input pins' values
+GATES = {
+    "buf": ("X", lambda p: p.get("A")),
+    "inv": ("Y", lambda p: invert(p.get("A"))),
+    "and2": ("X", lambda p: all_of([p.get("A"), p.get("B")])),
+    "or2": ("X", lambda p: any_of([p.get("A"), p.get("B")])),
+    "nand2": ("Y", lambda p: invert(all_of([p.get("A"), p.get("B")]))),
+    "nor2": ("Y", lambda p: invert(any_of([p.get("A"), p.get("B")]))),
+    "a21oi": ("Y", lambda p: invert(any_of([all_of([p.get("A1"), p.get("A2")]), p.get("B1")]))),
+    "o21ai": ("Y", lambda p: invert(all_of([any_of([p.get("A1"), p.get("A2")]), p.get("B1")]))),
+}
 
 
 class InputError(Exception):
@@ -55,11 +80,12 @@ def read_module(path, module):
             pin, value = TIES[cell]
             if pin in pins:
                 drivers[pins[pin]] = ("tie", value)
-        for kind, (output, source, inverting) in PASSING.items():
-            if re.match(r"sg13g2_%s_\d+$" % kind, cell) and output in pins and source in pins:
-                drivers[pins[output]] = ("pass", pins[source], inverting)
+        kind = re.match(r"sg13g2_(\w+?)_\d+$", cell)
+        if kind and kind.group(1) in GATES and GATES[kind.group(1)][0] in pins:
+            output, function = GATES[kind.group(1)]
+            drivers[pins[output]] = ("gate", function, {pin: net for pin, net in pins.items() if pin != output})
     for target, source in ASSIGN.findall(body):
-        drivers[clean(target)] = ("pass", clean(source), False)
+        drivers[clean(target)] = ("gate", GATES["buf"][1], {"A": clean(source)})
     if not instances:
         raise InputError("%s: module %s has no instances" % (path, module))
     return instances, drivers
@@ -73,10 +99,8 @@ def constant_of(net, drivers, depth=0):
     driver = drivers[net]
     if driver[0] == "tie":
         return driver[1]
-    value = constant_of(driver[1], drivers, depth + 1)
-    if value is None:
-        return None
-    return 1 - value if driver[2] else value
+    _, function, inputs = driver
+    return function({pin: constant_of(source, drivers, depth + 1) for pin, source in inputs.items()})
 
 
 def qualified_sources(config_path):

@@ -2,11 +2,12 @@ module case_top (clk, rst_n, d, q);
   input clk;
   input rst_n;
   input [1:0] d;
-  output [2:0] q;
+  output [3:0] q;
   wire high;
   wire high_buffered;
   wire low;
   wire high_inverted;
+  wire high_gate;
   sg13g2_tiehi tie_high (
     .L_HI(high)
   );
@@ -34,6 +35,17 @@ module case_top (clk, rst_n, d, q);
     .SCD(q[0]),
     .SCE(1'b0),
     .RESET_B(high_inverted)
+  );
+  sg13g2_nand2_1 hold_gate (
+    .A(low),
+    .B(low),
+    .Y(high_gate)
+  );
+  sg13g2_dfrbpq_1 \u_side.held[2]$_DFFE_PP0P_  (
+    .Q(q[3]),
+    .CLK(clk),
+    .D(d[1]),
+    .RESET_B(high_gate)
   );
   sg13g2_dfrbpq_1 \u_side.flag$_DFF_PP0_  (
     .Q(q[2]),
