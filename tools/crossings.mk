@@ -173,9 +173,10 @@ handoff-crossings: crossings-top
 	$(call handoff_top,$(CROSSINGS_DIR)/handoff,$(CROSSINGS_VARIANT),$(CROSSINGS_DIR)/fcp_top,$(CROSSINGS_PROBE_VIEWS),$(abspath $(top_SDC)))
 
 # SPARES AND MASKS
-# Against release 2.3's final DEF and GDS of each level.
-CROSSINGS_SPARES_USED_probe := $(shell cat eco/crossings/probe_logic.txt eco/crossings/probe_ties.txt | grep -c '^spare_')
-CROSSINGS_SPARES_USED_top := $(shell cat eco/crossings/top_logic.txt eco/crossings/top_ties.txt | grep -c '^spare_')
+# Against release 2.3's final DEF and GDS of each level. The spares in use
+# are revision 2's and the mend's.
+CROSSINGS_SPARES_USED_probe := $(shell echo $$(( $(REVISION2_SPARES_USED_probe) + $$(cat eco/crossings/probe_logic.txt eco/crossings/probe_ties.txt | grep -c '^spare_') )))
+CROSSINGS_SPARES_USED_top := $(shell echo $$(( $(REVISION2_SPARES_USED_top) + $$(cat eco/crossings/top_logic.txt eco/crossings/top_ties.txt | grep -c '^spare_') )))
 
 .PHONY: crossings-spares crossings-masks
 crossings-spares: crossings-top
