@@ -560,6 +560,21 @@ release 2.2's. The partition uses 62 of its 280 spare cells, in 6 of its
 14 clusters, and 218 are left for a later fix, 19 spare flops among them;
 the top uses none of its 940.
 
+Release 2.4 mends three reset crossings of revision 2 on release 2.3's
+base layers (interface note, Control and Clocks and resets). For the chip
+it changes:
+
+* the metal and via masks of both levels, again Metal2 to Metal5 and Via1
+  to Via4 only;
+* the partition's Liberty views: the same 402 arcs, whose values move by
+  at most 0.002 ns, and its GDS, netlists and parasitics;
+* after ``rst_adc_n`` the first word that can start an acquisition comes 7
+  to 10 ``clk_adc`` cycles after the release, so an ADC front end need not
+  wait before it sends words after its own reset.
+
+``ID`` still reads revision 2. The partition uses one more spare gate (217
+left) and the top 18 of its 940 (922 left), none of them flops.
+
 Hand-off views
 --------------
 
@@ -571,7 +586,8 @@ pin that the routed netlist does not have, when a test mode's file does
 not carry its corner's window between every two clocks, or when the LVS
 netlist does not hold each cell that the GDS places, as often as it is
 placed. ``make signoff`` runs it. ``make handoff-revision2`` writes and
-checks release 2.3's in ``build/revision2/handoff/``. Releases 1.0 to 2.1
+checks release 2.3's in ``build/revision2/handoff/``, ``make
+handoff-crossings`` release 2.4's in ``build/crossings/handoff/``. Releases 1.0 to 2.1
 write theirs from a checkout of their tags.
 
 .. list-table::

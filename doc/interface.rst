@@ -18,6 +18,10 @@ after its magnitude has come back (specification, section Revision 2).
 Every hold ends with its acquisition, whether by ``STOP`` or a break, and
 a core reset ends it as well.
 
+Release 2.4 is revision 2 with three reset crossings mended by an ECO on
+release 2.3's layouts; this note gives its behaviour (Control, and the
+reset table). ``ID`` reads revision 2 in it too.
+
 Ports, registers and fields are the same in both revisions, and so is
 ``STATUS``. The hold count cannot be read. Wherever this note says that a
 probe took its prediction, a held probe counts as well in revision 2, and

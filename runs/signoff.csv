@@ -69,7 +69,7 @@ fcp_top_crossings,exceptions,18
 fcp_top_crossings,hold_slack_ns,0.063811
 fcp_top_crossings,max_delays_ns,7.142
 fcp_top_crossings,period_ns,7.142
-fcp_top_crossings,power_mw,33.0639
+fcp_top_crossings,power_mw,73.7932
 fcp_top_crossings,setup_slack_ns,0.343235
 fcp_top_crossings,synth_cells,25573
 fcp_top_crossings,timed_endpoints,44667
