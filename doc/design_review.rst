@@ -48,7 +48,8 @@ First review
      - An ADC-side reset, a ring overflow or a sample-number mismatch is an
        acquisition break: flush, sticky cause, wait for a new start, first
        vector tagged.
-     - bench ``adc_reset``
+     - bench ``adc_reset``; from release 2.4 ``start_adc_reset`` (a
+       ``START`` across an ADC reset, run 045)
    * - DR-4
      - A host access pending in the core completed after ``rst_apb_n``, and
        its acknowledge was taken for the next access.
@@ -56,7 +57,8 @@ First review
      - The core side drops an access whose request falls before its
        acknowledge; after reset the APB side waits for the core side to be
        idle.
-     - bench ``apb_reset``
+     - bench ``apb_reset``; from release 2.4 ``core_reset_read`` and the
+       held data check (``make crossings-held-resets``, run 045)
    * - DR-5
      - With a registered ``coef_ready`` a one-cycle drop lost a word; a
        70 us stall wrapped the 64-vector queue and full read as empty.
