@@ -568,8 +568,8 @@ it changes:
   to Via4 only;
 * the partition's Liberty views: the same 402 arcs, whose values move by
   at most 0.002 ns, and its GDS, netlists and parasitics;
-* after ``rst_adc_n`` the first word that can start an acquisition comes 7
-  to 10 ``clk_adc`` cycles after the release, so an ADC front end need not
+* after ``rst_adc_n`` the first word that can start an acquisition comes 8
+  to 11 ``clk_adc`` cycles after the release, so an ADC front end need not
   wait before it sends words after its own reset.
 
 ``ID`` still reads revision 2. The partition uses one more spare gate (217

@@ -69,7 +69,7 @@ synchronizers are in the top, one per domain.
      - 8 ``clk_link`` cycles (0.12 us)
    * - ``rst_adc_n``
      - asynchronous
-     - through two ``clk_adc`` flops, and for the start marker 7 to 10 ``clk_adc`` cycles (see Control)
+     - through two ``clk_adc`` flops, and for the start marker 8 to 11 ``clk_adc`` cycles (see Control)
      - 4 ``clk_adc`` cycles and 8 ``clk_core`` cycles (0.26 us)
    * - ``rst_apb_n``
      - asynchronous
@@ -406,9 +406,10 @@ Control
   one has ended, so that a late marker for an ended request reaches the
   partitions before they are armed again.
 * The request also waits 31 ``clk_core`` cycles after the core side has seen
-  the release of ``rst_adc_n`` through two ``clk_core`` flops, so that every
-  raw-sample ring takes words when the marked one comes. The first word that
-  can be marked after the release therefore comes 7 to 10 ``clk_adc`` cycles
+  the release of ``rst_adc_n`` (through two ``clk_adc`` and then two
+  ``clk_core`` flops), so that every raw-sample ring takes words when the
+  marked one comes. The first word that
+  can be marked after the release therefore comes 8 to 11 ``clk_adc`` cycles
   after it, whenever ``START`` was written.
 * ``SWAP`` sets ``SWAP_PENDING``. The swap happens between two samples, never
   inside a pass: before the fit of the next sample, or at once when no
