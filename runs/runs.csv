@@ -89,3 +89,5 @@ run,level,stage,constraints,mac_columns,cells,registers_or_scan_flops,buffers,ce
 044,fcp_top,release 2.3 sign-off of revision 2 (clean clone),window in func,5,34896,4652,8874,595880,0.344,0.000,0.063,0,0,044-release-2.3.rst
 045,fcp_probe,crossing mend metal-only ECO on release 2.3 (work tree),window in func,,13716,2906,3199,288740,0.191,0.000,0.047,0,0,045-crossing-mend.rst
 045,fcp_top,crossing mend metal-only ECO on release 2.3 (work tree),window in func,5,34896,4652,8874,595880,0.343,0.000,0.064,0,0,045-crossing-mend.rst
+046,fcp_probe,release 2.4 sign-off of the crossing mend (clean clone),window in func,,13716,2906,3199,288740,0.191,0.000,0.047,0,0,046-release-2.4.rst
+046,fcp_top,release 2.4 sign-off of the crossing mend (clean clone),window in func,5,34896,4652,8874,595880,0.343,0.000,0.064,0,0,046-release-2.4.rst
