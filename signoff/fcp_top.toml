@@ -62,7 +62,7 @@ output_pct = [0.0, 20.0]
 scheme = "reset"
 from = ["rst_core_n", "rst_link_n", "rst_adc_n", "rst_apb_n"]
 modes = ["func"]
-reason = "asynchronous pins, of which rst_core_n and rst_link_n are sampled by two flops of their clocks, and rst_adc_n and rst_apb_n clear two flops that release them. The synchronized core reset then goes through two clk_apb flops into the host bridge"
+reason = "asynchronous pins, of which rst_core_n and rst_link_n are sampled by two flops of their clocks, and rst_adc_n and rst_apb_n clear two flops that release them. The host bridge also takes the rst_core_n pin into clk_apb through two flops"
 
 [[crossing]]
 scheme = "other"
